@@ -1,0 +1,265 @@
+Honfleur-CTE plan
+=================
+
+Honfleur-CTE is the capture and trigger engine of a four-lane CSI-2 protocol analyzer. It takes DDR nibbles from the
+D-PHY front end, rebuilds the byte stream of each lane, merges the lanes into one 32-bit word per core cycle, checks
+every packet, and runs a trigger sequencer of ``LEVELS`` levels with three pattern units each on the stream. Selected
+packets go into a 16 KB ring with a 256-entry index, which the host drains over AXI4-Stream. Registers sit on APB.
+The block is built in sky130hd as one flat level, ``honfleur_cte``, and is timed at 100 MHz at ss, 1.60 V, 100 C with
+5% OCV. What the ports and registers do is in ``interface.rst``; this document says how the block does it.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port and edge of die
+     - Period
+     - Uncertainty, setup / hold
+     - Contents
+   * - ``fclk``
+     - ``fclk``, west, among the lane pins
+     - 10.666 ns, both edges
+     - 0.25 / 0.05 ns
+     - lane capture, the lane buffers' storage and write side, the write side of the clear handshake
+   * - ``core_clk``
+     - ``core_clk``, northeast corner
+     - 10.0 ns
+     - 0.30 / 0.05 ns
+     - everything else, both ports of all 11 SRAMs, all configuration
+   * - ``apb_clk``
+     - ``apb_clk``, north
+     - 20.0 ns
+     - 0.50 / 0.05 ns
+     - the APB side of the register bridge
+
+Each domain has a reset synchronizer (``cte_reset_sync``): two flops cleared asynchronously by the reset port and
+released by the domain's clock. In test mode the synchronizer passes the port straight through, so that the scan
+chains see a controllable reset. The clock muxes (``cte_clock_mux``) in front of the fclk and apb_clk trees select
+``core_clk`` in test mode.
+
+Every signal that crosses a clock goes through one of four wrappers: ``cte_sync`` (two flops, no reset), the lane
+clear handshake, the lane buffers (Gray pointers through ``cte_sync``, entries held and read only when the
+synchronized pointer says so) and the APB bridge (level handshake through ``cte_sync``, address and data held).
+
+Lane clear handshake
+~~~~~~~~~~~~~~~~~~~~
+
+The four lane buffers and the four lane captures are cleared together by one handshake (``cte_lane_clear``), so that
+after a reset all lanes restart on the same fclk edge and at the same group burst. The handshake has three flops that
+matter:
+
+- ``wr_request`` (fclk side) is set asynchronously by the fclk domain reset and cleared once the core side is seen
+  clearing. It says that the lane side has lost its state.
+- ``rd_clear`` (core side) is set asynchronously by the core domain reset, and set while ``wr_request`` is seen. It
+  is cleared when the core domain is out of reset, ``wr_request`` is seen low and ``wr_ack`` is seen high.
+- ``wr_ack`` (fclk side) follows ``rd_clear`` as seen on the fclk side.
+
+``wr_clear`` is ``rd_clear`` as seen on the fclk side. While it is high, every lane capture is held idle and every
+buffer's write pointer is 0. While ``rd_clear`` is high, every read pointer is 0, the buffers read as empty and the
+merge unit ends any packet in progress with ``lane_error``. A lane capture that leaves ``wr_clear`` waits until all
+four HS-active flags have been low together before it takes part in a burst. Because ``wr_request`` is a flop, even a
+short fclk reset pulse leads to a full clear. The write pointer is never reset by the fclk reset itself, so the core
+side never sees it jump while it is reading.
+
+APB bridge
+~~~~~~~~~~
+
+The bridge carries one access at a time with a four-phase level handshake, ``req`` from the APB side and ``ack`` from
+the core side, each through ``cte_sync``. Address, write flag and write data are held in flops that have no reset
+and change only while ``req`` and the seen ``ack`` are both low, so the core side always samples them stable.
+
+- APB side: in the access phase with no access in progress, and with ``ack`` seen low, it loads the held registers
+  and raises ``req``. When it sees ``ack`` high it takes the core's read data and error, which the core holds while
+  ``ack`` is high, completes the transfer with ``apb_pready`` and drops ``req``. It then waits for ``ack`` to be seen
+  low before taking another access.
+- Core side: after its reset it first waits for ``req`` seen low, so a request from before the reset is never
+  performed. Seeing ``req`` high, it samples the held registers, performs the access on the register bus in one
+  cycle, holds the response and raises ``ack``. Seeing ``req`` low, it drops ``ack``.
+- The core domain's reset state reaches the APB side through ``cte_sync``. An access that starts while it shows reset
+  completes after one wait state with ``apb_pslverr``; an access waiting for ``ack`` when it shows reset ends with
+  ``apb_pslverr`` and drops ``req``.
+- The APB reset clears ``req`` and the APB side's state but not the held registers, so an access that the core has
+  started finishes with the data that it sampled.
+
+Register bus
+~~~~~~~~~~~~
+
+The core side of the bridge drives ``cte_regs`` with a one-cycle ``bus_wr`` or ``bus_rd`` strobe, a word address and
+write data, and waits for ``bus_done``, which comes a fixed number of cycles later with ``bus_rdata`` and
+``bus_error`` (unmapped address). ``cte_regs`` holds the global registers and counters and forwards every access on a
+registered unit bus (``unit_reg_wr``, ``unit_reg_rd``, ``unit_reg_addr``, ``unit_reg_wdata``) to all pattern units
+and interval checkers. Each unit decodes its own address. A unit drives its ``reg_rdata`` from a flop in the cycle
+after ``unit_reg_rd`` and holds 0 otherwise, and ``cte_regs`` ORs all of them in a pipelined tree. A unit's
+configuration flops sit behind one clock gate (``cte_clock_gate``) whose enable is a write to that unit.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Job
+   * - ``cte_lane_capture`` x4
+     - fclk
+     - DDR input flops, sync search, byte alignment, lane burst start and end, one end marker a lane and group burst
+   * - ``cte_lane_clear``
+     - fclk and core_clk
+     - clear handshake of the lane side
+   * - ``cte_lane_fifo`` x4
+     - fclk to core_clk
+     - 16-entry asynchronous buffer of 10-bit entries; drops data, never an end marker, when nearly full
+   * - ``cte_deskew_merge``
+     - core_clk
+     - waits a bounded time for all four lanes, pops them together, builds words with byte enables; drains all
+       lanes to their end markers on any disagreement
+   * - ``cte_packet_checker``
+     - core_clk
+     - header ECC, word count, CRC-16 over 1 to 4 bytes a cycle, packet status
+   * - ``cte_timestamp``
+     - core_clk
+     - 48-bit cycle count
+   * - ``cte_interval_checker`` x16
+     - core_clk
+     - start and end events, interval against bounds
+   * - ``cte_broadcast``
+     - core_clk
+     - registered copies of word, header and index, one for each group of four levels
+   * - ``cte_pattern_unit`` x3 a level
+     - core_clk
+     - own configuration, masked compares, registered match, event counter, fire
+   * - ``cte_sequencer``
+     - core_clk
+     - one-hot level, actions, counter clears, trigger, ``trig_out`` register
+   * - ``cte_capture``
+     - core_clk
+     - filter, truncation, ring and index writes, retirement, readout claim, pre- and post-trigger states
+   * - ``cte_readout``
+     - core_clk
+     - index and ring reads, frame assembly, AXI4-Stream with skid buffer
+   * - ``cte_apb_bridge``
+     - apb_clk and core_clk
+     - APB slave and handshake
+   * - ``cte_regs``
+     - core_clk
+     - global registers, counters, unit bus, read tree
+
+Lane capture
+~~~~~~~~~~~~
+
+A rising-edge flop and a falling-edge flop sample each lane's nibble, and the HS-active flag is sampled on the rising
+edge. On each rising edge the two nibbles of the past cycle form one 8-bit chunk, the rising-edge nibble in the low
+bits, qualified by the flag sampled with its rising nibble. The current chunk and the one before form a 16-bit
+window, the older chunk in the low bits. The sync byte is searched at window offsets 1 to 8 (bits o+7 to o), the
+lowest offset first; offsets 1 to 7 need both chunks in the burst, offset 8 only the current one. Once found, the
+offset is held and each following chunk in the burst gives one byte, window bits o+7 to o, so every byte contains at
+least one bit of the current chunk and the last byte leaves with the last chunk of the burst.
+
+Buffer entries are ``{marker, flag, byte}``. A data entry has marker 0, and flag 1 on the first byte of the lane
+burst. An end marker has marker 1, flag 1 when any of its error bits is set, and error bits in its byte: bit 0 no
+sync byte found, bit 1 silent (the lane was not in a burst during this group burst), bit 2 bytes lost to a full
+buffer (set by the buffer). Every lane writes exactly one end marker for each group burst: when its own burst ends,
+or, if it had none, when the group burst ends. This keeps the four buffers in step whatever a lane does, so a drain
+always stops at the end of the same packet on all lanes.
+
+Lane buffers
+~~~~~~~~~~~~
+
+Each buffer has 16 entries of 10 bits in flops on fclk, 5-bit Gray pointers synchronized both ways, and the read
+side's head entry and fill level on core_clk. The write side keeps the last free entry for an end marker: a data
+entry that finds one or no entry free is dropped and sets the lost-bytes bit of the next end marker; an end marker
+that finds the buffer full waits in a pending flop, and data entries are dropped while it waits.
+
+Byte merge
+~~~~~~~~~~
+
+In idle, the merge unit starts a packet when any lane shows an entry and then waits up to 8 core cycles for all four
+lanes. If all four heads are first bytes, it runs; anything else (a marker, a timeout) drains. Running, it pops all
+four lanes together whenever all have an entry. Four data bytes make a full word. Data bytes on lanes 0 to k-1 with
+end markers on lanes k to 3 make a last word of k bytes, after which all four heads must be end markers. Four end
+markers end the packet with an end beat. Any other combination, a buffer at or above 12 entries, or the clear drains:
+each lane is popped up to and including its end marker, and the packet ends with ``lane_error``. The output is a beat
+stream ``{valid, data, keep, first, last, lane_error}``: the header word has ``first``, and every packet ends with a
+separate end beat with ``last`` and no bytes. A packet whose lanes never agreed is a single beat with ``first`` and
+``last``.
+
+Packet checker
+~~~~~~~~~~~~~~
+
+The checker registers each beat once. On the header word it corrects the header (one level of XOR trees and a decode
+of the syndrome) and keeps the corrected header and its error flag for the rest of the packet. It counts payload
+words, updates the CRC over the 1 to 4 payload bytes of each word in one cycle, picks the two CRC bytes out of the
+words wherever they fall, and compares them at the end beat, where the status is complete. Its outputs feed the
+broadcast, the interval checkers, capture and the counters.
+
+Trigger path
+~~~~~~~~~~~~
+
+``cte_broadcast`` registers the checker's word, corrected header, payload index and word kind once more, in one copy
+for each group of four levels, placed beside that group. Each pattern unit registers its match. In the next cycle
+each unit's fire is its registered match, its level's bit of the one-hot level register and its count reaching the
+target, and the sequencer, on the same edge, updates the level, clears the counters of the level that it selects and
+registers the trigger. ``trig_out`` is one more register next to the east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Core cycles
+   * - input flops, byte assembly, alignment, buffer write (3 fclk)
+     - 3.2
+   * - write pointer synchronizer and buffer read
+     - 3
+   * - deskew and merge
+     - 1
+   * - ECC correction and word index
+     - 1
+   * - broadcast register
+     - 1
+   * - compare
+     - 1
+   * - fire, counters, level and trigger
+     - 1
+   * - trigger-out register
+     - 1
+   * - total
+     - 12.2 against 18
+
+Capture and readout
+~~~~~~~~~~~~~~~~~~~
+
+Capture reserves ring word 0 of a record at the header, writes the packet's words behind it, and at the end beat
+writes word 0 (byte count and status) and the three index words in the same cycle. A discarded packet restores the
+write pointer. Capture keeps the start address of every live record in a table of 256 12-bit flops, so it always
+knows the length of the oldest record and can retire one record in any cycle. The oldest live record can be claimed
+by readout: readout asks, capture grants in a cycle in which it retires nothing, and a claimed record is never
+retired until readout consumes it. Readout reads the three index words, then ring word 0 and the record's words, and
+streams them through a skid buffer; each ring bank's port 1 output is registered beside the bank before the 8-to-1
+select.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Organisation
+   * - packet ring
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - 8
+     - 4,096 words, bank = word address bits 11 to 9; port 0 written by capture, port 1 read by readout
+   * - packet index
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - 3
+     - 256 entries of three words; port 0 written by capture, port 1 read by readout
+
+Each macro sits behind a wrapper (``cte_sram_512x32``, ``cte_sram_256x32``) that ties port 0 to writes, port 1 to
+reads, and registers the port 1 data on the rising edge after the read. The kit gives these macros a typical Liberty
+view only, so every figure on a path through an SRAM is an estimate.
