@@ -449,7 +449,9 @@ enabled (``CFG.enable``), the corrected header matches (``(header ^ HDR_VALUE) &
   CRC bytes or are 0.
 
 A unit counts its events only while its level is current. The event that brings its count to ``COUNT.target`` (0
-counts as 1) fires the unit, and its counter returns to 0. ``EVENTS`` reads the count, which saturates at 0xFFFF.
+counts as 1) fires the unit, and its counter returns to 0. ``EVENTS`` reads the count, which saturates at 0xFFFF. A
+target lowered below the present count is not reached until the counter is cleared. Payload words are numbered 0 to
+16383; the few later words of a packet with WC above 65532 are not compared.
 
 When units fire on a word, their actions apply together on one clock edge, so that the next word is already matched
 against the new level:
@@ -473,7 +475,7 @@ Interval checkers
 -----------------
 
 Sixteen interval checkers measure frame and line timing. Each has a start and an end event, each a masked compare of
-the corrected DI of a packet with a usable header and no ``lane_error`` known at its header word. When a packet
+the corrected DI of a packet whose header word arrived with a usable header. When a packet
 matches the end event and the checker holds a start time, the interval is the packet's timestamp less the start
 time, kept in 32 bits (saturating at 0xFFFFFFFF). ``LAST`` reads it, and an interval below ``MIN`` or above ``MAX``
 increments ``VIOLATIONS`` (saturating at 0xFFFF). A packet that matches the start event then sets the start time, so
@@ -517,9 +519,10 @@ Capture has four states, read in ``STATUS.capture_state``:
      - no
      - ``CTRL.capture_enable`` cleared: to Idle
 
-Clearing ``CTRL.capture_enable`` in Pre or Post also returns capture to Idle. A packet is stored when its last word
-reaches capture in Pre or Post; a packet in progress when capture leaves Pre or Post for Done or Idle is discarded,
-and its ring words are free again.
+Clearing ``CTRL.capture_enable`` in Pre or Post also returns capture to Idle. A selected packet is stored when capture
+is in Pre or Post from its header word to its last word. A packet in progress when capture leaves Pre or Post for
+Done or Idle is discarded, and its ring words are free again; records retired to make room for it stay retired. A
+packet whose last word reaches capture in the cycle of the trigger event counts as a pre-trigger packet.
 
 A record is one word of length and status, then the packet's bytes as received, from the header on, four to a word:
 
@@ -647,7 +650,7 @@ register uses completes with ``apb_pslverr`` and has no effect. RW fields reset 
    * - 0x028
      - ``DROPPED_COUNT``
      - RO, clear
-     - selected packets not stored
+     - selected packets that capture, in Pre or Post, could not store for lack of an index entry or ring room
    * - 0x02C
      - ``RETIRED_COUNT``
      - RO, clear
@@ -788,7 +791,9 @@ transfer.
      - an access that had reached the core is performed whole or not at all; core registers are otherwise unchanged
 
 An APB access in flight when ``core_rst_n`` asserts ends with ``apb_pslverr``, unless the core had already answered
-it; either way, a write that it made is undone by the reset. ``STATUS.lanes_ready`` is 1 once the lane buffers have
+it; either way, a write that it made is undone by the reset. The APB side sees the core domain in reset until its
+release has crossed back, about 60 ns after ``core_rst_n`` rises, and an access that starts in that window also ends
+with ``apb_pslverr``. ``STATUS.lanes_ready`` is 1 once the lane buffers have
 been cleared after the last reset of either side and the lanes accept bursts again.
 
 APB timing

@@ -1,0 +1,101 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements, by working concrete cases through it. A second
+set of cases was found later by reading the plan and the requirements. Every case below held for the plan as it then
+stood; the fix is in the specification (``interface.rst``) and the plan (``plan.rst``). The last column names the
+bench run (``+test=NAME``) or layout run that shows the fix. The state of each test is in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A unit of level 0 matches payload word k (next level) and a unit of level 1 matches word k+1 (trigger). With
+       compare, count and level in three register stages, the level changes two words late and the trigger is missed.
+     - serious
+     - The compare is registered; one stage then forms each unit's fire from the registered match, its level bit and
+       its count, and updates level, counters and trigger on the same edge.
+     - ``sequencer``: sequence on words k and k+1; go-to into a level with nonzero counts
+   * - 2
+     - With 25 um halos the ring channels held no rows, and the read registers landed far enough away that a
+       ``dout1`` net exceeded the macro's 27.6 fF output load.
+     - serious
+     - 10 um halos, 30 um of rows in each 50 um channel, a write channel below row 0, a channel between the east
+       column and the core edge, and read registers beside their pins.
+     - floorplan check script; no max-capacitance violation on a ``dout1`` net after placement
+   * - 3
+     - With a toggle handshake, an APB reset alone looked like a new request to the core, and a core reset alone let
+       the core replay a write that the host had been told failed.
+     - serious
+     - Four-phase level handshake with an idle reset state on both sides; the core side waits for the request to be
+       seen low after its reset; an access in flight at a core reset ends with ``apb_pslverr``.
+     - ``resets``: each reset alone during a write and a read, access in the first cycle after each reset
+   * - 4
+     - Scan chains stitched by location lose one stage at every rising-edge flop that feeds a falling-edge flop.
+     - serious
+     - Falling-edge flops first in every chain; lockup latches where a chain changes clock tree.
+     - scan shift simulation: shift cycles per chain equal its flop count
+   * - 5
+     - A sync error on one lane leaves the other lanes' buffers full, their end markers lost, and the next packet
+       merged with stale bytes; a dead lane stops merging without an error.
+     - serious
+     - Bounded wait of 8 core cycles and a high-water mark; on either, all lanes drain to their end markers and the
+       packet ends with ``lane_error``; the buffer keeps its last entry for an end marker.
+     - ``lanes``: sync error on each lane, dead lane, HS-active lost mid-packet, each followed by a good packet
+   * - 6
+     - At 4.0 ns core_clk insertion the ``trig_out`` register misses its 5.0 ns output budget by 0.5 ns at ss.
+     - serious
+     - The core_clk tree is planned for at most 3.5 ns at ss; the clock script reports insertion at the port
+       registers.
+     - setup at ss on ``trig_out`` and ``axis_*`` after clock tree synthesis
+   * - 7
+     - The fclk domain holds about 900 flops with the buffer storage, not the few hundred planned.
+     - minor
+     - The buffer storage sits beside the capture region inside the fclk tree's reach; the tree is sized for it.
+     - fclk insertion and spread in the lane report
+   * - 8
+     - Two index macros in a column with the third beside them need 1,010 um west of the ring, where about 974 um
+       remain.
+     - minor
+     - One column of three at the south end of the west edge, lane pins above it.
+     - floorplan check script
+   * - 9
+     - Lane 3 stays silent for packet A. The drain after the wait takes lane 3's bytes of packet B up to B's end
+       marker, B's other lanes then start another drain that needs C's marker, and every later packet is lost.
+     - serious
+     - Every lane writes exactly one end marker per group burst, a silent one if it had no burst, so a drain always
+       stops at the same packet on all lanes.
+     - ``lanes``: one lane silent for packet A only
+   * - 10
+     - After 300 whole 1,920-byte lines the index holds 256 entries but the ring only the last 8 lines, so readout
+       sends about 248 headers with other lines' data and no error.
+     - serious
+     - Capture retires the oldest record before overwriting any of its words, limits a record to the ring, and
+       never retires the record under readout; readout sends live records only.
+     - ``capture``: index and ring wrap with long lines
+   * - 11
+     - An APB reset alone, falling while the core decodes the held address and data, clears them inside the core's
+       setup window and can write a wrong register or part of one.
+     - serious
+     - Held address and data have no reset and change only while the handshake is idle; the core samples them once
+       and performs the access whole. The lane buffers' write pointer is never reset asynchronously either.
+     - ``resets``: APB reset at every phase of a write, register contents checked after
+   * - 12
+     - The 96-bit index entry has no room for the stored length, so readout would derive it from the header's word
+       count and send other packets' bytes after a short burst or a bad header.
+     - serious
+     - Ring word 0 of each record holds the stored byte count and status, written when the packet ends; readout takes
+       the length from it.
+     - ``capture``: short bursts and uncorrectable headers read out with their stored length
+   * - 13
+     - Two units of the current level fire on one word with different level actions; the plan gives no order, and an
+       AND-OR of the targets would make two levels current.
+     - serious
+     - The lowest numbered firing unit with a level action decides; any trigger action takes effect.
+     - ``sequencer``: every combination of simultaneous fires
