@@ -134,8 +134,9 @@ are sent least significant bit first, so the byte 0xB8 appears on the line as 0,
 
 ``lane_hs_active[n]`` changes only on rising edges of fclk. The value sampled on a rising edge covers the nibble of
 that edge and the nibble of the following falling edge. A lane burst is a run of rising edges with the flag high.
-Within its burst a lane carries any number of zero bits (the HS-zero leader), then the sync byte 0xB8 at any bit
-offset, then its bytes of the packet. The burst ends after the lane's last byte; bits after the last whole byte and
+Within its burst a lane carries 0 to 16 zero bits (the HS-zero leader), then the sync byte 0xB8 at any bit offset,
+then its bytes of the packet. A sync byte counts only if every bit of the burst before it is 0, so a damaged sync
+byte is never found later in the packet's own bytes. The burst ends after the lane's last byte; bits after the last whole byte and
 before the flag falls are ignored.
 
 The packet bytes are distributed over the lanes in turn, byte k on lane k mod 4. One burst carries one packet. The
@@ -143,7 +144,8 @@ lane bursts of one packet overlap in time; a group burst is the time from the fi
 four flags are low again. Lanes may start up to four fclk cycles apart (lane skew). At least two fclk cycles with all
 four flags low separate two group bursts.
 
-A lane that has not found the sync byte by the end of its burst contributes no bytes. A lane whose flag does not
+A lane that has not found the sync byte by the end of its burst contributes no bytes, and the packet gets
+``lane_error``. A lane whose flag does not
 rise during a group burst is silent for that packet. A lane whose flag falls and rises again within one group burst
 contributes only the bytes of its first burst.
 
@@ -767,7 +769,8 @@ Resets
 
 Each domain has its own reset. A reset asserts asynchronously and is released through a synchronizer in its domain.
 Every reset must be held low for at least 400 ns (20 apb_clk cycles) with all three clocks running, which covers
-the synchronizers and the clear handshakes between domains. While a domain is in reset, its ports accept no
+the synchronizers and the clear handshakes between domains. Shorter pulses are outside the specification: a core
+reset pulse of under one core cycle, for example, can end the lane clear on the previous handshake's acknowledge. While a domain is in reset, its ports accept no
 transfer.
 
 .. list-table::

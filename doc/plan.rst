@@ -55,7 +55,11 @@ matter:
   clearing. It says that the lane side has lost its state.
 - ``rd_clear`` (core side) is set asynchronously by the core domain reset, and set while ``wr_request`` is seen. It
   is cleared when the core domain is out of reset, ``wr_request`` is seen low and ``wr_ack`` is seen high.
-- ``wr_ack`` (fclk side) follows ``rd_clear`` as seen on the fclk side.
+- ``wr_ack`` (fclk side) follows ``wr_clear`` one cycle later, so it rises on the edge on which the write pointers
+  reach 0.
+
+``wr_clear`` and ``wr_ack`` have no reset. An fclk reset therefore leaves the write pointers alone until the core
+side has seen the request and stopped reading.
 
 ``wr_clear`` is ``rd_clear`` as seen on the fclk side. While it is high, every lane capture is held idle and every
 buffer's write pointer is 0. While ``rd_clear`` is high, every read pointer is 0, the buffers read as empty and the
@@ -155,7 +159,9 @@ A rising-edge flop and a falling-edge flop sample each lane's nibble, and the HS
 edge. On each rising edge the two nibbles of the past cycle form one 8-bit chunk, the rising-edge nibble in the low
 bits, qualified by the flag sampled with its rising nibble. The current chunk and the one before form a 16-bit
 window, the older chunk in the low bits. The sync byte is searched at window offsets 1 to 8 (bits o+7 to o), the
-lowest offset first; offsets 1 to 7 need both chunks in the burst, offset 8 only the current one. Once found, the
+lowest offset first; offsets 1 to 7 need both chunks in the burst, offset 8 only the current one. A match counts only
+while every earlier bit of the burst is 0, which a flag kept from chunk to chunk and the window bits below the offset
+decide. Once found, the
 offset is held and each following chunk in the burst gives one byte, window bits o+7 to o, so every byte contains at
 least one bit of the current chunk and the last byte leaves with the last chunk of the burst.
 
