@@ -1,0 +1,1869 @@
+// Self-checking top-level testbench of Honfleur-CTE
+`timescale 1ns / 1ps
+
+module honfleur_cte_tb;
+  import cte_model::*;
+
+  // run selection
+  string test_name;
+  int unsigned seed;
+  real core_period;
+  real fclk_half;
+  real fclk_quarter;
+
+  // clocks and resets
+  logic fclk = 0;
+  logic core_clk = 0;
+  logic apb_clk = 0;
+  logic fclk_rst_n;
+  logic core_rst_n;
+  logic apb_rst_n;
+
+  // ports
+  logic [15:0] lane_data = 16'h0;
+  logic [3:0] lane_hs_active = 4'h0;
+  logic apb_psel = 0;
+  logic apb_penable = 0;
+  logic apb_pwrite = 0;
+  logic [11:0] apb_paddr = 12'h0;
+  logic [31:0] apb_pwdata = 32'h0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic [31:0] axis_tdata;
+  logic [3:0] axis_tkeep;
+  logic axis_tlast;
+  logic axis_tvalid;
+  logic axis_tready = 1;
+  logic trig_out;
+  logic [7:0] scan_out;
+
+  honfleur_cte dut (
+    .fclk           (fclk),
+    .fclk_rst_n     (fclk_rst_n),
+    .lane_data      (lane_data),
+    .lane_hs_active (lane_hs_active),
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .apb_clk        (apb_clk),
+    .apb_rst_n      (apb_rst_n),
+    .apb_psel       (apb_psel),
+    .apb_penable    (apb_penable),
+    .apb_pwrite     (apb_pwrite),
+    .apb_paddr      (apb_paddr),
+    .apb_pwdata     (apb_pwdata),
+    .apb_prdata     (apb_prdata),
+    .apb_pready     (apb_pready),
+    .apb_pslverr    (apb_pslverr),
+    .axis_tdata     (axis_tdata),
+    .axis_tkeep     (axis_tkeep),
+    .axis_tlast     (axis_tlast),
+    .axis_tvalid    (axis_tvalid),
+    .axis_tready    (axis_tready),
+    .trig_out       (trig_out),
+    .test_mode      (1'b0),
+    .scan_en        (1'b0),
+    .scan_in        (8'h00),
+    .scan_out       (scan_out)
+  );
+
+  // shared state
+  cte_random random;
+  cte_random idle_random;
+  cte_chip model;
+  int levels;
+  int errors = 0;
+  int packet_id = 0;
+  lane_cycle_t lane_queue [$];
+  real packet_start [int];
+  longint unsigned packet_timestamp [int];
+  real core_release_time = 0;
+
+  // error reporting
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL at %0.1f ns: %s", $realtime, message);
+    if (errors >= 40) begin
+      $display("BENCH FAIL: too many errors");
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0.1f ns] %s", $realtime, message);
+  endfunction
+
+  // resets asserted from the start, as an edge so that asynchronous resets act
+  initial begin
+    fclk_rst_n = 1;
+    core_rst_n = 1;
+    apb_rst_n = 1;
+    #0.1;
+    fclk_rst_n = 0;
+    core_rst_n = 0;
+    apb_rst_n = 0;
+  end
+
+  // clocks, mutually asynchronous
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 10.0;
+    fclk_half = FCLK_PERIOD_NS / 2.0;
+    fclk_quarter = FCLK_PERIOD_NS / 4.0;
+  end
+
+  initial begin
+    #1.3;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #3.7;
+    forever #(fclk_half) fclk = ~fclk;
+  end
+
+  initial begin
+    #6.1;
+    forever #10.0 apb_clk = ~apb_clk;
+  end
+
+  // core cycle count since the core reset port rose
+  always @(posedge core_rst_n)
+    core_release_time = $realtime;
+
+  // lane driver: nibbles change midway between fclk edges
+  initial begin : lane_driver
+    lane_cycle_t entry;
+    idle_random = new(32'h5EED_0001);
+    forever begin
+      @(negedge fclk);
+      #(fclk_quarter);
+      if (lane_queue.size() > 0) begin
+        entry = lane_queue.pop_front();
+      end else begin
+        entry.hs = 4'h0;
+        entry.chunk = idle_random.next();
+        entry.packet = -1;
+        entry.cycle = 0;
+      end
+      lane_hs_active = entry.hs;
+      for (int l = 0; l < 4; l++)
+        lane_data[4 * l +: 4] = entry.chunk[8 * l +: 4];
+      @(posedge fclk);
+      if (entry.packet >= 0 && entry.cycle == 0)
+        packet_start[entry.packet] = $realtime;
+      #(fclk_quarter);
+      for (int l = 0; l < 4; l++)
+        lane_data[4 * l +: 4] = entry.chunk[8 * l + 4 +: 4];
+    end
+  end
+
+  // time of the fclk edge that samples the last nibble of merged word m
+  function automatic real word_time(cte_packet packet, int m);
+    int cycle;
+    int half;
+    packet.word_last_edge(m, cycle, half);
+    return packet_start[packet.id] + cycle * FCLK_PERIOD_NS + half * fclk_half;
+  endfunction
+
+  // APB master
+  task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] wdata,
+                            output bit [31:0] rdata, output bit error, output bit aborted);
+    int waits = 0;
+    aborted = 0;
+    error = 0;
+    rdata = 32'h0;
+    @(posedge apb_clk);
+    #1;
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = wdata;
+    @(posedge apb_clk);
+    #1;
+    apb_penable = 1;
+    forever begin
+      @(posedge apb_clk);
+      if (!apb_rst_n) begin
+        aborted = 1;
+        break;
+      end
+      if (apb_pready === 1'b1)
+        break;
+      waits++;
+      if (waits > 200) begin
+        fail($sformatf("APB access to 0x%03h never completed", address));
+        aborted = 1;
+        break;
+      end
+    end
+    rdata = apb_prdata;
+    error = apb_pslverr;
+    #1;
+    apb_psel = 0;
+    apb_penable = 0;
+  endtask
+
+  task automatic reg_write(bit [11:0] address, bit [31:0] data);
+    bit [31:0] rdata;
+    bit error;
+    bit aborted;
+    apb_access(1, address, data, rdata, error, aborted);
+    if (error || aborted)
+      fail($sformatf("write 0x%08h to 0x%03h: pslverr %0d aborted %0d", data, address, error, aborted));
+    model.write(address, data);
+  endtask
+
+  task automatic reg_read(bit [11:0] address, output bit [31:0] data);
+    bit error;
+    bit aborted;
+    apb_access(0, address, 32'h0, data, error, aborted);
+    if (error || aborted)
+      fail($sformatf("read of 0x%03h: pslverr %0d aborted %0d", address, error, aborted));
+  endtask
+
+  task automatic reg_expect(bit [11:0] address, bit [31:0] expected, string what);
+    bit [31:0] data;
+    reg_read(address, data);
+    if (data !== expected)
+      fail($sformatf("%s (0x%03h) reads 0x%08h, expected 0x%08h", what, address, data, expected));
+  endtask
+
+  function automatic bit [11:0] pu_address(int unit, int register_index);
+    return REG_PU_BASE + 12'(32 * unit + 4 * register_index);
+  endfunction
+
+  function automatic bit [11:0] ic_address(int ic_index, int register_index);
+    return REG_IC_BASE + 12'(32 * ic_index + 4 * register_index);
+  endfunction
+
+  function automatic bit [31:0] pu_config(int offset, bit payload, int action, bit trigger, int goto_level);
+    return 32'(offset & 16'h3FFF) | (32'h1 << 16) | (32'(payload) << 17) | (32'(action & 3) << 18)
+           | (32'(trigger) << 20) | (32'(goto_level & 31) << 24);
+  endfunction
+
+  // writes only what differs from the register's present value
+  task automatic pu_program(int unit, bit [31:0] hdr_value, bit [31:0] hdr_mask, bit [31:0] pay_value,
+                            bit [31:0] pay_mask, bit [31:0] cfg, bit [15:0] target);
+    if (model.pu_cfg[unit] != 0)
+      reg_write(pu_address(unit, PU_CFG), 0);
+    if (model.pu_hdr_value[unit] != hdr_value)
+      reg_write(pu_address(unit, PU_HDR_VALUE), hdr_value);
+    if (model.pu_hdr_mask[unit] != hdr_mask)
+      reg_write(pu_address(unit, PU_HDR_MASK), hdr_mask);
+    if (model.pu_pay_value[unit] != pay_value)
+      reg_write(pu_address(unit, PU_PAY_VALUE), pay_value);
+    if (model.pu_pay_mask[unit] != pay_mask)
+      reg_write(pu_address(unit, PU_PAY_MASK), pay_mask);
+    if (model.pu_target[unit] != target)
+      reg_write(pu_address(unit, PU_COUNT), 32'(target));
+    reg_write(pu_address(unit, PU_CFG), cfg);
+  endtask
+
+  // the APB side in reset completes nothing
+  always @(posedge apb_clk)
+    if (apb_rst_n === 1'b0 && apb_pready === 1'b1)
+      fail("apb_pready high while apb_rst_n is low");
+
+  // readout side: tready patterns
+  int ready_mode = 0;
+  int ready_percent = 100;
+
+  initial begin : ready_driver
+    cte_random ready_random;
+    int stall;
+    ready_random = new(32'h5EED_0002);
+    stall = 0;
+    forever begin
+      @(posedge core_clk);
+      #1;
+      case (ready_mode)
+        0: axis_tready = 1;
+        1: axis_tready = int'(ready_random.next() % 100) < ready_percent;
+        2: begin
+          if (stall > 0) begin
+            stall--;
+            axis_tready = 0;
+          end else begin
+            axis_tready = 1;
+            if (ready_random.chance(2))
+              stall = ready_random.range(50, 600);
+          end
+        end
+        default: axis_tready = 0;
+      endcase
+    end
+  end
+
+  // scoreboard of readout frames against the model's records
+  bit [31:0] frame_data [$];
+  bit [3:0] frame_keep [$];
+  int frames_seen = 0;
+  int sb_next = 0;
+  bit sb_allow_skip = 0;
+  bit sb_drop_possible = 0;
+  bit sb_resync = 0;
+  int sb_shift = 0;
+  int sb_skipped = 0;
+  int sb_overflow = 0;
+  longint unsigned sb_words_ok = 0;
+  longint unsigned sb_last_timestamp = 0;
+  bit sb_timestamp_valid = 0;
+  int sb_timestamp_low = 1000;
+  int sb_timestamp_high = -1000;
+  bit [31:0] previous_data;
+  bit [3:0] previous_keep;
+  bit previous_last;
+  bit previous_valid = 0;
+  bit previous_ready = 0;
+
+  function automatic void describe(cte_packet packet);
+    $display("  packet %0d: %0d bytes, DI 0x%02h, skew %0d %0d %0d %0d, leader %0d %0d %0d %0d, sent at %0.1f ns",
+             packet.id, packet.bytes.size(), packet.bytes[0], packet.skew[0], packet.skew[1], packet.skew[2],
+             packet.skew[3], packet.leader[0], packet.leader[1], packet.leader[2], packet.leader[3],
+             packet_start.exists(packet.id) ? packet_start[packet.id] : -1.0);
+  endfunction
+
+  function automatic string compare_frame(cte_record record, bit check_address);
+    int count = int'(frame_data[3][15:0]);
+    bit [7:0] status = frame_data[3][23:16];
+    bit [7:0] expected_status = record.status;
+    cte_packet packet = record.packet;
+    int beats = frame_data.size();
+    int address = int'(frame_data[1][11:0]);
+    bit [3:0] index_status = frame_data[1][15:12];
+    bit [3:0] expected_index;
+    if (frame_data[3][31:24] != 0)
+      return $sformatf("ring word 0 bits 31:24 are 0x%02h", frame_data[3][31:24]);
+    if (beats != 4 + (count + 3) / 4)
+      return $sformatf("%0d beats for a byte count of %0d", beats, count);
+    if (record.optional) begin
+      if (count > packet.bytes.size())
+        return $sformatf("optional record holds %0d bytes of %0d", count, packet.bytes.size());
+      if (!status[ST_LANE_ERROR] && (count != record.stored || status != expected_status))
+        return $sformatf("optional record without lane_error: count %0d status 0x%02h", count, status);
+    end else if (record.loose) begin
+      if (count < packet.delivered_min || count > packet.delivered_max)
+        return $sformatf("count %0d outside %0d to %0d", count, packet.delivered_min, packet.delivered_max);
+      if ((status & 8'hF3) != (expected_status & 8'hF3))
+        return $sformatf("status 0x%02h, expected 0x%02h (bits 2 and 3 not checked)", status, expected_status);
+    end else if (status[ST_OVERFLOW] && sb_allow_skip) begin
+      if (count >= record.stored)
+        return $sformatf("overflow record of %0d bytes, packet stores %0d", count, record.stored);
+      if ((status & 8'hBF) != expected_status)
+        return $sformatf("overflow record status 0x%02h, expected 0x%02h", status, expected_status);
+    end else begin
+      if (count != record.stored)
+        return $sformatf("count %0d, expected %0d", count, record.stored);
+      if (status != expected_status)
+        return $sformatf("status 0x%02h, expected 0x%02h", status, expected_status);
+    end
+    for (int i = 0; i < count; i++)
+      if (frame_data[4 + i / 4][8 * (i % 4) +: 8] != packet.bytes[i])
+        return $sformatf("byte %0d is 0x%02h, expected 0x%02h", i, frame_data[4 + i / 4][8 * (i % 4) +: 8],
+                         packet.bytes[i]);
+    for (int b = 0; b < beats; b++) begin
+      bit [3:0] keep = 4'hF;
+      if (b == beats - 1 && b >= 4 && count % 4 != 0)
+        keep = 4'((1 << (count % 4)) - 1);
+      if (frame_keep[b] != keep)
+        return $sformatf("beat %0d tkeep 0x%0h, expected 0x%0h", b, frame_keep[b], keep);
+    end
+    expected_index = {status[ST_LANE_ERROR] | status[ST_LENGTH_ERROR], status[ST_CRC_ERROR], status[ST_ECC_ERROR],
+                      status[ST_ECC_CORRECTED]};
+    if (index_status != expected_index)
+      return $sformatf("index status 0x%0h, ring status 0x%02h", index_status, status);
+    if (count == 0 && frame_data[2] != 0)
+      return $sformatf("header 0x%08h of a record with no bytes", frame_data[2]);
+    if (count >= 4 && !status[ST_ECC_ERROR] && !record.optional && frame_data[2] != record.header)
+      return $sformatf("header 0x%08h, expected 0x%08h", frame_data[2], record.header);
+    if (check_address && !record.optional && (address - record.address - sb_shift) % RING_WORDS != 0)
+      return $sformatf("ring address 0x%03h, expected 0x%03h", address, (record.address + sb_shift) % RING_WORDS);
+    return "";
+  endfunction
+
+  function automatic void check_frame();
+    int found = -1;
+    string why;
+    string first_why = "";
+    int first_index = -1;
+    longint unsigned timestamp = {frame_data[1][31:16], frame_data[0]};
+    frames_seen++;
+    if (frame_data.size() < 4) begin
+      fail($sformatf("frame of %0d beats", frame_data.size()));
+      return;
+    end
+    for (int i = sb_next; i < model.records.size() && i < sb_next + 400; i++) begin
+      why = compare_frame(model.records[i], !sb_resync && !(sb_drop_possible && i > sb_next));
+      if (why == "") begin
+        found = i;
+        break;
+      end
+      if (first_index < 0) begin
+        first_index = i;
+        first_why = why;
+      end
+      if (!model.records[i].optional && !sb_allow_skip)
+        break;
+    end
+    if (found < 0) begin
+      if (first_index < 0) begin
+        fail($sformatf("unexpected frame, count %0d status 0x%02h address 0x%03h, no record expected",
+                       frame_data[3][15:0], frame_data[3][23:16], frame_data[1][11:0]));
+        return;
+      end
+      fail($sformatf("frame (count %0d, status 0x%02h) against record of packet %0d: %s", frame_data[3][15:0],
+                     frame_data[3][23:16], model.records[first_index].packet.id, first_why));
+      describe(model.records[first_index].packet);
+
+      // a later record that matches shows which ones went missing
+      for (int i = first_index + 1; i < model.records.size() && i < first_index + 400; i++)
+        if (compare_frame(model.records[i], 0) == "") begin
+          fail($sformatf("records of packets %0d to %0d are missing", model.records[first_index].packet.id,
+                         model.records[i - 1].packet.id));
+          found = i;
+          break;
+        end
+      if (found < 0)
+        return;
+    end
+    for (int i = sb_next; i < found; i++) begin
+      if (!model.records[i].optional)
+        sb_skipped++;
+      if (!model.records[i].optional && sb_drop_possible || model.records[i].optional)
+        sb_resync = 1;
+    end
+    sb_next = found + 1;
+    begin
+      cte_record record = model.records[found];
+      real header_time;
+      int offset;
+      if (record.optional) begin
+        sb_resync = 1;
+      end else if (sb_resync) begin
+        sb_shift = (int'(frame_data[1][11:0]) - record.address + RING_WORDS) % RING_WORDS;
+        sb_resync = 0;
+      end
+      if (record.loose || frame_data[3][16 + ST_OVERFLOW])
+        sb_shift += 1 + (int'(frame_data[3][15:0]) + 3) / 4 - record.words;
+      if (frame_data[3][16 + ST_OVERFLOW])
+        sb_overflow++;
+      if (sb_timestamp_valid && timestamp <= sb_last_timestamp)
+        fail($sformatf("timestamp %0d not after the previous %0d", timestamp, sb_last_timestamp));
+      sb_last_timestamp = timestamp;
+      sb_timestamp_valid = 1;
+      packet_timestamp[record.packet.id] = timestamp;
+      if (frame_data[3][15:0] >= 4 && packet_start.exists(record.packet.id)) begin
+        header_time = word_time(record.packet, 0);
+        offset = int'(timestamp) - int'((header_time - core_release_time) / core_period);
+        if (offset < sb_timestamp_low)
+          sb_timestamp_low = offset;
+        if (offset > sb_timestamp_high)
+          sb_timestamp_high = offset;
+        if (offset < 2 || offset > 30)
+          fail($sformatf("timestamp %0d of packet %0d is %0d cycles after its header word at the pins",
+                         timestamp, record.packet.id, offset));
+      end
+      if (!record.optional && !record.loose && frame_data[3][23:16] == record.status
+          && record.stored == record.packet.delivered)
+        sb_words_ok += record.packet.merged_words;
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      if (axis_tvalid !== 1'b0)
+        fail("axis_tvalid is not low while the core is in reset");
+      frame_data.delete();
+      frame_keep.delete();
+      previous_valid = 0;
+    end else begin
+      if (previous_valid && !previous_ready) begin
+        if (axis_tvalid !== 1'b1)
+          fail("axis_tvalid fell before axis_tready");
+        else if (axis_tdata !== previous_data || axis_tkeep !== previous_keep || axis_tlast !== previous_last)
+          fail("beat changed while axis_tvalid waited for axis_tready");
+      end
+      if (axis_tvalid === 1'b1 && axis_tready) begin
+        frame_data.push_back(axis_tdata);
+        frame_keep.push_back(axis_tkeep);
+        if (axis_tlast) begin
+          check_frame();
+          frame_data.delete();
+          frame_keep.delete();
+        end
+      end
+      previous_valid = axis_tvalid === 1'b1;
+      previous_ready = axis_tready;
+      previous_data = axis_tdata;
+      previous_keep = axis_tkeep;
+      previous_last = axis_tlast;
+    end
+  end
+
+  // trigger pulses against the model's trigger events
+  int triggers_seen = 0;
+  int latency_max = 0;
+  bit trigger_check = 1;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && trig_out === 1'b1) begin
+      real raised;
+      raised = $realtime - core_period;
+      if (!trigger_check) begin
+        triggers_seen++;
+      end else if (triggers_seen >= model.triggers.size()) begin
+        fail($sformatf("trigger pulse %0d, but the model expects %0d", triggers_seen + 1, model.triggers.size()));
+        triggers_seen++;
+      end else begin
+        trigger_t expected;
+        cte_packet packet;
+        real latency;
+        int cycles;
+        expected = model.triggers[triggers_seen];
+        packet = model.history[0];
+        foreach (model.history[i])
+          if (model.history[i].id == expected.packet)
+            packet = model.history[i];
+        if (!packet_start.exists(packet.id)) begin
+          fail($sformatf("trigger for packet %0d before the packet was sent", packet.id));
+        end else begin
+          latency = (raised - word_time(packet, expected.word)) / core_period;
+          cycles = int'($ceil(latency));
+          if (cycles > latency_max)
+            latency_max = cycles;
+          if (latency < 4.0 || cycles > 18)
+            fail($sformatf("trigger on packet %0d word %0d after %0.2f core cycles", packet.id, expected.word,
+                           latency));
+        end
+        triggers_seen++;
+      end
+    end
+  end
+
+  // traffic helpers
+  function automatic cte_packet new_packet();
+    cte_packet packet = new(packet_id);
+    packet_id++;
+    return packet;
+  endfunction
+
+  function automatic void header_bytes(cte_packet packet, bit [7:0] di, bit [15:0] word_count);
+    bit [23:0] data = {word_count, di};
+    packet.bytes.push_back(di);
+    packet.bytes.push_back(word_count[7:0]);
+    packet.bytes.push_back(word_count[15:8]);
+    packet.bytes.push_back({2'b00, ecc_parity(data)});
+  endfunction
+
+  function automatic cte_packet long_packet(bit [7:0] di, int word_count);
+    cte_packet packet = new_packet();
+    bit [15:0] crc;
+    header_bytes(packet, di, 16'(word_count));
+    for (int i = 0; i < word_count; i++)
+      packet.bytes.push_back(random.next() & 8'hFF);
+    crc = crc16(packet.bytes, 4, word_count);
+    packet.bytes.push_back(crc[7:0]);
+    packet.bytes.push_back(crc[15:8]);
+    return packet;
+  endfunction
+
+  function automatic cte_packet short_packet(bit [7:0] di, bit [15:0] data);
+    cte_packet packet = new_packet();
+    header_bytes(packet, di, data);
+    return packet;
+  endfunction
+
+  // lanes start at most four fclk cycles apart, counted at their sync bytes
+  function automatic void clamp_lanes(cte_packet packet);
+    int earliest = 1000;
+    for (int l = 0; l < 4; l++)
+      if (8 * packet.skew[l] + packet.leader[l] < earliest)
+        earliest = 8 * packet.skew[l] + packet.leader[l];
+    for (int l = 0; l < 4; l++)
+      while (8 * packet.skew[l] + packet.leader[l] > earliest + 39)
+        packet.leader[l]--;
+
+    // the lane bursts of one packet overlap, so short packets get less skew
+    begin
+      int order [$];
+      int reach;
+      for (int l = 0; l < 4; l++)
+        order.push_back(l);
+      order.sort() with (packet.skew[item]);
+      reach = 0;
+      foreach (order[i]) begin
+        int l = order[i];
+        int last;
+        if (i > 0 && packet.skew[l] > reach)
+          packet.skew[l] = reach;
+        last = packet.skew[l] + (packet.leader[l] + 8 + 8 * packet.lane_bytes(l) + 7) / 8;
+        if (last > reach)
+          reach = last;
+      end
+    end
+  endfunction
+
+  function automatic void random_lanes(cte_packet packet, int max_skew, int max_leader);
+    for (int l = 0; l < 4; l++) begin
+      packet.skew[l] = random.range(0, max_skew);
+      packet.leader[l] = random.range(0, max_leader);
+    end
+    clamp_lanes(packet);
+  endfunction
+
+  // hand a packet to the model and the lanes
+  function automatic void send(cte_packet packet);
+    model.add_packet(packet);
+    build_lanes(packet, random, lane_queue);
+  endfunction
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_lanes_idle();
+    int guard = 0;
+    while (lane_queue.size() > 0) begin
+      @(posedge fclk);
+      guard++;
+      if (guard > 400000) begin
+        fail("lane queue never drained");
+        break;
+      end
+    end
+    wait_core(60);
+  endtask
+
+  // wait until readout has sent every expected record
+  task automatic wait_readout(int limit_cycles);
+    int quiet = 0;
+    int cycles = 0;
+    while (quiet < 40) begin
+      @(posedge core_clk);
+      cycles++;
+      if (axis_tvalid === 1'b1 || frame_data.size() != 0)
+        quiet = 0;
+      else
+        quiet++;
+      if (cycles > limit_cycles) begin
+        fail("readout did not go quiet");
+        break;
+      end
+    end
+  endtask
+
+  task automatic expect_all_read(string phase);
+    int missing = 0;
+    for (int i = sb_next; i < model.records.size(); i++)
+      if (!model.records[i].optional)
+        missing++;
+    if (sb_allow_skip)
+      sb_skipped += missing;
+    else if (missing != 0)
+      fail($sformatf("%s: %0d expected records were never read out (next is packet %0d)", phase, missing,
+                     model.records[sb_next].packet.id));
+    sb_next = model.records.size();
+  endtask
+
+  task automatic expect_triggers(string phase);
+    if (triggers_seen != model.triggers.size())
+      fail($sformatf("%s: %0d trigger pulses, model expects %0d", phase, triggers_seen, model.triggers.size()));
+  endtask
+
+  task automatic check_counters(string phase);
+    reg_expect(REG_PKT_COUNT, 32'(model.pkt_count), {phase, ": PKT_COUNT"});
+    reg_expect(REG_STORED_COUNT, 32'(model.stored_count), {phase, ": STORED_COUNT"});
+    reg_expect(REG_CRC_ERR_COUNT, 32'(model.crc_count), {phase, ": CRC_ERR_COUNT"});
+    reg_expect(REG_ECC_ERR_COUNT, 32'(model.ecc_error_count), {phase, ": ECC_ERR_COUNT"});
+    reg_expect(REG_ECC_FIX_COUNT, 32'(model.ecc_fix_count), {phase, ": ECC_FIX_COUNT"});
+    reg_expect(REG_LANE_ERR_COUNT, 32'(model.lane_count), {phase, ": LANE_ERR_COUNT"});
+    reg_expect(REG_TRIG_COUNT, 32'(model.trig_count > 16'hFFFF ? 16'hFFFF : model.trig_count),
+               {phase, ": TRIG_COUNT"});
+  endtask
+
+  task automatic check_sequencer(string phase);
+    bit [31:0] data;
+    reg_read(REG_STATUS, data);
+    if (data[4:0] != 5'(model.level))
+      fail($sformatf("%s: STATUS level %0d, expected %0d", phase, data[4:0], model.level));
+    if (data[8] != model.triggered)
+      fail($sformatf("%s: STATUS.triggered %0d, expected %0d", phase, data[8], model.triggered));
+    if (data[13:12] != 2'(model.capture_state))
+      fail($sformatf("%s: capture state %0d, expected %0d", phase, data[13:12], model.capture_state));
+    for (int u = 0; u < model.units; u++)
+      if (model.pu_cfg[u][16] || model.pu_count[u] != 0)
+        reg_expect(pu_address(u, PU_EVENTS), model.pu_count[u], $sformatf("%s: unit %0d EVENTS", phase, u));
+  endtask
+
+  // clear every counter on both sides
+  task automatic clear_counters();
+    reg_write(REG_PKT_COUNT, 0);
+    reg_write(REG_STORED_COUNT, 0);
+    reg_write(REG_DROPPED_COUNT, 0);
+    reg_write(REG_RETIRED_COUNT, 0);
+    reg_write(REG_CRC_ERR_COUNT, 0);
+    reg_write(REG_ECC_ERR_COUNT, 0);
+    reg_write(REG_ECC_FIX_COUNT, 0);
+    reg_write(REG_LANE_ERR_COUNT, 0);
+    reg_write(REG_TRIG_COUNT, 0);
+    model.clear_counters();
+  endtask
+
+  task automatic wait_lanes_ready();
+    bit [31:0] data;
+    int guard = 0;
+    do begin
+      reg_read(REG_STATUS, data);
+      guard++;
+      if (guard > 200) begin
+        fail("STATUS.lanes_ready never set");
+        break;
+      end
+    end while (!data[16]);
+  endtask
+
+  // all three resets together, then the model's reset state
+  task automatic reset_all();
+    #3.3;
+    fclk_rst_n = 0;
+    core_rst_n = 0;
+    apb_rst_n = 0;
+    #500;
+    fclk_rst_n = 1;
+    #7.1;
+    core_rst_n = 1;
+    #3.9;
+    apb_rst_n = 1;
+    wait_core(8);
+    model.reset();
+    sb_next = 0;
+    triggers_seen = 0;
+    sb_timestamp_valid = 0;
+    sb_resync = 0;
+    sb_shift = 0;
+    wait_lanes_ready();
+  endtask
+
+  // interval checkers from the timestamps that readout delivered
+  task automatic check_intervals(string phase);
+    for (int c = 0; c < 16; c++) begin
+      bit have_start = 0;
+      longint unsigned start_time = 0;
+      longint unsigned last = 0;
+      int violations = 0;
+      bit known = 1;
+      bit [7:0] start_value = model.ic_match[c][7:0];
+      bit [7:0] start_mask = model.ic_match[c][15:8];
+      bit [7:0] end_value = model.ic_match[c][23:16];
+      bit [7:0] end_mask = model.ic_match[c][31:24];
+      if (!model.ic_ctrl[c][0])
+        continue;
+      foreach (model.history[i]) begin
+        cte_packet packet = model.history[i];
+        bit [7:0] di = packet.check.header[7:0];
+        longint unsigned time_stamp;
+        if (packet.optional || !packet.check.usable || packet.delivered < 4 || packet.silent != 0
+            || packet.bad_sync != 0)
+          continue;
+        if (!packet_timestamp.exists(packet.id)) begin
+          known = 0;
+          break;
+        end
+        time_stamp = packet_timestamp[packet.id];
+        if (have_start && ((di ^ end_value) & end_mask) == 0) begin
+          longint unsigned interval = time_stamp - start_time;
+          if (interval > 64'hFFFF_FFFF)
+            interval = 64'hFFFF_FFFF;
+          last = interval;
+          if ((interval < model.ic_min[c] || interval > model.ic_max[c]) && violations < 16'hFFFF)
+            violations++;
+        end
+        if (((di ^ start_value) & start_mask) == 0) begin
+          have_start = 1;
+          start_time = time_stamp;
+        end
+      end
+      if (!known) begin
+        fail($sformatf("%s: checker %0d cannot be checked, a packet was not read out", phase, c));
+        continue;
+      end
+      reg_expect(ic_address(c, IC_LAST), 32'(last), $sformatf("%s: checker %0d LAST", phase, c));
+      reg_expect(ic_address(c, IC_VIOLATIONS), 32'(violations), $sformatf("%s: checker %0d VIOLATIONS", phase, c));
+    end
+  endtask
+
+  int programmed_units [$];
+
+  task automatic start_run();
+    bit [31:0] id;
+    reset_all();
+    reg_read(REG_ID, id);
+    if (id[31:8] != 24'h435445)
+      fail($sformatf("ID reads 0x%08h", id));
+    levels = int'(id[7:0]);
+    if (levels < 7 || levels > 18) begin
+      fail($sformatf("ID gives %0d levels", levels));
+      levels = 16;
+    end
+    model = new(levels);
+    note($sformatf("run %s, seed %0d, %0d levels", test_name, seed, levels));
+  endtask
+
+  task automatic capture_setup(bit [17:0] filter, bit [13:0] limit, bit [15:0] post, bit [2:0] control);
+    reg_write(REG_CAP_FILTER, 32'(filter));
+    reg_write(REG_CAP_TRUNC, 32'(limit));
+    reg_write(REG_CAP_POST, 32'(post));
+    reg_write(REG_CTRL, 32'(control));
+  endtask
+
+  // traffic drained, every expected record read out and checked
+  task automatic settle(string phase);
+    wait_lanes_idle();
+    wait_readout(200000);
+    if (model.readout_enable)
+      expect_all_read(phase);
+    expect_triggers(phase);
+  endtask
+
+  task automatic disable_units();
+    foreach (programmed_units[i])
+      reg_write(pu_address(programmed_units[i], PU_CFG), 0);
+    programmed_units.delete();
+  endtask
+
+  task automatic program_unit(int unit, bit [31:0] hdr_value, bit [31:0] hdr_mask, bit [31:0] pay_value,
+                              bit [31:0] pay_mask, bit [31:0] cfg, bit [15:0] target);
+    pu_program(unit, hdr_value, hdr_mask, pay_value, pay_mask, cfg, target);
+    programmed_units.push_back(unit);
+  endtask
+
+  // sustained workload at full lane rate
+
+  task automatic test_workload();
+    longint unsigned offered = 0;
+    int frames;
+    int lines;
+    start_run();
+
+    // every unit compares; some move the level, some trigger
+    for (int level = 0; level < levels; level++) begin
+      int u = 3 * level;
+      bit [31:0] pay_value = random.next();
+      int offset = random.range(0, 6);
+      pu_program(u, 32'h0000_002B, 32'h0000_003F, 32'h0, 32'h0, pu_config(0, 0, 1, level == levels - 1, 0),
+                 16'(2 + level % 3));
+      pu_program(u + 1, 32'h0000_002B, 32'h0000_003F, pay_value, 32'h0000_0003, pu_config(offset, 1, 0, 1, 0),
+                 16'(1 + level % 2));
+      pu_program(u + 2, 32'h0000_0001, 32'h0000_00FF, 32'h0, 32'h0, pu_config(0, 0, 2, level % 4 == 3, 0), 16'h1);
+    end
+
+    // interval checkers on frame and line timing
+    for (int c = 0; c < 16; c++) begin
+      bit [31:0] match;
+      case (c % 4)
+        0: match = 32'hFF01_FF00;
+        1: match = 32'h3F2B_3F2B;
+        2: match = 32'hFF03_FF02;
+        default: match = 32'hFF00_FF00;
+      endcase
+      reg_write(ic_address(c, IC_MATCH), match);
+      reg_write(ic_address(c, IC_MIN), 32'(20 + 40 * c));
+      reg_write(ic_address(c, IC_MAX), 32'(200 + 300 * c));
+      reg_write(ic_address(c, IC_CTRL), 1);
+    end
+    capture_setup(18'h3_0000, 0, 16'hFFFF, 3'b111);
+
+    // frames of lines, back to back with the minimum gap
+    frames = 6;
+    lines = 16;
+    for (int f = 0; f < frames; f++) begin
+      cte_packet packet = short_packet(8'h00, 16'(f));
+      random_lanes(packet, 2, 7);
+      send(packet);
+      for (int n = 0; n < lines; n++) begin
+        packet = short_packet(8'h02, 16'(n));
+        random_lanes(packet, 2, 7);
+        send(packet);
+        packet = long_packet(n % 5 == 4 ? 8'h12 : 8'h2B, random.range(40, 480));
+        random_lanes(packet, 2, 7);
+        send(packet);
+      end
+      packet = short_packet(8'h01, 16'(f));
+      random_lanes(packet, 2, 7);
+      send(packet);
+    end
+    foreach (model.history[i])
+      offered += model.history[i].merged_words;
+    settle("workload");
+
+    check_counters("workload");
+    check_sequencer("workload");
+    check_intervals("workload");
+    reg_expect(REG_RETIRED_COUNT, 0, "workload: RETIRED_COUNT");
+    reg_expect(REG_DROPPED_COUNT, 0, "workload: DROPPED_COUNT");
+    reg_expect(REG_CAP_LEVEL, 0, "workload: CAP_LEVEL after readout");
+    if (sb_skipped != 0)
+      fail($sformatf("workload: %0d records skipped", sb_skipped));
+    if (model.triggers.size() == 0)
+      fail("workload: no trigger occurred");
+    note($sformatf("timestamps %0d to %0d cycles after the header word at the pins", sb_timestamp_low,
+                   sb_timestamp_high));
+    $display("FIGURE throughput_pct %0d", (100 * sb_words_ok) / offered);
+    $display("FIGURE trigger_latency_cycles %0d", latency_max);
+  endtask
+
+  // packet formats and checks
+
+  task automatic send_checked(cte_packet packet);
+    random_lanes(packet, 4, 15);
+    packet.gap = random.range(2, 4);
+    send(packet);
+  endtask
+
+  task automatic test_packets();
+    cte_packet packet;
+    start_run();
+    capture_setup(18'h3_0000, 0, 0, 3'b110);
+
+    // short packets and long packets with every partial last word
+    for (int dt = 0; dt < 16; dt++)
+      send_checked(short_packet({2'(dt % 4), 6'(dt)}, 16'(random.next())));
+    for (int wc = 0; wc < 14; wc++)
+      send_checked(long_packet(8'h2A, wc));
+    for (int n = 0; n < 4; n++)
+      send_checked(long_packet(8'h30 + 8'(n), random.range(100, 400)));
+
+    // every sync offset on every lane, at the worst skew
+    for (int offset = 0; offset < 16; offset++) begin
+      packet = long_packet(8'h2B, random.range(8, 40));
+      for (int l = 0; l < 4; l++) begin
+        packet.leader[l] = (offset + 3 * l) % 16;
+        packet.skew[l] = (offset + l) % 5;
+      end
+      packet.skew[offset % 4] = 0;
+      packet.skew[(offset + 2) % 4] = 4;
+      clamp_lanes(packet);
+      send(packet);
+    end
+
+    // single-bit header errors in every data bit and ECC bit
+    for (int b = 0; b < 30; b++) begin
+      packet = b % 3 == 0 ? short_packet(8'h05, 16'(random.next())) : long_packet(8'h24, random.range(4, 30));
+      packet.bytes[b / 8] ^= 8'(1 << (b % 8));
+      send_checked(packet);
+    end
+
+    // ECC bits 7 and 6 are not checked
+    for (int b = 6; b < 8; b++) begin
+      packet = long_packet(8'h2C, 12);
+      packet.bytes[3] ^= 8'(1 << b);
+      send_checked(packet);
+    end
+
+    // double-bit header errors
+    for (int n = 0; n < 12; n++) begin
+      int first = random.range(0, 29);
+      int second = random.range(0, 29);
+      if (second == first)
+        second = (first + 7) % 30;
+      packet = long_packet(8'h2D, random.range(4, 30));
+      packet.bytes[first / 8] ^= 8'(1 << (first % 8));
+      packet.bytes[second / 8] ^= 8'(1 << (second % 8));
+      send_checked(packet);
+    end
+
+    // CRC errors in the payload and in the CRC bytes
+    for (int n = 0; n < 6; n++) begin
+      int position;
+      packet = long_packet(8'h2B, random.range(1, 60));
+      position = random.range(4, packet.bytes.size() - 1);
+      packet.bytes[position] ^= 8'(1 << random.range(0, 7));
+      send_checked(packet);
+    end
+
+    // length errors: word count against the bytes that the burst carries
+    for (int n = 0; n < 4; n++) begin
+      packet = long_packet(8'h2B, 20 + n);
+      if (n % 2 == 0) begin
+        repeat (n + 1)
+          void'(packet.bytes.pop_back());
+      end else begin
+        repeat (n + 2)
+          packet.bytes.push_back(8'(random.next()));
+      end
+      send_checked(packet);
+    end
+    packet = short_packet(8'h03, 16'h1234);
+    repeat (5)
+      packet.bytes.push_back(8'(random.next()));
+    send_checked(packet);
+    settle("packets");
+    check_counters("packets");
+  endtask
+
+  // trigger sequencer
+
+  task automatic scenario_begin();
+    reg_write(REG_CTRL, 32'h6);
+    disable_units();
+  endtask
+
+  task automatic scenario_end(string phase);
+    settle(phase);
+    check_sequencer(phase);
+  endtask
+
+  task automatic scenario_go();
+    reg_write(REG_CTRL, 32'h7);
+  endtask
+
+  // payload words chosen by the test
+  function automatic cte_packet payload_packet(bit [7:0] di, int word_count, int word_index, bit [31:0] value);
+    cte_packet packet = new_packet();
+    bit [15:0] crc;
+    header_bytes(packet, di, 16'(word_count));
+    for (int i = 0; i < word_count; i++)
+      packet.bytes.push_back(8'(random.next()));
+    for (int j = 0; j < 4; j++)
+      if (4 * word_index + j < word_count)
+        packet.bytes[4 + 4 * word_index + j] = value[8 * j +: 8];
+    crc = crc16(packet.bytes, 4, word_count);
+    packet.bytes.push_back(crc[7:0]);
+    packet.bytes.push_back(crc[15:8]);
+    return packet;
+  endfunction
+
+  task automatic test_sequencer();
+    cte_packet packet;
+    int last = 0;
+    start_run();
+    last = levels - 1;
+    capture_setup(18'h3_0000, 0, 16'hFFFF, 3'b110);
+
+    // actions 0 to 3 with triggers, the last level and a go-to beyond the last
+    scenario_begin();
+    program_unit(0, 32'h10, 32'hFF, 0, 0, pu_config(0, 0, 0, 1, 0), 1);
+    program_unit(1, 32'h11, 32'hFF, 0, 0, pu_config(0, 0, 2, 0, last), 1);
+    program_unit(3 * last, 32'h12, 32'hFF, 0, 0, pu_config(0, 0, 1, 1, 0), 2);
+    program_unit(3 * last + 1, 32'h13, 32'hFF, 0, 0, pu_config(0, 0, 3, 1, 9), 1);
+    program_unit(3 * last + 2, 32'h14, 32'hFF, 0, 0, pu_config(0, 0, 2, 0, 31), 1);
+    scenario_go();
+    begin
+      bit [7:0] list [10] = '{8'h10, 8'h11, 8'h12, 8'h12, 8'h13, 8'h12, 8'h12, 8'h10, 8'h14, 8'h10};
+      foreach (list[i])
+        send_checked(short_packet(list[i], 16'(i)));
+    end
+    scenario_end("actions");
+
+    // two levels on payload words k and k+1, then a miss on k+1
+    for (int k = 0; k < 3; k++) begin
+      bit [31:0] first_value = random.next();
+      bit [31:0] second_value = random.next();
+      scenario_begin();
+      program_unit(0, 32'h2B, 32'h3F, first_value, 32'hFFFF_FFFF, pu_config(k, 1, 1, 0, 0), 1);
+      program_unit(4, 32'h2B, 32'h3F, second_value, 32'hFFFF_FFFF, pu_config(k + 1, 1, 2, 1, 0), 1);
+      scenario_go();
+      packet = payload_packet(8'h2B, 40, k, first_value);
+      for (int j = 0; j < 4; j++)
+        packet.bytes[8 + 4 * k + j] = second_value[8 * j +: 8];
+      begin
+        bit [15:0] crc = crc16(packet.bytes, 4, 40);
+        packet.bytes[44] = crc[7:0];
+        packet.bytes[45] = crc[15:8];
+      end
+      send_checked(packet);
+      send_checked(payload_packet(8'h2B, 40, k, first_value));
+      send_checked(payload_packet(8'h2B, 40, k + 1, second_value));
+      scenario_end($sformatf("words %0d and %0d", k, k + 1));
+    end
+
+    // the last payload word holds CRC bytes and zeros; a far offset in a long line
+    for (int word_count = 9; word_count < 13; word_count++) begin
+      cte_packet probe = long_packet(8'h2E, word_count);
+      probe.evaluate();
+      scenario_begin();
+      program_unit(0, 32'h2E, 32'hFF, probe.word((word_count + 5) / 4), 32'hFFFF_FFFF,
+                   pu_config((word_count + 5) / 4 - 1, 1, 0, 1, 0), 1);
+      program_unit(1, 32'h2F, 32'hFF, 32'h0, 32'h0, pu_config(700, 1, 0, 1, 0), 1);
+      scenario_go();
+      send_checked(probe);
+      send_checked(long_packet(8'h2F, 2798));
+      send_checked(long_packet(8'h2F, 2802));
+      scenario_end($sformatf("last payload word of %0d bytes", word_count));
+    end
+
+    // counters cleared on entry, also when the go-to selects the current level
+    scenario_begin();
+    program_unit(0, 32'h21, 32'hFF, 0, 0, pu_config(0, 0, 2, 0, 2), 1);
+    program_unit(6, 32'h22, 32'hFF, 0, 0, pu_config(0, 0, 0, 1, 0), 5);
+    program_unit(7, 32'h23, 32'hFF, 0, 0, pu_config(0, 0, 0, 0, 0), 9);
+    program_unit(8, 32'h24, 32'hFF, 0, 0, pu_config(0, 0, 2, 0, 0), 1);
+    program_unit(1, 32'h25, 32'hFF, 0, 0, pu_config(0, 0, 0, 0, 0), 7);
+    scenario_go();
+    begin
+      bit [7:0] list [7] = '{8'h25, 8'h21, 8'h22, 8'h22, 8'h23, 8'h23, 8'h23};
+      foreach (list[i])
+        send_checked(short_packet(list[i], 16'(i)));
+    end
+    settle("counting in level 2");
+    check_sequencer("counting in level 2");
+    send_checked(short_packet(8'h24, 0));
+    send_checked(short_packet(8'h25, 0));
+    send_checked(short_packet(8'h21, 0));
+    settle("go-to level 2 again");
+    check_sequencer("go-to level 2 again");
+    program_unit(8, 32'h24, 32'hFF, 0, 0, pu_config(0, 0, 2, 0, 2), 1);
+    send_checked(short_packet(8'h22, 0));
+    send_checked(short_packet(8'h23, 0));
+    send_checked(short_packet(8'h24, 0));
+    scenario_end("go-to the current level");
+
+    // every combination of fires in one level
+    for (int mask = 1; mask < 8; mask++) begin
+      for (int variant = 0; variant < 3; variant++) begin
+        int level = variant == 1 ? last : random.range(1, last - 1);
+        int actions [3];
+        bit triggers [3];
+        case (variant)
+          0: begin actions = '{2, 2, 2}; triggers = '{0, 0, 1}; end
+          1: begin actions = '{0, 1, 2}; triggers = '{1, 0, 0}; end
+          default: begin actions = '{3, 2, 1}; triggers = '{0, 1, 0}; end
+        endcase
+        scenario_begin();
+        program_unit(0, 32'h31, 32'hFF, 0, 0, pu_config(0, 0, 2, 0, level), 1);
+        for (int i = 0; i < 3; i++)
+          if (mask[i])
+            program_unit(3 * level + i, 32'h32, 32'hFF, 0, 0,
+                         pu_config(0, 0, actions[i], triggers[i], (level + 2 + 3 * i + variant) % (levels + 3)), 1);
+        scenario_go();
+        send_checked(short_packet(8'h31, 0));
+        send_checked(long_packet(8'h32, 8));
+        scenario_end($sformatf("fires 0x%0h at level %0d", mask, level));
+      end
+    end
+
+    // random programs on a small set of headers
+    for (int round = 0; round < 3; round++) begin
+      scenario_begin();
+      for (int n = 0; n < 18; n++) begin
+        int unit = random.range(0, 3 * levels - 1);
+        bit payload = random.chance(50);
+        bit [31:0] pay_mask = random.next();
+        bit [31:0] hdr_value = 32'h28 + 32'(random.range(0, 3));
+        bit [31:0] pay_value = random.next();
+        int offset = random.range(0, 4);
+        int action = random.range(0, 3);
+        bit trigger = random.chance(30);
+        int goto_level = random.range(0, levels);
+        int target = random.range(0, 3);
+        pay_mask &= random.next() & 32'h0303_0303;
+        program_unit(unit, hdr_value, 32'h3F, pay_value, pay_mask, pu_config(offset, payload, action, trigger,
+                     goto_level), 16'(target));
+      end
+      scenario_go();
+      for (int n = 0; n < 40; n++) begin
+        bit [7:0] di = 8'h28 + 8'(random.range(0, 3));
+        send_checked(random.chance(30) ? short_packet(di, 16'(random.next())) : long_packet(di, random.range(0, 30)));
+      end
+      scenario_end($sformatf("random program %0d", round));
+    end
+    check_counters("sequencer");
+  endtask
+
+  // capture, ring, index and readout
+
+  task automatic check_capture_level(string phase, int first);
+    bit [31:0] data;
+    int retired = model.retirements(first);
+    int live_words = 0;
+    int live = model.records.size() - first - retired;
+    for (int i = first + retired; i < model.records.size(); i++)
+      live_words += model.records[i].words;
+    reg_read(REG_CAP_LEVEL, data);
+    if (data[8:0] != 9'(live) || data[28:16] != 13'(live_words))
+      fail($sformatf("%s: CAP_LEVEL 0x%08h, expected %0d records and %0d words", phase, data, live, live_words));
+  endtask
+
+  task automatic test_capture();
+    cte_packet packet;
+    bit [31:0] data;
+    bit error;
+    bit aborted;
+    int first;
+    int retired;
+    int address;
+    start_run();
+
+    // filter on data type, then ECC errors and lane errors
+    capture_setup(18'h0_3F2B, 0, 0, 3'b110);
+    for (int n = 0; n < 12; n++)
+      send_checked(long_packet(n % 3 == 0 ? 8'h2B : (n % 3 == 1 ? 8'h6B : 8'h2C), random.range(4, 50)));
+    packet = long_packet(8'h2B, 10);
+    packet.bytes[0] ^= 8'h03;
+    send_checked(packet);
+    packet = short_packet(8'h00, 0);
+    packet.silent = 4'b0100;
+    send_checked(packet);
+    settle("filter on data type");
+    capture_setup(18'h3_FF00, 0, 0, 3'b110);
+    packet = long_packet(8'h2B, 10);
+    packet.bytes[1] ^= 8'h81;
+    send_checked(packet);
+    packet = long_packet(8'h2B, 30);
+    packet.silent = 4'b0001;
+    send_checked(packet);
+    send_checked(long_packet(8'h2B, 7));
+    settle("ECC and lane errors stored");
+
+    // truncation
+    for (int limit = 1; limit < 9; limit++) begin
+      capture_setup(18'h0_0000, 14'(limit == 8 ? 101 : limit), 0, 3'b110);
+      send_checked(long_packet(8'h2B, random.range(0, 120)));
+      send_checked(short_packet(8'h04, 16'h5555));
+      settle($sformatf("truncation %0d", limit));
+    end
+
+    // Pre, Post and Done
+    capture_setup(18'h0_0000, 0, 3, 3'b110);
+    scenario_begin();
+    program_unit(0, 32'h3A, 32'hFF, 0, 0, pu_config(0, 0, 0, 1, 0), 1);
+    scenario_go();
+    send_checked(long_packet(8'h2B, 20));
+    send_checked(long_packet(8'h3A, 200));
+    for (int n = 0; n < 5; n++)
+      send_checked(long_packet(8'h2B, 20 + n));
+    settle("post-trigger count");
+    check_sequencer("post-trigger count");
+    reg_write(REG_CTRL, 32'h5);
+    check_sequencer("capture disabled");
+    capture_setup(18'h0_0000, 0, 0, 3'b111);
+    send_checked(long_packet(8'h2B, 20));
+    send_checked(long_packet(8'h3A, 200));
+    send_checked(long_packet(8'h2B, 21));
+    settle("trigger with no post-trigger packets");
+    check_sequencer("trigger with no post-trigger packets");
+    reg_write(REG_CTRL, 32'h5);
+    reg_write(REG_CTRL, 32'h7);
+    wait_lanes_idle();
+    model.write(REG_CTRL, 32'h5);
+    send_checked(long_packet(8'h2B, 3000));
+    wait_core(200);
+    apb_access(1, REG_CTRL, 32'h5, data, error, aborted);
+    send_checked(long_packet(8'h2B, 23));
+    settle("capture cleared in Pre");
+    check_sequencer("capture cleared in Pre");
+    scenario_begin();
+    clear_counters();
+
+    // ring and index wrap with retirement, nothing read until the end
+    capture_setup(18'h0_0000, 0, 0, 3'b010);
+    first = model.records.size();
+    for (int n = 0; n < 280; n++) begin
+      if (n % 10 == 0)
+        packet = long_packet(8'h2B, 1920);
+      else
+        packet = short_packet(8'h02, 16'(n));
+      random_lanes(packet, 1, 7);
+      send(packet);
+    end
+    wait_lanes_idle();
+    retired = model.retirements(first);
+    check_capture_level("wrap", first);
+    reg_expect(REG_RETIRED_COUNT, 32'(retired), "wrap: RETIRED_COUNT");
+    reg_expect(REG_STORED_COUNT, 32'(model.stored_count), "wrap: STORED_COUNT");
+    sb_next = first + retired;
+    reg_write(REG_CTRL, 32'h6);
+    settle("wrap readout");
+    reg_expect(REG_CAP_LEVEL, 0, "wrap: CAP_LEVEL after readout");
+
+    // a record longer than the ring, read while a trigger occurs
+    clear_counters();
+    scenario_begin();
+    program_unit(0, 32'h3B, 32'hFF, 0, 0, pu_config(0, 0, 0, 1, 0), 1);
+    capture_setup(18'h0_0000, 0, 16'hFFFF, 3'b011);
+    first = model.records.size();
+    packet = long_packet(8'h2C, 16500);
+    random_lanes(packet, 1, 7);
+    send(packet);
+    wait_lanes_idle();
+    check_capture_level("long record", first);
+    ready_mode = 1;
+    ready_percent = 60;
+    reg_write(REG_CTRL, 32'h7);
+    wait_core(200);
+    address = model.next_address;
+
+    // the whole ring is under readout, so these two are dropped
+    send_checked(long_packet(8'h3B, 40));
+    send_checked(short_packet(8'h02, 0));
+    repeat (2)
+      void'(model.records.pop_back());
+    model.stored_count -= 2;
+    model.next_address = address;
+    settle("trigger during readout");
+    check_sequencer("trigger during readout");
+    reg_expect(REG_DROPPED_COUNT, 2, "trigger during readout: DROPPED_COUNT");
+    reg_expect(REG_STORED_COUNT, 1, "trigger during readout: STORED_COUNT");
+    ready_mode = 0;
+
+    // readout stalled for long stretches and at random
+    clear_counters();
+    scenario_begin();
+    capture_setup(18'h0_0000, 0, 0, 3'b110);
+    sb_allow_skip = 1;
+    sb_drop_possible = 1;
+    sb_skipped = 0;
+    first = model.records.size();
+    ready_mode = 2;
+    for (int n = 0; n < 160; n++)
+      send_checked(random.chance(50) ? short_packet(8'h02, 16'(n)) : long_packet(8'h2B, random.range(20, 700)));
+    wait_lanes_idle();
+    ready_mode = 1;
+    ready_percent = 30;
+    for (int n = 0; n < 60; n++)
+      send_checked(random.chance(30) ? short_packet(8'h02, 16'(n)) : long_packet(8'h2B, random.range(100, 1500)));
+    wait_lanes_idle();
+    ready_mode = 0;
+    settle("stalled readout");
+    begin
+      bit [31:0] stored;
+      bit [31:0] dropped;
+      bit [31:0] retired_count;
+      reg_read(REG_STORED_COUNT, stored);
+      reg_read(REG_DROPPED_COUNT, dropped);
+      reg_read(REG_RETIRED_COUNT, retired_count);
+      if (stored + dropped != 32'(model.stored_count))
+        fail($sformatf("stalled readout: STORED %0d + DROPPED %0d, %0d selected", stored, dropped,
+                       model.stored_count));
+      if (retired_count + dropped != 32'(sb_skipped))
+        fail($sformatf("stalled readout: RETIRED %0d + DROPPED %0d, %0d records missing from readout",
+                       retired_count, dropped, sb_skipped));
+      note($sformatf("stalled readout: %0d stored, %0d dropped, %0d retired, %0d cut short", stored, dropped,
+                     retired_count, sb_overflow));
+    end
+
+    // readout switched on and off while capture retires: claim against retirement
+    clear_counters();
+    sb_skipped = 0;
+    sb_resync = 1;
+    capture_setup(18'h0_0000, 0, 0, 3'b010);
+    ready_mode = 1;
+    ready_percent = 50;
+    for (int n = 0; n < 240; n++)
+      send_checked(random.chance(70) ? short_packet(8'h02, 16'(n)) : long_packet(8'h2B, random.range(200, 900)));
+    while (lane_queue.size() > 0) begin
+      wait_core(random.range(50, 400));
+      reg_write(REG_CTRL, model.readout_enable ? 32'h2 : 32'h6);
+    end
+    reg_write(REG_CTRL, 32'h6);
+    ready_mode = 0;
+    settle("readout switched during retirement");
+    begin
+      bit [31:0] stored;
+      bit [31:0] dropped;
+      bit [31:0] retired_count;
+      reg_read(REG_STORED_COUNT, stored);
+      reg_read(REG_DROPPED_COUNT, dropped);
+      reg_read(REG_RETIRED_COUNT, retired_count);
+      if (stored + dropped != 32'(model.stored_count))
+        fail($sformatf("readout switched: STORED %0d + DROPPED %0d, %0d selected", stored, dropped,
+                       model.stored_count));
+      if (retired_count + dropped != 32'(sb_skipped))
+        fail($sformatf("readout switched: RETIRED %0d + DROPPED %0d, %0d records missing from readout",
+                       retired_count, dropped, sb_skipped));
+      note($sformatf("readout switched: %0d stored, %0d dropped, %0d retired, %0d cut short", stored, dropped,
+                     retired_count, sb_overflow));
+    end
+    reg_expect(REG_CAP_LEVEL, 0, "readout switched: CAP_LEVEL after readout");
+    sb_allow_skip = 0;
+    sb_drop_possible = 0;
+  endtask
+
+  // lane faults, each followed by a good packet
+
+  task automatic test_lanes();
+    cte_packet packet;
+    start_run();
+    capture_setup(18'h2_0000, 0, 0, 3'b110);
+    for (int l = 0; l < 4; l++) begin
+      packet = long_packet(8'h2B, random.range(30, 200));
+      random_lanes(packet, 2, 7);
+      packet.bad_sync[l] = 1;
+      send(packet);
+      send_checked(long_packet(8'h2B, random.range(30, 200)));
+      packet = long_packet(8'h2B, random.range(30, 200));
+      random_lanes(packet, 2, 7);
+      packet.silent[l] = 1;
+      send(packet);
+      send_checked(long_packet(8'h2B, random.range(30, 200)));
+      for (int resume = 0; resume < 2; resume++) begin
+        packet = long_packet(8'h2B, random.range(60, 200));
+        random_lanes(packet, 2, 7);
+        packet.cut_lane = l;
+        packet.cut_bytes = random.range(2, 12);
+        packet.cut_resume = resume;
+        send(packet);
+        send_checked(short_packet(8'h02, 16'(l)));
+        send_checked(long_packet(8'h2B, random.range(30, 200)));
+      end
+    end
+    packet = short_packet(8'h00, 16'h0);
+    packet.silent = 4'b1110;
+    send_checked(packet);
+    send_checked(short_packet(8'h01, 16'h0));
+    settle("lane faults");
+    check_counters("lane faults");
+    reg_expect(REG_STATUS, 32'h0001_1000, "lane faults: STATUS");
+  endtask
+
+  // resets
+
+  // every record from before is optional: its packet met the reset
+  function automatic void make_optional();
+    foreach (model.history[i])
+      model.history[i].optional = 1;
+    for (int i = sb_next; i < model.records.size(); i++)
+      model.records[i].optional = 1;
+  endfunction
+
+  // packets that a reset now may meet: not sent yet, or sent in the last few microseconds
+  function automatic void make_optional_near();
+    foreach (model.history[i])
+      if (!packet_start.exists(model.history[i].id) || packet_start[model.history[i].id] > $realtime - 3000.0)
+        model.history[i].optional = 1;
+    for (int i = sb_next; i < model.records.size(); i++)
+      if (model.records[i].packet.optional)
+        model.records[i].optional = 1;
+  endfunction
+
+  // never on a core_clk edge, where the order of events would decide what the monitors see
+  task automatic pulse_reset(int which, real length_ns);
+    #0.37;
+    if (which[0] || which[1])
+      make_optional_near();
+    if (which[0])
+      fclk_rst_n = 0;
+    if (which[1])
+      core_rst_n = 0;
+    if (which[2])
+      apb_rst_n = 0;
+    #(length_ns);
+    fclk_rst_n = 1;
+    core_rst_n = 1;
+    apb_rst_n = 1;
+  endtask
+
+  function automatic void forget_core_state();
+    model.reset();
+    sb_next = 0;
+    triggers_seen = 0;
+    sb_timestamp_valid = 0;
+    sb_resync = 1;
+    programmed_units.delete();
+  endfunction
+
+  // packets still on the lanes are not stored while capture is idle
+  task automatic reconfigure_after_core_reset();
+    if (model.capture_enable || model.records.size() != 0)
+      forget_core_state();
+    wait_lanes_idle();
+    wait_lanes_ready();
+    capture_setup(18'h3_0000, 0, 0, 3'b110);
+  endtask
+
+  // every register at its reset value after a core reset, CAP_TRUNC aside
+  task automatic check_core_reset_state();
+    bit [31:0] data;
+    reg_expect(REG_CTRL, 0, "CTRL after the core reset");
+    reg_expect(REG_STATUS, 32'h0001_0000, "STATUS after the core reset");
+    reg_expect(REG_CAP_FILTER, 0, "CAP_FILTER after the core reset");
+    reg_expect(REG_CAP_POST, 0, "CAP_POST after the core reset");
+    reg_expect(REG_CAP_LEVEL, 0, "CAP_LEVEL after the core reset");
+    for (bit [11:0] a = 12'h020; a <= 12'h03C; a += 4)
+      reg_expect(a, 0, "counter after the core reset");
+    reg_expect(REG_TRIG_COUNT, 0, "TRIG_COUNT after the core reset");
+    reg_expect(pu_address(0, PU_CFG), 0, "unit 0 CFG after the core reset");
+    reg_expect(pu_address(0, PU_HDR_VALUE), 0, "unit 0 HDR_VALUE after the core reset");
+    reg_expect(ic_address(0, IC_MATCH), 0, "checker 0 MATCH after the core reset");
+    reg_read(REG_TS_LO, data);
+    if (data > 32'(($realtime - core_release_time) / core_period) + 4)
+      fail($sformatf("TS_LO %0d after the core reset, %0.0f cycles since it ended", data,
+                     ($realtime - core_release_time) / core_period));
+  endtask
+
+  // an access in the first apb_clk cycle after a reset ends
+  task automatic first_access(int which);
+    bit [31:0] rdata;
+    bit error;
+    bit aborted;
+    bit [31:0] value = random.next() & 32'h3FFF;
+    apb_access(1, REG_CAP_TRUNC, value, rdata, error, aborted);
+    if (aborted)
+      fail("first access after a reset was aborted");
+    if (!error)
+      model.write(REG_CAP_TRUNC, value);
+    if (error && !which[1])
+      fail($sformatf("first access after reset %0d ended with pslverr", which));
+    wait_lanes_ready();
+    reg_expect(REG_CAP_TRUNC, 32'(model.trunc_limit), "CAP_TRUNC after the first access");
+    reg_write(REG_CAP_TRUNC, 0);
+  endtask
+
+  task automatic traffic_burst(int count);
+    for (int n = 0; n < count; n++)
+      send_checked(random.chance(40) ? short_packet(8'h02, 16'(n)) : long_packet(8'h2B, random.range(10, 120)));
+  endtask
+
+  task automatic good_packet_after(string phase);
+    wait_lanes_idle();
+    wait_lanes_ready();
+    wait_readout(50000);
+    make_optional();
+    sb_resync = 1;
+    send_checked(long_packet(8'h2B, random.range(20, 90)));
+    send_checked(short_packet(8'h00, 16'h0));
+    settle(phase);
+  endtask
+
+  task automatic test_resets();
+    bit [31:0] data;
+    bit [31:0] rdata;
+    bit error;
+    bit aborted;
+    start_run();
+    trigger_check = 0;
+    capture_setup(18'h3_0000, 0, 0, 3'b110);
+
+    // level 3 reached on a header of its own, held through lane and APB resets
+    program_unit(0, 32'h3E, 32'hFF, 0, 0, pu_config(0, 0, 2, 0, 3), 1);
+    scenario_go();
+    send_checked(short_packet(8'h3E, 0));
+    settle("sequencer to level 3");
+    reg_write(REG_CAP_FILTER, 32'h3_0000);
+
+    // each reset alone in mid-traffic, an access during it, then one in the first cycle after it
+    for (int which = 1; which <= 4; which = which * 2) begin
+      traffic_burst(12);
+      wait_core(300 + random.range(0, 200));
+      fork
+        pulse_reset(which, 400.0);
+        if (which != 4) begin
+          #150;
+          apb_access(which == 2, which == 2 ? REG_CAP_FILTER : REG_STATUS, 32'h3_FFFF, rdata, error, aborted);
+          if (which == 2 && (!error || aborted))
+            fail($sformatf("access during the core reset: pslverr %0d aborted %0d", error, aborted));
+          if (which == 1 && (error || aborted || rdata[16]))
+            fail($sformatf("STATUS during the lane reset: 0x%08h, pslverr %0d", rdata, error));
+        end
+      join
+      if (which == 2)
+        forget_core_state();
+      first_access(which);
+      if (which == 2)
+        check_core_reset_state();
+      if (which == 2) begin
+        reconfigure_after_core_reset();
+        program_unit(0, 32'h3E, 32'hFF, 0, 0, pu_config(0, 0, 2, 0, 3), 1);
+        scenario_go();
+        wait_lanes_idle();
+        make_optional();
+        send_checked(short_packet(8'h3E, 0));
+      end
+      good_packet_after($sformatf("reset %0d in mid-traffic", which));
+      reg_read(REG_STATUS, data);
+      if (data[4:0] != 3)
+        fail($sformatf("after reset %0d the level is %0d, expected 3", which, data[4:0]));
+      reg_expect(REG_CTRL, 32'h7, $sformatf("CTRL after reset %0d", which));
+      reg_expect(REG_CAP_FILTER, 32'h3_0000, $sformatf("CAP_FILTER after reset %0d", which));
+    end
+
+    // records kept through a lane reset and an APB reset
+    reg_write(REG_CTRL, 32'h3);
+    traffic_burst(6);
+    wait_lanes_idle();
+    wait_core(400);
+    pulse_reset(1, 400.0);
+    wait_lanes_ready();
+    pulse_reset(4, 400.0);
+    wait_core(100);
+    reg_write(REG_CTRL, 32'h7);
+    settle("records kept through lane and APB resets");
+
+    // a reset during an APB write and a read, on a register whose every bit changes
+    for (int which = 1; which <= 7; which++) begin
+      if (which != 1 && which != 2 && which != 4 && which != 7)
+        continue;
+      for (int access = 0; access < 2; access++) begin
+        for (int delay = 0; delay < 12; delay++) begin
+          bit [31:0] old_value = 32'h5555_5555;
+          bit [31:0] new_value = 32'hAAAA_AAAA;
+          reg_write(pu_address(1, PU_PAY_VALUE), old_value);
+          fork
+            apb_access(access == 0, pu_address(1, PU_PAY_VALUE), new_value, rdata, error, aborted);
+            begin
+              repeat (delay + 1) @(posedge apb_clk);
+              #2.3;
+              pulse_reset(which, 400.0);
+            end
+          join
+          if (which[1]) begin
+            forget_core_state();
+            reconfigure_after_core_reset();
+          end
+          wait_lanes_ready();
+          reg_read(pu_address(1, PU_PAY_VALUE), data);
+          if (which[1] && data != 0)
+            fail($sformatf("reset %0d during an access at %0d: PAY_VALUE 0x%08h, expected its reset value", which,
+                           delay, data));
+          if (which == 4 && access == 0 && data != old_value && data != new_value)
+            fail($sformatf("APB reset during a write at %0d: PAY_VALUE 0x%08h, neither old nor new", delay, data));
+          if (which == 4 && access == 1 && data != old_value)
+            fail($sformatf("APB reset during a read at %0d: PAY_VALUE 0x%08h changed", delay, data));
+          if (which == 1 && (aborted || error))
+            fail($sformatf("lane reset during an access at %0d: pslverr %0d aborted %0d", delay, error, aborted));
+          if (which == 1 && access == 0 && data != new_value)
+            fail($sformatf("lane reset during a write at %0d: PAY_VALUE 0x%08h", delay, data));
+          if (!aborted && !error && access == 1 && rdata != old_value)
+            fail($sformatf("read during reset %0d returned 0x%08h without pslverr", which, rdata));
+          model.pu_pay_value[1] = data;
+          reg_write(pu_address(1, PU_PAY_VALUE), 0);
+        end
+      end
+    end
+    reconfigure_after_core_reset();
+    program_unit(0, 32'h3E, 32'hFF, 0, 0, pu_config(0, 0, 2, 0, 3), 1);
+    scenario_go();
+
+    // every reset and all together at the minimum length, at many phases of a packet
+    for (int which = 1; which <= 7; which++) begin
+      if (which != 1 && which != 2 && which != 4 && which != 7)
+        continue;
+      for (int phase = 0; phase < 32; phase++) begin
+        traffic_burst(1);
+        wait_core(16 + phase);
+        #(0.7 * (phase % 8));
+        pulse_reset(which, 400.0);
+        if (which[1]) begin
+          forget_core_state();
+          reconfigure_after_core_reset();
+        end
+        good_packet_after($sformatf("reset %0d at phase %0d", which, phase));
+      end
+    end
+    trigger_check = 1;
+  endtask
+
+  // registers
+
+  task automatic test_registers();
+    bit [31:0] data;
+    bit [31:0] mask;
+    bit writable;
+    bit [31:0] rdata;
+    bit error;
+    bit aborted;
+    bit [11:0] unmapped [$];
+    int units;
+    start_run();
+    units = 3 * levels;
+
+    // reset values
+    reg_expect(REG_ID, {24'h435445, 8'(levels)}, "ID");
+    reg_expect(REG_CTRL, 0, "CTRL");
+    reg_expect(REG_STATUS, 32'h0001_0000, "STATUS");
+    for (bit [11:0] a = 12'h00C; a <= 12'h03C; a += 4)
+      reg_expect(a, 0, "reset value");
+    reg_expect(REG_TS_HI, 0, "TS_HI");
+    for (int c = 0; c < 16; c++)
+      for (int r = 0; r < 6; r++)
+        reg_expect(ic_address(c, r), 0, $sformatf("checker %0d register %0d", c, r));
+    for (int u = 0; u < units; u++)
+      for (int r = 0; r < 7; r++)
+        reg_expect(pu_address(u, r), 0, $sformatf("unit %0d register %0d", u, r));
+
+    // timestamp runs
+    begin
+      bit [31:0] first;
+      bit [31:0] second;
+      reg_read(REG_TS_LO, first);
+      reg_read(REG_TS_LO, second);
+      if (second <= first || second - first > 100)
+        fail($sformatf("TS_LO reads %0d then %0d", first, second));
+      reg_expect(REG_TS_HI, 0, "TS_HI after TS_LO");
+    end
+
+    // read and write every writable field
+    for (int pass = 0; pass < 2; pass++) begin
+      bit [11:0] addresses [$];
+      bit [31:0] values [$];
+      addresses = '{REG_CTRL, REG_CAP_FILTER, REG_CAP_TRUNC, REG_CAP_POST};
+      for (int c = 0; c < 16; c++)
+        for (int r = 0; r < 4; r++)
+          addresses.push_back(ic_address(c, r));
+      for (int u = 0; u < units; u++)
+        for (int r = 0; r < 6; r++)
+          addresses.push_back(pu_address(u, r));
+      foreach (addresses[i]) begin
+        bit [31:0] value = pass == 0 ? 32'hFFFF_FFFF : random.next();
+        if (addresses[i] == REG_CTRL)
+          value = 32'hFFFF_FFF8 | (pass == 0 ? 0 : 32'h4);
+        if (addresses[i] >= REG_PU_BASE && (addresses[i] % 32) == 4 * PU_CFG)
+          value &= 32'hFFFE_FFFF;
+        void'(model.mapped(addresses[i], mask, writable));
+        reg_write(addresses[i], value);
+        values.push_back(value & mask);
+      end
+      foreach (addresses[i])
+        reg_expect(addresses[i], values[i], "read back");
+      foreach (addresses[i])
+        reg_write(addresses[i], 0);
+    end
+
+    // read-only registers ignore writes
+    reg_write(REG_ID, 32'h0);
+    reg_expect(REG_ID, {24'h435445, 8'(levels)}, "ID after a write");
+    reg_write(REG_CAP_LEVEL, 32'hFFFF_FFFF);
+    reg_write(REG_TS_HI, 32'hFFFF_FFFF);
+    reg_expect(REG_CAP_LEVEL, 0, "CAP_LEVEL after a write");
+    reg_expect(REG_TS_HI, 0, "TS_HI after a write");
+    reg_write(ic_address(3, IC_LAST), 32'hFFFF_FFFF);
+    reg_expect(ic_address(3, IC_LAST), 0, "IC_LAST after a write");
+    reg_write(pu_address(units - 1, PU_EVENTS), 32'hFFFF_FFFF);
+    reg_expect(pu_address(units - 1, PU_EVENTS), 0, "PU_EVENTS after a write");
+    reg_write(REG_STATUS, 32'hFFFF_FEFF);
+    reg_expect(REG_STATUS, 32'h0001_0000, "STATUS after a write");
+
+    // unmapped addresses
+    unmapped = '{12'h048, 12'h04C, 12'h100, 12'h1FC, 12'h218, 12'h21C, 12'h3F8, 12'h3FC, 12'h41C, 12'hFFC};
+    unmapped.push_back(REG_PU_BASE + 12'(32 * units));
+    unmapped.push_back(REG_PU_BASE + 12'(32 * units + 4));
+    unmapped.push_back(REG_PU_BASE + 12'(32 * units + 24));
+    for (int n = 0; n < 10; n++) begin
+      bit [11:0] address = 12'(random.next()) & 12'hFFC;
+      if (!model.mapped(address, mask, writable))
+        unmapped.push_back(address);
+    end
+    foreach (unmapped[i]) begin
+      void'(model.mapped(unmapped[i], mask, writable));
+      if (mask != 0) begin
+        fail($sformatf("test list names a mapped address 0x%03h", unmapped[i]));
+        continue;
+      end
+      apb_access(1, unmapped[i], 32'hFFFF_FFFF, rdata, error, aborted);
+      if (!error)
+        fail($sformatf("write to unmapped 0x%03h without pslverr", unmapped[i]));
+      apb_access(0, unmapped[i], 0, rdata, error, aborted);
+      if (!error)
+        fail($sformatf("read of unmapped 0x%03h without pslverr", unmapped[i]));
+    end
+    reg_expect(REG_CTRL, 0, "CTRL after unmapped writes");
+    reg_expect(REG_CAP_FILTER, 0, "CAP_FILTER after unmapped writes");
+    reg_expect(pu_address(units - 1, PU_CFG), 0, "last unit CFG after unmapped writes");
+    reg_expect(ic_address(15, IC_MAX), 0, "last checker MAX after unmapped writes");
+
+    // byte address bits 1 and 0 are ignored
+    reg_write(REG_CAP_POST | 12'h3, 32'h0000_BEEF);
+    model.write(REG_CAP_POST, 32'h0000_BEEF);
+    reg_expect(REG_CAP_POST | 12'h1, 32'h0000_BEEF, "CAP_POST at a byte address");
+    reg_write(REG_CAP_POST, 0);
+
+    // counters, W1C flag and clears
+    capture_setup(18'h0_0000, 0, 16'hFFFF, 3'b110);
+    program_unit(0, 32'h01, 32'hFF, 0, 0, pu_config(0, 0, 0, 1, 0), 1);
+    scenario_go();
+    for (int n = 0; n < 4; n++)
+      send_checked(short_packet(8'h01, 16'(n)));
+    settle("counters");
+    check_counters("counters");
+    check_sequencer("counters");
+    reg_write(REG_STATUS, 32'h0000_0000);
+    check_sequencer("W1C written 0");
+    reg_write(REG_STATUS, 32'h0000_0100);
+    check_sequencer("W1C written 1");
+    for (bit [11:0] a = 12'h00C; a <= 12'h03C; a += 4) begin
+      if (a >= 12'h010 && a <= 12'h01C)
+        continue;
+      reg_write(a, 32'hFFFF_FFFF);
+      reg_expect(a, 0, "counter after a clear");
+    end
+    model.clear_counters();
+
+    // a clear in the cycle in which the counter counts: the count wins
+    for (int step = 0; step < 24; step++) begin
+      reg_write(REG_PKT_COUNT, 0);
+      reg_write(REG_TRIG_COUNT, 0);
+      send_checked(short_packet(8'h01, 16'(step)));
+      fork
+        wait_lanes_idle();
+        begin
+          @(negedge lane_hs_active[0]);
+          wait_core(step / 2);
+          #(step % 2 == 0 ? 0.0 : 4.1);
+          apb_access(1, REG_PKT_COUNT, 0, rdata, error, aborted);
+          apb_access(1, REG_TRIG_COUNT, 0, rdata, error, aborted);
+          apb_access(1, REG_STATUS, 32'h100, rdata, error, aborted);
+        end
+      join
+      wait_readout(5000);
+      reg_read(REG_PKT_COUNT, data);
+      if (data > 1)
+        fail($sformatf("PKT_COUNT reads %0d after a clear near its count", data));
+      reg_read(REG_TRIG_COUNT, data);
+      if (data > 1)
+        fail($sformatf("TRIG_COUNT reads %0d after a clear near its count", data));
+    end
+    settle("clears");
+    model.clear_counters();
+    clear_counters();
+    check_counters("final clear");
+  endtask
+
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "packets": test_packets();
+      "sequencer": test_sequencer();
+      "capture": test_capture();
+      "lanes": test_lanes();
+      "resets": test_resets();
+      "registers": test_registers();
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+  endtask
+
+  // run selection and watchdog
+  initial begin
+    real limit_us;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("watchdog_us=%f", limit_us))
+      limit_us = 4000.0;
+    random = new(seed);
+    model = new(16);
+    fork
+      begin
+        #(limit_us * 1000.0);
+        fail($sformatf("watchdog: run %s still going after %0.0f us", test_name, limit_us));
+        $display("BENCH FAIL");
+        $finish;
+      end
+      begin
+        run_test();
+        note($sformatf("%0d frames checked, %0d records skipped, %0d trigger pulses, %0d packets sent", frames_seen,
+                       sb_skipped, triggers_seen, packet_id));
+        if (errors == 0) begin
+          $display("BENCH PASS");
+        end else begin
+          $display("BENCH FAIL: %0d errors", errors);
+        end
+        $finish;
+      end
+    join_none
+  end
+
+endmodule
