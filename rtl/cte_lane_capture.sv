@@ -1,7 +1,8 @@
 // Lane capture: DDR input flops, sync byte search and byte alignment for one lane.
 // Each fclk cycle gives an 8-bit chunk. The sync byte is searched in the window of the current and the previous
-// chunk, and from then on each chunk in the burst gives one byte at the found offset. The lane writes exactly one
-// end marker for each group burst: at the end of its own burst, or as a silent marker when the group burst ends.
+// chunk, and counts only if every earlier bit of the burst is 0. From then on each chunk in the burst gives one byte
+// at the found offset. The lane writes exactly one end marker for each group burst: at the end of its own burst, or
+// as a silent marker when the group burst ends.
 module cte_lane_capture (
   input  logic       clk,
   input  logic       rst_n,
@@ -37,6 +38,7 @@ module cte_lane_capture (
   logic        chunk_in_burst;
   logic        older_in_burst;
   logic        group_in_burst;
+  logic        earlier_zero;
   logic [15:0] window;
   logic [8:1]  sync_match;
   logic        sync_found;
@@ -73,21 +75,26 @@ module cte_lane_capture (
       chunk_in_burst <= 1'b0;
       older_in_burst <= 1'b0;
       group_in_burst <= 1'b0;
+      earlier_zero <= 1'b1;
     end else begin
       chunk <= {nibble_fall, nibble_rise};
       older_chunk <= chunk;
       chunk_in_burst <= hs_sampled;
       older_in_burst <= chunk_in_burst;
       group_in_burst <= group_active;
+      earlier_zero <= !chunk_in_burst || (earlier_zero && (!older_in_burst || older_chunk == 8'h00));
     end
   end
 
   // sync search, lowest offset first
+  // A match counts only if the burst is all 0 before it. The flag earlier_zero covers the chunks before the window,
+  // and the older chunk's bits below the offset must be 0 when that chunk is in the burst.
   assign window = {chunk, older_chunk};
 
   always_comb begin
     for (int offset = 1; offset <= 8; offset++) begin
-      sync_match[offset] = window[offset+:8] == SYNC_BYTE && (offset == 8 || older_in_burst);
+      sync_match[offset] = window[offset+:8] == SYNC_BYTE && (offset == 8 || older_in_burst) && earlier_zero
+                           && (!older_in_burst || 8'(older_chunk << (8 - offset)) == 8'h00);
     end
   end
 

@@ -37,7 +37,9 @@ module cte_lane_fifo (
   logic [4:0] wr_gray;
   logic [4:0] rd_gray_seen;
   logic [4:0] rd_binary_seen;
-  logic [4:0] used;
+  logic [4:0] full_pointer;
+  logic [4:0] nearly_full_pointer;
+  logic [4:0] wr_binary_next;
   logic       full;
   logic       nearly_full;
   logic       is_marker;
@@ -73,15 +75,9 @@ module cte_lane_fifo (
     .q   (rd_gray_seen)
   );
 
-  // The decoded read pointer is registered to shorten the path to the full test. The buffer then looks one cycle
-  // fuller than it is, which only costs room.
-  always_ff @(posedge wr_clk) begin
-    rd_binary_seen <= gray_to_binary(rd_gray_seen);
-  end
-
-  assign used = wr_binary - rd_binary_seen;
-  assign full = used[4];
-  assign nearly_full = used[4] | (&used[3:0]);
+  assign rd_binary_seen = gray_to_binary(rd_gray_seen);
+  assign full_pointer = rd_binary_seen + 5'd16;
+  assign nearly_full_pointer = rd_binary_seen + 5'd15;
 
   assign is_marker = wr_entry[9];
   assign marker_entry = {1'b1, wr_entry[8] | lost, wr_entry[7:3], wr_entry[2] | lost, wr_entry[1:0]};
@@ -92,6 +88,21 @@ module cte_lane_fifo (
   assign drop = wr_en && !write_incoming && !hold_marker;
   assign write = !wr_clear && (write_pending || write_incoming);
   assign write_entry = write_pending ? pending_entry : (is_marker ? marker_entry : wr_entry);
+  assign wr_binary_next = write ? wr_binary + 5'd1 : wr_binary;
+
+  // full flags, one cycle ahead
+  // The flags are registered from the next write pointer, so the storage write enables wait for no pointer
+  // arithmetic. They see the read pointer one cycle late, so the buffer looks one cycle fuller than it is, which only
+  // costs room.
+  always_ff @(posedge wr_clk) begin
+    if (wr_clear) begin
+      full <= 1'b0;
+      nearly_full <= 1'b0;
+    end else begin
+      full <= wr_binary_next == full_pointer;
+      nearly_full <= wr_binary_next == full_pointer || wr_binary_next == nearly_full_pointer;
+    end
+  end
 
   always_ff @(posedge wr_clk) begin
     if (wr_clear) begin

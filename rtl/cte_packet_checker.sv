@@ -104,6 +104,7 @@ module cte_packet_checker (
   logic [3:0][15:0] crc_after;
   logic [15:0] crc_received;
   logic [13:0] payload_count;
+  logic        index_exhausted;
   logic        length_ok;
   logic        usable;
   logic [4:0]  status;
@@ -180,12 +181,14 @@ module cte_packet_checker (
       crc_received <= 16'h0000;
       extra <= 1'b0;
       payload_count <= 14'd0;
+      index_exhausted <= 1'b0;
     end else if (header_word) begin
       bytes_to_crc <= short_packet ? CRC_DONE : {1'b0, corrected_bits[23:8]};
       crc <= CRC_INIT;
       crc_received <= 16'h0000;
       extra <= 1'b0;
       payload_count <= 14'd0;
+      index_exhausted <= 1'b0;
     end else if (data_word) begin
       bytes_to_crc <= bytes_to_crc_next;
       crc <= crc_next;
@@ -202,6 +205,8 @@ module cte_packet_checker (
       end
       if (payload_count != 14'h3FFF) begin
         payload_count <= payload_count + 14'd1;
+      end else begin
+        index_exhausted <= 1'b1;
       end
     end
   end
@@ -242,6 +247,7 @@ module cte_packet_checker (
   end
 
   // output beat
+  // Words after payload word 16383 keep index 16383 but leave as neither header nor payload, so no unit compares them.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pkt_valid <= 1'b0;
@@ -256,7 +262,7 @@ module cte_packet_checker (
       pkt_valid <= in_valid;
       pkt_first <= in_valid && in_first;
       pkt_last <= end_beat;
-      pkt_payload <= data_word;
+      pkt_payload <= data_word && !index_exhausted;
       pkt_data <= in_data;
       pkt_keep <= in_keep;
       pkt_index <= in_first ? 14'd0 : payload_count;

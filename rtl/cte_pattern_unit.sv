@@ -157,17 +157,14 @@ module cte_pattern_unit #(
 
   // at-target flag
   // The flag says that the next event brings the count to the target. We compute it one cycle ahead for each of the
-  // three possible next counts, so only a final select waits for fire and count_clear.
-  logic        write_count;
-  logic [15:0] target_next;
+  // three possible next counts, so only a final select waits for fire and count_clear. It is formed from registered
+  // state only, so a PU_COUNT write reaches it one cycle after the target register, in time for the next word.
   logic [15:0] target_last;
   logic        at_target_zero;
   logic        at_target_step;
   logic        at_target_hold;
 
-  assign write_count = write & (offset == COUNT);
-  assign target_next = write_count ? reg_wdata[15:0] : target;
-  assign target_last = (target_next == '0) ? '0 : target_next - 16'd1;
+  assign target_last = (target == '0) ? '0 : target - 16'd1;
   assign at_target_zero = target_last == '0;
   assign at_target_step = count_incremented == target_last;
   assign at_target_hold = count == target_last;
