@@ -1,0 +1,79 @@
+# Libraries, stage databases and the scan cell map, shared by the stage scripts
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(SRAM_LEFS) {
+  read_lef $lef
+}
+
+read_liberty $::env(CELL_LIB_SLOW)
+foreach lib $::env(SRAM_LIBS) {
+  read_liberty $lib
+}
+
+set design honfleur_cte
+set results $::env(RESULTS_DIR)
+
+proc load_stage {name} {
+  read_db [file join $::results $name.odb]
+}
+
+proc save_stage {name} {
+  write_db [file join $::results $name.odb]
+  write_def [file join $::results $name.def]
+}
+
+# Scan twin of a flop master, or "" for any other cell. Every flop of the
+# netlist must have one, so an unknown flop stops the flow.
+proc scan_twin {master_name} {
+  set twins {dfrtp sdfrtp dfxtp sdfxtp dfstp sdfstp dfrtn sdfrtn}
+  if {![regexp {^sky130_fd_sc_hd__([a-z]+)_(\d+)$} $master_name -> kind drive]} {
+    return ""
+  }
+  if {[dict exists $twins $kind]} {
+    return sky130_fd_sc_hd__[dict get $twins $kind]_$drive
+  }
+  if {[regexp {^e?df} $kind]} {
+    error "flop $master_name has no scan twin in the flow's map"
+  }
+  return ""
+}
+
+proc um {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc to_um {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Core area outside the macros and their halos, in um2 (halos never overlap)
+proc free_area {halo} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set area [expr {[to_um [$core dx]] * [to_um [$core dy]]}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set lx [expr {max([to_um [$box xMin]] - $halo, [to_um [$core xMin]])}]
+    set ly [expr {max([to_um [$box yMin]] - $halo, [to_um [$core yMin]])}]
+    set ux [expr {min([to_um [$box xMax]] + $halo, [to_um [$core xMax]])}]
+    set uy [expr {min([to_um [$box yMax]] + $halo, [to_um [$core yMax]])}]
+    set area [expr {$area - ($ux - $lx) * ($uy - $ly)}]
+  }
+  return $area
+}
+
+# Standard-cell area, taps included, in um2
+proc cell_area {} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      set area [expr {$area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+    }
+  }
+  return $area
+}

@@ -1,0 +1,111 @@
+# Placement: global placement, scan stitching, repair, detailed placement and the slow-corner timing report
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] scan_chains.tcl]
+load_stage 3_scan
+
+read_sdc $::env(SDC_FUNC)
+set_extraction_rules_file $::env(RC_RULES_SLOW)
+# Clock buffers and delay cells stay for the clock tree and hold repair.
+set_dont_use {
+  sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__clkinv_* sky130_fd_sc_hd__clkinvlp_* sky130_fd_sc_hd__clkdlybuf4s*
+  sky130_fd_sc_hd__dlygate4sd* sky130_fd_sc_hd__dlymetal6s*
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+set reports [file join $results reports]
+file mkdir $reports
+set started [clock seconds]
+set steps {}
+
+proc timed {label script} {
+  set start [clock milliseconds]
+  uplevel 1 $script
+  set minutes [expr {([clock milliseconds] - $start) / 60000.0}]
+  lappend ::steps [format "%-22s %6.1f min" $label $minutes]
+  puts [format "place: %s took %.1f min" $label $minutes]
+}
+
+timed "global placement" {
+  global_placement -timing_driven -density 0.65
+}
+
+# The floorplan's partial blockages steer global placement only. The taps
+# under them would fail the legality check.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+timed "scan stitching" {
+  stitch_scan_chains 8 [file join $reports 4_place_scan_chains.txt]
+}
+
+timed "design repair" {
+  estimate_parasitics -placement
+  repair_design
+}
+
+timed "setup repair" {
+  estimate_parasitics -placement
+  repair_timing -setup
+}
+
+# The annealer lengthens some wires past the slew limit, so the limits are
+# repaired once more behind it.
+timed "detailed placement" {
+  detailed_placement
+  improve_placement
+  estimate_parasitics -placement
+  repair_design
+  detailed_placement
+  check_placement
+}
+
+# slow-corner timing on estimated wires
+estimate_parasitics -placement
+set halo 10.0
+set cells 0
+set taps 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  if {[$master getType] eq "CORE_WELLTAP"} {
+    incr taps
+  } else {
+    incr cells
+  }
+}
+set core [[ord::get_db_block] getCoreArea]
+
+set report [file join $reports 4_place_timing.rpt]
+set out [open $report w]
+puts $out [format "core                   %.2f x %.2f um" [to_um [$core dx]] [to_um [$core dy]]]
+puts $out [format "utilization            %.1f %% (cells and taps over the core outside macros and halos)" \
+  [expr {100 * [cell_area] / [free_area $halo]}]]
+puts $out [format "placed cells           %d, and %d taps" $cells $taps]
+puts $out [format "placement runtime      %.1f min" [expr {([clock seconds] - $started) / 60.0}]]
+foreach step $steps {
+  puts $out "  $step"
+}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set paths [find_timing_paths -path_group $name -path_delay max -group_path_count 1]
+  if {[llength $paths] == 0} {
+    puts $out [format "worst setup slack      %-9s no constrained path" $name]
+  } else {
+    puts $out [format "worst setup slack      %-9s %.3f ns" $name [get_property [lindex $paths 0] slack]]
+  }
+}
+puts $out "total negative slack   [sta::format_time [sta::total_negative_slack_cmd max] 3] ns"
+puts $out ""
+close $out
+
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+save_stage 4_place
