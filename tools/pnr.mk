@@ -1,0 +1,17 @@
+# Layout tool command lines
+
+PNR_TOOL := laypnr
+# Runs repeat exactly only at a fixed thread count.
+PNR_THREADS := 8
+PNR_SETTINGS = $(shell $(PNR_TOOL) --version) threads=$(PNR_THREADS)
+
+# $(call pnr_run,SCRIPT,LOG): run a layout script with the flow's settings
+pnr_run = @echo 'layout: $(1) > $(2)' && mkdir -p $(dir $(2)) && \
+  $(PNR_ENV) /usr/bin/time -f '%e s elapsed, %M kB peak' -o $(2).time \
+  $(PNR_TOOL) -no_splash -threads $(PNR_THREADS) -exit $(1) > $(2) 2>&1 || \
+  { tail -n 30 $(2); exit 1; }
+
+# $(call pnr_check,DESIGN,REPORT): the floorplan and scan check on a saved design, exit status kept
+pnr_check = mkdir -p $(dir $(2)) && \
+  $(PNR_ENV) CHECK_INPUT=$(1) $(PNR_TOOL) -no_splash -threads 1 -exit scripts/check_floorplan.tcl > $(2) 2>&1; \
+  status=$$?; grep -E '^(PASS|FAIL|[0-9]+ misses)' $(2); exit $$status
