@@ -438,7 +438,7 @@ interval checkers).
 Trigger sequencer
 -----------------
 
-The sequencer has ``LEVELS`` levels (16 in this build, ``ID[7:0]``), each with three pattern units. Unit ``u``
+The sequencer has ``LEVELS`` levels (11 in this build, ``ID[7:0]``), each with three pattern units. Unit ``u``
 belongs to level ``u / 3``. Exactly one level is current. When ``CTRL.seq_enable`` is 0 the current level is 0, all
 event counters are held at 0 and nothing fires.
 

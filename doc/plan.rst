@@ -247,6 +247,40 @@ retired until readout consumes it. Readout reads the three index words, then rin
 streams them through a skid buffer; each ring bank's port 1 output is registered beside the bank before the 8-to-1
 select.
 
+Sequencer size
+~~~~~~~~~~~~~~
+
+The requirements accept 7 to 18 levels and ask for about 90,000 placed cells. We placed the full design at four
+sizes with the flow at commit 9327559 (placed cells without taps, scan flops and placement repair included):
+
+.. list-table::
+   :header-rows: 1
+
+   * - LEVELS
+     - Synthesized cells
+     - Placed cells
+     - Core (um)
+   * - 10
+     - 71,137
+     - 87,708
+     - 2,388 x 1,991
+   * - 11
+     - 74,326
+     - 91,737
+     - 2,404 x 2,005
+   * - 12
+     - 76,918
+     - 94,935
+     - 2,420 x 2,018
+   * - 16
+     - 88,628
+     - 110,521
+     - 2,488 x 2,075
+
+A level costs about 3,700 placed cells. LEVELS = 11 comes nearest 90,000 and is the build's value. The units
+outside the trigger path came out larger than the plan's estimates (capture with its start-address table about
+13,000 cells against 2,500, the interval checkers about 18,500 against 9,000), which is why fewer levels fit.
+
 Memories
 --------
 

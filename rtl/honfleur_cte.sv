@@ -1,6 +1,6 @@
 // Honfleur-CTE top level
 module honfleur_cte #(
-  parameter int LEVELS = 16
+  parameter int LEVELS = 11
 ) (
   input  logic        fclk,
   input  logic        fclk_rst_n,
