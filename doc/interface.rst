@@ -136,18 +136,18 @@ are sent least significant bit first, so the byte 0xB8 appears on the line as 0,
 that edge and the nibble of the following falling edge. A lane burst is a run of rising edges with the flag high.
 Within its burst a lane carries 0 to 16 zero bits (the HS-zero leader), then the sync byte 0xB8 at any bit offset,
 then its bytes of the packet. A sync byte counts only if every bit of the burst before it is 0, so a damaged sync
-byte is never found later in the packet's own bytes. The burst ends after the lane's last byte; bits after the last whole byte and
-before the flag falls are ignored.
+byte is never found later in the packet's own bytes. The burst ends after the lane's last byte; bits after the last
+whole byte and before the flag falls are ignored.
 
 The packet bytes are distributed over the lanes in turn, byte k on lane k mod 4. One burst carries one packet. The
-lane bursts of one packet overlap in time; a group burst is the time from the first lane's flag rising until all
-four flags are low again. Lanes may start up to four fclk cycles apart (lane skew). At least two fclk cycles with all
-four flags low separate two group bursts.
+lane bursts of one packet overlap in time; a group burst is the time from the first lane's flag rising until all four
+flags are low again. The last bits of the lanes' sync bytes of one packet arrive within four fclk cycles of each
+other (lane skew), whatever their flags and leaders. At least two fclk cycles with all four flags low separate two
+group bursts.
 
 A lane that has not found the sync byte by the end of its burst contributes no bytes, and the packet gets
-``lane_error``. A lane whose flag does not
-rise during a group burst is silent for that packet. A lane whose flag falls and rises again within one group burst
-contributes only the bytes of its first burst.
+``lane_error``. A lane whose flag does not rise during a group burst is silent for that packet. A lane whose flag
+falls and rises again within one group burst contributes only the bytes of its first burst.
 
 Packet format
 -------------
