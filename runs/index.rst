@@ -1,0 +1,61 @@
+Runs
+====
+
+Each row is one run of the layout flow on the full design. Slacks are at ss_100C_1v60 with the constraints' derates
+and uncertainties. Before the clock tree they use ideal clocks and estimated wires; "TNS" is the total negative setup
+slack over all clocks, and "Area" is the standard-cell area without taps. A record of each run that decided
+something is linked in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage
+     - WNS (ns) fclk / core_clk / apb_clk
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Placed cells
+     - Core (um)
+   * - `levels-sizing <levels-sizing.rst>`_, LEVELS = 16
+     - 9327559
+     - place
+     - +0.557 / +0.469 / +7.775
+     - 0
+     - not run
+     - not run
+     - not run
+     - 110,521
+     - 2,488 x 2,075
+   * - `levels-sizing <levels-sizing.rst>`_, LEVELS = 10
+     - 9327559 with LEVELS = 10
+     - place
+     - +0.563 / +0.922 / +5.929
+     - 0
+     - not run
+     - not run
+     - not run
+     - 87,708
+     - 2,388 x 1,991
+   * - `levels-sizing <levels-sizing.rst>`_, LEVELS = 12
+     - 9327559 with LEVELS = 12
+     - place
+     - +0.565 / +0.609 / +6.687
+     - 0
+     - not run
+     - not run
+     - not run
+     - 94,935
+     - 2,420 x 2,018
+   * - `trial-placement <trial-placement.rst>`_, LEVELS = 11
+     - e6fe3af
+     - place
+     - +0.546 / +0.856 / +5.244
+     - 0
+     - not run
+     - not run
+     - not run
+     - 91,737
+     - 2,404 x 2,005
