@@ -10,9 +10,10 @@ FLOW := $(BUILD)/flow
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 .PHONY: all floorplan pdn scan place check-floorplan test-check-floorplan picture FORCE
+.PHONY: cts route repair eco gds clock-report test-clock-report lane-report test-lane-report route-picture
 
 .DEFAULT_GOAL := all
-all: place check-floorplan
+all: gds check-floorplan clock-report lane-report
 
 FORCE:
 
@@ -31,17 +32,26 @@ SDC_FUNC ?= constraints/func.sdc
 TECH_LEF := $(CELL_KIT)/techlef/sky130_fd_sc_hd__nom.tlef
 CELL_LEF := $(CELL_KIT)/lef/sky130_fd_sc_hd.lef
 CELL_LIB_SLOW := $(CELL_KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+CELL_LIB_FAST := $(CELL_KIT)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 RC_RULES_SLOW := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-SRAM_LEFS := $(SRAMS:%=$(SRAM_KIT)/lef/%.lef)
+RC_RULES_FAST := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+SRAM_LEFS := $(SRAMS:%=$(FLOW)/lef/%.lef)
 SRAM_LIBS := $(SRAMS:%=$(FLOW)/lib/%_TT_1p8V_25C.lib)
 
 PNR_ENV = RESULTS_DIR=$(FLOW) NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
-  CELL_LIB_SLOW=$(CELL_LIB_SLOW) RC_RULES_SLOW=$(RC_RULES_SLOW) SRAM_LEFS="$(SRAM_LEFS)" SRAM_LIBS="$(SRAM_LIBS)"
+  CELL_LIB_SLOW=$(CELL_LIB_SLOW) CELL_LIB_FAST=$(CELL_LIB_FAST) RC_RULES_SLOW=$(RC_RULES_SLOW) \
+  RC_RULES_FAST=$(RC_RULES_FAST) SRAM_LEFS="$(SRAM_LEFS)" SRAM_LIBS="$(SRAM_LIBS)"
 
 # SRAM timing views without the 0.04 ns pin transition limit that no cell meets
 $(FLOW)/lib/%.lib: $(SRAM_KIT)/lib/%.lib
 	mkdir -p $(@D)
 	sed '/max_transition *: *0.04 *;/d' $< > $@
+
+# SRAM views with a gate area on every input pin, which the kit's leave out, so that the router sees the antenna
+# ratio of the nets into the macros
+$(FLOW)/lef/%.lef: $(SRAM_KIT)/lef/%.lef
+	mkdir -p $(@D)
+	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 
 # Content stamps: a stage is redone when the sum of its inputs changes,
 # whatever their dates.
@@ -66,6 +76,55 @@ $(eval $(call stage,1_floorplan,floorplan,$(NETLIST)))
 $(eval $(call stage,2_pdn,pdn,$(FLOW)/1_floorplan.odb))
 $(eval $(call stage,3_scan,scan,$(FLOW)/2_pdn.odb))
 $(eval $(call stage,4_place,place,$(FLOW)/3_scan.odb flow/scan_chains.tcl $(SDC_FUNC),$(FLOW)/reports/4_place_timing.rpt))
+$(eval $(call stage,5_cts,cts,$(FLOW)/4_place.odb $(SDC_FUNC),$(FLOW)/reports/5_cts_timing.rpt))
+$(eval $(call stage,6_route,route,$(FLOW)/5_cts.odb $(SDC_FUNC),$(FLOW)/6_global.odb $(FLOW)/6_global.def $(FLOW)/reports/6_route_timing.rpt))
+$(eval $(call stage,7_repair,repair,$(FLOW)/6_route.odb $(SDC_FUNC),$(FLOW)/reports/7_repair_timing.rpt \
+  $(FLOW)/7_repair_ss_100C_1v60.spef $(FLOW)/7_repair_ff_n40C_1v95.spef))
+$(eval $(call stage,8_eco,eco,$(FLOW)/7_repair.odb $(SDC_FUNC),$(FLOW)/reports/8_eco_timing.rpt \
+  $(FLOW)/final_ss_100C_1v60.spef $(FLOW)/final_ff_n40C_1v95.spef))
+
+# final layout
+FINAL_SPEF := $(FLOW)/final_ss_100C_1v60.spef $(FLOW)/final_ff_n40C_1v95.spef
+CELL_GDS := $(CELL_KIT)/gds/sky130_fd_sc_hd.gds $(SRAMS:%=$(SRAM_KIT)/gds/%.gds)
+LAYER_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
+PYTHON_EXE ?= python3
+
+$(FLOW)/final.def: $(FLOW)/8_eco.def
+	cp $< $@
+
+gds: $(FLOW)/final.gds
+$(FLOW)/final.gds: $(FLOW)/final.def flow/gds.py $(CELL_GDS) $(SRAM_LEFS)
+	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEFS="$(SRAM_LEFS)" CELL_GDS="$(CELL_GDS)" LAYER_MAP=$(LAYER_MAP) \
+	  $(PYTHON_EXE) flow/gds.py $< $@ > $(FLOW)/logs/gds.log 2>&1 || { tail -n 20 $(FLOW)/logs/gds.log; exit 1; }
+	@cat $(FLOW)/logs/gds.log
+
+# clock insertion and skew, and the lane report, on the final layout with its extracted parasitics
+CLOCK_DESIGN ?= $(FLOW)/8_eco.odb
+clock-report: $(CLOCK_DESIGN) $(FINAL_SPEF)
+	@$(call pnr_report,scripts/clock_report.tcl,CLOCK_INPUT=$(CLOCK_DESIGN) SPEF="$(FINAL_SPEF)" \
+	  CLOCK_REPORT=$(FLOW)/reports/clock_report.txt,$(FLOW)/logs/clock_report.log)
+
+lane-report: $(CLOCK_DESIGN) $(FINAL_SPEF)
+	@$(call pnr_report,scripts/lane_report.tcl,LANE_INPUT=$(CLOCK_DESIGN) SPEF="$(FINAL_SPEF)" \
+	  LANE_REPORT=$(FLOW)/reports/lane_report.txt,$(FLOW)/logs/lane_report.log)
+
+# Each report must fail with exit status 1 on a limit that the placed design misses, here tightened on purpose.
+test-clock-report: $(FLOW)/5_cts.odb
+	@( $(call pnr_report,scripts/clock_report.tcl,CLOCK_INPUT=$(FLOW)/5_cts.odb CLOCK_LIMITS="core_clk_skew 0.05",$(FLOW)/logs/clock_report_tight.log) ); \
+	  status=$$?; if [ $$status -ne 1 ]; then echo "clock report ended with $$status, not 1"; exit 1; fi
+	@grep -q 'FAIL skew over 0.05' $(FLOW)/logs/clock_report_tight.log
+	@echo "clock report fails on a skew limit of 0.05 ns as it should"
+
+test-lane-report: $(FLOW)/5_cts.odb
+	@( $(call pnr_report,scripts/lane_report.tcl,LANE_INPUT=$(FLOW)/5_cts.odb LANE_LIMITS="within 0.01",$(FLOW)/logs/lane_report_tight.log) ); \
+	  status=$$?; if [ $$status -ne 1 ]; then echo "lane report ended with $$status, not 1"; exit 1; fi
+	@grep -q 'FAIL spread over 0.01' $(FLOW)/logs/lane_report_tight.log
+	@echo "lane report fails on a spread limit of 0.01 ns as it should"
+
+# picture of the globally routed placement, before detailed routing
+route-picture: $(FLOW)/6_global.png
+$(FLOW)/6_global.png: $(FLOW)/6_global.def flow/picture.tcl
+	@$(PNR_ENV) DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW)/logs/route_picture.log 2>&1
 
 place:
 	@sed '/^$$/q' $(FLOW)/reports/4_place_timing.rpt

@@ -6,9 +6,21 @@ foreach lef $::env(SRAM_LEFS) {
   read_lef $lef
 }
 
-read_liberty $::env(CELL_LIB_SLOW)
-foreach lib $::env(SRAM_LIBS) {
-  read_liberty $lib
+# Placement times the slow corner alone. From the clock tree on, a stage sets
+# both_corners before it sources this file, and times ss and ff together.
+if {[info exists both_corners]} {
+  define_corners ss_100C_1v60 ff_n40C_1v95
+  read_liberty -corner ss_100C_1v60 $::env(CELL_LIB_SLOW)
+  read_liberty -corner ff_n40C_1v95 $::env(CELL_LIB_FAST)
+  foreach lib $::env(SRAM_LIBS) {
+    read_liberty -corner ss_100C_1v60 $lib
+    read_liberty -corner ff_n40C_1v95 $lib
+  }
+} else {
+  read_liberty $::env(CELL_LIB_SLOW)
+  foreach lib $::env(SRAM_LIBS) {
+    read_liberty $lib
+  }
 }
 
 set design honfleur_cte
@@ -76,4 +88,16 @@ proc cell_area {} {
     }
   }
   return $area
+}
+
+# Worst setup and hold slack and setup TNS of each corner, on the parasitics
+# at hand, as lines of a stage's timing report
+proc corner_timing {} {
+  set lines {}
+  foreach corner {ss_100C_1v60 ff_n40C_1v95} {
+    lappend lines [format "%-14s setup WNS %7.3f ns  TNS %9.3f ns  hold WNS %7.3f ns  TNS %8.3f ns" $corner \
+      [worst_negative_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+      [worst_negative_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+  }
+  return $lines
 }

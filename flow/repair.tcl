@@ -1,0 +1,68 @@
+# Post-route timing repair on extracted parasitics at ss and ff, then the parasitics of each corner
+
+set both_corners 1
+source [file join [file dirname [info script]] common.tcl]
+load_stage 6_route
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_extraction_rules_file $::env(RC_RULES_SLOW)
+set_dont_use {
+  sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__clkinv_* sky130_fd_sc_hd__clkinvlp_* sky130_fd_sc_hd__clkdlybuf4s*
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+set reports [file join $results reports]
+set started [clock seconds]
+set summary {}
+
+# One extraction for each corner, max rules for ss and min rules for ff
+proc extract_corners {stem} {
+  foreach corner {ss_100C_1v60 ff_n40C_1v95} rules [list $::env(RC_RULES_SLOW) $::env(RC_RULES_FAST)] {
+    extract_parasitics -ext_model_file $rules
+    write_spef [file join $::results ${stem}_$corner.spef]
+  }
+  foreach corner {ss_100C_1v60 ff_n40C_1v95} {
+    read_spef -corner $corner [file join $::results ${stem}_$corner.spef]
+  }
+}
+
+extract_corners 6_route
+foreach line [corner_timing] {
+  lappend summary "after routing          $line"
+}
+
+remove_fillers
+repair_routed_timing -rounds 3 -setup_margin 0.02 -hold_margin 0.05 \
+  -route_args {-bottom_routing_layer met1 -top_routing_layer met5}
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement
+
+extract_corners 7_repair
+foreach line [corner_timing] {
+  lappend summary "after its repair       $line"
+}
+
+set drc_report [file join $reports 7_repair_drc.rpt]
+detailed_route -check_only -output_drc $drc_report -verbose 0
+set drc_count [llength [regexp -all -inline -line {^violation type} [read [set file [open $drc_report]]]]]
+close $file
+set antennas [check_antennas -report_file [file join $reports 7_repair_antenna.rpt]]
+
+set report [file join $reports 7_repair_timing.rpt]
+set out [open $report w]
+puts $out [format "repair runtime         %.1f min" [expr {([clock seconds] - $started) / 60.0}]]
+puts $out "router DRC markers     $drc_count"
+puts $out "antenna violations     $antennas"
+foreach line $summary {
+  puts $out $line
+}
+puts $out ""
+close $out
+report_checks -path_delay max -group_path_count 2 -digits 3 >> $report
+report_checks -path_delay min -group_path_count 2 -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+save_stage 7_repair

@@ -1,0 +1,146 @@
+# Clock insertion and skew over all sinks of each clock at ss and ff: exit 1 on a miss, 2 if it cannot run
+
+set limits [dict create core_clk_insertion 4.0 core_clk_skew 0.7 fclk_insertion 3.5]
+if {[info exists ::env(CLOCK_LIMITS)]} {
+  foreach {name value} $::env(CLOCK_LIMITS) {
+    if {![dict exists $limits $name] || ![string is double -strict $value]} {
+      puts "ERROR: unknown limit $name $value"
+      exit 2
+    }
+    dict set limits $name $value
+  }
+}
+
+if {[catch {
+  set both_corners 1
+  set ::env(RESULTS_DIR) [file dirname $::env(CLOCK_INPUT)]
+  source [file join [file dirname [info script]] .. flow common.tcl]
+  if {[file extension $::env(CLOCK_INPUT)] eq ".def"} {
+    read_def $::env(CLOCK_INPUT)
+  } else {
+    read_db $::env(CLOCK_INPUT)
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FUNC)
+  set spefs [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
+  if {[llength $spefs] == 0} {
+    set_extraction_rules_file $::env(RC_RULES_SLOW)
+    estimate_parasitics -placement
+    set parasitics "estimated from the placement"
+  } else {
+    foreach corner {ss_100C_1v60 ff_n40C_1v95} spef [list [lindex $spefs 0] [lindex $spefs end]] {
+      read_spef -corner $corner $spef
+    }
+    set parasitics "from [join $spefs {, }]"
+  }
+} message]} {
+  puts "ERROR: $message"
+  exit 2
+}
+
+# Sinks of a clock: register and macro clock pins that it reaches. Clock
+# gates and muxes are not sinks, the flops behind them are. The test clock
+# muxes carry core_clk to the fclk and apb_clk flops, so those are taken out
+# of core_clk's sinks.
+proc clock_sinks {clock} {
+  set others {}
+  if {$clock eq "core_clk"} {
+    foreach other {fclk apb_clk} {
+      foreach pin [all_registers -clock [get_clocks $other] -clock_pins] {
+        dict set others [get_full_name $pin] 1
+      }
+    }
+  }
+  set sinks {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    if {![dict exists $others [get_full_name $pin]]} {
+      lappend sinks $pin
+    }
+  }
+  return $sinks
+}
+
+# With both corners loaded, the late arrival is the slow corner's with the
+# late derate and the early arrival the fast corner's with the early derate.
+# Both are of the rising source edge, so falling-edge flops count alike.
+proc spread {pins property} {
+  set values {}
+  foreach pin $pins {
+    set value [get_property $pin $property]
+    if {![string is double -strict $value]} {
+      error "no $property at [get_full_name $pin]"
+    }
+    lappend values [list $value [get_full_name $pin]]
+  }
+  set values [lsort -real -index 0 $values]
+  return [list [lindex $values 0] [lindex $values end]]
+}
+
+set misses 0
+set lines {}
+if {[catch {
+  lappend lines "clock report on $::env(CLOCK_INPUT), parasitics $parasitics"
+  lappend lines "ss: late arrivals with the late derate; ff: early arrivals with the early derate"
+  lappend lines [format "%-9s %-14s %6s %10s %10s %8s  %s" clock corner sinks earliest latest skew "latest sink"]
+  foreach clock {core_clk fclk apb_clk} {
+    set sinks [clock_sinks $clock]
+    if {[llength $sinks] == 0} {
+      error "clock $clock has no sinks"
+    }
+    foreach corner {ss_100C_1v60 ff_n40C_1v95} property {arrival_max_rise arrival_min_rise} {
+      lassign [spread $sinks $property] earliest latest
+      set insertion [lindex $latest 0]
+      set skew [expr {$insertion - [lindex $earliest 0]}]
+      set verdict ""
+      if {[dict exists $limits ${clock}_insertion] && $insertion > [dict get $limits ${clock}_insertion]} {
+        set verdict " FAIL insertion over [dict get $limits ${clock}_insertion] ns"
+        incr misses
+      }
+      if {[dict exists $limits ${clock}_skew] && $corner eq "ss_100C_1v60" && $skew > [dict get $limits ${clock}_skew]} {
+        append verdict " FAIL skew over [dict get $limits ${clock}_skew] ns"
+        incr misses
+      }
+      lappend lines [format "%-9s %-14s %6d %10.3f %10.3f %8.3f  %s%s" $clock $corner [llength $sinks] \
+        [lindex $earliest 0] $insertion $skew [lindex $latest 1] $verdict]
+    }
+  }
+
+  # core_clk insertion at the port registers, from their output paths
+  lappend lines ""
+  lappend lines [format "%-12s %10s %10s  %s" port "ss late" "ff early" register]
+  foreach port {trig_out axis_tvalid axis_tlast axis_tkeep* axis_tdata*} {
+    set worst ""
+    foreach corner {ss_100C_1v60 ff_n40C_1v95} delay {max min} {
+      set paths [find_timing_paths -to [get_ports $port] -path_delay $delay -scenes $corner \
+        -group_path_count 1000 -endpoint_path_count 1]
+      if {[llength $paths] == 0} {
+        error "no path to $port at $corner"
+      }
+      set value [expr {$delay eq "max" ? -1e9 : 1e9}]
+      foreach path $paths {
+        set register [get_pins -of_objects [get_property [get_property $path startpoint] instance] -filter is_register_clock]
+        set arrival [get_property $register [expr {$delay eq "max" ? "arrival_max_rise" : "arrival_min_rise"}]]
+        if {$delay eq "max" ? $arrival > $value : $arrival < $value} {
+          set value $arrival
+          set name [get_full_name $register]
+        }
+      }
+      lappend worst $value
+    }
+    lappend lines [format "%-12s %10.3f %10.3f  %s" $port {*}$worst $name]
+  }
+} message]} {
+  puts [join $lines \n]
+  puts "ERROR: $message"
+  exit 2
+}
+
+lappend lines ""
+lappend lines "$misses misses against [join [lmap {name value} $limits {format {%s %s ns} $name $value}] {, }]"
+puts [join $lines \n]
+if {[info exists ::env(CLOCK_REPORT)]} {
+  set out [open $::env(CLOCK_REPORT) w]
+  puts $out [join $lines \n]
+  close $out
+}
+exit [expr {$misses > 0}]
