@@ -15,3 +15,8 @@ pnr_run = @echo 'layout: $(1) > $(2)' && mkdir -p $(dir $(2)) && \
 pnr_check = mkdir -p $(dir $(2)) && \
   $(PNR_ENV) CHECK_INPUT=$(1) $(PNR_TOOL) -no_splash -threads 1 -exit scripts/check_floorplan.tcl > $(2) 2>&1; \
   status=$$?; grep -E '^(PASS|FAIL|[0-9]+ misses)' $(2); exit $$status
+
+# $(call pnr_report,SCRIPT,SETTINGS,LOG): a report script on a saved design, its exit status kept
+pnr_report = mkdir -p $(dir $(3)) && \
+  $(PNR_ENV) $(2) $(PNR_TOOL) -no_splash -threads $(PNR_THREADS) -exit $(1) > $(3) 2>&1; \
+  status=$$?; sed -n '/^\(clock\|lane\) report on/,$$p' $(3) | grep -v '^\[' ; exit $$status
