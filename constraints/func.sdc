@@ -45,10 +45,11 @@ set_load 0.020 [get_ports trig_out]
 
 # scan chain ends
 # Functional mode carries no data on the chain ends. scan_in is taken to settle 4 to 5 ns after the clock edge at
-# the pin, so the chain heads need no repair, and scan_out, the Q of a chain's last flop, gets half a cycle.
+# the pin, so the chain heads need no repair. scan_out, the Q of a chain's last flop, is sampled only in shift; here
+# it must settle 1 ns before the next edge, which is timed but asks nothing of the chain ends' placement.
 set_input_delay -clock core_clk -max 5.0 [get_ports scan_in*]
 set_input_delay -clock core_clk -min 4.0 [get_ports scan_in*]
-set_output_delay -clock core_clk -max 5.0 [get_ports scan_out*]
+set_output_delay -clock core_clk -max 1.0 [get_ports scan_out*]
 set_output_delay -clock core_clk -min 0.0 [get_ports scan_out*]
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [get_ports scan_in*]
 set_load 0.020 [get_ports scan_out*]

@@ -33,7 +33,7 @@ input_ns = [4.0, 5.0]
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 5.0]
+output_ns = [0.0, 1.0]
 
 [[timing.port]]
 name = "*"
