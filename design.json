@@ -74,7 +74,11 @@
       "+test=capture",
       "+test=lanes",
       "+test=resets",
-      "+test=registers"
+      "+test=registers",
+      "+test=levels",
+      "+test=intervals",
+      "+test=saturation",
+      "+test=testmode"
     ]
   },
   "spec": "doc/interface.rst",

@@ -381,6 +381,9 @@ package cte_model;
     bit [31:0] ic_min [16];
     bit [31:0] ic_max [16];
 
+    // history positions at which a checker's enable was cleared
+    int ic_forget [16][$];
+
     // state
     int level;
     int unsigned pu_count [];
@@ -436,6 +439,7 @@ package cte_model;
         ic_match[i] = 0;
         ic_min[i] = 0;
         ic_max[i] = 0;
+        ic_forget[i].delete();
       end
       level = 0;
       capture_state = CAP_IDLE;
@@ -501,7 +505,11 @@ package cte_model;
         int ic_index = (address - REG_IC_BASE) / 32;
         offset = ((address - REG_IC_BASE) % 32) / 4;
         case (offset)
-          IC_CTRL: ic_ctrl[ic_index] = data & 32'h1;
+          IC_CTRL: begin
+            if (!data[0])
+              ic_forget[ic_index].push_back(history.size());
+            ic_ctrl[ic_index] = data & 32'h1;
+          end
           IC_MATCH: ic_match[ic_index] = data;
           IC_MIN: ic_min[ic_index] = data;
           IC_MAX: ic_max[ic_index] = data;

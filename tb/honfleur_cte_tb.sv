@@ -8,8 +8,9 @@ module honfleur_cte_tb;
   string test_name;
   int unsigned seed;
   real core_period;
-  real fclk_half;
-  real fclk_quarter;
+  real lane_period;
+  real lane_half;
+  real lane_quarter;
 
   // clocks and resets
   logic fclk = 0;
@@ -18,6 +19,14 @@ module honfleur_cte_tb;
   logic fclk_rst_n;
   logic core_rst_n;
   logic apb_rst_n;
+  logic test_mode = 0;
+
+  // in test mode core_clk clocks every flop, so the lanes and APB follow it
+  logic lane_clock;
+  logic register_clock;
+
+  assign lane_clock = test_mode ? core_clk : fclk;
+  assign register_clock = test_mode ? core_clk : apb_clk;
 
   // ports
   logic [15:0] lane_data = 16'h0;
@@ -61,7 +70,7 @@ module honfleur_cte_tb;
     .axis_tvalid    (axis_tvalid),
     .axis_tready    (axis_tready),
     .trig_out       (trig_out),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_en        (1'b0),
     .scan_in        (8'h00),
     .scan_out       (scan_out)
@@ -104,12 +113,15 @@ module honfleur_cte_tb;
     apb_rst_n = 0;
   end
 
-  // clocks, mutually asynchronous
+  // clocks, mutually asynchronous; fclk and apb_clk stay low in test mode
   initial begin
+    string name;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 10.0;
-    fclk_half = FCLK_PERIOD_NS / 2.0;
-    fclk_quarter = FCLK_PERIOD_NS / 4.0;
+    test_mode = $value$plusargs("test=%s", name) && name == "testmode";
+    lane_period = test_mode ? core_period : FCLK_PERIOD_NS;
+    lane_half = lane_period / 2.0;
+    lane_quarter = lane_period / 4.0;
   end
 
   initial begin
@@ -119,25 +131,27 @@ module honfleur_cte_tb;
 
   initial begin
     #3.7;
-    forever #(fclk_half) fclk = ~fclk;
+    if (!test_mode)
+      forever #(lane_half) fclk = ~fclk;
   end
 
   initial begin
     #6.1;
-    forever #10.0 apb_clk = ~apb_clk;
+    if (!test_mode)
+      forever #10.0 apb_clk = ~apb_clk;
   end
 
   // core cycle count since the core reset port rose
   always @(posedge core_rst_n)
     core_release_time = $realtime;
 
-  // lane driver: nibbles change midway between fclk edges
+  // lane driver: nibbles change midway between lane clock edges
   initial begin : lane_driver
     lane_cycle_t entry;
     idle_random = new(32'h5EED_0001);
     forever begin
-      @(negedge fclk);
-      #(fclk_quarter);
+      @(negedge lane_clock);
+      #(lane_quarter);
       if (lane_queue.size() > 0) begin
         entry = lane_queue.pop_front();
       end else begin
@@ -149,21 +163,21 @@ module honfleur_cte_tb;
       lane_hs_active = entry.hs;
       for (int l = 0; l < 4; l++)
         lane_data[4 * l +: 4] = entry.chunk[8 * l +: 4];
-      @(posedge fclk);
+      @(posedge lane_clock);
       if (entry.packet >= 0 && entry.cycle == 0)
         packet_start[entry.packet] = $realtime;
-      #(fclk_quarter);
+      #(lane_quarter);
       for (int l = 0; l < 4; l++)
         lane_data[4 * l +: 4] = entry.chunk[8 * l + 4 +: 4];
     end
   end
 
-  // time of the fclk edge that samples the last nibble of merged word m
+  // time of the lane clock edge that samples the last nibble of merged word m
   function automatic real word_time(cte_packet packet, int m);
     int cycle;
     int half;
     packet.word_last_edge(m, cycle, half);
-    return packet_start[packet.id] + cycle * FCLK_PERIOD_NS + half * fclk_half;
+    return packet_start[packet.id] + cycle * lane_period + half * lane_half;
   endfunction
 
   // APB master
@@ -173,18 +187,18 @@ module honfleur_cte_tb;
     aborted = 0;
     error = 0;
     rdata = 32'h0;
-    @(posedge apb_clk);
+    @(posedge register_clock);
     #1;
     apb_psel = 1;
     apb_penable = 0;
     apb_pwrite = write;
     apb_paddr = address;
     apb_pwdata = wdata;
-    @(posedge apb_clk);
+    @(posedge register_clock);
     #1;
     apb_penable = 1;
     forever begin
-      @(posedge apb_clk);
+      @(posedge register_clock);
       if (!apb_rst_n) begin
         aborted = 1;
         break;
@@ -262,7 +276,7 @@ module honfleur_cte_tb;
   endtask
 
   // the APB side in reset completes nothing
-  always @(posedge apb_clk)
+  always @(posedge register_clock)
     if (apb_rst_n === 1'b0 && apb_pready === 1'b1)
       fail("apb_pready high while apb_rst_n is low");
 
@@ -626,7 +640,7 @@ module honfleur_cte_tb;
   task automatic wait_lanes_idle();
     int guard = 0;
     while (lane_queue.size() > 0) begin
-      @(posedge fclk);
+      @(posedge lane_clock);
       guard++;
       if (guard > 400000) begin
         fail("lane queue never drained");
@@ -758,12 +772,17 @@ module honfleur_cte_tb;
       bit [7:0] start_mask = model.ic_match[c][15:8];
       bit [7:0] end_value = model.ic_match[c][23:16];
       bit [7:0] end_mask = model.ic_match[c][31:24];
+      int forget_next = 0;
       if (!model.ic_ctrl[c][0])
         continue;
       foreach (model.history[i]) begin
         cte_packet packet = model.history[i];
         bit [7:0] di = packet.check.header[7:0];
         longint unsigned time_stamp;
+        while (forget_next < model.ic_forget[c].size() && model.ic_forget[c][forget_next] <= i) begin
+          have_start = 0;
+          forget_next++;
+        end
         if (packet.optional || !packet.check.usable || packet.delivered < 4 || packet.silent != 0
             || packet.bad_sync != 0)
           continue;
@@ -1603,7 +1622,7 @@ module honfleur_cte_tb;
           fork
             apb_access(access == 0, pu_address(1, PU_PAY_VALUE), new_value, rdata, error, aborted);
             begin
-              repeat (delay + 1) @(posedge apb_clk);
+              repeat (delay + 1) @(posedge register_clock);
               #2.3;
               pulse_reset(which, 400.0);
             end
@@ -1820,6 +1839,262 @@ module honfleur_cte_tb;
     check_counters("final clear");
   endtask
 
+  // every unit with every action, and a go-to from every unit to every level
+
+  typedef struct {
+    int unit;
+    int action;
+    int goto_level;
+    bit payload;
+    bit trigger;
+  } unit_step_t;
+
+  function automatic int step_level(unit_step_t step);
+    int level = step.unit / 3;
+    case (step.action)
+      1: return level + 1 < levels ? level + 1 : levels - 1;
+      2: return step.goto_level < levels ? step.goto_level : 0;
+      default: return level;
+    endcase
+  endfunction
+
+  // headers that only one unit matches: short packets in header mode, long ones in payload mode
+  function automatic bit [31:0] unit_header(int unit, bit payload);
+    return payload ? {8'h00, 16'(12 + unit), 8'h2A} : {8'h00, 16'(16'h0100 + unit), 8'h0A};
+  endfunction
+
+  task automatic check_level(string phase);
+    bit [31:0] data;
+    reg_read(REG_STATUS, data);
+    if (data[4:0] != 5'(model.level) || data[8] != model.triggered)
+      fail($sformatf("%s: STATUS level %0d triggered %0d, expected %0d and %0d", phase, data[4:0], data[8],
+                     model.level, model.triggered));
+  endtask
+
+  // a payload unit first sees its header with another payload word, which must not fire it
+  task automatic unit_step(unit_step_t step, string phase);
+    int offset = step.unit % 3;
+    int word_count = 12 + step.unit;
+    bit [31:0] pay_value = step.payload ? random.next() : model.pu_pay_value[step.unit];
+    bit [31:0] pay_mask = step.payload ? 32'hFFFF_FFFF : model.pu_pay_mask[step.unit];
+    pu_program(step.unit, unit_header(step.unit, step.payload), 32'h00FF_FFFF, pay_value, pay_mask,
+               pu_config(offset, step.payload, step.action, step.trigger, step.goto_level), 16'(step.unit % 2));
+    if (step.payload) begin
+      send_checked(payload_packet(8'h2A, word_count, offset, pay_value ^ 32'h0000_0100));
+      wait_lanes_idle();
+      check_level({phase, ", other payload word"});
+      send_checked(payload_packet(8'h2A, word_count, offset, pay_value));
+    end else begin
+      send_checked(short_packet(8'h0A, 16'(16'h0100 + step.unit)));
+    end
+    wait_lanes_idle();
+    check_level(phase);
+  endtask
+
+  task automatic test_levels();
+    unit_step_t steps [$];
+    bit done [$];
+    int remaining;
+    int helpers = 0;
+    start_run();
+    reg_write(REG_CTRL, 32'h1);
+
+    // per unit: actions 0, 1 and 3, a go-to to every level and one at or above LEVELS
+    for (int unit = 0; unit < 3 * levels; unit++) begin
+      int count = 0;
+      for (int action = 0; action < 4; action++) begin
+        for (int target = 0; target < (action == 2 ? levels + 1 : 1); target++) begin
+          unit_step_t step;
+          step.unit = unit;
+          step.action = action;
+          step.goto_level = action != 2 ? (unit + 5) % 32 : (target < levels ? target : levels + unit % (32 - levels));
+          step.payload = count % 2 == 1;
+          step.trigger = step.payload || count % 3 == 0;
+          steps.push_back(step);
+          done.push_back(0);
+          count++;
+        end
+      end
+    end
+
+    // walk the levels, each step taken from the current level towards the most untested steps
+    remaining = steps.size();
+    while (remaining > 0) begin
+      int pending [] = new[levels];
+      int best = -1;
+      int best_score = -1;
+      int current = model.level;
+      foreach (steps[i])
+        if (!done[i])
+          pending[steps[i].unit / 3]++;
+      foreach (steps[i]) begin
+        if (done[i] || steps[i].unit / 3 != current)
+          continue;
+        if (pending[step_level(steps[i])] > best_score) begin
+          best = i;
+          best_score = pending[step_level(steps[i])];
+        end
+      end
+      if (best >= 0) begin
+        unit_step(steps[best], $sformatf("unit %0d action %0d go-to %0d", steps[best].unit, steps[best].action,
+                                         steps[best].goto_level));
+        done[best] = 1;
+        remaining--;
+      end else begin
+        unit_step_t step;
+        int level = 0;
+        for (int l = 0; l < levels; l++)
+          if (pending[l] > pending[level])
+            level = l;
+        step.unit = 3 * current + helpers % 3;
+        step.action = 2;
+        step.goto_level = level;
+        step.payload = 0;
+        step.trigger = 0;
+        unit_step(step, $sformatf("unit %0d from level %0d to %0d", step.unit, current, level));
+        helpers++;
+      end
+    end
+    settle("levels");
+    check_sequencer("levels");
+    check_counters("levels");
+    note($sformatf("%0d unit steps and %0d go-to steps between them", steps.size(), helpers));
+  endtask
+
+  // interval checkers: end before start, start and end, forgetting the start
+
+  task automatic send_checker_events(bit [1:0] kind, bit reverse);
+    for (int n = 0; n < 16; n++) begin
+      int c = reverse ? 15 - n : n;
+      send_checked(short_packet({kind, 6'(c)}, 16'(random.next())));
+    end
+  endtask
+
+  task automatic test_intervals();
+    cte_packet packet;
+    start_run();
+    capture_setup(18'h0_0000, 0, 0, 3'b110);
+    for (int c = 0; c < 16; c++) begin
+      reg_write(ic_address(c, IC_MATCH), {8'hFF, 2'b10, 6'(c), 8'hFF, 2'b01, 6'(c)});
+      reg_write(ic_address(c, IC_MIN), 32'(60 + 20 * c));
+      reg_write(ic_address(c, IC_MAX), 32'(200 + 20 * c));
+      reg_write(ic_address(c, IC_CTRL), 1);
+    end
+
+    // no start time yet: no interval, no violation
+    send_checker_events(2'b10, 0);
+    send_checked(long_packet(8'h2B, 40));
+    settle("end before start");
+    check_intervals("end before start");
+
+    // an uncorrectable header starts nothing
+    packet = short_packet(8'h43, 16'h0);
+    packet.bytes[1] ^= 8'h11;
+    send_checked(packet);
+    send_checked(short_packet(8'h83, 16'h0));
+    settle("uncorrectable start");
+    check_intervals("uncorrectable start");
+
+    // starts, then ends in both orders, then ends again from the same starts
+    send_checker_events(2'b01, 0);
+    send_checker_events(2'b10, 1);
+    send_checker_events(2'b10, 0);
+    settle("start and end");
+    check_intervals("start and end");
+
+    // enable cleared and set again: the start time is gone, LAST and VIOLATIONS stay
+    for (int c = 0; c < 16; c++) begin
+      reg_write(ic_address(c, IC_CTRL), 0);
+      reg_write(ic_address(c, IC_CTRL), 1);
+    end
+    send_checker_events(2'b10, 1);
+    settle("end after the enable was cleared");
+    check_intervals("end after the enable was cleared");
+    send_checker_events(2'b01, 1);
+    for (int n = 0; n < 8; n++)
+      send_checked(long_packet(8'h2B, random.range(20, 200)));
+    send_checker_events(2'b10, 0);
+    settle("start and end after the enable was cleared");
+    check_intervals("start and end after the enable was cleared");
+  endtask
+
+  // counters at saturation on the shortest packets with the minimum gap
+
+  task automatic test_saturation();
+    int total = 66000;
+    int first_batch = 200;
+    bit [31:0] data;
+    longint unsigned interval;
+    start_run();
+
+    // every packet both starts and ends an interval that is below MIN
+    for (int c = 0; c < 16; c++) begin
+      reg_write(ic_address(c, IC_MATCH), 32'h3F02_3F02);
+      reg_write(ic_address(c, IC_MIN), 32'hFFFF_FFFF);
+      reg_write(ic_address(c, IC_MAX), 32'hFFFF_FFFF);
+      reg_write(ic_address(c, IC_CTRL), 1);
+    end
+
+    // level 0 counts every packet; unit 2 fires once at 0xFFFF events
+    program_unit(0, 32'h02, 32'h3F, 0, 0, pu_config(0, 0, 0, 0, 0), 16'hFFFF);
+    program_unit(1, 32'h02, 32'h3F, 0, 0, pu_config(0, 0, 1, 0, 0), 16'hFFFF);
+    program_unit(2, 32'h02, 32'h3F, 0, 0, pu_config(0, 0, 0, 1, 0), 16'hFFFF);
+    capture_setup(18'h0_FF42, 0, 16'hFFFF, 3'b111);
+
+    // targets lowered below the counts are never reached
+    for (int n = 0; n < first_batch; n++)
+      send(short_packet(8'h02, 16'(n)));
+    wait_lanes_idle();
+    reg_write(pu_address(0, PU_COUNT), 32'h3);
+    reg_write(pu_address(1, PU_COUNT), 32'h0);
+    for (int n = first_batch; n < total - 2; n++)
+      send(short_packet(8'h02, 16'(n)));
+    send(short_packet(8'h42, 16'h0));
+    send(short_packet(8'h42, 16'h1));
+    settle("saturation");
+    check_sequencer("saturation");
+    check_counters("saturation");
+    if (model.pu_count[0] != 16'hFFFF || model.pu_count[1] != 16'hFFFF)
+      fail("saturation: the model's event counters did not saturate");
+    if (!packet_timestamp.exists(packet_id - 1) || !packet_timestamp.exists(packet_id - 2)) begin
+      fail("saturation: the last two packets were not read out");
+      return;
+    end
+    interval = packet_timestamp[packet_id - 1] - packet_timestamp[packet_id - 2];
+    for (int c = 0; c < 16; c++) begin
+      reg_expect(ic_address(c, IC_VIOLATIONS), 32'hFFFF, $sformatf("saturation: checker %0d VIOLATIONS", c));
+      reg_expect(ic_address(c, IC_LAST), 32'(interval), $sformatf("saturation: checker %0d LAST", c));
+    end
+  endtask
+
+  // test mode: core_clk clocks every flop and the resets pass straight through
+
+  task automatic test_testmode();
+    bit [31:0] value = 32'hA5C3_0F96;
+    start_run();
+    reg_write(REG_CAP_TRUNC, 32'h0000_2A5C);
+    reg_write(pu_address(4, PU_PAY_VALUE), value);
+    reg_write(ic_address(9, IC_MAX), ~value);
+    reg_expect(REG_CAP_TRUNC, 32'h0000_2A5C, "test mode: CAP_TRUNC");
+    reg_expect(pu_address(4, PU_PAY_VALUE), value, "test mode: unit 4 PAY_VALUE");
+    reg_expect(ic_address(9, IC_MAX), ~value, "test mode: checker 9 MAX");
+    reg_write(REG_CAP_TRUNC, 0);
+
+    // a few packets captured and read out, one of them a trigger
+    program_unit(0, 32'h2C, 32'hFF, 0, 0, pu_config(0, 0, 1, 1, 0), 1);
+    capture_setup(18'h3_0000, 0, 16'hFFFF, 3'b111);
+    send_checked(short_packet(8'h00, 16'h1));
+    for (int n = 0; n < 4; n++)
+      send_checked(long_packet(8'h2B, random.range(1, 90)));
+    send_checked(long_packet(8'h2C, 33));
+    send_checked(short_packet(8'h01, 16'h1));
+    settle("test mode");
+    check_counters("test mode");
+    check_sequencer("test mode");
+    if (frames_seen != 7)
+      fail($sformatf("test mode: %0d frames read out, expected 7", frames_seen));
+  endtask
+
 
   task automatic run_test();
     case (test_name)
@@ -1830,6 +2105,10 @@ module honfleur_cte_tb;
       "lanes": test_lanes();
       "resets": test_resets();
       "registers": test_registers();
+      "levels": test_levels();
+      "intervals": test_intervals();
+      "saturation": test_saturation();
+      "testmode": test_testmode();
       default: fail($sformatf("no run named %s", test_name));
     endcase
   endtask
