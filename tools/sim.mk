@@ -5,7 +5,7 @@ PDK_ROOT ?= /opt/pdk
 SIM_DIR := $(BUILD)/sim
 SIM_THREADS ?= 2
 SIM_SEED ?= 1
-SIM_RUNS := workload packets sequencer capture lanes resets registers
+SIM_RUNS := workload packets sequencer capture lanes resets registers levels intervals saturation testmode
 SIM_TOP := honfleur_cte_tb
 
 CELL_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
@@ -82,7 +82,7 @@ sim-poppy-random: $(SIM_DIR)/files.f
 	  +test=resets +seed=$(SIM_SEED) +period_ns=10 > $(SIM_DIR)/logs/poppy-random-resets.log 2>&1; \
 	  $(call sim_check,$(SIM_DIR)/logs/poppy-random-resets.log)
 
-# the bench unchanged against the smallest and largest accepted LEVELS
+# the sequencer runs unchanged against the smallest and largest accepted LEVELS
 sim-levels: sim-levels-7 sim-levels-18
 
 $(SIM_DIR)/levels-%/honfleur_cte.sv: $(RTL_TOP)
@@ -94,5 +94,7 @@ $(eval $(call verilator_build,$(SIM_DIR)/levels-7,$(SIM_DIR)/levels-7/honfleur_c
 $(eval $(call verilator_build,$(SIM_DIR)/levels-18,$(SIM_DIR)/levels-18/honfleur_cte.sv))
 
 sim-levels-7 sim-levels-18: sim-levels-%: $(SIM_DIR)/levels-%/verilator/V$(SIM_TOP)
-	$< +test=sequencer +seed=$(SIM_SEED) +period_ns=10 > $(SIM_DIR)/levels-$*/sequencer.log 2>&1; \
-	  $(call sim_check,$(SIM_DIR)/levels-$*/sequencer.log)
+	for run in sequencer levels; do \
+	  $< +test=$$run +seed=$(SIM_SEED) +period_ns=10 > $(SIM_DIR)/levels-$*/$$run.log 2>&1; \
+	  $(call sim_check,$(SIM_DIR)/levels-$*/$$run.log) || exit 1; \
+	done
