@@ -6,6 +6,8 @@ FLOW := $(BUILD)/flow
 -include tools/synth.mk
 -include tools/pnr.mk
 -include tools/sim.mk
+-include tools/netsim.mk
+-include tools/present.mk
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
@@ -120,6 +122,19 @@ test-lane-report: $(FLOW)/5_cts.odb
 	  status=$$?; if [ $$status -ne 1 ]; then echo "lane report ended with $$status, not 1"; exit 1; fi
 	@grep -q 'FAIL spread over 0.01' $(FLOW)/logs/lane_report_tight.log
 	@echo "lane report fails on a spread limit of 0.01 ns as it should"
+
+# routed design: legal, connected, routed, no router marker or negative slack unless pending
+route-check: $(CLOCK_DESIGN) $(FINAL_SPEF)
+	@$(call pnr_report,scripts/route_check.tcl,CHECK_DATABASE=$(CLOCK_DESIGN) CHECK_DRC_REPORT=$(FLOW)/reports/8_eco_drc.rpt \
+	  CHECK_PENDING=signoff/pending,$(FLOW)/logs/route_check.log)
+
+# The route check must fail on a router report with a marker when no pending row lists routing.
+test-route-check: $(CLOCK_DESIGN) $(FINAL_SPEF)
+	@( $(call pnr_report,scripts/route_check.tcl,CHECK_DATABASE=$(CLOCK_DESIGN) CHECK_DRC_REPORT=tests/cases/router_marker.rpt \
+	  CHECK_PENDING=/dev/null,$(FLOW)/logs/route_check_marker.log) ) > /dev/null; \
+	  status=$$?; if [ $$status -ne 1 ]; then echo "route check ended with $$status, not 1"; exit 1; fi
+	@grep -q '^FAIL routing: 1 router markers' $(FLOW)/logs/route_check_marker.log
+	@echo "route check fails on tests/cases/router_marker.rpt as it should"
 
 # picture of the globally routed placement, before detailed routing
 route-picture: $(FLOW)/6_global.png

@@ -8,11 +8,12 @@ set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_4 -pin X [get_ports core_clk]
 
 # scan chains
-# The tester changes its inputs 5 to 10 ns after the core_clk edge at the pin and strobes the outputs 10 ns before
-# the next one, a quarter of the period on each side. The 5 ns covers the core_clk insertion delay, so the chain
-# heads need no hold buffers.
-set_input_delay -clock core_clk -max 10.0 [get_ports scan_in*]
-set_input_delay -clock core_clk -min 5.0 [get_ports scan_in*]
+# The tester changes scan_in 5 to 10 ns after the falling edge of core_clk at the pin and strobes the outputs 10 ns
+# before the next rising edge. Chain 0 begins with the falling-edge lane flops, which would take a bit changed after
+# the rising edge half a cycle early and shorten the chain by one shift; changing after the falling edge gives every
+# chain head, rising or falling, a whole cycle.
+set_input_delay -clock core_clk -clock_fall -max 10.0 [get_ports scan_in*]
+set_input_delay -clock core_clk -clock_fall -min 5.0 [get_ports scan_in*]
 set_output_delay -clock core_clk -max 10.0 [get_ports scan_out*]
 set_output_delay -clock core_clk -min 0.0 [get_ports scan_out*]
 # The tester's drive and load are taken as those of a neighbouring block in functional mode.

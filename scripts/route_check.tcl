@@ -1,0 +1,135 @@
+# Landing check of the routed design: legal macros and cells, every supply pin and signal net connected and routed,
+# router markers and negative slack, each a miss unless the pending list names its check.
+
+set both_corners 1
+source [file join [file dirname [info script]] .. flow common.tcl]
+
+set database $::env(CHECK_DATABASE)
+set drc_report $::env(CHECK_DRC_REPORT)
+set pending_file $::env(CHECK_PENDING)
+
+read_db $database
+set block [ord::get_db_block]
+set misses 0
+puts "route report on $database"
+
+proc miss {item text} {
+  puts "FAIL $item: $text"
+  incr ::misses
+}
+
+# pending rows of the sign-off checks that stand in for these items
+set pending {}
+if {![file readable $pending_file]} {
+  error "pending list $pending_file cannot be read"
+}
+set file [open $pending_file]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^honfleur_cte:([a-z_]+)} $line -> check]} {
+    lappend pending $check
+  }
+}
+close $file
+
+proc listed {check} {
+  return [expr {[lsearch -exact $::pending $check] >= 0}]
+}
+
+# placement, macros included
+if {[catch {check_placement -verbose} message]} {
+  miss placement $message
+} else {
+  puts "PASS placement: every instance legal"
+}
+
+# supply pins
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+      incr open_supplies
+      if {$open_supplies <= 5} {
+        puts "  unconnected supply [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+}
+if {$open_supplies > 0} {
+  miss supplies "$open_supplies supply pins on no net"
+} else {
+  puts "PASS supplies: every supply pin on a net"
+}
+
+# signal nets
+set unrouted 0
+set signal_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {$pins < 2} {
+    continue
+  }
+  incr signal_nets
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+    if {$unrouted <= 5} {
+      puts "  unrouted net [$net getName]"
+    }
+  }
+}
+if {$signal_nets == 0} {
+  miss nets "no signal net found"
+} elseif {$unrouted > 0} {
+  miss nets "$unrouted of $signal_nets signal nets have no wires"
+} else {
+  puts "PASS nets: $signal_nets signal nets routed"
+}
+
+# router markers
+if {![file readable $drc_report]} {
+  miss routing "router report $drc_report cannot be read"
+} else {
+  set file [open $drc_report]
+  set markers [llength [regexp -all -inline -line {^violation type} [read $file]]]
+  close $file
+  if {$markers == 0} {
+    puts "PASS routing: no router marker"
+  } elseif {[listed routing]} {
+    puts "OPEN routing: $markers router markers, listed as pending"
+  } else {
+    miss routing "$markers router markers"
+  }
+}
+
+# slack at both corners, with the final parasitics
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+foreach corner {ss_100C_1v60 ff_n40C_1v95} {
+  set spef [file join [file dirname $database] final_$corner.spef]
+  if {![file readable $spef]} {
+    miss slack "parasitics $spef cannot be read"
+    continue
+  }
+  read_spef -corner $corner $spef
+}
+foreach corner {ss_100C_1v60 ff_n40C_1v95} {
+  foreach {kind delay} {setup max hold min} {
+    set slack [worst_slack -$delay -scene $corner]
+    set text [format "%s %s worst slack %.3f ns" $corner $kind $slack]
+    if {$slack >= 0.0} {
+      puts "PASS slack: $text"
+    } elseif {[listed slack]} {
+      puts "OPEN slack: $text, listed as pending"
+    } else {
+      miss slack $text
+    }
+  }
+}
+
+puts "$misses misses"
+if {$misses > 0} {
+  exit 1
+}
