@@ -19,4 +19,4 @@ pnr_check = mkdir -p $(dir $(2)) && \
 # $(call pnr_report,SCRIPT,SETTINGS,LOG): a report script on a saved design, its exit status kept
 pnr_report = mkdir -p $(dir $(3)) && \
   $(PNR_ENV) $(2) $(PNR_TOOL) -no_splash -threads $(PNR_THREADS) -exit $(1) > $(3) 2>&1; \
-  status=$$?; sed -n '/^\(clock\|lane\) report on/,$$p' $(3) | grep -v '^\[' ; exit $$status
+  status=$$?; sed -n '/^\(clock\|lane\|route\) report on/,$$p' $(3) | grep -v '^\[' ; exit $$status
