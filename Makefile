@@ -11,7 +11,7 @@ FLOW := $(BUILD)/flow
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
-.PHONY: all floorplan pdn scan place check-floorplan test-check-floorplan picture FORCE
+.PHONY: signoff ci route-check test-route-check all floorplan pdn scan place check-floorplan test-check-floorplan picture FORCE
 .PHONY: cts route repair eco gds clock-report test-clock-report lane-report test-lane-report route-picture
 
 .DEFAULT_GOAL := all
@@ -160,3 +160,24 @@ test-check-floorplan:
 picture: $(FLOW)/4_place.png
 $(FLOW)/4_place.png: $(FLOW)/4_place.def flow/picture.tcl
 	@$(PNR_ENV) DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW)/logs/picture.log 2>&1
+
+# sign-off
+SIGNOFF_CONFIG := signoff/honfleur_cte.toml
+SIGNOFF_CORES ?= 8
+ROUTED_NETLIST := $(BUILD)/netsim/8_eco/honfleur_cte.v
+
+# The whole sign-off on a design rebuilt from the sources, with the project's own checks.
+signoff: all route-check
+	$(MAKE) scan-sim reset-sim NETSIM_LAYOUT=$(FLOW)/8_eco.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+
+# Landing checks: the function checks on the sources, the flow at full size through detailed routing with its own
+# checks, the constraints and taps on the placed design, the netlist simulations, and equivalence of the routed
+# netlist to the RTL.
+ci: tools-present
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-function
+	$(MAKE) route-check test-route-check check-floorplan test-check-floorplan lane-report test-clock-report test-lane-report
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/4_place.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-early
+	$(MAKE) scan-sim reset-sim NETSIM_LAYOUT=$(FLOW)/8_eco.odb
+	$(MAKE) test-scan-sim test-reset-sim
+	$(MAKE) equiv EQUIV_NETLIST=$(ROUTED_NETLIST)

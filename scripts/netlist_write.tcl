@@ -50,6 +50,10 @@ proc chain_loads {net} {
   set seen {}
   while {[llength $pending] > 0} {
     set pending [lassign $pending net inverted]
+    # Antenna repair leaves load buffers with open outputs on some nets.
+    if {$net eq "NULL"} {
+      continue
+    }
     if {[dict exists $seen [$net getName]]} {
       continue
     }

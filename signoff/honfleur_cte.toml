@@ -28,16 +28,19 @@ driver = "sky130_fd_sc_hd__clkbuf_4"
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
+against = "pin"
 input_ns = [4.0, 5.0]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
+against = "pin"
 output_ns = [0.0, 1.0]
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
+against = "pin"
 input_ns = [5.0, 10.0]
 output_ns = [0.0, 10.0]
 
@@ -108,6 +111,11 @@ stage = "layout"
 reason = "Scan flops are swapped in and the chains stitched during layout; the RTL ties scan_out to 0 and leaves scan_in unread until then."
 
 # structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Lockup latches where a scan chain passes from one clock tree to another; they are transparent only in shift."
+
 [[allow]]
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
