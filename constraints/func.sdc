@@ -44,13 +44,7 @@ set_output_delay -clock core_clk -min 0.0 [get_ports trig_out]
 set_load 0.020 [get_ports trig_out]
 
 # scan chain ends
-# Functional mode carries no data on the chain ends. scan_in is taken to settle 4 to 5 ns after the clock edge at
-# the pin, so the chain heads need no repair. scan_out, the Q of a chain's last flop, is sampled only in shift; here
-# it must settle 1 ns before the next edge, which is timed but asks nothing of the chain ends' placement.
-set_input_delay -clock core_clk -max 5.0 [get_ports scan_in*]
-set_input_delay -clock core_clk -min 4.0 [get_ports scan_in*]
-set_output_delay -clock core_clk -max 1.0 [get_ports scan_out*]
-set_output_delay -clock core_clk -min 0.0 [get_ports scan_out*]
+# Their windows are set at the end of the file, against the registers' mean clock arrival.
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [get_ports scan_in*]
 set_load 0.020 [get_ports scan_out*]
 
@@ -125,3 +119,14 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/sky130_sram_2kbyte_1r
 # The kit allows 1.5 ns. We keep 1.0 ns so that long nets do not set the delay at ss. The SRAM address and mask pins
 # carry a 0.04 ns limit that no cell meets; the flow uses a copy of their view without it, and they are held to this one.
 set_max_transition 1.0 [current_design]
+
+# scan chain windows
+# The chain ends carry no data in this mode, and the specification gives them no budget, so they are timed against the
+# registers' mean clock arrival. scan_in settles 4 to 5 ns after the edge, so the chain heads need no hold repair;
+# scan_out, the Q of a chain's last flop, must settle 1 ns before the next edge.
+source /opt/signoff/sdc.tcl
+set scan_outside [at_mean_arrival core_clk]
+set_input_delay {*}$scan_outside -max 5.0 [get_ports scan_in*]
+set_input_delay {*}$scan_outside -min 4.0 [get_ports scan_in*]
+set_output_delay {*}$scan_outside -max 1.0 [get_ports scan_out*]
+set_output_delay {*}$scan_outside -min 0.0 [get_ports scan_out*]

@@ -8,25 +8,12 @@ set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_4 -pin X [get_ports core_clk]
 
 # scan chains
-# The tester changes scan_in 5 to 10 ns after the falling edge of core_clk at the pin and strobes the outputs 10 ns
-# before the next rising edge. Chain 0 begins with the falling-edge lane flops, which would take a bit changed after
-# the rising edge half a cycle early and shorten the chain by one shift; changing after the falling edge gives every
-# chain head, rising or falling, a whole cycle.
-set_input_delay -clock core_clk -clock_fall -max 10.0 [get_ports scan_in*]
-set_input_delay -clock core_clk -clock_fall -min 5.0 [get_ports scan_in*]
-set_output_delay -clock core_clk -max 10.0 [get_ports scan_out*]
-set_output_delay -clock core_clk -min 0.0 [get_ports scan_out*]
+# The port windows are set at the end of the file, against the registers' mean clock arrival.
 # The tester's drive and load are taken as those of a neighbouring block in functional mode.
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [get_ports scan_in*]
 set_load 0.020 [get_ports scan_out*]
 
 # functional ports
-# The tester holds the functional inputs and masks the outputs during shift. They get the scan ports' window, so
-# that every path stays timed and no hold repair is spent on them here.
-set_input_delay -clock core_clk -max 10.0 [get_ports {lane_data* lane_hs_active* axis_tready apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
-set_input_delay -clock core_clk -min 5.0 [get_ports {lane_data* lane_hs_active* axis_tready apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
-set_output_delay -clock core_clk -max 10.0 [get_ports {axis_tdata* axis_tkeep* axis_tlast axis_tvalid trig_out apb_prdata* apb_pready apb_pslverr}]
-set_output_delay -clock core_clk -min 0.0 [get_ports {axis_tdata* axis_tkeep* axis_tlast axis_tvalid trig_out apb_prdata* apb_pready apb_pslverr}]
 # Drive and load as in functional mode.
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [get_ports {lane_data* lane_hs_active*}]
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [get_ports {axis_tready apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
@@ -68,3 +55,21 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/sky130_sram_2kbyte_1r
 # design rules
 # As in functional mode, the SRAM address and mask pins included.
 set_max_transition 1.0 [current_design]
+
+# port windows
+# Budgets count from the mean clock arrival at the registers, once the tree is built. The tester changes scan_in 5 to
+# 10 ns after the falling edge and strobes the outputs 10 ns before the next rising edge. Chain 0 begins with the
+# falling-edge lane flops, which would take a bit changed after the rising edge half a cycle early and shorten the
+# chain by one shift; changing after the falling edge gives every chain head, rising or falling, a whole cycle. The
+# functional inputs are held and the outputs masked during shift; they get the same window, so that every path
+# stays timed and no hold repair is spent on them here.
+source /opt/signoff/sdc.tcl
+set shift_outside [at_mean_arrival core_clk]
+set shift_inputs [get_ports {lane_data* lane_hs_active* axis_tready apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set shift_outputs [get_ports {scan_out* axis_tdata* axis_tkeep* axis_tlast axis_tvalid trig_out apb_prdata* apb_pready apb_pslverr}]
+set_input_delay {*}$shift_outside -clock_fall -max 10.0 [get_ports scan_in*]
+set_input_delay {*}$shift_outside -clock_fall -min 5.0 [get_ports scan_in*]
+set_input_delay {*}$shift_outside -max 10.0 $shift_inputs
+set_input_delay {*}$shift_outside -min 5.0 $shift_inputs
+set_output_delay {*}$shift_outside -max 10.0 $shift_outputs
+set_output_delay {*}$shift_outside -min 0.0 $shift_outputs

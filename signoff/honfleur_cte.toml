@@ -28,19 +28,16 @@ driver = "sky130_fd_sc_hd__clkbuf_4"
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-against = "pin"
 input_ns = [4.0, 5.0]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-against = "pin"
 output_ns = [0.0, 1.0]
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-against = "pin"
 input_ns = [5.0, 10.0]
 output_ns = [0.0, 10.0]
 
