@@ -1,4 +1,4 @@
-# Clock trees: the planned core_clk trunk, trees below its taps, fclk and apb_clk, lane delays, repair at ss and ff
+# Clock trees: the core_clk trunk, trees below its taps and clock gates, fclk and apb_clk, lane delays, repair at ss and ff
 
 set both_corners 1
 source [file join [file dirname [info script]] common.tcl]
@@ -24,163 +24,164 @@ proc timed {label script} {
   puts [format "cts: %s took %.1f min" $label $minutes]
 }
 
-# floorplan landmarks
-set halo 10.0
-set core [$block getCoreArea]
-set core_x0 [to_um [$core xMin]]
-set core_y0 [to_um [$core yMin]]
-set core_x1 [to_um [$core xMax]]
-set core_y1 [to_um [$core yMax]]
-set ring_boxes {}
-set index_x1 $core_x0
-set index_y1 $core_y0
-foreach inst [$block getInsts] {
-  set master_name [[$inst getMaster] getName]
-  set box [$inst getBBox]
-  if {$master_name eq "sky130_sram_2kbyte_1rw1r_32x512_8"} {
-    lappend ring_boxes [list [to_um [$box xMin]] [to_um [$box yMin]] [to_um [$box xMax]] [to_um [$box yMax]]]
-  } elseif {$master_name eq "sky130_sram_1kbyte_1rw1r_32x256_8"} {
-    set index_x1 [expr {max($index_x1, [to_um [$box xMax]])}]
-    set index_y1 [expr {max($index_y1, [to_um [$box yMax]])}]
+# core_clk sinks: clock gates feed from the trunk level above the taps, which
+# brings gated registers closer to the free ones (about 1 ns apart still, since
+# the tree builder puts two or three buffers behind each gate). The core_clk
+# inputs of the test clock muxes go with the gates, because a tap's tree
+# would otherwise take in the whole fclk tree behind the mux.
+set clock_net [$block findNet core_clk]
+set gates {}
+set free_sinks {}
+foreach iterm [$clock_net getITerms] {
+  set master_name [[[$iterm getInst] getMaster] getName]
+  if {[string match *sdlclkp* $master_name] || [string match *mux2* $master_name]} {
+    lappend gates $iterm
+  } else {
+    lappend free_sinks $iterm
   }
 }
-set ring_x0 [tcl::mathfunc::min {*}[lmap box $ring_boxes {lindex $box 0}]]
-set ring_x1 [tcl::mathfunc::max {*}[lmap box $ring_boxes {lindex $box 2}]]
-set ring_y1 [tcl::mathfunc::max {*}[lmap box $ring_boxes {lindex $box 3}]]
-set west_column_x1 [tcl::mathfunc::min {*}[lmap box $ring_boxes {lindex $box 2}]]
-set east_column_x0 [tcl::mathfunc::max {*}[lmap box $ring_boxes {lindex $box 0}]]
-set row_floors [lsort -real -unique [lmap box $ring_boxes {lindex $box 1}]]
-set row_tops [lsort -real -unique [lmap box $ring_boxes {lindex $box 3}]]
 
-# trunk lines: the north strip above the ring, the column channel of the
-# ring, and the spine through the logic region between index and ring
-set strip_y [expr {($ring_y1 + $halo + $core_y1) / 2}]
-set channel_x [expr {($west_column_x1 + $east_column_x0) / 2}]
-set spine_x [expr {($index_x1 + $ring_x0) / 2}]
-set tap_pitch 320.0
-
-# Taps, each a clock buffer along the north strip, the spine or the ring
-# channel, whose net the tree builder fans out to the sinks nearest to it.
-# Once the taps' trees stand, the builder joins them to the root buffer at
-# the corner and balances them, counting the time below each tap.
-set taps {}
-proc add_tap {line x y} {
-  lappend ::taps [list $line $x $y]
-}
-
-for {set x [expr {$core_x1 - $tap_pitch / 2}]} {$x > $channel_x + $tap_pitch / 4} {set x [expr {$x - $tap_pitch}]} {
-  add_tap east $x $strip_y
-}
-add_tap channel $channel_x $strip_y
-foreach floor [lrange $row_floors 1 end] top [lrange $row_tops 0 end-1] {
-  add_tap channel $channel_x [expr {($floor + $top) / 2}]
-}
-add_tap channel $channel_x [expr {($core_y0 + [lindex $row_floors 0]) / 2}]
-for {set x [expr {$channel_x - $tap_pitch}]} {$x > $spine_x + $tap_pitch / 4} {set x [expr {$x - $tap_pitch}]} {
-  add_tap north $x $strip_y
-}
-add_tap spine $spine_x $strip_y
-for {set y [expr {$strip_y - $tap_pitch}]} {$y > $core_y0 + $tap_pitch / 4} {set y [expr {$y - $tap_pitch}]} {
-  add_tap spine $spine_x $y
-}
-for {set x [expr {$spine_x - $tap_pitch}]} {$x > $core_x0 + $tap_pitch / 4} {set x [expr {$x - $tap_pitch}]} {
-  add_tap spine $x $strip_y
-  for {set y [expr {$strip_y - $tap_pitch}]} {$y > $index_y1 + $tap_pitch / 4} {set y [expr {$y - $tap_pitch}]} {
-    add_tap spine $x $y
+proc pin_place {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
   }
+  return [list [to_um $x] [to_um $y]]
+}
+
+# Recursive bisection across the longer side until each group holds at most
+# most items; items are {x y payload}.
+proc bisect {items most} {
+  if {[llength $items] <= $most} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -real -index $axis $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $most] [bisect [lrange $sorted $half end] $most]]
+}
+
+proc centroid {items} {
+  set sx 0.0
+  set sy 0.0
+  foreach item $items {
+    set sx [expr {$sx + [lindex $item 0]}]
+    set sy [expr {$sy + [lindex $item 1]}]
+  }
+  return [list [expr {$sx / [llength $items]}] [expr {$sy / [llength $items]}]]
 }
 
 set trunk_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
 set trunk_cells {}
-
-proc trunk_buffer {name x y input} {
+proc trunk_buffer {name x y} {
   set inst [odb::dbInst_create $::block $::trunk_master $name]
-  [$inst findITerm A] connect $input
   set output [odb::dbNet_create $::block ${name}_clk]
   $output setSigType CLOCK
   [$inst findITerm X] connect $output
-  $inst setLocation [um [expr {$x - 2.0}]] [um [expr {$y - 1.0}]]
+  $inst setLocation [um [expr {$x - 3.7}]] [um [expr {$y - 1.36}]]
   $inst setPlacementStatus PLACED
   lappend ::trunk_cells $inst
-  return $output
+  return $inst
 }
 
-timed "planned trunk" {
-  set clock_net [$block findNet core_clk]
-  set sinks {}
-  foreach iterm [$clock_net getITerms] {
-    lappend sinks $iterm
-  }
+proc move_load {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
+}
 
-  set root_net [trunk_buffer clock_trunk_root [expr {$core_x1 - 20}] [expr {$core_y1 - 20}] $clock_net]
-  set tap_nets {}
+set core [$block getCoreArea]
+set root_x [expr {[to_um [$core xMax]] - 20}]
+set root_y [expr {[to_um [$core yMax]] - 20}]
+# Trunk buffers sit 30% of the way from their loads' centroid to the root; at
+# 10% the routed insertion was 0.7 ns longer.
+set pull 0.3
+
+timed "planned trunk" {
+  # taps over groups of free sinks of even size
+  set items [lmap iterm $free_sinks {concat [pin_place $iterm] [list $iterm]}]
+  set loads {}
   set index 0
-  foreach tap $taps {
-    lassign $tap line x y
-    lappend tap_nets [trunk_buffer clock_tap_$index $x $y $root_net]
+  set tap_nets {}
+  foreach group [bisect $items 300] {
+    lassign [centroid $group] x y
+    set tap [trunk_buffer clock_tap_$index $x $y]
+    set net [[$tap findITerm X] getNet]
+    foreach item $group {
+      move_load [lindex $item 2] $net
+    }
+    lappend tap_nets [$net getName]
+    lappend loads [list $x $y [$tap findITerm A]]
+    puts [format "cts: tap %3d at %7.1f %7.1f  %4d sinks" $index $x $y [llength $group]]
     incr index
   }
+  foreach iterm $gates {
+    lappend loads [concat [pin_place $iterm] [list $iterm]]
+  }
 
-  # each sink to its nearest tap, by the place of its clock pin
-  set tap_loads [lrepeat [llength $taps] 0]
-  foreach iterm $sinks {
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-      lassign [[$iterm getInst] getLocation] x y
-    }
-    set x [to_um $x]
-    set y [to_um $y]
-    set best 0
-    set best_distance 1e9
+  # trunk levels of at most four loads a net, each buffer drawn from the
+  # centroid of its loads toward the root, until the root can take them
+  set level 0
+  while {[llength $loads] > 4} {
+    incr level
+    set next {}
     set index 0
-    foreach tap $taps {
-      set distance [expr {abs($x - [lindex $tap 1]) + abs($y - [lindex $tap 2])}]
-      if {$distance < $best_distance} {
-        set best $index
-        set best_distance $distance
+    foreach group [bisect $loads 4] {
+      lassign [centroid $group] x y
+      set x [expr {$x + $pull * ($root_x - $x)}]
+      set y [expr {$y + $pull * ($root_y - $y)}]
+      set buffer [trunk_buffer clock_trunk_${level}_$index $x $y]
+      set net [[$buffer findITerm X] getNet]
+      foreach item $group {
+        move_load [lindex $item 2] $net
       }
+      lappend next [list $x $y [$buffer findITerm A]]
       incr index
     }
-    $iterm disconnect
-    $iterm connect [lindex $tap_nets $best]
-    lset tap_loads $best [expr {[lindex $tap_loads $best] + 1}]
+    puts "cts: trunk level $level, [llength $next] buffers over [llength $loads] loads"
+    set loads $next
   }
-  set index 0
-  foreach tap $taps load $tap_loads {
-    puts [format "cts: tap %2d at %7.1f %7.1f under %-7s %5d sinks" $index [lindex $tap 1] [lindex $tap 2] \
-      [lindex $tap 0] $load]
-    incr index
+  set root [trunk_buffer clock_trunk_root $root_x $root_y]
+  [$root findITerm A] connect $clock_net
+  set root_net [[$root findITerm X] getNet]
+  foreach item $loads {
+    move_load [lindex $item 2] $root_net
   }
   detailed_placement
 }
 
-# The gated branches of the configuration registers and the outputs of the
-# two test clock muxes get their trees first. The tree builder then counts
-# the time behind each clock gate when it balances the tap below it.
+# fclk and apb_clk behind the test clock muxes, the clock gates, then the taps
 set gated_nets {}
-foreach inst [$block getInsts] {
-  if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
-    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+foreach iterm $gates {
+  set output [[$iterm getInst] findITerm GCLK]
+  if {$output ne "NULL"} {
+    lappend gated_nets [[$output getNet] getName]
   }
 }
 set mux_nets {}
 foreach mux {u_fclk_mux.u_mux u_apb_clk_mux.u_mux} {
   lappend mux_nets [[[[$block findInst $mux] findITerm X] getNet] getName]
 }
-set clock_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_cells {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 
-timed "gated and lane trees" {
-  clock_tree_synthesis -clk_nets [concat $gated_nets $mux_nets] -buf_list $clock_cells -max_skew 0.6 -no_tree_balance \
-    -sink_clustering_size 64 -sink_clustering_max_diameter 500
+timed "lane and register trees" {
+  clock_tree_synthesis -clk_nets $mux_nets -buf_list [concat sky130_fd_sc_hd__clkbuf_4 $clock_cells] -max_skew 0.6 \
+    -no_tree_balance -sink_clustering_size 64 -sink_clustering_max_diameter 500
+}
+
+# Gated and tap trees are built apart, so that the builder does not delay
+# the tap trees to the clock gates' arrival.
+timed "gated trees" {
+  clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_cells -max_skew 0.1 -no_tree_balance \
+    -sink_clustering_size 64 -sink_clustering_max_diameter 250
 }
 
 timed "tap trees" {
-  clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] -buf_list $clock_cells -max_skew 0.3 -no_tree_balance \
-    -sink_clustering_size 48
-}
-
-timed "trunk tree" {
-  clock_tree_synthesis -clk_nets [list [$root_net getName]] -buf_list $clock_cells -max_skew 0.3 -no_tree_balance
+  clock_tree_synthesis -clk_nets $tap_nets -buf_list $clock_cells -max_skew 0.1 -no_tree_balance \
+    -sink_clustering_size 30 -sink_clustering_max_diameter 100
 }
 
 foreach inst $trunk_cells {

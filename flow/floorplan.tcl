@@ -400,4 +400,9 @@ fence lane_capture {^gen_lane\\?\[\d\\?\]\.u_capture\.} $core_x0 [expr {$core_x0
 fence lane_storage {^gen_lane\\?\[\d\\?\]\.u_fifo\.storage} [expr {$core_x0 + $capture_reach}] \
   [expr {$core_x0 + $storage_reach}] $lane_center [expr {2 * $storage_reach}]
 
+# The trig_out and readout output registers sit beside their pins at the clock
+# corner, so that their clock and output wires stay short.
+fence port_registers {^u_readout\.axis_t|^u_sequencer\.trig_out\$} [expr {$core_x1 - 80}] $core_x1 \
+  [expr {$core_y1 - 40}] 40
+
 save_stage 1_floorplan
