@@ -59,3 +59,23 @@ something is linked in the first column.
      - not run
      - 91,737
      - 2,404 x 2,005
+   * - `first-signoff <first-signoff.rst>`_
+     - 8a70142
+     - GDS, whole sign-off
+     - ss setup -1.50 (trig_out); fclk and apb_clk met
+     - -38.2 (flow, ss)
+     - -0.09 at ff (sign-off)
+     - 0
+     - 0 router, 7 npc.2 in the deck
+     - 73,747 synthesized
+     - 2,404 x 2,005
+   * - `clock-tree <clock-tree.rst>`_, hand trunk
+     - 5e38ffc
+     - GDS
+     - met at ss and ff (flow report)
+     - 0
+     - 0
+     - 0
+     - 0 router
+     - not recorded
+     - 2,404 x 2,005

@@ -9,41 +9,50 @@ with 11 SRAM macros, timed at 100 MHz at ss, 1.60 V, 100 C with 5% OCV.
 
 ![Placed layout](runs/pictures/place-levels11.png)
 
-**State: not signed off.** The RTL, testbench, constraints and the layout flow through placement are in; clock trees,
-routing, GDS and the whole sign-off run are not yet done.
+**State: not signed off.** The RTL, frozen at commit e6fe3af (later RTL changes need a reason from a report, a review or a failing test), the testbench, the
+constraints and the layout flow from synthesis to the GDS are in. The last whole sign-off run (commit 8a70142) gave
+SIGNOFF FAIL with 20 checks passing; what it and the later runs left open is listed in `signoff/pending`.
 
 ## Targets
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput through CRC and capture | 100% of the offered words | 100% | sign-off bench, workload run, e6fe3af |
-| Trigger latency, lane pins to `trig_out` | at most 18 core cycles | 12 | sign-off bench, workload run, e6fe3af |
+| Throughput through CRC and capture | 100% of the offered words | 100% | sign-off bench, workload run, 527d5e1 |
+| Trigger latency, lane pins to `trig_out` | at most 18 core cycles | 12 | sign-off bench, workload run, 527d5e1 |
 | Placed cells | about 90,000 | 91,737 at `LEVELS` = 11 | [trial placement](runs/trial-placement.rst), e6fe3af |
 | Sequencer levels | 7 to 18 | 11 (bench also run at 7 and 18) | [sizing](runs/levels-sizing.rst), 9327559 |
 | Utilization at the floorplan | 55% | 55% (60.5% after placement) | [trial placement](runs/trial-placement.rst), e6fe3af |
-| Aspect ratio | about 1.2 to 1 | 1.199 to 1 | floorplan check, e6fe3af |
-| Setup slack at ss, both modes | not negative | func, before the clock tree: fclk +0.546, core_clk +0.856, apb_clk +5.244 ns; shift not run | [trial placement](runs/trial-placement.rst), e6fe3af |
-| Hold slack at ss and ff | not negative | not run | |
-| core_clk insertion and skew | 4.0 ns and 0.7 ns | not run | |
-| fclk insertion, lane spread | 3.5 ns; 0.5 ns within, 0.7 ns across lanes | not run | |
-| Static IR drop | 2% per rail | not run | |
+| Setup slack at ss, mode func | not negative | whole sign-off: -1.50 ns (trig_out); flow's own report with the present clock tree: met | [first sign-off](runs/first-signoff.rst), 8a70142; [clock tree](runs/clock-tree.rst) |
+| Hold slack at ss and ff | not negative | whole sign-off: -0.09 ns at ff (axis_tready); flow's own report: met | as above |
+| Mode shift timing | not negative | passed in the whole sign-off | [first sign-off](runs/first-signoff.rst), 8a70142 |
+| core_clk insertion and skew at ss | 4.0 ns and 0.7 ns | 4.93 ns and 1.58 ns (**open**) | [clock tree](runs/clock-tree.rst) |
+| fclk insertion | 3.5 ns | 2.01 ns at ss | [first sign-off](runs/first-signoff.rst), 8a70142 |
+| Lane capture spread | 0.5 ns within, 0.7 ns across lanes | 0.27 and 0.29 ns at ss, 0.07 and 0.09 ns at ff; pin margins 0.68 ns setup, 0.85 ns hold at ss | lane report, 6014471 |
+| Static IR drop | 2% per rail | passed (SRAM power from the specification's figures, so an estimate) | [first sign-off](runs/first-signoff.rst), 8a70142 |
+| Equivalence, routed netlist to RTL | proved | proved (sign-off equiv and rtl checks, and the landing check) | 8a70142 |
+| DRC and LVS | clean | LVS passed; DRC 7 npc.2 markers (**open**) | [first sign-off](runs/first-signoff.rst), 8a70142 |
 | RTL coverage | 90% lines and branches | passed | sign-off coverage check, e6fe3af |
-| Mutants caught | 85% of 30, 70% of 20 in control | 22 of 30 (73%); control draw passed | sign-off mutants check, e6fe3af |
+| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | sign-off mutants check, 527d5e1 |
+| Scan shift through every chain | shift cycles equal flop count | 8 of 8 chains on the routed netlist | `make scan-sim`, 833b2a5 |
+| Control outputs known after each reset | no unknown | passed on the routed netlist | `make reset-sim`, 833b2a5 |
 
 ## Closed and open
 
 Closed: specification (`doc/interface.rst`), plan (`doc/plan.rst`), floorplan (`doc/floorplan.rst`), review table
-(`doc/design_review.rst`); all RTL units at full size; the self-checking bench with seven runs, passing in the
-sign-off bench check; synthesis, floorplan, power grid, scan swap and stitching, and placement; the floorplan and scan
-check; the early constraint check on the placed design.
+(`doc/design_review.rst`); every RTL unit at full size; the self-checking bench with eleven runs; synthesis,
+floorplan, power grid, scan swap and stitching, placement, clock trees, routing, ECO stage and the GDS; the project's
+own checks (floorplan and scan targets, routed design, clock report, lane report, scan shift and reset netlist
+simulations), each seen to fail on a bad input.
 
-Open: clock trees, routing, GDS and the whole sign-off run; mutants below the bar; the lane report and clock report;
-IR drop; the scan shift and reset netlist simulations. Each miss is listed in `signoff/pending` and `tb/pending`.
+Open, each in `signoff/pending`: core_clk insertion and skew, and clock-pin slew at tt; timing in a whole run with the
+present clock tree; scan chain order at domain changes (crossings); antenna margin; port buffers; npc.2 markers; the
+recorded run. The reset nets' buffer tree, which brought core reset recovery from -0.49 to +3.79 ns in a trial run,
+is not yet in the flow.
 
 ## Building and checking
 
 ```
-make            # synthesis to the placed design and its floorplan check
+make            # synthesis to the GDS, with the floorplan, clock and lane reports
 make ci         # the landing checks (the test command that CI runs)
 make signoff    # the whole sign-off on a rebuilt design
 ```
