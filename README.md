@@ -33,8 +33,8 @@ SIGNOFF FAIL with 20 checks passing; what it and the later runs left open is lis
 | DRC and LVS | clean | LVS passed; DRC 7 npc.2 markers (**open**) | [first sign-off](runs/first-signoff.rst), 8a70142 |
 | RTL coverage | 90% lines and branches | passed | sign-off coverage check, e6fe3af |
 | Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 | sign-off mutants check, 527d5e1 |
-| Scan shift through every chain | shift cycles equal flop count | 8 of 8 chains on the routed netlist | `make scan-sim`, 833b2a5 |
-| Control outputs known after each reset | no unknown | passed on the routed netlist | `make reset-sim`, 833b2a5 |
+| Scan shift through every chain | shift cycles equal flop count | 8 of 8 chains on the routed netlist of the earlier tree (833b2a5); with the present tree on the placed netlist only, the routed trace stops in chain 2 (**open**) | `make scan-sim`, b9878b2 |
+| Control outputs known after each reset | no unknown | passed on the routed netlist (833b2a5) and the placed one (b9878b2) | `make reset-sim` |
 
 ## Closed and open
 
