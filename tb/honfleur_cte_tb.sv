@@ -556,7 +556,7 @@ module honfleur_cte_tb;
     end
   end
 
-  // traffic helpers
+  // traffic tasks
   function automatic cte_packet new_packet();
     cte_packet packet = new(packet_id);
     packet_id++;
@@ -1895,7 +1895,7 @@ module honfleur_cte_tb;
     unit_step_t steps [$];
     bit done [$];
     int remaining;
-    int helpers = 0;
+    int bridge_steps = 0;
     start_run();
     reg_write(REG_CTRL, 32'h1);
 
@@ -1946,19 +1946,19 @@ module honfleur_cte_tb;
         for (int l = 0; l < levels; l++)
           if (pending[l] > pending[level])
             level = l;
-        step.unit = 3 * current + helpers % 3;
+        step.unit = 3 * current + bridge_steps % 3;
         step.action = 2;
         step.goto_level = level;
         step.payload = 0;
         step.trigger = 0;
         unit_step(step, $sformatf("unit %0d from level %0d to %0d", step.unit, current, level));
-        helpers++;
+        bridge_steps++;
       end
     end
     settle("levels");
     check_sequencer("levels");
     check_counters("levels");
-    note($sformatf("%0d unit steps and %0d go-to steps between them", steps.size(), helpers));
+    note($sformatf("%0d unit steps and %0d go-to steps between them", steps.size(), bridge_steps));
   endtask
 
   // interval checkers: end before start, start and end, forgetting the start
