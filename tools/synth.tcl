@@ -59,7 +59,7 @@ if {![llength $placed]} {
 set_dont_touch $placed
 set placed_names [lmap cell $placed { get_full_name $cell }]
 
-# The constraints source the sign-off helper for their port windows.
+# The constraints source the sign-off procedures for their port windows.
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
 # build
