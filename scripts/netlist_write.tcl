@@ -74,7 +74,7 @@ proc chain_loads {net} {
         lappend found [list flop $inst $inverted]
       } elseif {$pin eq "D" && [regexp {__dlx} $master]} {
         lappend found [list lockup $inst $inverted]
-      } elseif {$pin eq "A" && [regexp {__(buf|clkbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_} $master]} {
+      } elseif {$pin eq "A" && [regexp {__(buf|bufbuf|clkbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_} $master]} {
         lappend pending [[$inst findITerm X] getNet] $inverted
       } elseif {$pin eq "A" && [regexp {__(inv|clkinv|clkinvlp|bufinv)_} $master]} {
         lappend pending [[$inst findITerm Y] getNet] [expr {!$inverted}]
