@@ -30,9 +30,10 @@ SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 
 NETLIST ?= $(or $(SYNTH_NETLIST),$(BUILD)/synth/honfleur_cte.v)
 SDC_FUNC ?= constraints/func.sdc
+SDC_SHIFT ?= constraints/shift.sdc
 
 TECH_LEF := $(CELL_KIT)/techlef/sky130_fd_sc_hd__nom.tlef
-CELL_LEF := $(CELL_KIT)/lef/sky130_fd_sc_hd.lef
+CELL_LEF := $(FLOW)/lef/sky130_fd_sc_hd.lef
 CELL_LIB_SLOW := $(CELL_KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 CELL_LIB_FAST := $(CELL_KIT)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 RC_RULES_SLOW := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
@@ -40,7 +41,7 @@ RC_RULES_FAST := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.mi
 SRAM_LEFS := $(SRAMS:%=$(FLOW)/lef/%.lef)
 SRAM_LIBS := $(SRAMS:%=$(FLOW)/lib/%_TT_1p8V_25C.lib)
 
-PNR_ENV = RESULTS_DIR=$(FLOW) NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+PNR_ENV = RESULTS_DIR=$(FLOW) NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
   CELL_LIB_SLOW=$(CELL_LIB_SLOW) CELL_LIB_FAST=$(CELL_LIB_FAST) RC_RULES_SLOW=$(RC_RULES_SLOW) \
   RC_RULES_FAST=$(RC_RULES_FAST) SRAM_LEFS="$(SRAM_LEFS)" SRAM_LIBS="$(SRAM_LIBS)"
 
@@ -54,6 +55,12 @@ $(FLOW)/lib/%.lib: $(SRAM_KIT)/lib/%.lib
 $(FLOW)/lef/%.lef: $(SRAM_KIT)/lef/%.lef
 	mkdir -p $(@D)
 	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
+# Cell views without the gate area that the kit's LEF gives the antenna diode's pin, which made every diode
+# count as a gate and hid antenna violations that sign-off sees
+$(FLOW)/lef/sky130_fd_sc_hd.lef: $(CELL_KIT)/lef/sky130_fd_sc_hd.lef
+	mkdir -p $(@D)
+	sed '/^MACRO sky130_fd_sc_hd__diode_2$$/,/^END sky130_fd_sc_hd__diode_2$$/{/ANTENNAGATEAREA/d}' $< > $@
 
 # Content stamps: a stage is redone when the sum of its inputs changes,
 # whatever their dates.
@@ -76,13 +83,20 @@ endef
 # stages
 $(eval $(call stage,1_floorplan,floorplan,$(NETLIST)))
 $(eval $(call stage,2_pdn,pdn,$(FLOW)/1_floorplan.odb))
-$(eval $(call stage,3_scan,scan,$(FLOW)/2_pdn.odb))
-$(eval $(call stage,4_place,place,$(FLOW)/3_scan.odb flow/scan_chains.tcl $(SDC_FUNC),$(FLOW)/reports/4_place_timing.rpt))
+$(eval $(call stage,3_scan,scan,$(FLOW)/2_pdn.odb $(SDC_FUNC)))
+$(eval $(call stage,4_place,place,$(FLOW)/3_scan.odb flow/scan_chains.tcl flow/reset_tree.tcl $(SDC_FUNC),$(FLOW)/reports/4_place_timing.rpt))
 $(eval $(call stage,5_cts,cts,$(FLOW)/4_place.odb $(SDC_FUNC),$(FLOW)/reports/5_cts_timing.rpt))
 $(eval $(call stage,6_route,route,$(FLOW)/5_cts.odb $(SDC_FUNC),$(FLOW)/6_global.odb $(FLOW)/6_global.def $(FLOW)/reports/6_route_timing.rpt))
 $(eval $(call stage,7_repair,repair,$(FLOW)/6_route.odb $(SDC_FUNC),$(FLOW)/reports/7_repair_timing.rpt \
   $(FLOW)/7_repair_ss_100C_1v60.spef $(FLOW)/7_repair_ff_n40C_1v95.spef))
-$(eval $(call stage,8_eco,eco,$(FLOW)/7_repair.odb $(SDC_FUNC),$(FLOW)/reports/8_eco_timing.rpt \
+
+# hold in mode shift, which the ECO stage pads
+shift_hold_inputs := $(FLOW)/7_repair.odb $(FLOW)/7_repair_ss_100C_1v60.spef $(FLOW)/7_repair_ff_n40C_1v95.spef $(SDC_SHIFT) \
+  flow/shift_hold.tcl $(flow_common)
+$(FLOW)/reports/7_shift_hold.txt: $(FLOW)/stamps/shift_hold.sum
+	$(call pnr_run,flow/shift_hold.tcl,$(FLOW)/logs/7_shift_hold.log)
+
+$(eval $(call stage,8_eco,eco,$(FLOW)/7_repair.odb $(FLOW)/reports/7_shift_hold.txt $(SDC_FUNC),$(FLOW)/reports/8_eco_timing.rpt \
   $(FLOW)/final_ss_100C_1v60.spef $(FLOW)/final_ff_n40C_1v95.spef))
 
 # final layout
@@ -165,7 +179,6 @@ $(FLOW)/4_place.png: $(FLOW)/4_place.def flow/picture.tcl
 SIGNOFF_CONFIG := signoff/honfleur_cte.toml
 SIGNOFF_CORES ?= 8
 ROUTED_NETLIST := $(BUILD)/netsim/8_eco/honfleur_cte.v
-PLACED_NETLIST := $(BUILD)/netsim/4_place/honfleur_cte.v
 
 # The whole sign-off on a design rebuilt from the sources, with the project's own checks.
 signoff: all route-check
@@ -173,12 +186,12 @@ signoff: all route-check
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 
 # Landing checks: the function checks on the sources, the flow at full size through detailed routing with its own
-# checks, the constraints and taps on the placed design, the netlist simulations and equivalence of the placed,
-# stitched netlist to the RTL. The chain trace of the routed netlist stops in one chain with the present clock
-# tree (see the pending list), so the landing checks simulate and compare the placed netlist.
+# checks, the constraints and taps on the placed design, the netlist simulations, and equivalence of the routed
+# netlist to the RTL.
 ci: tools-present
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-function
 	$(MAKE) route-check test-route-check check-floorplan test-check-floorplan lane-report test-clock-report test-lane-report
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/4_place.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-early
-	$(MAKE) scan-sim reset-sim test-scan-sim test-reset-sim
-	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST)
+	$(MAKE) scan-sim reset-sim NETSIM_LAYOUT=$(FLOW)/8_eco.odb
+	$(MAKE) test-scan-sim test-reset-sim
+	$(MAKE) equiv EQUIV_NETLIST=$(ROUTED_NETLIST)

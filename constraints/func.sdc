@@ -122,11 +122,12 @@ set_max_transition 1.0 [current_design]
 
 # scan chain windows
 # The chain ends carry no data in this mode, and the specification gives them no budget, so they are timed against the
-# registers' mean clock arrival. scan_in settles 4 to 5 ns after the edge, so the chain heads need no hold repair;
-# scan_out, the Q of a chain's last flop, must settle 1 ns before the next edge.
+# registers' mean clock arrival. scan_in settles 1 to 2 ns after the edge, which covers the spread of the tree for hold
+# at the chain heads and leaves room for chain 0, whose head is an fclk flop under the 10 ns crossing bound. scan_out,
+# the Q of a chain's last flop, must settle 1 ns before the next edge.
 source /opt/signoff/sdc.tcl
 set scan_outside [at_mean_arrival core_clk]
-set_input_delay {*}$scan_outside -max 5.0 [get_ports scan_in*]
-set_input_delay {*}$scan_outside -min 4.0 [get_ports scan_in*]
+set_input_delay {*}$scan_outside -max 2.0 [get_ports scan_in*]
+set_input_delay {*}$scan_outside -min 1.0 [get_ports scan_in*]
 set_output_delay {*}$scan_outside -max 1.0 [get_ports scan_out*]
 set_output_delay {*}$scan_outside -min 0.0 [get_ports scan_out*]

@@ -101,3 +101,25 @@ proc corner_timing {} {
   }
   return $lines
 }
+
+# Antenna repair over every net. Clock and reset tree nets carry dont_touch,
+# which would keep diodes off them, so it is lifted for a pass by diodes
+# alone; a full pass, which may add repeaters, then leaves those nets as they
+# are.
+proc repair_all_antennas {args} {
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend held $net
+    }
+  }
+  set diodes [repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 -diode_only]
+  foreach net $held {
+    $net setDoNotTouch 1
+  }
+  if {"-diode_only" ni $args} {
+    set diodes [concat $diodes [repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 {*}$args]]
+  }
+  return $diodes
+}

@@ -11,7 +11,9 @@ set_dont_use {
   sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
   sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__clkinv_* sky130_fd_sc_hd__clkinvlp_* sky130_fd_sc_hd__clkdlybuf4s*
 }
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# The tie cell and the smallest and2 break the npc spacing rule beside some
+# cells, so each keeps a site free on both sides.
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 foreach corner {ss_100C_1v60 ff_n40C_1v95} {
   read_spef -corner $corner [file join $results 7_repair_$corner.spef]
 }
@@ -24,22 +26,36 @@ foreach line [corner_timing] {
   lappend summary "before the ECO         $line"
 }
 
-# What the repair left: hold misses, and setup misses not on port paths,
-# whose clock insertion no cell change can take back.
+# What the repair left: hold slack under the 0.12 ns margin that sign-off's
+# extraction needs at ff, and setup misses not on port paths, whose clock
+# insertion no cell change can take back.
 set hold_pins {}
-foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay min -slack_max 0.12 -group_path_count 1000 -endpoint_path_count 1] {
   set pin [get_property $path endpoint]
   if {![get_property $pin is_port] && [get_property $pin slack_max] > 0.5} {
     lappend hold_pins [get_full_name $pin]
   }
 }
+
+# Hold misses in mode shift, found on the same layout by the shift hold step
+set shift_file [open [file join $reports 7_shift_hold.txt]]
+set shift_pins 0
+foreach line [split [string trim [read $shift_file]] \n] {
+  set pin [lindex $line 0]
+  if {$pin ne "" && [lsearch -exact $hold_pins $pin] < 0 && [get_property [get_pins $pin] slack_max] > 0.5} {
+    lappend hold_pins $pin
+    incr shift_pins
+  }
+}
+close $shift_file
+puts "eco: $shift_pins of them from mode shift"
 set setup_misses [llength [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1]]
-puts "eco: [llength $hold_pins] hold misses with setup room, $setup_misses setup misses"
+puts "eco: [llength $hold_pins] hold endpoints under the margin with setup room, $setup_misses setup misses"
 
 remove_fillers
 global_route -start_incremental
 
-# One delay cell in front of each load pin that misses hold; the cell's own
+# One delay cell in front of each load pin under the hold margin; the cell's own
 # delay at ss stays well inside the setup room required above.
 set index 0
 foreach pin $hold_pins {
@@ -55,6 +71,16 @@ detailed_placement
 check_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer met1 -top_routing_layer met5 -output_drc [file join $reports 8_eco_drc.rpt]
+# Antennas of the rerouted nets, by diodes alone, as the load gates that the
+# repair may choose otherwise slow their nets past the slew limit.
+for {set round 1} {$round <= 3} {incr round} {
+  if {[llength [repair_all_antennas -diode_only]] == 0} {
+    break
+  }
+  detailed_placement
+  check_placement
+  detailed_route -bottom_routing_layer met1 -top_routing_layer met5 -output_drc [file join $reports 8_eco_drc.rpt]
+}
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 check_placement
@@ -79,7 +105,7 @@ set antennas [check_antennas -report_file [file join $reports 8_eco_antenna.rpt]
 set report [file join $reports 8_eco_timing.rpt]
 set out [open $report w]
 puts $out [format "ECO runtime            %.1f min" [expr {([clock seconds] - $started) / 60.0}]]
-puts $out "hold delay cells       [llength $hold_pins]"
+puts $out "hold delay cells       [llength $hold_pins], $shift_pins of them for mode shift"
 puts $out "setup misses before    $setup_misses"
 puts $out "router DRC markers     $drc_count"
 puts $out "antenna violations     $antennas"

@@ -6,7 +6,8 @@ import klayout.db as db
 
 definition, output = sys.argv[1], sys.argv[2]
 layer_map = os.environ["LAYER_MAP"]
-lefs = [os.environ["TECH_LEF"], os.environ["CELL_LEF"]] + os.environ["SRAM_LEFS"].split()
+# The reader looks for relative LEF paths in the DEF's folder.
+lefs = [os.path.abspath(path) for path in [os.environ["TECH_LEF"], os.environ["CELL_LEF"]] + os.environ["SRAM_LEFS"].split()]
 cell_layouts = os.environ["CELL_GDS"].split()
 
 options = db.LoadLayoutOptions()

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] scan_chains.tcl]
+source [file join [file dirname [info script]] reset_tree.tcl]
 load_stage 3_scan
 
 read_sdc $::env(SDC_FUNC)
@@ -12,7 +13,9 @@ set_dont_use {
   sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__clkinv_* sky130_fd_sc_hd__clkinvlp_* sky130_fd_sc_hd__clkdlybuf4s*
   sky130_fd_sc_hd__dlygate4sd* sky130_fd_sc_hd__dlymetal6s*
 }
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# The tie cell and the smallest and2 break the npc spacing rule beside some
+# cells, so each keeps a site free on both sides.
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 
 set reports [file join $results reports]
 file mkdir $reports
@@ -41,6 +44,27 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 
 timed "scan stitching" {
   stitch_scan_chains 8 [file join $reports 4_place_scan_chains.txt]
+}
+
+# The synchronizers are the last stages of the reset synchronizer instances
+# of the top level.
+timed "reset trees" {
+  set synchronizers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match {u_*_reset.stage2*} [$inst getName]]} {
+      lappend synchronizers $inst
+    }
+  }
+  if {[llength $synchronizers] != 3} {
+    error "found [llength $synchronizers] reset synchronizers, not 3"
+  }
+  set out [open [file join $reports 4_place_reset_trees.txt] w]
+  foreach inst $synchronizers {
+    set line [build_reset_tree $inst]
+    puts "place: $line"
+    puts $out $line
+  }
+  close $out
 }
 
 timed "design repair" {

@@ -11,7 +11,9 @@ set_dont_use {
   sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
   sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__clkinv_* sky130_fd_sc_hd__clkinvlp_* sky130_fd_sc_hd__clkdlybuf4s*
 }
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# The tie cell and the smallest and2 break the npc spacing rule beside some
+# cells, so each keeps a site free on both sides.
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 
 set reports [file join $results reports]
 set started [clock seconds]
@@ -34,8 +36,37 @@ foreach line [corner_timing] {
 }
 
 remove_fillers
-repair_routed_timing -rounds 3 -setup_margin 0.02 -hold_margin 0.05 \
+
+# Antennas repaired with a margin and routed again, until a repair adds
+# nothing. The gate area that the flow gives the SRAM pins is not in
+# sign-off's view. This comes ahead of timing repair, which then mends the
+# slew of nets that took load gates.
+for {set round 1} {$round <= 3} {incr round} {
+  if {[llength [repair_all_antennas]] == 0} {
+    break
+  }
+  detailed_placement
+  check_placement
+  detailed_route -bottom_routing_layer met1 -top_routing_layer met5
+}
+extract_corners 7_antenna
+
+# Hold is repaired 0.12 ns past zero, as sign-off's own extraction found up to
+# 0.09 ns less hold slack at ff than the flow did.
+repair_routed_timing -rounds 3 -setup_margin 0.02 -hold_margin 0.12 \
   -route_args {-bottom_routing_layer met1 -top_routing_layer met5}
+
+# Antennas of the nets that timing repair rerouted, by diodes alone, as load
+# gates would slow them past the slew limit again.
+for {set round 1} {$round <= 3} {incr round} {
+  if {[llength [repair_all_antennas -diode_only]] == 0} {
+    break
+  }
+  detailed_placement
+  check_placement
+  detailed_route -bottom_routing_layer met1 -top_routing_layer met5
+}
+
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 check_placement

@@ -11,7 +11,9 @@ set_dont_use {
   sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
   sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__clkinv_* sky130_fd_sc_hd__clkinvlp_* sky130_fd_sc_hd__clkdlybuf4s*
 }
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# The tie cell and the smallest and2 break the npc spacing rule beside some
+# cells, so each keeps a site free on both sides.
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 
 set block [ord::get_db_block]
 set reports [file join $results reports]
@@ -55,7 +57,7 @@ timed "global route timing" {
 timed "global route repair" {
   repair_design
   repair_timing -setup -setup_margin 0.05
-  repair_timing -hold -hold_margin 0.08
+  repair_timing -hold -hold_margin 0.12
   detailed_placement
   check_placement
   global_route -start_incremental
@@ -70,7 +72,7 @@ timed "global route repair" {
 # A margin on the antenna ratio, as long nets on the upper layers can grow in
 # detailed routing.
 timed "antenna repair" {
-  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+  repair_all_antennas
   detailed_placement
   check_placement
 }
@@ -78,6 +80,20 @@ timed "antenna repair" {
 set drc_report [file join $reports 6_route_drc.rpt]
 timed "detailed route" {
   detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1
+}
+
+timed "antenna check" {
+  # Antennas repaired with a margin and routed again, until a repair adds
+  # nothing. Timing repair rebuffers nets after the first repair, and the
+  # gate area that the flow gives the SRAM pins is not in sign-off's view.
+  for {set round 1} {$round <= 3} {incr round} {
+    if {[llength [repair_all_antennas]] == 0} {
+      break
+    }
+    detailed_placement
+    check_placement
+    detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1
+  }
 }
 
 timed "fill" {

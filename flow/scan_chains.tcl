@@ -103,10 +103,41 @@ proc synchronizer_first_stage {inst root} {
   return [expr {[[$load getMTerm] getName] eq "D" && [lindex [clock_root [flop_clock_pin [$load getInst]]] 0] eq $root}]
 }
 
-# Flops are ordered falling edge first, then by clock tree, and go in a
-# serpentine through each tree's flops. The order is cut into equal chains, a
-# lockup latch sits wherever a chain passes from one tree to another, and no
-# chain ends on the first stage of a synchronizer.
+# The register that a synchronizer's first stage feeds, which must be its
+# only load
+proc next_stage {inst} {
+  set loads {}
+  set q [[$inst findITerm Q] getNet]
+  if {$q ne "NULL"} {
+    foreach iterm [$q getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+  }
+  set load [lindex $loads 0]
+  if {[llength $loads] != 1 || [[$load getMTerm] getName] ne "D" || [[$load getInst] findITerm SCD] eq "NULL"} {
+    error "synchronizer stage [$inst getName] does not feed exactly one scan flop"
+  }
+  return [$load getInst]
+}
+
+# Port buffer of a scan port, placed at the port; it is kept through repair
+# once wired
+proc scan_port_buffer {block bterm name} {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4] $name]
+  set core [$block getCoreArea]
+  set pin [$bterm getBBox]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Flops are ordered by clock tree, falling edge first, and go in a serpentine
+# through each tree's flops. The order is cut into equal chains, and a lockup
+# latch sits wherever a chain passes from one tree to another.
 proc stitch_scan_chains {chain_count report_file} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -131,9 +162,9 @@ proc stitch_scan_chains {chain_count report_file} {
     error "only $total scan flops for $chain_count chains"
   }
 
-  # Trees that hold falling-edge flops first, then the others from large to
-  # small, so that chains pass from fclk to core_clk to apb_clk, the order in
-  # which the functional constraints already bound the crossings.
+  # Trees that hold falling-edge flops first and the core_clk tree last, the
+  # others between from large to small. scan_out is timed against core_clk,
+  # so every chain must end on its tree.
   set tree_sizes {}
   set falling_trees {}
   foreach flop $flops {
@@ -144,11 +175,23 @@ proc stitch_scan_chains {chain_count report_file} {
   }
   set trees [lsort -command {apply {{a b} {
     upvar 1 tree_sizes sizes falling_trees falling
-    set fa [dict exists $falling $a]
-    set fb [dict exists $falling $b]
-    if {$fa != $fb} { return [expr {$fb - $fa}] }
+    set ra [expr {[dict exists $falling $a] ? 0 : ($a eq "core_clk" ? 2 : 1)}]
+    set rb [expr {[dict exists $falling $b] ? 0 : ($b eq "core_clk" ? 2 : 1)}]
+    if {$ra != $rb} { return [expr {$ra - $rb}] }
     return [expr {[dict get $sizes $b] - [dict get $sizes $a]}]
   }}} [dict keys $tree_sizes]]
+  if {[lindex $trees end] ne "core_clk"} {
+    error "scan chains must end on the core_clk tree, and the trees are $trees"
+  }
+
+  # A synchronizer's first stage goes right before the stage that it feeds,
+  # so that its scan link is its functional load and nothing else.
+  set first_stages {}
+  foreach flop $flops {
+    if {[dict get $flop sync]} {
+      dict lappend first_stages [[next_stage [dict get $flop inst]] getName] $flop
+    }
+  }
 
   # serpentine through each tree and edge, bands sized to the flop density
   set order {}
@@ -156,7 +199,7 @@ proc stitch_scan_chains {chain_count report_file} {
     foreach edge {1 0} {
       set members {}
       foreach flop $flops {
-        if {[dict get $flop root] eq $tree && [dict get $flop falling] == $edge} {
+        if {[dict get $flop root] eq $tree && [dict get $flop falling] == $edge && ![dict get $flop sync]} {
           lappend members $flop
         }
       }
@@ -176,30 +219,71 @@ proc stitch_scan_chains {chain_count report_file} {
         lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $flop]
       }
       foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-        lappend order [lindex $item 2]
+        set flop [lindex $item 2]
+        set name [[dict get $flop inst] getName]
+        if {[dict exists $first_stages $name]} {
+          foreach first [dict get $first_stages $name] {
+            if {[dict get $first root] ne $tree || [dict get $first falling] != $edge} {
+              error "synchronizer stage [[dict get $first inst] getName] is not on the tree and edge of $name"
+            }
+            lappend order $first
+          }
+        }
+        lappend order $flop
       }
     }
   }
+  if {[llength $order] != $total} {
+    error "scan order holds [llength $order] of $total flops"
+  }
 
-  # equal chains, none ending on a synchronizer's first stage
+  # The trees between the first and core_clk start the last chain, so that
+  # no chain passes between two trees that the constraints never time
+  # together (fclk and apb_clk).
+  set first {}
+  set middle {}
+  set last {}
+  foreach flop $order {
+    set root [dict get $flop root]
+    if {$root eq [lindex $trees 0]} {
+      lappend first $flop
+    } elseif {$root eq [lindex $trees end]} {
+      lappend last $flop
+    } else {
+      lappend middle $flop
+    }
+  }
+  set split [expr {($chain_count - 1) * $total / $chain_count - [llength $first]}]
+  while {$split > 0 && [dict get [lindex $last [expr {$split - 1}]] sync]} {
+    incr split
+  }
+  if {$split < 0 || $split > [llength $last]} {
+    error "the trees before core_clk do not fit the first and last scan chains"
+  }
+  set order [concat $first [lrange $last 0 [expr {$split - 1}]] $middle [lrange $last $split end]]
+  set last_start [expr {[llength $first] + $split}]
+
+  # equal chains, each cut moved past a synchronizer's first stage
+  set bounds {0}
+  for {set c 1} {$c < $chain_count - 1} {incr c} {
+    set cut [expr {$c * $total / $chain_count}]
+    while {[dict get [lindex $order [expr {$cut - 1}]] sync]} {
+      incr cut
+    }
+    lappend bounds $cut
+  }
+  if {$chain_count > 1} {
+    if {[lindex $bounds end] >= $last_start} {
+      error "scan chain [expr {$chain_count - 2}] reaches past the start of the last chain"
+    }
+    lappend bounds $last_start
+  }
+  lappend bounds $total
   set chains {}
   for {set c 0} {$c < $chain_count} {incr c} {
-    set first [expr {$c * $total / $chain_count}]
-    set last [expr {($c + 1) * $total / $chain_count - 1}]
-    set chain [lrange $order $first $last]
-    set end [lindex $chain end]
-    if {[dict get $end sync]} {
-      for {set j [expr {[llength $chain] - 2}]} {$j >= 0} {incr j -1} {
-        set other [lindex $chain $j]
-        if {![dict get $other sync] && [dict get $other root] eq [dict get $end root] \
-            && [dict get $other falling] == [dict get $end falling]} {
-          set chain [concat [lreplace $chain $j $j] [list $other]]
-          break
-        }
-      }
-      if {[dict get [lindex $chain end] sync]} {
-        error "scan chain $c can only end on a synchronizer's first stage"
-      }
+    set chain [lrange $order [lindex $bounds $c] [expr {[lindex $bounds [expr {$c + 1}]] - 1}]]
+    if {[dict get [lindex $chain end] sync]} {
+      error "scan chain $c ends on a synchronizer's first stage"
     }
     lappend chains $chain
   }
@@ -212,7 +296,14 @@ proc stitch_scan_chains {chain_count report_file} {
   for {set c 0} {$c < $chain_count} {incr c} {
     set chain [lindex $chains $c]
     set scan_in [$block findBTerm "scan_in\[$c\]"]
-    set net [$scan_in getNet]
+    set buffer [scan_port_buffer $block $scan_in scan_in_buffer_$c]
+    if {[$scan_in getNet] eq "NULL"} {
+      $scan_in connect [odb::dbNet_create $block "scan_in\[$c\]"]
+    }
+    [$buffer findITerm A] connect [$scan_in getNet]
+    set net [odb::dbNet_create $block scan_in_buffer_${c}_out]
+    [$buffer findITerm X] connect $net
+    $buffer setDoNotTouch 1
     set previous ""
     set chain_lockups 0
     set chain_falling 0
@@ -244,28 +335,35 @@ proc stitch_scan_chains {chain_count report_file} {
       set previous $flop
     }
 
-    # scan_out leaves its constant for the chain's last flop
+    # scan_out leaves its tie, and the buffer that synthesis put behind it,
+    # for a port buffer behind the chain's last flop
     set scan_out [$block findBTerm "scan_out\[$c\]"]
     set old [$scan_out getNet]
-    $scan_out disconnect
-    if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
-      set sinks 0
+    if {$old ne "NULL"} {
+      $scan_out disconnect
       foreach iterm [$old getITerms] {
-        if {[$iterm isInputSignal]} {
-          incr sinks
-        }
-      }
-      if {$sinks == 0} {
-        foreach iterm [$old getITerms] {
-          set tie [$iterm getInst]
-          if {[regexp {__conb_} [[$tie getMaster] getName]]} {
-            $iterm disconnect
+        set driver [$iterm getInst]
+        if {[$iterm isOutputSignal] && [regexp {__buf_} [[$driver getMaster] getName]]} {
+          set tie [[$driver findITerm A] getNet]
+          odb::dbInst_destroy $driver
+          if {$tie ne "NULL" && [llength [$tie getITerms]] <= 1 && [llength [$tie getBTerms]] == 0} {
+            foreach tie_pin [$tie getITerms] {
+              $tie_pin disconnect
+            }
+            odb::dbNet_destroy $tie
           }
         }
+      }
+      if {[llength [$old getITerms]] == 0} {
         odb::dbNet_destroy $old
       }
     }
-    $scan_out connect $net
+    set buffer [scan_port_buffer $block $scan_out scan_out_buffer_$c]
+    [$buffer findITerm A] connect $net
+    set port_net [odb::dbNet_create $block scan_out_buffer_${c}_out]
+    [$buffer findITerm X] connect $port_net
+    $scan_out connect $port_net
+    $buffer setDoNotTouch 1
     incr lockups $chain_lockups
     puts $report [format "%d %d %d %d %s %s" $c [llength $chain] $chain_lockups $chain_falling \
       [[dict get [lindex $chain 0] inst] getName] [[dict get [lindex $chain end] inst] getName]]

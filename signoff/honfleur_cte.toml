@@ -28,7 +28,7 @@ driver = "sky130_fd_sc_hd__clkbuf_4"
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [4.0, 5.0]
+input_ns = [1.0, 2.0]
 
 [[timing.port]]
 name = "scan_out*"
