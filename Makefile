@@ -13,9 +13,10 @@ FLOW := $(BUILD)/flow
 .SECONDEXPANSION:
 .PHONY: signoff ci route-check test-route-check all floorplan pdn scan place check-floorplan test-check-floorplan picture FORCE
 .PHONY: cts route repair eco gds clock-report test-clock-report lane-report test-lane-report route-picture
+.PHONY: handoff test-handoff
 
 .DEFAULT_GOAL := all
-all: gds check-floorplan clock-report lane-report
+all: gds handoff check-floorplan clock-report lane-report
 
 FORCE:
 
@@ -114,6 +115,62 @@ $(FLOW)/final.gds: $(FLOW)/final.def flow/gds.py $(CELL_GDS) $(SRAM_LEFS)
 	  $(PYTHON_EXE) flow/gds.py $< $@ > $(FLOW)/logs/gds.log 2>&1 || { tail -n 20 $(FLOW)/logs/gds.log; exit 1; }
 	@cat $(FLOW)/logs/gds.log
 
+# hand-off views of the final layout
+HANDOFF := $(BUILD)/handoff
+CELL_LIB_TYPICAL := $(CELL_KIT)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+RC_RULES_TYPICAL := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+HANDOFF_CORNERS := ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
+HANDOFF_LEF := $(HANDOFF)/honfleur_cte.lef
+HANDOFF_NETLISTS := $(HANDOFF)/honfleur_cte.v $(HANDOFF)/honfleur_cte_power.v
+HANDOFF_SDCS := $(HANDOFF)/honfleur_cte_func.sdc $(HANDOFF)/honfleur_cte_shift.sdc
+HANDOFF_LIBS := $(HANDOFF_CORNERS:%=$(HANDOFF)/honfleur_cte_%.lib)
+HANDOFF_SPEFS := $(HANDOFF_CORNERS:%=$(HANDOFF)/honfleur_cte_%.spef)
+HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF) CELL_LIB_TYPICAL=$(CELL_LIB_TYPICAL) RC_RULES_TYPICAL=$(RC_RULES_TYPICAL)
+HANDOFF_CHECK = HANDOFF_RTL=rtl/honfleur_cte.sv HANDOFF_LEF=$(HANDOFF_LEF) HANDOFF_NETLISTS="$(HANDOFF_NETLISTS)" \
+  HANDOFF_SDCS="$(HANDOFF_SDCS)" HANDOFF_LIBS="$(HANDOFF_LIBS)"
+handoff_inputs := $(FLOW)/8_eco.odb flow/handoff.tcl $(flow_common)
+
+# The views are read back against the RTL's ports once they are written.
+handoff: $(HANDOFF)/honfleur_cte.gds $(HANDOFF_LEF) $(HANDOFF_NETLISTS) $(HANDOFF_SDCS) $(HANDOFF_LIBS) $(HANDOFF_SPEFS)
+	@( $(call pnr_report,scripts/handoff_check.tcl,$(HANDOFF_CHECK),$(FLOW)/logs/handoff_check.log) ) > /dev/null; \
+	  status=$$?; grep -E '^(PASS|FAIL)' $(FLOW)/logs/handoff_check.log; exit $$status
+
+$(HANDOFF)/honfleur_cte.gds: $(FLOW)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_LEF) $(HANDOFF_NETLISTS): private PNR_ENV += $(HANDOFF_ENV) HANDOFF_VIEW=layout
+$(HANDOFF_LEF) $(HANDOFF_NETLISTS) &: $(handoff_inputs)
+	$(call pnr_run,flow/handoff.tcl,$(FLOW)/logs/handoff_layout.log)
+
+# constraints of each mode, written with the reference registers that they find on the final layout
+$(HANDOFF_SDCS): private PNR_ENV += $(HANDOFF_ENV) HANDOFF_VIEW=$*
+$(HANDOFF_SDCS): $(HANDOFF)/honfleur_cte_%.sdc: $(SDC_FUNC) $(SDC_SHIFT) $(FINAL_SPEF) $(handoff_inputs)
+	$(call pnr_run,flow/handoff.tcl,$(FLOW)/logs/handoff_$*.log)
+
+# parasitics of each corner; the flow extracts ss and ff, typical ones are extracted here
+$(HANDOFF)/honfleur_cte_%.spef: $(FLOW)/final_%.spef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/honfleur_cte_tt_025C_1v80.spef: private PNR_ENV += $(HANDOFF_ENV) HANDOFF_VIEW=extraction
+$(HANDOFF)/honfleur_cte_tt_025C_1v80.spef: $(RC_RULES_TYPICAL) $(handoff_inputs)
+	$(call pnr_run,flow/handoff.tcl,$(FLOW)/logs/handoff_extraction.log)
+
+# timing models, one session a corner
+$(HANDOFF_LIBS): private PNR_ENV += $(HANDOFF_ENV) HANDOFF_VIEW=$*
+$(HANDOFF_LIBS): $(HANDOFF)/honfleur_cte_%.lib: $(HANDOFF)/honfleur_cte_%.spef $(HANDOFF)/honfleur_cte_func.sdc \
+  $(CELL_LIB_FAST) $(CELL_LIB_TYPICAL) $(handoff_inputs)
+	$(call pnr_run,flow/handoff.tcl,$(FLOW)/logs/handoff_$*.log)
+
+# The check must fail with exit status 1 on an abstract that lacks one port of the RTL, and on nothing else.
+test-handoff: $(HANDOFF_LEF) $(HANDOFF_NETLISTS) $(HANDOFF_SDCS) $(HANDOFF_LIBS)
+	@( $(call pnr_report,scripts/handoff_check.tcl,$(HANDOFF_CHECK) HANDOFF_LEF=tests/cases/handoff_no_trig_out.lef,$(FLOW)/logs/handoff_check_missing.log) ) \
+	  > /dev/null; status=$$?; if [ $$status -ne 1 ]; then echo "hand-off check ended with $$status, not 1"; exit 1; fi
+	@grep -q '^FAIL lef tests/cases/handoff_no_trig_out.lef: 1 missing: trig_out$$' $(FLOW)/logs/handoff_check_missing.log
+	@test $$(grep -c '^FAIL' $(FLOW)/logs/handoff_check_missing.log) -eq 1
+	@echo "hand-off check fails on tests/cases/handoff_no_trig_out.lef as it should"
+
 # clock insertion and skew, and the lane report, on the final layout with its extracted parasitics
 CLOCK_DESIGN ?= $(FLOW)/8_eco.odb
 clock-report: $(CLOCK_DESIGN) $(FINAL_SPEF)
@@ -191,6 +248,7 @@ signoff: all route-check
 ci: tools-present
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-function
 	$(MAKE) route-check test-route-check check-floorplan test-check-floorplan lane-report test-clock-report test-lane-report
+	$(MAKE) handoff test-handoff
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/4_place.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-early
 	$(MAKE) scan-sim reset-sim NETSIM_LAYOUT=$(FLOW)/8_eco.odb
 	$(MAKE) test-scan-sim test-reset-sim
