@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work against the requirements, by working concrete cases through it. A second
 set of cases was found later by reading the plan and the requirements. Every case below held for the plan as it then
-stood; the fix is in the specification (``interface.rst``) and the plan (``plan.rst``). The last column names the
+stood; the fix is in the specification (Honfleur-CTE interface) and the plan (Honfleur-CTE plan). The last column names the
 bench run (``+test=NAME``) or layout run that shows the fix. The state of each test is in the README.
 
 .. list-table::

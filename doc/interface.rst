@@ -3,7 +3,7 @@ Honfleur-CTE interface
 
 Honfleur-CTE takes the four lanes of a D-PHY receiver, rebuilds the CSI-2 packets, checks them, runs a trigger
 sequencer on the stream and stores selected packets in a ring that the host drains over AXI4-Stream. This document
-gives everything that can be seen at the ports and registers. The plan (``plan.rst``) gives the implementation.
+gives everything that can be seen at the ports and registers. The plan (Honfleur-CTE plan) gives the implementation.
 
 Ports
 -----

@@ -6,7 +6,8 @@ D-PHY front end, rebuilds the byte stream of each lane, merges the lanes into on
 every packet, and runs a trigger sequencer of ``LEVELS`` levels with three pattern units each on the stream. Selected
 packets go into a 16 KB ring with a 256-entry index, which the host drains over AXI4-Stream. Registers sit on APB.
 The block is built in sky130hd as one flat level, ``honfleur_cte``, and is timed at 100 MHz at ss, 1.60 V, 100 C with
-5% OCV. What the ports and registers do is in ``interface.rst``; this document says how the block does it.
+5% OCV. What the ports and registers do is in the specification (Honfleur-CTE interface), and this document says how the
+block does it.
 
 Clocks and resets
 -----------------
