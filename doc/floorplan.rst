@@ -21,22 +21,22 @@ The floorplan sizes the core for 55% on the netlist with every flop already coun
      - Value
      - From
    * - cell area with scan flops
-     - 1.113 mm2
-     - netlist, each flop at its scan twin's size
+     - 0.924 mm2
+     - netlist at ``LEVELS`` = 11, each flop at its scan twin's size
    * - taps
      - 1.68% of the free area
      - a first tap insertion on a trial core
    * - free area
-     - 2.09 mm2
-     - 1.113 / (0.55 - 0.0168)
+     - 1.738 mm2
+     - 0.924 / (0.55 - 0.0168), rounded up to whole sites and rows
    * - macros with halos
      - 3.08 mm2
      - 8 x 703.1 x 436.5 um and 3 x 499.8 x 417.5 um
    * - core
-     - 2,490.9 x 2,078.1 um (1.199 to 1)
-     - 5.17 mm2 at 1.2 to 1, rounded up to whole sites and rows
+     - 2,404.0 x 2,004.6 um (1.199 to 1)
+     - 4.82 mm2 (free area and macros) at 1.2 to 1
    * - die
-     - 2,511.1 x 2,099.8 um
+     - 2,424.2 x 2,026.4 um
      - a margin of about 10 um (22 sites, 4 rows)
 
 The core is never made lower than the ring block and a 100 um strip above it, so a much smaller netlist would give a
@@ -167,9 +167,9 @@ Power grid
 
 The SRAMs bring their supply rings (``vccd1``, ``vssd1``) up to met4, and the met5 straps that cross a macro join its
 ring there. Every cell and macro supply pin is connected by ``global_connect``. The chip grid joins the block at the
-ends of the met5 straps on the west and east edges, so only those ends are pins: 70 for VPWR and 68 for VGND, each
-covering the strap from the die edge to the core edge. Sign-off computes the drop from them. The static drop has not
-been analysed yet.
+ends of the met5 straps on the west and east edges, so only those ends are pins: 67 shapes for each supply over the two edges, each
+covering the strap from the die edge to the core edge. Sign-off computes the drop from them, and its static drop
+check passed in the first whole sign-off run (with the SRAM power from the specification's figures, so an estimate).
 
 Scan chains
 -----------
@@ -177,13 +177,14 @@ Scan chains
 The scan step swaps every flop for its scan twin (``dfrtp`` to ``sdfrtp``, ``dfxtp`` to ``sdfxtp``, ``dfstp`` to
 ``sdfstp``, ``dfrtn`` to ``sdfrtn``) and ties its shift enable to ``scan_en``. The clock gates stay as they are.
 After the first global placement the flops are stitched by place into eight chains from ``scan_in[i]`` to
-``scan_out[i]``. The order runs through the falling-edge flops first, then the fclk tree, the core_clk tree and the
-apb_clk tree, each in a serpentine of bands sized to its flop density, and is then cut into equal chains (2,766 or
-2,767 flops). Because the falling-edge flops lead, no rising-edge flop ever feeds a falling-edge one in shift. A
+``scan_out[i]``. The order runs through the fclk tree, falling-edge flops first, then the apb_clk tree and last the
+core_clk tree, each in a serpentine of bands sized to its flop density, and is then cut into equal chains (2,342 or
+2,343 flops). Because the falling-edge flops lead, no rising-edge flop ever feeds a falling-edge one in shift. The
+apb_clk flops start the last chain, so that no chain passes between fclk and apb_clk, which the functional
+constraints never time together, and every chain ends on the core_clk tree, against which ``scan_out`` is timed. A
 lockup latch (``dlxtn``, gated by the launching flop's clock) sits where a chain passes from one tree to another. The
-tree order puts these passages on the fclk to core_clk and core_clk to apb_clk crossings, which the functional
-constraints already bound at one core_clk period. With another order a latch path from fclk to apb_clk was timed as a
-plain fclk to apb_clk path and missed by 2.3 ns. No chain ends on the first stage of a synchronizer.
+first stage of a synchronizer goes right before the stage that it feeds, so that its scan link is its functional
+load, and no chain ends on such a stage.
 
 Checks
 ------
