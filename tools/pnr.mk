@@ -3,6 +3,8 @@
 PNR_TOOL := laypnr
 # Runs repeat exactly only at a fixed thread count.
 PNR_THREADS := 8
+# the tool's own repair commands, behind procedures that the layout scripts call
+PNR_HOOKS := tools/pnr_hooks.tcl
 PNR_SETTINGS = $(shell $(PNR_TOOL) --version) threads=$(PNR_THREADS)
 
 # $(call pnr_run,SCRIPT,LOG): run a layout script with the flow's settings

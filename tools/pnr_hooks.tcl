@@ -1,0 +1,14 @@
+# laypnr's own repair steps, which the layout scripts call by these procedures
+
+# Timing and limits repaired on extracted parasitics, with rerouting and
+# extraction in each round. The slew margin leaves room for the diodes and
+# load gates that later antenna repair puts on the nets.
+proc repair_after_routing {setup_margin hold_margin route_args} {
+  repair_routed_timing -rounds 3 -setup_margin $setup_margin -hold_margin $hold_margin \
+    -design_args {-slew_margin 15} -route_args $route_args
+}
+
+# Setup repair by resizing the cells of failing paths alone
+proc repair_setup_in_place {} {
+  repair_timing -setup -few_cells -skip_buffering
+}
