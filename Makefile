@@ -42,7 +42,7 @@ RC_RULES_FAST := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.mi
 SRAM_LEFS := $(SRAMS:%=$(FLOW)/lef/%.lef)
 SRAM_LIBS := $(SRAMS:%=$(FLOW)/lib/%_TT_1p8V_25C.lib)
 
-PNR_ENV = RESULTS_DIR=$(FLOW) NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+PNR_ENV = RESULTS_DIR=$(FLOW) NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) PNR_HOOKS=$(PNR_HOOKS) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
   CELL_LIB_SLOW=$(CELL_LIB_SLOW) CELL_LIB_FAST=$(CELL_LIB_FAST) RC_RULES_SLOW=$(RC_RULES_SLOW) \
   RC_RULES_FAST=$(RC_RULES_FAST) SRAM_LEFS="$(SRAM_LEFS)" SRAM_LIBS="$(SRAM_LIBS)"
 
@@ -70,7 +70,7 @@ $(FLOW)/stamps/%.sum: $$($$*_inputs) FORCE
 	@{ sha256sum $($*_inputs); echo '$(PNR_SETTINGS) $(PNR_ENV)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-flow_common := flow/common.tcl tools/pnr.mk $(TECH_LEF) $(CELL_LEF) $(CELL_LIB_SLOW) $(RC_RULES_SLOW) $(SRAM_LEFS) \
+flow_common := flow/common.tcl tools/pnr.mk $(PNR_HOOKS) $(TECH_LEF) $(CELL_LEF) $(CELL_LIB_SLOW) $(RC_RULES_SLOW) $(SRAM_LEFS) \
   $(SRAM_LIBS)
 
 # $(call stage,FILE,NAME,INPUTS,REPORTS): flow/NAME.tcl turns its inputs into FILE.odb and FILE.def
@@ -235,12 +235,18 @@ $(FLOW)/4_place.png: $(FLOW)/4_place.def flow/picture.tcl
 # sign-off
 SIGNOFF_CONFIG := signoff/honfleur_cte.toml
 SIGNOFF_CORES ?= 8
+# --record renews runs/signoff.csv after a run whose figures are to stand
+SIGNOFF_FLAGS ?=
 ROUTED_NETLIST := $(BUILD)/netsim/8_eco/honfleur_cte.v
 
-# The whole sign-off on a design rebuilt from the sources, with the project's own checks.
-signoff: all route-check
-	$(MAKE) scan-sim reset-sim NETSIM_LAYOUT=$(FLOW)/8_eco.odb
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+# The whole sign-off on a design rebuilt from the sources, with the project's own checks. Every part runs even
+# when an earlier one fails, and the target fails if any did.
+signoff: gds handoff
+	@status=0; \
+	  $(MAKE) -k check-floorplan clock-report lane-report route-check || status=1; \
+	  $(MAKE) -k scan-sim reset-sim NETSIM_LAYOUT=$(FLOW)/8_eco.odb || status=1; \
+	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	  exit $$status
 
 # Landing checks: the function checks on the sources, the flow at full size through detailed routing with its own
 # checks, the constraints and taps on the placed design, the netlist simulations, and equivalence of the routed

@@ -23,6 +23,9 @@ if {[info exists both_corners]} {
   }
 }
 
+# the layout tool's own repair steps
+source $::env(PNR_HOOKS)
+
 set design honfleur_cte
 set results $::env(RESULTS_DIR)
 

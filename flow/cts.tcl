@@ -1,4 +1,4 @@
-# Clock trees: the core_clk trunk, trees below its taps and clock gates, fclk and apb_clk, lane delays, repair at ss and ff
+# Clock trees: the core_clk leaves, gate copies and trunk, its balance, fclk and apb_clk, lane delays, repair at ss and ff
 
 set both_corners 1
 source [file join [file dirname [info script]] common.tcl]
@@ -7,7 +7,9 @@ load_stage 4_place
 read_sdc $::env(SDC_FUNC)
 set_extraction_rules_file $::env(RC_RULES_SLOW)
 set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# The tie cell and the smallest and2 break the npc spacing rule beside some
+# cells, so each keeps a site free on both sides.
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -24,11 +26,9 @@ proc timed {label script} {
   puts [format "cts: %s took %.1f min" $label $minutes]
 }
 
-# core_clk sinks: clock gates feed from the trunk level above the taps, which
-# brings gated registers closer to the free ones (about 1 ns apart still, since
-# the tree builder puts two or three buffers behind each gate). The core_clk
-# inputs of the test clock muxes go with the gates, because a tap's tree
-# would otherwise take in the whole fclk tree behind the mux.
+# core_clk sinks. The clock gates and the test clock muxes are taken apart
+# from the registers, because a leaf would otherwise take in the trees
+# behind them.
 set clock_net [$block findNet core_clk]
 set gates {}
 set free_sinks {}
@@ -41,6 +41,21 @@ foreach iterm [$clock_net getITerms] {
   }
 }
 
+# The port registers of the corner fence get leaves of their own.
+set port_registers {}
+foreach inst [[$block findGroup port_registers] getInsts] {
+  dict set port_registers [$inst getName] 1
+}
+set port_sinks {}
+set core_sinks {}
+foreach iterm $free_sinks {
+  if {[dict exists $port_registers [[$iterm getInst] getName]]} {
+    lappend port_sinks $iterm
+  } else {
+    lappend core_sinks $iterm
+  }
+}
+
 proc pin_place {iterm} {
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
@@ -49,20 +64,45 @@ proc pin_place {iterm} {
   return [list [to_um $x] [to_um $y]]
 }
 
-# Recursive bisection across the longer side until each group holds at most
-# most items; items are {x y payload}.
-proc bisect {items most} {
-  if {[llength $items] <= $most} {
+# Items {x y payload} cut into groups of at most most items within span um:
+# as many groups as the count needs, each cut across the longer side in
+# proportion, and groups that still span too far cut in two again.
+proc split_groups {items most {span 1e9}} {
+  return [split_by_span [split_even $items [expr {([llength $items] + $most - 1) / $most}]] $span]
+}
+
+proc split_by_span {groups span} {
+  set result {}
+  foreach group $groups {
+    if {[llength $group] > 1 && [box_side $group] > $span} {
+      set result [concat $result [split_by_span [split_even $group 2] $span]]
+    } else {
+      lappend result $group
+    }
+  }
+  return $result
+}
+
+proc box_side {items} {
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+}
+
+proc split_even {items count} {
+  if {$count <= 1 || [llength $items] <= 1} {
     return [list $items]
   }
   set xs [lmap item $items {lindex $item 0}]
   set ys [lmap item $items {lindex $item 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set axis [expr {$width >= $height ? 0 : 1}]
-  set sorted [lsort -real -index $axis $items]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $most] [bisect [lrange $sorted $half end] $most]]
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $items]
+  set first [expr {$count / 2}]
+  set cut [expr {max(1, round(double([llength $sorted]) * $first / $count))}]
+  return [concat [split_even [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+    [split_even [lrange $sorted $cut end] [expr {$count - $first}]]]
 }
 
 proc centroid {items} {
@@ -75,14 +115,14 @@ proc centroid {items} {
   return [list [expr {$sx / [llength $items]}] [expr {$sy / [llength $items]}]]
 }
 
-set trunk_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
 set trunk_cells {}
-proc trunk_buffer {name x y} {
-  set inst [odb::dbInst_create $::block $::trunk_master $name]
+proc clock_buffer {name master_name x y} {
+  set master [[ord::get_db] findMaster $master_name]
+  set inst [odb::dbInst_create $::block $master $name]
   set output [odb::dbNet_create $::block ${name}_clk]
   $output setSigType CLOCK
   [$inst findITerm X] connect $output
-  $inst setLocation [um [expr {$x - 3.7}]] [um [expr {$y - 1.36}]]
+  $inst setLocation [um [expr {$x - [to_um [$master getWidth]] / 2}]] [um [expr {$y - 1.36}]]
   $inst setPlacementStatus PLACED
   lappend ::trunk_cells $inst
   return $inst
@@ -93,74 +133,314 @@ proc move_load {iterm net} {
   $iterm connect $net
 }
 
-set core [$block getCoreArea]
-set root_x [expr {[to_um [$core xMax]] - 20}]
-set root_y [expr {[to_um [$core yMax]] - 20}]
-# Trunk buffers sit 30% of the way from their loads' centroid to the root; at
-# 10% the routed insertion was 0.7 ns longer.
-set pull 0.3
-
-timed "planned trunk" {
-  # taps over groups of free sinks of even size
-  set items [lmap iterm $free_sinks {concat [pin_place $iterm] [list $iterm]}]
-  set loads {}
+# One level of buffers over groups of loads, each buffer drawn from its
+# loads' centroid toward the root by pull; returns the buffers' inputs.
+proc buffer_level {loads most span master prefix pull} {
+  set next {}
   set index 0
-  set tap_nets {}
-  foreach group [bisect $items 300] {
+  foreach group [split_groups $loads $most $span] {
+    if {[llength $group] == 0} {
+      continue
+    }
     lassign [centroid $group] x y
-    set tap [trunk_buffer clock_tap_$index $x $y]
-    set net [[$tap findITerm X] getNet]
+    set x [expr {$x + $pull * ($::root_x - $x)}]
+    set y [expr {$y + $pull * ($::root_y - $y)}]
+    set buffer [clock_buffer ${prefix}_$index $master $x $y]
+    set net [[$buffer findITerm X] getNet]
     foreach item $group {
       move_load [lindex $item 2] $net
     }
-    lappend tap_nets [$net getName]
-    lappend loads [list $x $y [$tap findITerm A]]
-    puts [format "cts: tap %3d at %7.1f %7.1f  %4d sinks" $index $x $y [llength $group]]
+    lappend next [list $x $y [$buffer findITerm A]]
     incr index
   }
-  foreach iterm $gates {
-    lappend loads [concat [pin_place $iterm] [list $iterm]]
-  }
+  return $next
+}
 
-  # trunk levels of at most four loads a net, each buffer drawn from the
-  # centroid of its loads toward the root, until the root can take them
-  set level 0
-  while {[llength $loads] > 4} {
-    incr level
+# Register pins on a clock net, through the buffers that repair put on it
+# before the tree; the buffers and their nets are removed.
+proc clock_loads {net} {
+  set loads {}
+  set buffers {}
+  set frontier [list $net]
+  while {[llength $frontier] > 0} {
     set next {}
-    set index 0
-    foreach group [bisect $loads 4] {
-      lassign [centroid $group] x y
-      set x [expr {$x + $pull * ($root_x - $x)}]
-      set y [expr {$y + $pull * ($root_y - $y)}]
-      set buffer [trunk_buffer clock_trunk_${level}_$index $x $y]
-      set net [[$buffer findITerm X] getNet]
-      foreach item $group {
-        move_load [lindex $item 2] $net
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {__(inv|clkinv)} $master]} {
+          error "inverter [$inst getName] on clock net [$net getName]"
+        }
+        if {[regexp {__(buf|bufbuf|clkbuf)_} $master]} {
+          lappend buffers $inst
+          lappend next [[$inst findITerm X] getNet]
+        } else {
+          lappend loads $iterm
+        }
       }
-      lappend next [list $x $y [$buffer findITerm A]]
+    }
+    set frontier $next
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  foreach inst $buffers {
+    set output [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  return [list $loads [llength $buffers]]
+}
+
+proc sink_items {iterms} {
+  return [lmap iterm $iterms {concat [pin_place $iterm] [list $iterm]}]
+}
+
+set core [$block getCoreArea]
+set root_x [expr {[to_um [$core xMax]] - 20}]
+set root_y [expr {[to_um [$core yMax]] - 20}]
+# Trunk buffers above the first level sit 30% of the way from their loads'
+# centroid to the root; at 10% the routed insertion was 0.7 ns longer.
+set pull 0.3
+set leaf_cell sky130_fd_sc_hd__clkbuf_16
+set trunk_cell sky130_fd_sc_hd__clkbuf_16
+
+# The last tree let the tree builder make the trees below its taps, with one
+# to three levels by the taps' spread, which was most of its skew. Here every
+# register hangs from a leaf of at most 24 registers within 75 um, or from a
+# copy of its clock gate, and every leaf and copy from a first-level buffer,
+# so that all see the same five stages from the port. The leaf sizes keep the
+# clock pins' slew within 150 ps at tt.
+#
+# A clock gate drives registers spread over its unit, so it is copied once
+# for each group of at most 8 of them within 50 um: every copy latches the
+# same enable and takes the place of a leaf.
+proc copy_gate {gate group index} {
+  if {$index == 0} {
+    set copy $gate
+    set net [[$gate findITerm GCLK] getNet]
+  } else {
+    set copy [odb::dbInst_create $::block [$gate getMaster] "[$gate getName]_copy_$index"]
+    foreach pin {GATE SCE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $::block "[$gate getName]_copy_${index}_clk"]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+  }
+  foreach item $group {
+    move_load [lindex $item 2] $net
+  }
+  lassign [centroid $group] x y
+  $copy setLocation [um [expr {$x - [to_um [[$copy getMaster] getWidth]] / 2}]] [um [expr {$y - 1.36}]]
+  $copy setPlacementStatus PLACED
+  lappend ::gate_copies $copy
+  return [list $x $y [$copy findITerm CLK]]
+}
+
+timed "planned trunk" {
+  set leaves [buffer_level [sink_items $core_sinks] 24 75 $leaf_cell clock_leaf 0.0]
+  set leaves [concat $leaves [buffer_level [sink_items $port_sinks] 24 75 $leaf_cell clock_port_leaf 0.0]]
+  set free_leaves [llength $leaves]
+  set gate_copies {}
+  set gate_buffers 0
+  set enable_buffers 0
+  set mux_inputs {}
+  foreach iterm $gates {
+    set gate [$iterm getInst]
+    set output [$gate findITerm GCLK]
+    if {$output eq "NULL"} {
+      lappend mux_inputs $iterm
+      continue
+    }
+    lassign [clock_loads [$output getNet]] sinks removed
+    incr gate_buffers $removed
+    set index 0
+    set first [llength $gate_copies]
+    foreach group [split_groups [sink_items $sinks] 8 50] {
+      lappend leaves [copy_gate $gate $group $index]
       incr index
     }
-    puts "cts: trunk level $level, [llength $next] buffers over [llength $loads] loads"
-    set loads $next
+    # The copies' scan enables take a small tree of their own, a buffer for
+    # each group of eight and one over those, as the scan_en tree was sized
+    # before them and repair leaves nets under case analysis alone.
+    if {$index > 1} {
+      set pins {}
+      foreach group [split_groups [lmap copy [lrange $gate_copies $first end] {
+          concat [pin_place [$copy findITerm SCE]] [list $copy]}] 8 150] {
+        set count [incr enable_buffers]
+        set inserted [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 \
+          -load_pins [lmap item $group {get_pins [[lindex $item 2] getName]/SCE}] \
+          -buffer_name clock_gate_enable_$count -net_name clock_gate_enable_$count]
+        lappend pins [get_pins [get_full_name $inserted]/A]
+      }
+      if {[llength $pins] > 1} {
+        set count [incr enable_buffers]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $pins \
+          -buffer_name clock_gate_enable_$count -net_name clock_gate_enable_$count
+      }
+    }
   }
-  set root [trunk_buffer clock_trunk_root $root_x $root_y]
+  puts "cts: $free_leaves leaves, [llength $gate_copies] clock gates for [llength $gates] gates and muxes, $gate_buffers buffers removed"
+
+  set loads [buffer_level $leaves 8 300 $trunk_cell clock_trunk_1 0.0]
+  puts "cts: trunk level 1, [llength $loads] buffers"
+  # The second level drives four loads and the upper ones six; the port
+  # feeds as many roots at the corner as take four loads each, since one root
+  # with six far loads was the slowest stage of the routed tree.
+  set level 1
+  while {[llength $loads] > 16} {
+    incr level
+    set fanout [expr {$level == 2 ? 4 : 6}]
+    set loads [buffer_level $loads $fanout 1e9 $trunk_cell clock_trunk_$level $pull]
+    puts "cts: trunk level $level, [llength $loads] buffers"
+  }
+  set index 0
+  foreach group [split_groups $loads 4] {
+    set root [clock_buffer clock_trunk_root_$index $trunk_cell [expr {$root_x - 12 * $index}] $root_y]
+    [$root findITerm A] connect $clock_net
+    set root_net [[$root findITerm X] getNet]
+    foreach item $group {
+      move_load [lindex $item 2] $root_net
+    }
+    incr index
+  }
+  puts "cts: $index roots"
+
+  # In shift the fclk and apb_clk flops take core_clk through the test clock
+  # muxes and their own trees, which are about as deep as the trunk below the
+  # roots, so the muxes hang from a root of their own, each through a chain
+  # of buffers about 1.2 mm apart that keeps the slew of its long way down.
+  set test_x [expr {$root_x - 12 * $index}]
+  set root [clock_buffer clock_trunk_root_test $trunk_cell $test_x $root_y]
   [$root findITerm A] connect $clock_net
-  set root_net [[$root findITerm X] getNet]
-  foreach item $loads {
-    move_load [lindex $item 2] $root_net
+  set mux_index 0
+  foreach iterm $mux_inputs {
+    lassign [pin_place $iterm] x y
+    set hops [expr {int((abs($test_x - $x) + abs($root_y - $y)) / 1200.0)}]
+    set net [[$root findITerm X] getNet]
+    for {set hop 1} {$hop <= $hops} {incr hop} {
+      set share [expr {double($hop) / ($hops + 1)}]
+      set repeater [clock_buffer clock_test_${mux_index}_$hop $trunk_cell \
+        [expr {$test_x + $share * ($x - $test_x)}] [expr {$root_y + $share * ($y - $root_y)}]]
+      [$repeater findITerm A] connect $net
+      set net [[$repeater findITerm X] getNet]
+    }
+    move_load $iterm $net
+    incr mux_index
   }
   detailed_placement
 }
 
-# fclk and apb_clk behind the test clock muxes, the clock gates, then the taps
-set gated_nets {}
-foreach iterm $gates {
-  set output [[$iterm getInst] findITerm GCLK]
-  if {$output ne "NULL"} {
-    lappend gated_nets [[$output getNet] getName]
+# Register clock pins below a tree cell, through clock buffers and gates
+proc tree_sinks {inst} {
+  set sinks {}
+  set frontier [list $inst]
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach cell $frontier {
+      set output [$cell findITerm X]
+      if {$output eq "NULL"} {
+        set output [$cell findITerm GCLK]
+      }
+      foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        if {[regexp {__(clkbuf|clkdlybuf4s\d+|sdlclkp)_} [[$load getMaster] getName]]} {
+          lappend next $load
+        } else {
+          lappend sinks [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $sinks
+}
+
+# First-level branches whose registers see the clock early get a delay cell
+# at their input, judged on wires from a global route with the routing
+# stage's settings, until the spread over all registers comes within the
+# skew aim. The late end of the tree as built stays the aim of every round,
+# so that a branch slowed too far never moves the others. Each cell is taken
+# at its delay at light load.
+set skew_aim 0.5
+set delay_cells {0.97 sky130_fd_sc_hd__clkdlybuf4s50_1 0.64 sky130_fd_sc_hd__clkdlybuf4s25_1
+  0.5 sky130_fd_sc_hd__clkdlybuf4s15_1 0.3 sky130_fd_sc_hd__clkbuf_2}
+set balance_insts {}
+set latest ""
+
+proc balance {cells label} {
+  global block delay_cells balance_insts latest skew_aim
+  set branch_sinks [dict create]
+  foreach inst $cells {
+    dict set branch_sinks [$inst getName] [tree_sinks $inst]
+  }
+  for {set round 0} {$round < 4} {incr round} {
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+    set highest 0.0
+    set spans {}
+    dict for {name sinks} $branch_sinks {
+      set arrivals [lmap pin $sinks {get_property $pin arrival_max_rise}]
+      set high [tcl::mathfunc::max {*}$arrivals]
+      set highest [expr {max($highest, $high)}]
+      lappend spans [list $name [tcl::mathfunc::min {*}$arrivals] $high]
+    }
+    if {$latest eq ""} {
+      set latest $highest
+    }
+    set slowed 0
+    foreach span $spans {
+      lassign $span name low high
+      set delay [expr {min($latest - $skew_aim - $low, $latest - 0.05 - $high)}]
+      foreach {value cell} $delay_cells {
+        if {$value <= $delay} {
+          set pin [expr {[[$block findInst $name] findITerm CLK] ne "NULL" ? "CLK" : "A"}]
+          set count [llength $balance_insts]
+          set inserted [insert_buffer -buffer_cell $cell -load_pins [get_pins $name/$pin] \
+            -buffer_name clock_balance_$count -net_name clock_balance_$count]
+          lappend balance_insts [get_full_name $inserted]
+          incr slowed
+          break
+        }
+      }
+    }
+    puts [format "cts: balance of %s, round %d, latest %.3f ns, %d cells slowed" $label $round $highest $slowed]
+    detailed_placement
+    if {$slowed == 0} {
+      break
+    }
   }
 }
+
+timed "balance" {
+  # the routing stage's layer adjustments
+  set_global_routing_layer_adjustment met1 0.45
+  set_global_routing_layer_adjustment met2 0.35
+  set_global_routing_layer_adjustment met3-met5 0.1
+  set_propagated_clock [get_clocks core_clk]
+  # The branches of the port registers keep their early clock, which the
+  # output budgets need.
+  set branches {}
+  foreach inst $trunk_cells {
+    if {[string match clock_trunk_1_* [$inst getName]]} {
+      set loads [lmap iterm [[[$inst findITerm X] getNet] getITerms] {[$iterm getInst] getName}]
+      if {[lsearch -glob $loads clock_port_leaf_*] < 0} {
+        lappend branches $inst
+      }
+    }
+  }
+  balance $branches "first level"
+  puts "cts: [llength $balance_insts] delay cells"
+}
+
+# fclk and apb_clk behind the test clock muxes
 set mux_nets {}
 foreach mux {u_fclk_mux.u_mux u_apb_clk_mux.u_mux} {
   lappend mux_nets [[[[$block findInst $mux] findITerm X] getNet] getName]
@@ -172,20 +452,18 @@ timed "lane and register trees" {
     -no_tree_balance -sink_clustering_size 64 -sink_clustering_max_diameter 500
 }
 
-# Gated and tap trees are built apart, so that the builder does not delay
-# the tap trees to the clock gates' arrival.
-timed "gated trees" {
-  clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_cells -max_skew 0.1 -no_tree_balance \
-    -sink_clustering_size 64 -sink_clustering_max_diameter 250
-}
-
-timed "tap trees" {
-  clock_tree_synthesis -clk_nets $tap_nets -buf_list $clock_cells -max_skew 0.1 -no_tree_balance \
-    -sink_clustering_size 30 -sink_clustering_max_diameter 100
-}
-
+# Repair would otherwise buffer the gated nets and take leaves out.
 foreach inst $trunk_cells {
   set_dont_touch [$inst getName]
+  set_dont_touch [[[$inst findITerm X] getNet] getName]
+}
+foreach name $balance_insts {
+  set_dont_touch $name
+  set_dont_touch [[[[$block findInst $name] findITerm X] getNet] getName]
+}
+foreach inst $gate_copies {
+  set_dont_touch [$inst getName]
+  set_dont_touch [[[$inst findITerm GCLK] getNet] getName]
 }
 
 # Clock cells stay for clock trees, delay cells now serve hold repair.
@@ -274,7 +552,7 @@ puts $out [format "clock tree runtime     %.1f min" [expr {([clock seconds] - $s
 foreach step $steps {
   puts $out "  $step"
 }
-puts $out "trunk and tap buffers  [llength $trunk_cells]"
+puts $out "clock tree buffers     [llength $trunk_cells], [llength $gate_copies] clock gates, [llength $balance_insts] delay cells"
 puts $out "lane delay cells       $lane_delays"
 foreach line [corner_timing] {
   puts $out $line

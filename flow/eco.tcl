@@ -37,15 +37,27 @@ foreach path [find_timing_paths -path_delay min -slack_max 0.12 -group_path_coun
   }
 }
 
-# Hold misses in mode shift, found on the same layout by the shift hold step
+# Hold misses in mode shift, found on the same layout by the shift hold step.
+# Those that already miss, where the clock reaches the fclk and apb_clk flops
+# late through the test clock muxes, take the longer delay cell, if their
+# setup room in func allows.
 set shift_file [open [file join $reports 7_shift_hold.txt]]
 set shift_pins 0
+set long_pins {}
 foreach line [split [string trim [read $shift_file]] \n] {
-  set pin [lindex $line 0]
-  if {$pin ne "" && [lsearch -exact $hold_pins $pin] < 0 && [get_property [get_pins $pin] slack_max] > 0.5} {
-    lappend hold_pins $pin
-    incr shift_pins
+  lassign $line pin slack
+  if {$pin eq "" || [lsearch -exact $hold_pins $pin] >= 0} {
+    continue
   }
+  set room [get_property [get_pins $pin] slack_max]
+  if {$slack < 0.0 && $room > 2.0} {
+    lappend long_pins $pin
+  } elseif {$room > 0.5} {
+    lappend hold_pins $pin
+  } else {
+    continue
+  }
+  incr shift_pins
 }
 close $shift_file
 puts "eco: $shift_pins of them from mode shift"
@@ -63,8 +75,13 @@ foreach pin $hold_pins {
     -buffer_name eco_hold_$index -net_name eco_hold_$index
   incr index
 }
+foreach pin $long_pins {
+  insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -load_pins [get_pins $pin] \
+    -buffer_name eco_hold_$index -net_name eco_hold_$index
+  incr index
+}
 if {$setup_misses > 0} {
-  repair_timing -setup -few_cells -skip_buffering
+  repair_setup_in_place
 }
 
 detailed_placement
@@ -105,7 +122,7 @@ set antennas [check_antennas -report_file [file join $reports 8_eco_antenna.rpt]
 set report [file join $reports 8_eco_timing.rpt]
 set out [open $report w]
 puts $out [format "ECO runtime            %.1f min" [expr {([clock seconds] - $started) / 60.0}]]
-puts $out "hold delay cells       [llength $hold_pins], $shift_pins of them for mode shift"
+puts $out "hold delay cells       [expr {[llength $hold_pins] + [llength $long_pins]}], $shift_pins of them for mode shift"
 puts $out "setup misses before    $setup_misses"
 puts $out "router DRC markers     $drc_count"
 puts $out "antenna violations     $antennas"

@@ -53,8 +53,7 @@ extract_corners 7_antenna
 
 # Hold is repaired 0.12 ns past zero, as sign-off's own extraction found up to
 # 0.09 ns less hold slack at ff than the flow did.
-repair_routed_timing -rounds 3 -setup_margin 0.02 -hold_margin 0.12 \
-  -route_args {-bottom_routing_layer met1 -top_routing_layer met5}
+repair_after_routing 0.02 0.12 {-bottom_routing_layer met1 -top_routing_layer met5}
 
 # Antennas of the nets that timing repair rerouted, by diodes alone, as load
 # gates would slow them past the slew limit again.
