@@ -13,7 +13,7 @@ FLOW := $(BUILD)/flow
 .SECONDEXPANSION:
 .PHONY: signoff ci route-check test-route-check all floorplan pdn scan place check-floorplan test-check-floorplan picture FORCE
 .PHONY: cts route repair eco gds clock-report test-clock-report lane-report test-lane-report route-picture
-.PHONY: handoff test-handoff
+.PHONY: handoff test-handoff final-picture
 
 .DEFAULT_GOAL := all
 all: gds handoff check-floorplan clock-report lane-report
@@ -226,6 +226,11 @@ test-check-floorplan:
 	@grep -q '^FAIL macro_orientation' $(FLOW)/reports/check_floorplan_misses.txt
 	@grep -q '^FAIL pin_sides' $(FLOW)/reports/check_floorplan_misses.txt
 	@echo "check-floorplan fails on tests/cases/floorplan_misses.def as it should"
+
+# layout picture of the final design
+final-picture: $(FLOW)/final.png
+$(FLOW)/final.png: $(FLOW)/final.def flow/picture.tcl
+	@$(PNR_ENV) DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW)/logs/final_picture.log 2>&1
 
 # layout picture of the placed design
 picture: $(FLOW)/4_place.png

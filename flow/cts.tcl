@@ -265,22 +265,24 @@ timed "planned trunk" {
       incr index
     }
     # The copies' scan enables take a small tree of their own, a buffer for
-    # each group of eight and one over those, as the scan_en tree was sized
-    # before them and repair leaves nets under case analysis alone.
+    # each group of eight and one for each four of those, as the scan_en tree
+    # was sized before them and repair leaves nets under case analysis alone.
     if {$index > 1} {
-      set pins {}
+      set enables {}
       foreach group [split_groups [lmap copy [lrange $gate_copies $first end] {
           concat [pin_place [$copy findITerm SCE]] [list $copy]}] 8 150] {
         set count [incr enable_buffers]
         set inserted [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 \
           -load_pins [lmap item $group {get_pins [[lindex $item 2] getName]/SCE}] \
           -buffer_name clock_gate_enable_$count -net_name clock_gate_enable_$count]
-        lappend pins [get_pins [get_full_name $inserted]/A]
+        lappend enables [concat [centroid $group] [list [get_pins [get_full_name $inserted]/A]]]
       }
-      if {[llength $pins] > 1} {
-        set count [incr enable_buffers]
-        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $pins \
-          -buffer_name clock_gate_enable_$count -net_name clock_gate_enable_$count
+      if {[llength $enables] > 1} {
+        foreach group [split_groups $enables 4 300] {
+          set count [incr enable_buffers]
+          insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [lmap item $group {lindex $item 2}] \
+            -buffer_name clock_gate_enable_$count -net_name clock_gate_enable_$count
+        }
       }
     }
   }
@@ -365,18 +367,17 @@ proc tree_sinks {inst} {
 
 # First-level branches whose registers see the clock early get a delay cell
 # at their input, judged on wires from a global route with the routing
-# stage's settings, until the spread over all registers comes within the
-# skew aim. The late end of the tree as built stays the aim of every round,
-# so that a branch slowed too far never moves the others. Each cell is taken
-# at its delay at light load.
-set skew_aim 0.5
+# stage's settings, until their registers come within an aim of the latest.
+# The late end of the tree as built stays the reference of every round, so
+# that a branch slowed too far never moves the others. Each cell is taken at
+# its delay at light load.
 set delay_cells {0.97 sky130_fd_sc_hd__clkdlybuf4s50_1 0.64 sky130_fd_sc_hd__clkdlybuf4s25_1
   0.5 sky130_fd_sc_hd__clkdlybuf4s15_1 0.3 sky130_fd_sc_hd__clkbuf_2}
 set balance_insts {}
 set latest ""
 
-proc balance {cells label} {
-  global block delay_cells balance_insts latest skew_aim
+proc balance {cells label aim} {
+  global block delay_cells balance_insts latest
   set branch_sinks [dict create]
   foreach inst $cells {
     dict set branch_sinks [$inst getName] [tree_sinks $inst]
@@ -398,7 +399,7 @@ proc balance {cells label} {
     set slowed 0
     foreach span $spans {
       lassign $span name low high
-      set delay [expr {min($latest - $skew_aim - $low, $latest - 0.05 - $high)}]
+      set delay [expr {min($latest - $aim - $low, $latest - 0.05 - $high)}]
       foreach {value cell} $delay_cells {
         if {$value <= $delay} {
           set pin [expr {[[$block findInst $name] findITerm CLK] ne "NULL" ? "CLK" : "A"}]
@@ -425,18 +426,22 @@ timed "balance" {
   set_global_routing_layer_adjustment met2 0.35
   set_global_routing_layer_adjustment met3-met5 0.1
   set_propagated_clock [get_clocks core_clk]
-  # The branches of the port registers keep their early clock, which the
-  # output budgets need.
+  # The branches of the port registers come last and stay near the early end
+  # of the skew limit, which the output budgets need.
   set branches {}
+  set port_branches {}
   foreach inst $trunk_cells {
     if {[string match clock_trunk_1_* [$inst getName]]} {
       set loads [lmap iterm [[[$inst findITerm X] getNet] getITerms] {[$iterm getInst] getName}]
       if {[lsearch -glob $loads clock_port_leaf_*] < 0} {
         lappend branches $inst
+      } else {
+        lappend port_branches $inst
       }
     }
   }
-  balance $branches "first level"
+  balance $branches "first level" 0.5
+  balance $port_branches "port registers" 0.65
   puts "cts: [llength $balance_insts] delay cells"
 }
 
@@ -447,9 +452,46 @@ foreach mux {u_fclk_mux.u_mux u_apb_clk_mux.u_mux} {
 }
 set clock_cells {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 
+# Clusters of 20 registers within 80 um keep the clock pins' slew within
+# 150 ps at tt; 64 within 500 um gave 175 ps on the lane capture flops.
 timed "lane and register trees" {
   clock_tree_synthesis -clk_nets $mux_nets -buf_list [concat sky130_fd_sc_hd__clkbuf_4 $clock_cells] -max_skew 0.6 \
-    -no_tree_balance -sink_clustering_size 64 -sink_clustering_max_diameter 500
+    -no_tree_balance -sink_clustering_size 20 -sink_clustering_max_diameter 80
+}
+
+# In shift each mux's flops should see core_clk near the middle of the
+# core_clk registers, about 0.35 ns before the latest, for the chain and port
+# timing of that mode. Func times the tree below a mux from its functional
+# input, and core_clk up to its test input, so delay cells go in front of the
+# test input until the two add up to that.
+timed "test clock paths" {
+  foreach mux {u_fclk_mux.u_mux u_apb_clk_mux.u_mux} {
+    set clock [expr {$mux eq "u_fclk_mux.u_mux" ? "fclk" : "apb_clk"}]
+    set flops [all_registers -clock [get_clocks $clock] -clock_pins]
+    for {set round 0} {$round < 3} {incr round} {
+      global_route -allow_congestion
+      estimate_parasitics -global_routing
+      set below [expr {[tcl::mathfunc::max {*}[lmap pin $flops {get_property $pin arrival_max_rise}]] \
+        - [get_property [get_pins $mux/A0] arrival_max_rise]}]
+      set test [get_property [get_pins $mux/A1] arrival_max_rise]
+      set delay [expr {$latest - 0.35 - $below - $test}]
+      puts [format "cts: %s, core_clk at the test input %.3f ns, tree below %.3f ns, %.3f ns short" $mux $test $below $delay]
+      set inserted ""
+      foreach {value cell} $delay_cells {
+        if {$value <= $delay} {
+          set count [llength $balance_insts]
+          set inserted [insert_buffer -buffer_cell $cell -load_pins [get_pins $mux/A1] \
+            -buffer_name clock_balance_$count -net_name clock_balance_$count]
+          lappend balance_insts [get_full_name $inserted]
+          break
+        }
+      }
+      if {$inserted eq ""} {
+        break
+      }
+      detailed_placement
+    }
+  }
 }
 
 # Repair would otherwise buffer the gated nets and take leaves out.
