@@ -248,6 +248,7 @@ timed "planned trunk" {
   set gate_copies {}
   set gate_buffers 0
   set enable_buffers 0
+  set enable_loads {}
   set mux_inputs {}
   foreach iterm $gates {
     set gate [$iterm getInst]
@@ -264,28 +265,47 @@ timed "planned trunk" {
       lappend leaves [copy_gate $gate $group $index]
       incr index
     }
-    # The copies' scan enables take a small tree of their own, a buffer for
-    # each group of eight and one for each four of those, as the scan_en tree
-    # was sized before them and repair leaves nets under case analysis alone.
+    # The copies' scan enables take a buffer for each group of eight, and
+    # those buffers a tree of their own from the scan_en port buffer, as the
+    # scan_en tree was sized before them and repair leaves nets under case
+    # analysis alone.
     if {$index > 1} {
-      set enables {}
       foreach group [split_groups [lmap copy [lrange $gate_copies $first end] {
           concat [pin_place [$copy findITerm SCE]] [list $copy]}] 8 150] {
         set count [incr enable_buffers]
         set inserted [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 \
           -load_pins [lmap item $group {get_pins [[lindex $item 2] getName]/SCE}] \
           -buffer_name clock_gate_enable_$count -net_name clock_gate_enable_$count]
-        lappend enables [concat [centroid $group] [list [get_pins [get_full_name $inserted]/A]]]
-      }
-      if {[llength $enables] > 1} {
-        foreach group [split_groups $enables 4 300] {
-          set count [incr enable_buffers]
-          insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [lmap item $group {lindex $item 2}] \
-            -buffer_name clock_gate_enable_$count -net_name clock_gate_enable_$count
-        }
+        lappend enable_loads [concat [centroid $group] [list [[$block findInst [get_full_name $inserted]] findITerm A]]]
       }
     }
   }
+
+  # enable tree: a root on the scan_en port buffer's output, buf_8 levels of six
+  set scan_enable [[$block findBTerm scan_en] getNet]
+  set port_buffer [lindex [lmap iterm [$scan_enable getITerms] {
+    if {[$iterm isInputSignal]} {$iterm getInst} else {continue}}] 0]
+  set enable_net [odb::dbNet_create $block clock_gate_enable_root]
+  foreach item $enable_loads {
+    move_load [lindex $item 2] $enable_net
+  }
+  while {[llength $enable_loads] > 6} {
+    set next {}
+    foreach group [split_groups $enable_loads 6] {
+      set count [incr enable_buffers]
+      set inserted [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 \
+        -load_pins [lmap item $group {get_pins [[[lindex $item 2] getInst] getName]/A}] \
+        -buffer_name clock_gate_enable_$count -net_name clock_gate_enable_$count]
+      lappend next [concat [centroid $group] [list [[$block findInst [get_full_name $inserted]] findITerm A]]]
+    }
+    set enable_loads $next
+  }
+  lassign [centroid $enable_loads] x y
+  set root [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_16] clock_gate_enable_root]
+  [$root findITerm A] connect [[$port_buffer findITerm X] getNet]
+  [$root findITerm X] connect $enable_net
+  $root setLocation [um $x] [um $y]
+  $root setPlacementStatus PLACED
   puts "cts: $free_leaves leaves, [llength $gate_copies] clock gates for [llength $gates] gates and muxes, $gate_buffers buffers removed"
 
   set loads [buffer_level $leaves 8 300 $trunk_cell clock_trunk_1 0.0]
@@ -426,8 +446,9 @@ timed "balance" {
   set_global_routing_layer_adjustment met2 0.35
   set_global_routing_layer_adjustment met3-met5 0.1
   set_propagated_clock [get_clocks core_clk]
-  # The branches of the port registers come last and stay near the early end
-  # of the skew limit, which the output budgets need.
+  # The branches of the port registers come last and stay 0.55 ns under the
+  # latest, near the early end of the port-register limit of 0.5 ns about
+  # their mean, which the output budgets need.
   set branches {}
   set port_branches {}
   foreach inst $trunk_cells {
@@ -441,7 +462,7 @@ timed "balance" {
     }
   }
   balance $branches "first level" 0.5
-  balance $port_branches "port registers" 0.65
+  balance $port_branches "port registers" 0.55
   puts "cts: [llength $balance_insts] delay cells"
 }
 

@@ -51,9 +51,10 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 extract_corners 7_antenna
 
-# Hold is repaired 0.12 ns past zero, as sign-off's own extraction found up to
-# 0.09 ns less hold slack at ff than the flow did.
-repair_after_routing 0.02 0.12 {-bottom_routing_layer met1 -top_routing_layer met5}
+# Setup is repaired 0.15 ns and hold 0.12 ns past zero, as sign-off's own
+# extraction found up to 0.18 ns less setup slack at ss and 0.09 ns less hold
+# slack at ff than the flow did.
+repair_after_routing 0.15 0.12 {-bottom_routing_layer met1 -top_routing_layer met5}
 
 # Antennas of the nets that timing repair rerouted, by diodes alone, as load
 # gates would slow them past the slew limit again.
