@@ -216,7 +216,7 @@ set trunk_cell sky130_fd_sc_hd__clkbuf_16
 # clock pins' slew within 150 ps at tt.
 #
 # A clock gate drives registers spread over its unit, so it is copied once
-# for each group of at most 8 of them within 50 um: every copy latches the
+# for each group of at most 7 of them within 45 um: every copy latches the
 # same enable and takes the place of a leaf.
 proc copy_gate {gate group index} {
   if {$index == 0} {
@@ -261,7 +261,7 @@ timed "planned trunk" {
     incr gate_buffers $removed
     set index 0
     set first [llength $gate_copies]
-    foreach group [split_groups [sink_items $sinks] 8 50] {
+    foreach group [split_groups [sink_items $sinks] 7 45] {
       lappend leaves [copy_gate $gate $group $index]
       incr index
     }
@@ -281,31 +281,26 @@ timed "planned trunk" {
     }
   }
 
-  # enable tree: a root on the scan_en port buffer's output, buf_8 levels of six
+  # enable tree: the enable buffers move to the scan_en port buffer's output
+  # net, and buf_16 levels of four go in above them up to a single root
   set scan_enable [[$block findBTerm scan_en] getNet]
   set port_buffer [lindex [lmap iterm [$scan_enable getITerms] {
     if {[$iterm isInputSignal]} {$iterm getInst} else {continue}}] 0]
-  set enable_net [odb::dbNet_create $block clock_gate_enable_root]
+  set enable_net [[$port_buffer findITerm X] getNet]
   foreach item $enable_loads {
     move_load [lindex $item 2] $enable_net
   }
-  while {[llength $enable_loads] > 6} {
+  while {[llength $enable_loads] > 1} {
     set next {}
-    foreach group [split_groups $enable_loads 6] {
+    foreach group [split_groups $enable_loads 4] {
       set count [incr enable_buffers]
-      set inserted [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 \
+      set inserted [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 \
         -load_pins [lmap item $group {get_pins [[[lindex $item 2] getInst] getName]/A}] \
         -buffer_name clock_gate_enable_$count -net_name clock_gate_enable_$count]
       lappend next [concat [centroid $group] [list [[$block findInst [get_full_name $inserted]] findITerm A]]]
     }
     set enable_loads $next
   }
-  lassign [centroid $enable_loads] x y
-  set root [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_16] clock_gate_enable_root]
-  [$root findITerm A] connect [[$port_buffer findITerm X] getNet]
-  [$root findITerm X] connect $enable_net
-  $root setLocation [um $x] [um $y]
-  $root setPlacementStatus PLACED
   puts "cts: $free_leaves leaves, [llength $gate_copies] clock gates for [llength $gates] gates and muxes, $gate_buffers buffers removed"
 
   set loads [buffer_level $leaves 8 300 $trunk_cell clock_trunk_1 0.0]

@@ -1,9 +1,9 @@
 Clock tree
 ==========
 
-Three designs of the core_clk tree have missed the requirements' 4.0 ns insertion and 0.7 ns skew at ss. All three
-routed with no router marker. The figures come from the clock report on the final layout with extracted parasitics,
-over 17,711 core_clk sinks.
+Four designs of the core_clk tree have missed the requirements' 4.0 ns insertion and 0.7 ns skew at ss, the fourth by
+much less than the others: it met the insertion in one whole run of three. All routed with no router marker. The figures come from the clock report on the final
+layout with extracted parasitics, over the 17,710 core_clk sinks.
 
 .. list-table::
    :header-rows: 1
@@ -63,3 +63,76 @@ behind each clock gate, which leaves gated flops about 1 ns later than free ones
 next attempt should keep routed trunk nets near 0.2 pF (two or three loads in the ring area, or a wider rule on
 upper metal) and take a level out behind the gates. Until then the item stays open in the pending list with these
 figures.
+
+Fourth design: one depth for every register
+-------------------------------------------
+
+A look at the routed third tree (commit 5e38ffc) with a script that walks each sink's clock path showed that the
+latest sinks were free registers, not gated ones: the tree builder had given the trees below the 64 taps one to three
+levels by the taps' spread, so tap 62's registers saw the clock at 3.29 ns and tap 47's at 4.95 ns. Repair before the
+tree had also buffered the clock gates' outputs, so gated registers sat behind chains of slew buffers.
+
+The fourth design builds every level by hand, so that every register sees the same five stages from the port:
+
+- a leaf (clkbuf_16) for each group of at most 24 registers within 75 um, found by cutting the registers' box in
+  proportion until each group fits;
+- a copy of the clock gate for each group of at most 7 of its registers within 45 um (8 within 50 um in the
+  whole runs of 55270cb to de608d8), in place of a leaf, with the buffers that repair had put behind the gate taken
+  out; the copies share the gate's enable, and their scan enables get a buffer tree of their own;
+- a first level over up to 8 leaves and copies within 300 um, a second over 4, upper levels over 6, and roots at the
+  corner with 4 loads each;
+- first-level branches whose registers come early get a delay cell at their input, judged on a global route with
+  the routing stage's settings, until they come within 0.5 ns of the latest; the port registers' branch is left
+  early for the output budgets;
+- the test clock muxes hang from a root of their own through repeaters, so that the fclk and apb_clk flops see
+  core_clk in shift at about the same time as the others.
+
+The leaf and copy sizes come from the clock-pin slew limit of 150 ps at tt: a clkbuf_16 or a gate copy with 0.1 pF
+gave 200 to 350 ps. Trials on routed layouts, each changing what the one before showed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - ss insertion / skew (ns)
+     - Sign-off items that failed
+   * - leaves of 24 registers on clkbuf_8, gate copies of 24, one root
+     - 4.14 / 0.80
+     - not run
+   * - as above with slower leaves for balance, gate copies of 16, three roots
+     - 4.30 / 0.91
+     - clock-pin slew 355 ps at tt (11,099 pins); setup -0.03 ns into an SRAM read register
+   * - leaves of 32 on clkbuf_16, gate copies of 12, muxes on their own root
+     - 4.24 / 0.82
+     - clock-pin slew 202 ps (2,085 pins); port-register skew 0.52 ns; trig_out -0.03 ns; shift hold -0.12 ns
+   * - leaves of 24 within 75 um, gate copies of 8, four roots
+     - 4.11 / 1.02
+     - clock-pin slew 221 ps (79 pins); shift hold -0.84 ns and port skew 1.31 ns from the muxes' late clock
+
+The second trial's slower leaves bought little skew and cost slew, so only delay cells remain. The shift misses of
+the last trial came from the test muxes' repeaters, 600 um apart, which made the fclk flops 1.3 ns late in shift;
+the repeaters are now 1.2 mm apart. Its earliest sinks, which set its skew, were not examined.
+
+Whole runs of the fourth design
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, commit
+     - ss insertion / skew (ns)
+     - trig_out and axis_* registers at ss (ns)
+   * - `second sign-off <second-signoff.rst>`_, 55270cb
+     - 3.98 / 1.42
+     - 2.60, their branch left out of the balance
+   * - `third sign-off <third-signoff.rst>`_, 451d47f
+     - 4.14 / 0.97
+     - 3.21, balanced to 0.65 ns under the latest
+   * - `fourth sign-off <fourth-signoff.rst>`_, de608d8
+     - 4.06 / 0.93
+     - 3.25, balanced to 0.55 ns under the latest
+
+The latest registers move between runs with placement by about 0.15 ns, and the balance, judged on a global route,
+leaves 0.3 to 0.4 ns more spread on the routed layout than it aimed for. A balance on the routed layout's own
+parasitics, in the ECO stage, is the next step for the skew. This is the fourth well-founded design to miss these two
+targets, so they stay in the pending list with these figures while hand-off goes on from this layout.

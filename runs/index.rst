@@ -79,3 +79,33 @@ something is linked in the first column.
      - 0 router
      - not recorded
      - 2,404 x 2,005
+   * - `clock-tree <clock-tree.rst>`_, fourth design, four trials
+     - not committed (trials between af434c5 and 55270cb)
+     - GDS
+     - see the record
+     - -
+     - -
+     - 0
+     - 0 router
+     - not recorded
+     - 2,404 x 2,005
+   * - `second-signoff <second-signoff.rst>`_
+     - 55270cb
+     - GDS, whole sign-off
+     - +0.37 (sign-off, func ss)
+     - 0 (func)
+     - -0.11 at tt in shift (output hold)
+     - 0
+     - 0 router, 0 in the deck
+     - 74,315 synthesized
+     - 2,404 x 2,005
+   * - `third-signoff <third-signoff.rst>`_
+     - 451d47f
+     - GDS, whole sign-off
+     - -0.16 (sign-off, one endpoint)
+     - -0.16
+     - +0.069
+     - 0
+     - 0 router, 0 in the deck
+     - 74,315 synthesized
+     - 2,404 x 2,005
