@@ -242,7 +242,7 @@ SIGNOFF_CONFIG := signoff/honfleur_cte.toml
 SIGNOFF_CORES ?= 8
 # --record renews runs/signoff.csv after a run whose figures are to stand
 SIGNOFF_FLAGS ?=
-ROUTED_NETLIST := $(BUILD)/netsim/8_eco/honfleur_cte.v
+PLACED_NETLIST := $(BUILD)/netsim/4_place/honfleur_cte.v
 
 # The whole sign-off on a design rebuilt from the sources, with the project's own checks. Every part runs even
 # when an earlier one fails, and the target fails if any did.
@@ -254,8 +254,9 @@ signoff: gds handoff
 	  exit $$status
 
 # Landing checks: the function checks on the sources, the flow at full size through detailed routing with its own
-# checks, the constraints and taps on the placed design, the netlist simulations, and equivalence of the routed
-# netlist to the RTL.
+# checks and the hand-off views, the constraints and taps on the placed design, the netlist simulations, and
+# equivalence to the RTL. The equivalence tool gives no answer once the clock tree has copied the clock gates (see
+# tools/README.rst), so it proves the placed, stitched netlist, and sign-off's equiv and rtl checks prove the routed one.
 ci: tools-present
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-function
 	$(MAKE) route-check test-route-check check-floorplan test-check-floorplan lane-report test-clock-report test-lane-report
@@ -263,4 +264,5 @@ ci: tools-present
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/4_place.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-early
 	$(MAKE) scan-sim reset-sim NETSIM_LAYOUT=$(FLOW)/8_eco.odb
 	$(MAKE) test-scan-sim test-reset-sim
-	$(MAKE) equiv EQUIV_NETLIST=$(ROUTED_NETLIST)
+	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST)
+	signoff run $(SIGNOFF_CONFIG) --only equiv,rtl -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-equiv

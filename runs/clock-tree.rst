@@ -2,7 +2,7 @@ Clock tree
 ==========
 
 Four designs of the core_clk tree have missed the requirements' 4.0 ns insertion and 0.7 ns skew at ss, the fourth by
-much less than the others: it met the insertion in one whole run of three. All routed with no router marker. The figures come from the clock report on the final
+much less than the others: it met the insertion in one whole run of four. All routed with no router marker. The figures come from the clock report on the final
 layout with extracted parasitics, over the 17,710 core_clk sinks.
 
 .. list-table::
@@ -131,6 +131,9 @@ Whole runs of the fourth design
    * - `fourth sign-off <fourth-signoff.rst>`_, de608d8
      - 4.06 / 0.93
      - 3.25, balanced to 0.55 ns under the latest
+   * - `fifth sign-off <fifth-signoff.rst>`_, ee0882a
+     - 4.008 / 0.845
+     - 3.24, gate copies of seven registers
 
 The latest registers move between runs with placement by about 0.15 ns, and the balance, judged on a global route,
 leaves 0.3 to 0.4 ns more spread on the routed layout than it aimed for. A balance on the routed layout's own

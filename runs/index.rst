@@ -109,3 +109,23 @@ something is linked in the first column.
      - 0 router, 0 in the deck
      - 74,315 synthesized
      - 2,404 x 2,005
+   * - `fourth-signoff <fourth-signoff.rst>`_
+     - de608d8
+     - GDS, whole sign-off
+     - +0.11 (sign-off, func ss)
+     - 0
+     - +0.037
+     - 0
+     - 0 router, 0 in the deck
+     - 74,315 synthesized
+     - 2,404 x 2,005
+   * - `fifth-signoff <fifth-signoff.rst>`_
+     - ee0882a
+     - GDS, whole sign-off
+     - +0.12 (sign-off, func ss)
+     - 0
+     - +0.082
+     - 0
+     - 0 router, 0 in the deck
+     - 74,315 synthesized
+     - 2,404 x 2,005
