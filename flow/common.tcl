@@ -126,3 +126,78 @@ proc repair_all_antennas {args} {
   }
   return $diodes
 }
+
+# Place of a pin in um, or of its instance where the pin has no shape
+proc pin_place {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list [to_um $x] [to_um $y]]
+}
+
+# Items {x y payload} cut into count groups of equal size, each cut across
+# the longer side of the items' box
+proc split_even {items count} {
+  if {$count <= 1 || [llength $items] <= 1} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $items]
+  set first [expr {$count / 2}]
+  set cut [expr {max(1, round(double([llength $sorted]) * $first / $count))}]
+  return [concat [split_even [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+    [split_even [lrange $sorted $cut end] [expr {$count - $first}]]]
+}
+
+# Input pins that a net reaches through the buffers that repair put on it;
+# the pins are disconnected, and the buffers and their nets removed. Returns
+# the pins and the count of buffers removed.
+proc take_loads {net} {
+  set loads {}
+  set buffers {}
+  set frontier [list $net]
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {__(buf|bufbuf|clkbuf)_} [[$inst getMaster] getName]]} {
+          lappend buffers $inst
+          lappend next [[$inst findITerm X] getNet]
+        } else {
+          lappend loads $iterm
+        }
+      }
+    }
+    set frontier $next
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  foreach inst $buffers {
+    set output [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  return [list $loads [llength $buffers]]
+}
+
+# Antenna repair and detailed routing in turn, at most three rounds, until a
+# repair adds nothing; repair_args go to the repair, route_args to the router
+proc repair_antennas_and_route {repair_args route_args} {
+  for {set round 1} {$round <= 3} {incr round} {
+    if {[llength [repair_all_antennas {*}$repair_args]] == 0} {
+      break
+    }
+    detailed_placement
+    check_placement
+    detailed_route {*}$route_args
+  }
+}

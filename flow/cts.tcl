@@ -56,14 +56,6 @@ foreach iterm $free_sinks {
   }
 }
 
-proc pin_place {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    lassign [[$iterm getInst] getLocation] x y
-  }
-  return [list [to_um $x] [to_um $y]]
-}
-
 # Items {x y payload} cut into groups of at most most items within span um:
 # as many groups as the count needs, each cut across the longer side in
 # proportion, and groups that still span too far cut in two again.
@@ -88,21 +80,6 @@ proc box_side {items} {
   set ys [lmap item $items {lindex $item 1}]
   return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
-}
-
-proc split_even {items count} {
-  if {$count <= 1 || [llength $items] <= 1} {
-    return [list $items]
-  }
-  set xs [lmap item $items {lindex $item 0}]
-  set ys [lmap item $items {lindex $item 1}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $items]
-  set first [expr {$count / 2}]
-  set cut [expr {max(1, round(double([llength $sorted]) * $first / $count))}]
-  return [concat [split_even [lrange $sorted 0 [expr {$cut - 1}]] $first] \
-    [split_even [lrange $sorted $cut end] [expr {$count - $first}]]]
 }
 
 proc centroid {items} {
@@ -157,42 +134,15 @@ proc buffer_level {loads most span master prefix pull} {
 }
 
 # Register pins on a clock net, through the buffers that repair put on it
-# before the tree; the buffers and their nets are removed.
+# before the tree; an inverter there would turn the clock over.
 proc clock_loads {net} {
-  set loads {}
-  set buffers {}
-  set frontier [list $net]
-  while {[llength $frontier] > 0} {
-    set next {}
-    foreach net $frontier {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {__(inv|clkinv)} $master]} {
-          error "inverter [$inst getName] on clock net [$net getName]"
-        }
-        if {[regexp {__(buf|bufbuf|clkbuf)_} $master]} {
-          lappend buffers $inst
-          lappend next [[$inst findITerm X] getNet]
-        } else {
-          lappend loads $iterm
-        }
-      }
-    }
-    set frontier $next
-  }
+  lassign [take_loads $net] loads removed
   foreach iterm $loads {
-    $iterm disconnect
+    if {[regexp {__(inv|clkinv)} [[[$iterm getInst] getMaster] getName]]} {
+      error "inverter [[$iterm getInst] getName] on clock net [$net getName]"
+    }
   }
-  foreach inst $buffers {
-    set output [[$inst findITerm X] getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-  }
-  return [list $loads [llength $buffers]]
+  return [list $loads $removed]
 }
 
 proc sink_items {iterms} {

@@ -90,14 +90,8 @@ global_route -end_incremental
 detailed_route -bottom_routing_layer met1 -top_routing_layer met5 -output_drc [file join $reports 8_eco_drc.rpt]
 # Antennas of the rerouted nets, by diodes alone, as the load gates that the
 # repair may choose otherwise slow their nets past the slew limit.
-for {set round 1} {$round <= 3} {incr round} {
-  if {[llength [repair_all_antennas -diode_only]] == 0} {
-    break
-  }
-  detailed_placement
-  check_placement
-  detailed_route -bottom_routing_layer met1 -top_routing_layer met5 -output_drc [file join $reports 8_eco_drc.rpt]
-}
+repair_antennas_and_route -diode_only \
+  [list -bottom_routing_layer met1 -top_routing_layer met5 -output_drc [file join $reports 8_eco_drc.rpt]]
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 check_placement

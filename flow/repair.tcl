@@ -41,14 +41,7 @@ remove_fillers
 # nothing. The gate area that the flow gives the SRAM pins is not in
 # sign-off's view. This comes ahead of timing repair, which then mends the
 # slew of nets that took load gates.
-for {set round 1} {$round <= 3} {incr round} {
-  if {[llength [repair_all_antennas]] == 0} {
-    break
-  }
-  detailed_placement
-  check_placement
-  detailed_route -bottom_routing_layer met1 -top_routing_layer met5
-}
+repair_antennas_and_route {} {-bottom_routing_layer met1 -top_routing_layer met5}
 extract_corners 7_antenna
 
 # Setup is repaired 0.15 ns and hold 0.12 ns past zero, as sign-off's own
@@ -58,14 +51,7 @@ repair_after_routing 0.15 0.12 {-bottom_routing_layer met1 -top_routing_layer me
 
 # Antennas of the nets that timing repair rerouted, by diodes alone, as load
 # gates would slow them past the slew limit again.
-for {set round 1} {$round <= 3} {incr round} {
-  if {[llength [repair_all_antennas -diode_only]] == 0} {
-    break
-  }
-  detailed_placement
-  check_placement
-  detailed_route -bottom_routing_layer met1 -top_routing_layer met5
-}
+repair_antennas_and_route -diode_only {-bottom_routing_layer met1 -top_routing_layer met5}
 
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect

@@ -25,62 +25,6 @@ proc reset_net {flop} {
   return $net
 }
 
-# Loads of a net through any buffers that placement put on it, as points
-# {x y pin}. The buffers and their nets are removed.
-proc take_reset_loads {net} {
-  set points {}
-  set buffers {}
-  set frontier [list $net]
-  while {[llength $frontier] > 0} {
-    set next {}
-    foreach net $frontier {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        if {[regexp {__(buf|bufbuf|clkbuf)_} [[$inst getMaster] getName]]} {
-          lappend buffers $inst
-          lappend next [[$inst findITerm X] getNet]
-          continue
-        }
-        lassign [$iterm getAvgXY] found x y
-        if {!$found} {
-          lassign [$inst getLocation] x y
-        }
-        lappend points [list [to_um $x] [to_um $y] $iterm]
-      }
-    }
-    set frontier $next
-  }
-  foreach point $points {
-    [lindex $point 2] disconnect
-  }
-  foreach inst $buffers {
-    set output [[$inst findITerm X] getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-  }
-  return [list $points [llength $buffers]]
-}
-
-# Points {x y pin} cut into the given number of groups of equal size, each
-# cut across the longer side of the points' box
-proc split_points {points groups} {
-  if {$groups <= 1} {
-    return [list $points]
-  }
-  set xs [lmap point $points {lindex $point 0}]
-  set ys [lmap point $points {lindex $point 1}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $points]
-  set first [expr {$groups / 2}]
-  set cut [expr {round(double([llength $points]) * $first / $groups)}]
-  return [concat [split_points [lrange $sorted 0 [expr {$cut - 1}]] $first] \
-    [split_points [lrange $sorted $cut end] [expr {$groups - $first}]]]
-}
-
 # One level of the tree: a buffer for each group, placed on the member
 # nearest to the group's centre so that it lands among placed cells and not
 # on a macro, driving the group's pins. Returns the new buffers' inputs as
@@ -91,7 +35,7 @@ proc reset_tree_level {points fanout master_name prefix} {
   set groups [expr {([llength $points] + $fanout - 1) / $fanout}]
   set inputs {}
   set index 0
-  foreach group [split_points $points $groups] {
+  foreach group [split_even $points $groups] {
     set centre_x 0.0
     set centre_y 0.0
     foreach point $group {
@@ -127,7 +71,8 @@ proc reset_tree_level {points fanout master_name prefix} {
 # placement buffers that it replaces, and its buffers by level from the root
 proc build_reset_tree {flop} {
   set net [reset_net $flop]
-  lassign [take_reset_loads $net] points removed
+  lassign [take_loads $net] loads removed
+  set points [lmap iterm $loads {concat [pin_place $iterm] [list $iterm]}]
   set sinks [llength $points]
   set stem [lindex [split [$flop getName] .] 0]_tree
 

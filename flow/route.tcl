@@ -86,14 +86,8 @@ timed "antenna check" {
   # Antennas repaired with a margin and routed again, until a repair adds
   # nothing. Timing repair rebuffers nets after the first repair, and the
   # gate area that the flow gives the SRAM pins is not in sign-off's view.
-  for {set round 1} {$round <= 3} {incr round} {
-    if {[llength [repair_all_antennas]] == 0} {
-      break
-    }
-    detailed_placement
-    check_placement
-    detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1
-  }
+  repair_antennas_and_route {} \
+    [list -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met5 -verbose 1]
 }
 
 timed "fill" {
