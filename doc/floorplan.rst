@@ -5,14 +5,17 @@ The block is a rectangle of about 1.2 to 1 with the packet ring in its east part
 southwest corner. Lanes enter at the west edge above the index, readout and trigger leave at the east edge beside the
 clock corner, and the registers sit on the north edge. The logic takes the region between and around the macro
 blocks. Only the lane flops are fenced, and the placer arranges the rest of the data flow by its connections. The
-floorplan script derives every size below from the synthesized netlist and the kit's views, and finds macros, ports
-and register groups by their names. The figures are those of the netlist with 22,133 flops and 88,808 cells.
+floorplan script finds macros, ports and register groups by their names, and derives every size below from the kit's
+views, except the core outline. That outline was derived from the netlist at RTL freeze (22,133 flops and 88,808
+cells), as the table below shows, and is frozen in the script, so that later netlists and closure cannot move it.
 
 Core outline
 ------------
 
 Utilization is the standard-cell area, taps included, over the core area outside the macros and their 10 um halos.
-The floorplan sizes the core for 55% on the netlist with every flop already counted as its scan twin.
+The core was sized for 55% on the frozen netlist with every flop already counted as its scan twin. The floorplan
+script now sets this outline as it stands and prints the utilization that a netlist gives in it, and the floorplan
+check holds that utilization and the aspect ratio to their limits.
 
 .. list-table::
    :header-rows: 1
@@ -39,8 +42,8 @@ The floorplan sizes the core for 55% on the netlist with every flop already coun
      - 2,424.2 x 2,026.4 um
      - a margin of about 10 um (22 sites, 4 rows)
 
-The core is never made lower than the ring block and a 100 um strip above it, so a much smaller netlist would give a
-wider core, not a ring that sticks out of it.
+The script stops if the outline leaves less than a 100 um strip above the ring block or less than 200 um of logic
+region between the macro blocks.
 
 Macros
 ------

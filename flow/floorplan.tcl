@@ -1,4 +1,4 @@
-# Floorplan: core from the cell area, ring and index macros, taps, blockages, pins and fences
+# Floorplan: frozen core outline, ring and index macros, taps, blockages, pins and fences
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -10,8 +10,6 @@ set block [ord::get_db_block]
 set site [[$db findMaster sky130_fd_sc_hd__tapvpwrvgnd_1] getSite]
 
 # targets
-set utilization 0.55
-set aspect 1.2
 set die_margin 10.0
 set halo 10.0
 set ring_row_channel 50.0
@@ -74,30 +72,22 @@ foreach inst [$block getInsts] {
 set ring_block_width [expr {$halo + 2 * $ring_width + $ring_column_channel + $ring_edge_channel}]
 set ring_block_height [expr {4 * ($ring_row_channel + $ring_height) + $halo}]
 set index_block_width [expr {$index_edge_channel + $index_width + $halo}]
-set macro_keepout [expr {8 * ($ring_width + 2 * $halo) * ($ring_height + 2 * $halo) \
-  + 3 * ($index_width + 2 * $halo) * ($index_height + 2 * $halo)}]
 
 set site_width [to_um [$site getWidth]]
 set row_height [to_um [$site getHeight]]
 set core_x0 [expr {ceil($die_margin / $site_width) * $site_width}]
 set core_y0 [expr {ceil($die_margin / $row_height) * $row_height}]
 
-proc core_outline {cell_area tap_share} {
-  global utilization aspect macro_keepout ring_block_height north_strip_least site_width row_height
-  global index_block_width ring_block_width
-  set core_area [expr {$cell_area / ($utilization - $tap_share) + $macro_keepout}]
-  set height [expr {sqrt($core_area / $aspect)}]
-  if {$height < $ring_block_height + $north_strip_least} {
-    set height [expr {$ring_block_height + $north_strip_least}]
-    puts "floorplan: core height raised to [format %.1f $height] um to keep the north strip"
-  }
-  set width [expr {$core_area / $height}]
-  set width [expr {ceil($width / $site_width) * $site_width}]
-  set height [expr {ceil($height / $row_height) * $row_height}]
-  if {$width < $index_block_width + $ring_block_width + 200} {
-    error "core of [format %.0f $width] um leaves no logic region between the macro blocks"
-  }
-  return [list $width $height]
+# Core outline frozen at RTL freeze, as the floorplan document derives it:
+# 55% utilization of the free area at 1.2 to 1 on the frozen netlist. Later
+# netlists keep it, so closure cannot move the outline.
+set core_width 2403.96
+set core_height 2004.64
+if {$core_width < $index_block_width + $ring_block_width + 200} {
+  error "core of [format %.0f $core_width] um leaves no logic region between the macro blocks"
+}
+if {$core_height < $ring_block_height + $north_strip_least} {
+  error "core of [format %.0f $core_height] um leaves no north strip above the ring block"
 }
 
 proc make_core {width height} {
@@ -212,28 +202,10 @@ proc tap_area {} {
   return $area
 }
 
-proc remove_taps {} {
-  global block
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
-      odb::dbInst_destroy $inst
-    }
-  }
-}
-
-# Core size: a first pass measures the share of the taps, the second sizes
-# the core with it.
-lassign [core_outline $cell_area 0.0] width height
-make_core $width $height
+make_core $core_width $core_height
 place_macros
 place_taps
 set tap_share [expr {[tap_area] / [free_area $halo]}]
-remove_taps
-
-lassign [core_outline $cell_area $tap_share] width height
-make_core $width $height
-place_macros
-place_taps
 set_routing_layers -signal met1-met5 -clock met3-met5
 
 set core [$block getCoreArea]

@@ -95,3 +95,9 @@ min = 100
 [[goal]]
 figure = "bench_trigger_latency_cycles"
 max = 18
+
+# Outline at RTL freeze: 2,424.2 x 2,026.4 um, the core sized for 55% standard-cell utilization outside the macros
+# and their halos, at 1.2 to 1.
+[[goal]]
+figure = "die_area_um2"
+max = 4920000
