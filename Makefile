@@ -126,16 +126,36 @@ HANDOFF_SDCS := $(HANDOFF)/honfleur_cte_func.sdc $(HANDOFF)/honfleur_cte_shift.s
 HANDOFF_LIBS := $(HANDOFF_CORNERS:%=$(HANDOFF)/honfleur_cte_%.lib)
 HANDOFF_SPEFS := $(HANDOFF_CORNERS:%=$(HANDOFF)/honfleur_cte_%.spef)
 HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF) CELL_LIB_TYPICAL=$(CELL_LIB_TYPICAL) RC_RULES_TYPICAL=$(RC_RULES_TYPICAL)
+HANDOFF_GDS := $(HANDOFF)/honfleur_cte.gds
+HANDOFF_LANE_REPORT := $(HANDOFF)/honfleur_cte_lane_report.txt
 HANDOFF_CHECK = HANDOFF_RTL=rtl/honfleur_cte.sv HANDOFF_LEF=$(HANDOFF_LEF) HANDOFF_NETLISTS="$(HANDOFF_NETLISTS)" \
-  HANDOFF_SDCS="$(HANDOFF_SDCS)" HANDOFF_LIBS="$(HANDOFF_LIBS)"
+  HANDOFF_SDCS="$(HANDOFF_SDCS)" HANDOFF_LIBS="$(HANDOFF_LIBS)" HANDOFF_SPEFS="$(HANDOFF_SPEFS)" \
+  CELL_LIB_TYPICAL=$(CELL_LIB_TYPICAL)
 handoff_inputs := $(FLOW)/8_eco.odb flow/handoff.tcl $(flow_common)
 
-# The views are read back against the RTL's ports once they are written.
-handoff: $(HANDOFF)/honfleur_cte.gds $(HANDOFF_LEF) $(HANDOFF_NETLISTS) $(HANDOFF_SDCS) $(HANDOFF_LIBS) $(HANDOFF_SPEFS)
-	@( $(call pnr_report,scripts/handoff_check.tcl,$(HANDOFF_CHECK),$(FLOW)/logs/handoff_check.log) ) > /dev/null; \
-	  status=$$?; grep -E '^(PASS|FAIL)' $(FLOW)/logs/handoff_check.log; exit $$status
+# $(call handoff_verdicts,LOG), right after a read-back step: its PASS and FAIL lines, the end of its log if it could
+# not say why it failed, and the worse exit status in status
+handoff_verdicts = result=$$?; grep -E '^(PASS|FAIL)' $(1); \
+  if [ $$result -ne 0 ] && ! grep -q '^FAIL' $(1); then tail -n 5 $(1); fi; \
+  if [ $$result -gt $$status ]; then status=$$result; fi
 
-$(HANDOFF)/honfleur_cte.gds: $(FLOW)/final.gds
+# The lane report is written beside the views. The views are then read back: ports against the RTL, abstract pins
+# against the GDS, and at each corner, in a session of its own, the constraints of both modes on the netlist and the
+# parasitics, and the timing model against the routed netlist's own timing.
+handoff: $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLISTS) $(HANDOFF_SDCS) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(FINAL_SPEF)
+	@status=0; \
+	  ( $(call lane_report,$(FLOW)/8_eco.odb,final,$(HANDOFF_LANE_REPORT)) ) > /dev/null; \
+	  $(call handoff_verdicts,$(HANDOFF_LANE_REPORT)); \
+	  ( $(call pnr_report,scripts/handoff_check.tcl,$(HANDOFF_CHECK),$(FLOW)/logs/handoff_check.log) ) > /dev/null; \
+	  $(call handoff_verdicts,$(FLOW)/logs/handoff_check.log); \
+	  $(PYTHON_EXE) scripts/handoff_pins.py $(HANDOFF_LEF) $(HANDOFF_GDS) $(LAYER_MAP) > $(FLOW)/logs/handoff_pins.log 2>&1; \
+	  $(call handoff_verdicts,$(FLOW)/logs/handoff_pins.log); \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    ( $(call pnr_report,scripts/handoff_timing.tcl,$(HANDOFF_CHECK) HANDOFF_CORNER=$$corner,$(FLOW)/logs/handoff_timing_$$corner.log) ) \
+	      > /dev/null; $(call handoff_verdicts,$(FLOW)/logs/handoff_timing_$$corner.log); \
+	  done; exit $$status
+
+$(HANDOFF_GDS): $(FLOW)/final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -163,13 +183,39 @@ $(HANDOFF_LIBS): $(HANDOFF)/honfleur_cte_%.lib: $(HANDOFF)/honfleur_cte_%.spef $
   $(CELL_LIB_FAST) $(CELL_LIB_TYPICAL) $(handoff_inputs)
 	$(call pnr_run,flow/handoff.tcl,$(FLOW)/logs/handoff_$*.log)
 
-# The check must fail with exit status 1 on an abstract that lacks one port of the RTL, and on nothing else.
-test-handoff: $(HANDOFF_LEF) $(HANDOFF_NETLISTS) $(HANDOFF_SDCS) $(HANDOFF_LIBS)
+# Each read-back must fail with exit status 1 on its bad view, and on nothing else: an abstract that lacks one port of
+# the RTL, the abstract with trig_out moved, constraints that name a port that the block lacks, and the ss timing
+# model with the clock-to-output of trig_out changed. The edited views are made from the present ones.
+HANDOFF_TESTS := $(FLOW)/handoff_tests
+test-handoff: $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLISTS) $(HANDOFF_SDCS) $(HANDOFF_LIBS) $(HANDOFF_SPEFS)
 	@( $(call pnr_report,scripts/handoff_check.tcl,$(HANDOFF_CHECK) HANDOFF_LEF=tests/cases/handoff_no_trig_out.lef,$(FLOW)/logs/handoff_check_missing.log) ) \
 	  > /dev/null; status=$$?; if [ $$status -ne 1 ]; then echo "hand-off check ended with $$status, not 1"; exit 1; fi
 	@grep -q '^FAIL lef tests/cases/handoff_no_trig_out.lef: 1 missing: trig_out$$' $(FLOW)/logs/handoff_check_missing.log
 	@test $$(grep -c '^FAIL' $(FLOW)/logs/handoff_check_missing.log) -eq 1
 	@echo "hand-off check fails on tests/cases/handoff_no_trig_out.lef as it should"
+	@mkdir -p $(HANDOFF_TESTS)
+	@sed -f tests/cases/handoff_moved_pin.sed $(HANDOFF_LEF) > $(HANDOFF_TESTS)/honfleur_cte.lef
+	@$(PYTHON_EXE) scripts/handoff_pins.py $(HANDOFF_TESTS)/honfleur_cte.lef $(HANDOFF_GDS) $(LAYER_MAP) \
+	  > $(FLOW)/logs/handoff_pins_moved.log 2>&1; \
+	  status=$$?; if [ $$status -ne 1 ]; then echo "hand-off pin check ended with $$status, not 1"; exit 1; fi
+	@grep -q '^FAIL gds pins: .*; 1 misses, first trig_out on met[0-9] at 0 0 0.8 0.3: no pin shape and no label$$' \
+	  $(FLOW)/logs/handoff_pins_moved.log
+	@echo "hand-off pin check fails on tests/cases/handoff_moved_pin.sed as it should"
+	@( $(call pnr_report,scripts/handoff_timing.tcl,$(HANDOFF_CHECK) HANDOFF_CORNER=ss_100C_1v60 \
+	  HANDOFF_SDCS="$(HANDOFF)/honfleur_cte_func.sdc tests/cases/handoff_missing_port.sdc",$(FLOW)/logs/handoff_timing_missing.log) ) \
+	  > /dev/null; status=$$?; if [ $$status -ne 1 ]; then echo "hand-off timing check ended with $$status, not 1"; exit 1; fi
+	@grep -q "^FAIL sdc handoff_missing_port at ss_100C_1v60: warnings on reading: 1, first .*'scan_enable' not found" \
+	  $(FLOW)/logs/handoff_timing_missing.log
+	@test $$(grep -c '^FAIL' $(FLOW)/logs/handoff_timing_missing.log) -eq 1
+	@echo "hand-off timing check fails on tests/cases/handoff_missing_port.sdc as it should"
+	@sed -f tests/cases/handoff_shifted_arc.sed $(HANDOFF)/honfleur_cte_ss_100C_1v60.lib > $(HANDOFF_TESTS)/honfleur_cte_ss_100C_1v60.lib
+	@( $(call pnr_report,scripts/handoff_timing.tcl,$(HANDOFF_CHECK) HANDOFF_CORNER=ss_100C_1v60 \
+	  HANDOFF_LIBS=$(HANDOFF_TESTS)/honfleur_cte_ss_100C_1v60.lib,$(FLOW)/logs/handoff_timing_shifted.log) ) \
+	  > /dev/null; status=$$?; if [ $$status -ne 1 ]; then echo "hand-off timing check ended with $$status, not 1"; exit 1; fi
+	@grep -q '^FAIL model ss_100C_1v60 trigger: .*; 2 misses, first trig_out rising_edge rise early: model 9.0000, netlist' \
+	  $(FLOW)/logs/handoff_timing_shifted.log
+	@test $$(grep -c '^FAIL' $(FLOW)/logs/handoff_timing_shifted.log) -eq 1
+	@echo "hand-off timing check fails on tests/cases/handoff_shifted_arc.sed as it should"
 
 # clock insertion and skew, and the lane report, on the final layout with its extracted parasitics
 CLOCK_DESIGN ?= $(FLOW)/8_eco.odb
@@ -177,9 +223,18 @@ clock-report: $(CLOCK_DESIGN) $(FINAL_SPEF)
 	@$(call pnr_report,scripts/clock_report.tcl,CLOCK_INPUT=$(CLOCK_DESIGN) SPEF="$(FINAL_SPEF)" \
 	  CLOCK_REPORT=$(FLOW)/reports/clock_report.txt,$(FLOW)/logs/clock_report.log)
 
+# $(call lane_report,DESIGN,PARASITICS,REPORT,SETTINGS): one session a corner, each adding its section to REPORT, with
+# the parasitics PARASITICS_CORNER.spef of the flow, or estimated when PARASITICS is empty; the worse exit status
+LANE_CORNERS := ss_100C_1v60 ff_n40C_1v95
+lane_report = rm -f $(3); status=0; \
+  for corner in $(LANE_CORNERS); do \
+    ( $(call pnr_report,scripts/lane_report.tcl,LANE_INPUT=$(1) LANE_CORNER=$$corner \
+      SPEF=$(if $(2),$(FLOW)/$(2)_$$corner.spef) LANE_REPORT=$(3) $(4),$(FLOW)/logs/$(basename $(notdir $(3)))_$$corner.log) ); \
+    result=$$?; if [ $$result -gt $$status ]; then status=$$result; fi; \
+  done; exit $$status
+
 lane-report: $(CLOCK_DESIGN) $(FINAL_SPEF)
-	@$(call pnr_report,scripts/lane_report.tcl,LANE_INPUT=$(CLOCK_DESIGN) SPEF="$(FINAL_SPEF)" \
-	  LANE_REPORT=$(FLOW)/reports/lane_report.txt,$(FLOW)/logs/lane_report.log)
+	@$(call lane_report,$(CLOCK_DESIGN),final,$(FLOW)/reports/lane_report.txt)
 
 # Each report must fail with exit status 1 on a limit that the placed design misses, here tightened on purpose.
 test-clock-report: $(FLOW)/5_cts.odb
@@ -189,9 +244,9 @@ test-clock-report: $(FLOW)/5_cts.odb
 	@echo "clock report fails on a skew limit of 0.05 ns as it should"
 
 test-lane-report: $(FLOW)/5_cts.odb
-	@( $(call pnr_report,scripts/lane_report.tcl,LANE_INPUT=$(FLOW)/5_cts.odb LANE_LIMITS="within 0.01",$(FLOW)/logs/lane_report_tight.log) ); \
+	@( $(call lane_report,$(FLOW)/5_cts.odb,,$(FLOW)/reports/lane_report_tight.txt,LANE_LIMITS="within 0.01") ); \
 	  status=$$?; if [ $$status -ne 1 ]; then echo "lane report ended with $$status, not 1"; exit 1; fi
-	@grep -q 'FAIL spread over 0.01' $(FLOW)/logs/lane_report_tight.log
+	@grep -q '^FAIL spread within a lane at ss_100C_1v60: .*, at most 0.01 ns$$' $(FLOW)/reports/lane_report_tight.txt
 	@echo "lane report fails on a spread limit of 0.01 ns as it should"
 
 # routed design: legal, connected, routed, no router marker or negative slack unless pending

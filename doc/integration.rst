@@ -1,133 +1,120 @@
 Honfleur-CTE integration
 ========================
 
-Honfleur-CTE is placed in the chip as one hard block, ``honfleur_cte``. The D-PHY analog front end stays outside and
-delivers the four lanes and their forwarded clock at the west edge. The block captures and checks the CSI-2 packets,
-runs the trigger sequencer (11 levels in this build) and keeps selected packets in a ring, which the host bridge
-drains over AXI4-Stream at the east edge. ``trig_out`` also leaves at the east edge, towards the cross-trigger matrix.
-The registers are on APB at the north edge, and ``core_clk`` comes in at the northeast corner from the instrument
-clock generator. Inside are sky130hd cells and 11 SRAM macros on one supply pair, in three asynchronous clock domains.
-The specification (Honfleur-CTE interface) gives the behaviour at the ports and registers, and the plan gives the
-implementation.
+Honfleur-CTE goes into the chip as one hard block, ``honfleur_cte``, on one supply pair in three asynchronous clock
+domains. The D-PHY front end delivers the four lanes and their forwarded clock at the west edge, the host bridge
+drains the ring over AXI4-Stream at the east edge, ``trig_out`` leaves at the east edge for the cross-trigger matrix,
+and the registers and test ports are on the north edge. The specification (Honfleur-CTE interface) gives the behaviour
+at the ports and registers. The block is not signed off, and its open items are listed at the end with their figures.
 
-Hand-off views
---------------
+Measured figures come from named runs and are collected in the last table, so that they can be renewed at the release
+run. The layout of the whole sign-off run of ee0882a is the one that the hand-off views, the clock report and the
+lane report below were taken from.
 
-``make handoff`` writes the views from the final layout of the flow (after the ECO stage) into ``build/handoff/``, and
-runs the flow first where its results are missing or stale. The default target ``make`` builds them too.
+Views
+-----
+
+``make handoff`` writes the views of the final layout into ``build/handoff/``, with the lane report beside them.
 
 .. list-table::
    :header-rows: 1
 
-   * - File in ``build/handoff/``
+   * - File
      - View
-     - Written from
-   * - ``honfleur_cte.gds``
-     - layout, with the kit's cell and SRAM layouts merged and the pin shapes also on the drawing layers
-     - the flow's GDS, copied
+     - Use
    * - ``honfleur_cte.lef``
-     - abstract: outline, signal and supply pins, obstructions
-     - the final layout
-   * - ``honfleur_cte.v``
-     - netlist for simulation and timing, without the cells that have no signal pin (taps, fill, decaps)
-     - the final layout
+     - abstract: outline, pins, supply pins, obstructions
+     - chip floorplan, placement and routing
+   * - ``honfleur_cte.gds``
+     - layout, with the kit's cell and SRAM layouts merged
+     - chip GDS merge and DRC
    * - ``honfleur_cte_power.v``
-     - netlist with supply connections, all cells included
-     - the final layout
+     - netlist with supply connections, every cell included
+     - chip LVS with the GDS
+   * - ``honfleur_cte.v``
+     - netlist without the cells that have no signal pin
+     - simulation with the kit's cell and SRAM models, flat timing, scan simulation
+   * - ``honfleur_cte_<corner>.spef``
+     - parasitics of ``ss_100C_1v60``, ``ff_n40C_1v95`` and ``tt_025C_1v80``
+     - flat timing and power with ``honfleur_cte.v``
    * - ``honfleur_cte_func.sdc``, ``honfleur_cte_shift.sdc``
      - constraints of each mode, self-contained
-     - the block's constraints, read on the final layout and parasitics
-   * - ``honfleur_cte_<corner>.spef``
-     - parasitics
-     - ss and ff from the flow's extraction, tt extracted at hand-off
+     - flat timing of the block in the chip, and of mode shift, which has no model
    * - ``honfleur_cte_<corner>.lib``
-     - timing model of the ports, mode func
-     - the final layout with that corner's parasitics
+     - timing model of the ports in mode func, one per corner
+     - chip timing with the block as a cell
+   * - ``honfleur_cte_lane_report.txt``
+     - lane margins at the pins, capture spread, fclk insertion
+     - the front end's timing budget at the west edge
 
-The corners are ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``. Each corner's timing model is written in a
-session of its own, which loads only that corner's cell library. With several corners loaded in one session, the fast
-model came out with the slow clock-to-output delays, and that would hide hold problems at the top. The models are
-written from the hand-off func constraints with their driving cells removed, because a driving cell would otherwise be
-counted into each input arc. There is no model for mode shift. Shift timing at the top uses the netlist, its
-parasitics and ``honfleur_cte_shift.sdc``.
+Each model is written in a session that loads only its corner. The setup and hold arcs of a model already hold the
+block's 5% OCV, since a timer derates no timing check. Its clock-to-output arcs are nominal, so the chip's own 5% cell
+derate on the block's arcs gives the block's late and early delays. A derate of the checks themselves would count the
+block's OCV twice.
 
-Once the views are written, ``make handoff`` reads them back and fails unless the abstract, both netlists and each
-model carry the RTL's ports with their directions, the abstract blocks met1 to met5 and has supply pins, and each
-constraint file reads on each netlist without a warning and without sourcing another file. ``make test-handoff`` shows
-that the check fails on an abstract with ``trig_out`` missing. The lane report, the other item handed over with the
-views, comes from ``make lane-report`` and lands in ``build/flow/reports/lane_report.txt``.
+``make handoff`` then reads the views back and fails on any miss. The abstract, both netlists and the models must
+carry the RTL's ports, the abstract must block met1 to met5 and have supply pins, and each constraint file must read
+on each netlist without a warning. Every pin shape of the abstract must stand in the GDS as a pin shape and a label on
+the same layer and place. At each corner, in a session of its own, both modes' constraints must read on the netlist
+and the corner's parasitics without a warning, and the number of unconstrained endpoints is printed. Each model value
+of every lane, APB, AXI4-Stream and trigger port (setup and hold on both fclk edges, clock-to-output early and late)
+must lie within 10 ps of the routed netlist's own timing at the first point of its table. The 10 ps is a fifth of
+the 50 ps hold uncertainty, so a model error that passes takes at most a fifth of the smallest margin kept at a port.
+``make test-handoff`` shows each of these checks failing on a bad view.
 
 Outline and pins
 ----------------
 
-The floorplan derives the die from the synthesized netlist, at 55% utilization and 1.2 to 1, so the size follows the
-netlist. The floorplan notes (Honfleur-CTE floorplan, section Core outline) give the derivation. The present layout's
-die is 2,424.2 x 2,026.4 um, with the core about 10 um inside the die edge on all sides. That margin holds only the
-pins and the supply pin ends. The abstract's ``SIZE`` line is the reference for any later layout.
+The die is 2,424.2 x 2,026.4 um with the core about 10 um inside its edge. That margin holds only the pins and the
+supply strap ends. The outline was frozen at RTL freeze, so later layouts keep it. Positions below are those of the abstract of the ee0882a layout, in um from the southwest corner.
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports
-     - Edge
+   * - Edge
      - Layer
-     - Position in the present abstract (um from the southwest corner)
-   * - ``lane_data[15:0]``, ``lane_hs_active[3:0]``, ``fclk``, ``fclk_rst_n``
-     - west
-     - met3
-     - y = 1,605 to 1,773, 8 um apart, ``fclk`` at 1,685 with lanes 0 and 1 below it and lanes 2 and 3 above
-   * - ``core_clk``, ``core_rst_n``
-     - north, at the northeast corner
-     - met2
-     - x = 2,413.3 and 2,411.5
-   * - ``axis_tdata[31:0]``, ``axis_tkeep[3:0]``, ``axis_tlast``, ``axis_tvalid``, ``axis_tready``, ``trig_out``
-     - east, below the northeast corner
-     - met3
-     - y = 1,934 to 1,994
-   * - ``apb_clk``, ``apb_rst_n``, ``apb_p*``
-     - north, above the ring
-     - met2
-     - x = 938 to 2,403, all but the unused ``apb_paddr[1:0]`` within 1,198 to 1,344
-   * - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - north, west of the APB pins
-     - met2
-     - x = 871 to 936
+     - Ports
+     - Position
+     - Pitch
+   * - west
+     - met3, 0.8 x 0.3 um
+     - ``lane_data[15:0]``, ``lane_hs_active[3:0]``, ``fclk``, ``fclk_rst_n``
+     - y = 1,605.1 to 1,773.1, ``fclk`` at 1,685.4, lanes 0 and 1 below it
+     - 8.16 um (7.48 um at five places)
+   * - east
+     - met3, 0.8 x 0.3 um
+     - ``axis_tdata[31:0]``, ``axis_tkeep[3:0]``, ``axis_tlast``, ``axis_tvalid``, ``axis_tready``, ``trig_out``
+     - y = 1,934.3 to 1,994.1
+     - 1.36 um, two met3 tracks
+   * - north
+     - met2, 0.14 x 0.485 um
+     - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - x = 871.5 to 935.9
+     - 0.92 um, two met2 tracks
+   * - north
+     - met2, 0.14 x 0.485 um
+     - ``apb_clk``, ``apb_rst_n``, ``apb_p*``
+     - x = 1,198.1 to 1,344.4, except the unused ``apb_paddr[1:0]`` at 937.7 and 2,403.3
+     - 0.92 um
+   * - north, northeast corner
+     - met2, 0.14 x 0.485 um
+     - ``core_rst_n``, ``core_clk``
+     - x = 2,411.6 and 2,413.4
+     - 1.84 um
+   * - west and east
+     - met5, 3.2 um wide, 10.12 um from the die edge
+     - ``VPWR``, ``VGND``
+     - ``VPWR`` at y = 40.88 + 60 k, ``VGND`` at y = 70.88 + 60 k, k = 0 to 32
+     - 30 um, alternating
 
-The block routes its signals on met1 to met5 and its clocks on met3 to met5. The abstract blocks each layer that the
-block uses (li1 and met1 to met5) over the whole outline. Since met5 is the kit's top metal, the chip routes nothing
-over the block, and its wires and power go around it to the pins.
+Keep-outs and halos
+-------------------
 
-Power
------
-
-The block has one supply pair, ``VPWR`` and ``VGND``, with no switched or separate domain. The SRAMs' rings
-(``vccd1``, ``vssd1``) are joined to them inside.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Layer
-     - Straps
-     - Where
-   * - met1
-     - 0.48 um rails
-     - along the cell rows
-   * - met4
-     - 1.6 um, a VPWR and VGND pair every 56 um, north to south
-     - over the standard cells, cut at the macros
-   * - met5
-     - 3.2 um, a pair every 60 um, west to east
-     - across the whole die width, over the macros too, joining their met4 rings
-
-The chip grid feeds the block only at the ends of the met5 straps on the west and east edges. Each end is a met5 pin
-from the die edge to the core edge. The present abstract has 33 ``VPWR`` and 33 ``VGND`` pins on each of the two
-edges. There are no supply pins on the north or south edge. The block's IR-drop analysis takes each strap end as a
-source, and the chip must connect all of them, on both edges.
-
-The specification's limit on static IR drop is 2% of the supply on each rail at the sustained workload's activity,
-taking 5 mW for each 512x32 SRAM and 3.5 mW for each 256x32. The block is held to the whole 2%, measured from its
-pins. Drops at the two levels add, and the chip's drop up to the strap ends comes on top of the block's. When the chip
-shares the limit out between the levels, the block has to be checked again against its share.
+The abstract obstructs nwell, pwell, li1 and met1 to met5 over the whole outline. Since met5 is the kit's top metal,
+the chip routes nothing over the block, and its signal and supply wires reach the pins from outside the outline. The
+macros' 10 um halos and the channel blockages all lie inside the core, so the block asks for no halo of its own. Chip
+cells and wires must leave room in front of each pin group for the wires into it, most of all the 40 east pins at
+1.36 um and the 103 north pins at 0.92 um.
 
 Clocks
 ------
@@ -136,42 +123,36 @@ Clocks
    :header-rows: 1
 
    * - Clock
-     - Pin
+     - Enters at
      - Frequency
      - Setup / hold uncertainty
      - Drives
    * - ``fclk``
      - west, among the lane pins
-     - 93.75 MHz (10.666 ns), both edges
+     - 93.75 MHz, both edges
      - 0.25 / 0.05 ns
      - lane capture and the write side of the lane buffers
    * - ``core_clk``
      - north, at the northeast corner
-     - 100 MHz (10.0 ns)
+     - 100 MHz
      - 0.30 / 0.05 ns
-     - everything else, both ports of all SRAMs included
+     - everything else, both ports of all 11 SRAMs
    * - ``apb_clk``
      - north, among the APB pins
-     - 50 MHz (20.0 ns)
+     - 50 MHz
      - 0.50 / 0.05 ns
      - the APB side of the register bridge
 
-The three clocks are mutually asynchronous, and the chip needs no phase or frequency relation between them. Inside the
-block each crossing goes through a two-flop synchronizer, or into a register that a synchronized signal enables. The
-block's constraints bound each crossing at one core_clk period and check no hold between clocks. At the top the three
-should likewise be declared asynchronous to each other.
-
-The block's clock trees start at its clock pins. The specification caps the core_clk insertion at 4.0 ns from the
-corner pin with 0.7 ns of skew, and the fclk insertion at 3.5 ns. The timing models give each arc from the clock pin
-with the block's insertion inside it, and list that insertion as the clock pin's tree delay, for the chip's tree
-builder to balance.
+The three clocks are asynchronous to each other and should be declared so at the top. Every crossing inside goes
+through a synchronizer or a register that a synchronized signal enables. Each tree starts at its clock pin, and the
+chip delivers the clock to that pin as a balanced sink of its own tree. The insertion from each pin to its sinks at
+ss and ff is in the figures table. The models give it as the clock pin's tree delay and count it in every arc.
 
 Port budgets
 ------------
 
-The budgets of mode func are timed against the block's clock pins, so the block's own insertion delay counts against
-them. The chip delivers the clock to the block's clock pin as a balanced sink of its tree, and the budgets below then
-hold as written for the logic outside.
+The budgets of mode func are timed against the block's clock pins, so the block's own insertion counts against them.
+Minimum input delays are 0 ns outside the lanes.
 
 .. list-table::
    :header-rows: 1
@@ -181,10 +162,10 @@ hold as written for the logic outside.
      - Budget at the pins
    * - ``lane_data[15:0]``
      - fclk, both edges
-     - each bit valid 1.6 ns either side of every fclk edge (center-aligned, 5.33 ns interval)
+     - valid 1.6 ns either side of every fclk edge
    * - ``lane_hs_active[3:0]``
      - fclk, rising
-     - changes on rising edges only, valid 1.6 ns either side of them
+     - valid 1.6 ns either side of each rising edge
    * - ``axis_tdata``, ``axis_tkeep``, ``axis_tlast``, ``axis_tvalid``
      - core_clk
      - output delay 4.0 ns
@@ -201,29 +182,39 @@ hold as written for the logic outside.
      - apb_clk
      - output delay 10.0 ns
 
-Minimum delays are 0 ns outside the lanes. The lane window applies at the block's pins, which leaves the front end and
-the chip's wiring to keep the lane bits centred on ``fclk`` up to there. The lane report gives the setup and hold
-margin per lane at the pins and the spread within and across lanes.
+The constraints take each input as driven by ``sky130_fd_sc_hd__buf_2`` (the lanes by ``buf_4``, the clocks by
+``clkbuf_4``) and each output as loaded by 20 fF. A weaker driver or a larger load needs a buffer beside the pin. The
+lane window applies at the block's pins, so the front end and the chip's wiring must keep the lane bits centred on
+``fclk`` up to there. The lane report gives the margin that the block leaves at each pin and edge.
 
-The constraints take each input as driven by ``sky130_fd_sc_hd__buf_2``, the lanes by ``buf_4`` and the clocks by
-``clkbuf_4``, and each output as loaded by 20 fF (about 200 um of met3 and the next block's input buffer). The block
-keeps transitions within 1.0 ns, its pins included. A chip that drives an input more weakly, or loads an output more,
-should buffer beside the pin.
+Power
+-----
+
+The block has one supply pair, ``VPWR`` and ``VGND``, and the SRAMs' rings (``vccd1``, ``vssd1``) are joined to it
+inside. The grid has met1 rails, met4 straps north to south over the cells and met5 straps west to east across the
+whole width. The chip feeds the block only at the 66 met5 strap ends of each rail, 33 on the west edge and 33 on the
+east edge, and must connect all of them. There are no supply pins on the north or south edge.
+
+Sign-off computes the static drop from those strap ends at the sustained workload's activity, with 5 mW for each
+512x32 SRAM and 3.5 mW for each 256x32 as the specification gives. The specification allows 2% of the supply a rail.
+Drops at the chip and in the block add, so the chip keeps for its own grid up to the strap ends what the block leaves
+of the 2%. The figures table gives the current of each rail, its split between the strap ends and the block's drop
+and share. They are estimates, since the SRAM power rests on the specification's figures and on the SRAMs' typical
+view.
 
 Resets
 ------
 
 Each domain has its own active-low reset (``fclk_rst_n``, ``core_rst_n``, ``apb_rst_n``). A reset asserts
-asynchronously and is released through a two-flop synchronizer in its domain. The chip's reset controller can
-therefore release it at any time. The minimum length of each reset, the clocks that must run during it, and what a
-reset of one domain alone does to the others are given in the specification, section Resets. While a domain is in
-reset its ports accept no transfer, and ``axis_tvalid`` stays low during a core reset. The constraints bound each
-reset port at one core_clk period to its synchronizer and give it no hold check.
+asynchronously and is released through a two-flop synchronizer in its domain, so the chip's reset controller can
+assert and release the three in any order and at any time. Each reset must be held low for at least 400 ns (20
+apb_clk cycles) with all three clocks running. The APB side sees the core domain in reset until about 60 ns after
+``core_rst_n`` rises, and an access in that window ends with ``apb_pslverr``. ``STATUS.lanes_ready`` reads 1 once the
+lanes take bursts again after a reset of either side. What a reset of one domain alone does to the others is in the
+specification, section Resets.
 
 Test
 ----
-
-The block has two modes, set by the test ports. Only these two are constrained.
 
 .. list-table::
    :header-rows: 1
@@ -231,53 +222,114 @@ The block has two modes, set by the test ports. Only these two are constrained.
    * - Mode
      - ``test_mode``
      - ``scan_en``
-     - Clocks
+     - Clock
      - Constraints
    * - func
      - 0
      - 0
      - ``fclk``, ``core_clk``, ``apb_clk``
-     - ``build/handoff/honfleur_cte_func.sdc``
+     - ``honfleur_cte_func.sdc``
    * - shift
      - 1
      - 1
-     - ``core_clk`` alone, at 25 MHz (40 ns)
-     - ``build/handoff/honfleur_cte_shift.sdc``
+     - ``core_clk`` alone, 25 MHz (40 ns)
+     - ``honfleur_cte_shift.sdc``
 
-``test_mode`` is static. Set to 1, it switches the fclk and apb_clk trees to ``core_clk`` through clock muxes and
-passes the reset ports straight through the synchronizers, which gives the tester direct control of the clears.
-``scan_en`` shifts the chains and holds the clock gates open. In shift, the tester holds the resets inactive, holds
-the functional inputs and masks the functional outputs.
+``test_mode`` is static. At 1 it switches the fclk and apb_clk trees to the ``core_clk`` pin through clock muxes and
+passes the reset ports straight to the flops' clears, so the tester holds the resets inactive during shift.
+``scan_en`` at 1 shifts the chains and holds every clock gate open. Every flop shifts from the ``core_clk`` pin, the
+falling-edge lane flops included. Those come first in chain 0, so the tester changes ``scan_in`` 5 to 10 ns after the
+falling edge of ``core_clk`` and strobes ``scan_out`` 10 ns before the next rising edge. The functional inputs are
+held and the functional outputs masked during shift.
 
 There are eight chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched in layout. The RTL ties ``scan_out`` to 0,
-and a chip-level scan simulation needs the netlist ``build/handoff/honfleur_cte.v``. Every flop shifts from the
-``core_clk`` pin, the falling-edge lane flops included. Those come first in their chains, and the head of a chain can
-be a falling-edge flop. The tester therefore changes ``scan_in`` 5 to 10 ns after the falling edge of ``core_clk``,
-and strobes the outputs 10 ns before the next rising edge. Lockup latches sit where a chain passes from one clock tree
-to another.
+so a chip-level scan simulation needs ``honfleur_cte.v``. A pattern takes as many shift cycles as its chain has
+flops. The lengths below are those of the ee0882a layout, whose scan shift simulation passed on all eight chains.
 
-The scan windows are the one exception to the budgets at the clock pin. Mode shift and the scan ports in mode func are
-timed against the mean clock arrival at the block's registers, and the hand-off constraints name the register that
-stands for it. In mode func the chain ends carry no data, and they are given a window against the same reference
-(``scan_in`` settles 4 to 5 ns after the edge, ``scan_out`` 1 ns before the next).
+.. list-table::
+   :header-rows: 1
 
-SRAM macros
------------
+   * - Chain
+     - Flops
+     - Falling-edge flops at its head
+     - Lockup latches
+   * - 0
+     - 2,342
+     - 16
+     - 1
+   * - 1 to 6
+     - 2,343 each
+     - 0
+     - 0
+   * - 7
+     - 2,343
+     - 0
+     - 1
 
-The block contains eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` (the packet ring) and three
-``sky130_sram_1kbyte_1rw1r_32x256_8`` (the packet index). They are fixed in R0 inside the outline, fed from the
-block's grid and clocked by ``core_clk`` on both ports. The kit gives them a typical Liberty view only. The block
-times them at every corner from that view with a 10% derate on top of the 5% OCV. Any figure on a path through an SRAM
-is therefore an estimate. The IR drop is an estimate too, since it takes their power from the specification's figures.
-Their address and mask pins carry a 0.04 ns transition limit that no cell meets, and the block holds them to its 1.0
-ns limit instead. A chip-level simulation of the netlists needs the kit's models of these macros, and the GDS already
-holds their layouts.
+Open items
+----------
 
-State
------
+Sign-off's pending list holds these items with their figures. The views carry them as they stand.
 
-The block is not signed off. The views are written from the last layout of the flow as it stands, so they carry its
-open items: the core_clk tree against its insertion, skew and slew limits, timing in a whole sign-off run, the scan
-chain order where chains change clock domain, antenna margin, port buffers and DRC markers. Each is listed with its
-figure in the project's pending list, and the README gives the state and the measured results against the targets. No
-timing figure is given here, and figures taken from these views are not final.
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure, run of ee0882a
+   * - slew (sign-off electrical check)
+     - 15 pins over the 1.0 ns limit at ss, worst 1.153 ns, on one net loaded by antenna diodes added after routed
+       repair
+   * - core_clk tree (clock report)
+     - insertion 4.008 ns at ss against 4.0 ns, skew 0.845 ns against 0.7 ns
+   * - equivalence of the routed netlist
+     - the equivalence tool gives no answer once the tree copies the clock gates, and sign-off's equiv and rtl checks
+       passed on the routed netlist
+
+Figures
+-------
+
+Clock and lane figures are from ``make clock-report`` and ``make lane-report`` on the final layout of the run of
+ee0882a, with its extracted parasitics (ss late arrivals with the late derate, ff early arrivals with the early
+derate). Power and drop are from that run's sign-off report, at the workload, tt_025C_1v80 and 1.8 V.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - ``core_clk`` insertion, ss
+     - 3.164 to 4.008 ns over 17,710 sinks, 3.24 ns at the ``trig_out`` and ``axis_*`` registers
+     - clock report, ee0882a
+   * - ``core_clk`` insertion, ff
+     - 1.022 to 1.297 ns, 1.07 ns at the port registers
+     - clock report, ee0882a
+   * - ``fclk`` insertion, ss and ff
+     - 2.030 to 2.164 ns and 0.657 to 0.707 ns over 972 sinks
+     - clock report, ee0882a
+   * - ``apb_clk`` insertion, ss and ff
+     - 1.754 to 1.871 ns and 0.548 to 0.596 ns over 85 sinks
+     - clock report, ee0882a
+   * - lane margins at the pins, ss
+     - setup at least 0.456 ns, hold at least 0.913 ns
+     - lane report, ee0882a
+   * - capture spread, ss
+     - 0.455 ns within a lane (lane 2), 0.477 ns across lanes
+     - lane report, ee0882a
+   * - power at the workload
+     - 226.6 mW, an estimate, of which macros 106.4 mW (50.5 mW of the specification's figures and 55.9 mW from
+       the SRAMs' typical view), clock 60.6 mW and leakage 0.2 mW
+     - sign-off power, ee0882a
+   * - current per rail
+     - 125.9 mA, an estimate, with ``VPWR`` 65.3 mA at the west ends and 60.6 mA at the east ends and ``VGND``
+       64.7 and 61.2 mA, at most 4.0 mA at one ``VPWR`` end and 5.9 mA at one ``VGND`` end
+     - sign-off ir, ee0882a
+   * - static drop, ``VPWR``
+     - 9.00 mV, 0.50%, an estimate
+     - sign-off ir, ee0882a
+   * - static drop, ``VGND``
+     - 9.06 mV, 0.50%, an estimate
+     - sign-off ir, ee0882a
+   * - share of the 2% limit
+     - the block takes a quarter (9.06 of 36 mV), which leaves 1.5% (27 mV) to the chip up to the strap ends
+     - sign-off ir, ee0882a
