@@ -8,7 +8,7 @@ proc repair_after_routing {setup_margin hold_margin route_args} {
     -design_args {-slew_margin 15} -route_args $route_args
 }
 
-# Setup repair by resizing the cells of failing paths alone
-proc repair_setup_in_place {} {
-  repair_timing -setup -few_cells -skip_buffering
+# Setup repair by resizing the cells of failing paths alone, to a margin
+proc repair_setup_in_place {setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -few_cells -skip_buffering
 }
