@@ -57,6 +57,8 @@ fi
 # job
 # Every clock is listed. With three clocks, glitches and crossings are not judged (control_rule: off); sign-off's
 # crossing check covers them.
+# The clock tree copies each clock gate, and the copies agree with the RTL's one gate only from a reset, so the proof
+# starts from all three resets held together, for 20 ticks as in the specification's minimum reset length.
 cat > "$work/job.yaml" <<EOF
 input_paths:
   - ['in/reference.v', 'in/reference.v.boxes']
@@ -74,6 +76,8 @@ threads: $threads
 budget_wall_s: $wall
 report_json: report.json
 log_file: eqcheck.log
+reset: {apb_rst_n: 0, core_rst_n: 0, fclk_rst_n: 0}
+reset_cycles: 20
 $constants
 EOF
 
