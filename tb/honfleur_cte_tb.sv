@@ -324,8 +324,8 @@ module honfleur_cte_tb;
   longint unsigned sb_words_ok = 0;
   longint unsigned sb_last_timestamp = 0;
   bit sb_timestamp_valid = 0;
-  int sb_timestamp_low = 1000;
-  int sb_timestamp_high = -1000;
+  longint sb_timestamp_low = 1000;
+  longint sb_timestamp_high = -1000;
   bit [31:0] previous_data;
   bit [3:0] previous_keep;
   bit previous_last;
@@ -452,7 +452,7 @@ module honfleur_cte_tb;
     begin
       cte_record record = model.records[found];
       real header_time;
-      int offset;
+      longint offset;
       if (record.optional) begin
         sb_resync = 1;
       end else if (sb_resync) begin
@@ -465,12 +465,18 @@ module honfleur_cte_tb;
         sb_overflow++;
       if (sb_timestamp_valid && timestamp <= sb_last_timestamp)
         fail($sformatf("timestamp %0d not after the previous %0d", timestamp, sb_last_timestamp));
+
+      // no timestamp ahead of the present count
+      if (timestamp > longint'(($realtime - core_release_time) / core_period))
+        fail($sformatf("timestamp 0x%012h of packet %0d is ahead of the %0.0f cycles since the core reset", timestamp,
+                       record.packet.id, ($realtime - core_release_time) / core_period));
+
       sb_last_timestamp = timestamp;
       sb_timestamp_valid = 1;
       packet_timestamp[record.packet.id] = timestamp;
       if (frame_data[3][15:0] >= 4 && packet_start.exists(record.packet.id)) begin
         header_time = word_time(record.packet, 0);
-        offset = int'(timestamp) - int'((header_time - core_release_time) / core_period);
+        offset = longint'(timestamp) - longint'((header_time - core_release_time) / core_period);
         if (offset < sb_timestamp_low)
           sb_timestamp_low = offset;
         if (offset > sb_timestamp_high)
