@@ -12,8 +12,8 @@ FLOW := $(BUILD)/flow
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 .PHONY: signoff ci route-check test-route-check all floorplan pdn scan place check-floorplan test-check-floorplan picture FORCE
-.PHONY: cts route repair eco gds clock-report test-clock-report lane-report test-lane-report route-picture
-.PHONY: handoff test-handoff final-picture
+.PHONY: cts route repair balance eco gds clock-report test-clock-report lane-report test-lane-report route-picture
+.PHONY: handoff test-handoff final-picture routed-picture
 
 .DEFAULT_GOAL := all
 all: gds handoff check-floorplan clock-report lane-report
@@ -91,13 +91,18 @@ $(eval $(call stage,6_route,route,$(FLOW)/5_cts.odb $(SDC_FUNC),$(FLOW)/6_global
 $(eval $(call stage,7_repair,repair,$(FLOW)/6_route.odb $(SDC_FUNC),$(FLOW)/reports/7_repair_timing.rpt \
   $(FLOW)/7_repair_ss_100C_1v60.spef $(FLOW)/7_repair_ff_n40C_1v95.spef))
 
+$(eval $(call stage,7_balance,balance,$(FLOW)/7_repair.odb $(FLOW)/7_repair_ss_100C_1v60.spef \
+  $(FLOW)/7_repair_ff_n40C_1v95.spef $(SDC_FUNC),$(FLOW)/reports/7_balance_timing.rpt \
+  $(FLOW)/7_balance_ss_100C_1v60.spef $(FLOW)/7_balance_ff_n40C_1v95.spef))
+
 # hold in mode shift, which the ECO stage pads
-shift_hold_inputs := $(FLOW)/7_repair.odb $(FLOW)/7_repair_ss_100C_1v60.spef $(FLOW)/7_repair_ff_n40C_1v95.spef $(SDC_SHIFT) \
+shift_hold_inputs := $(FLOW)/7_balance.odb $(FLOW)/7_balance_ss_100C_1v60.spef $(FLOW)/7_balance_ff_n40C_1v95.spef $(SDC_SHIFT) \
   flow/shift_hold.tcl $(flow_common)
 $(FLOW)/reports/7_shift_hold.txt: $(FLOW)/stamps/shift_hold.sum
 	$(call pnr_run,flow/shift_hold.tcl,$(FLOW)/logs/7_shift_hold.log)
 
-$(eval $(call stage,8_eco,eco,$(FLOW)/7_repair.odb $(FLOW)/reports/7_shift_hold.txt $(SDC_FUNC),$(FLOW)/reports/8_eco_timing.rpt \
+$(eval $(call stage,8_eco,eco,$(FLOW)/7_balance.odb $(FLOW)/7_balance_ss_100C_1v60.spef \
+  $(FLOW)/7_balance_ff_n40C_1v95.spef $(FLOW)/reports/7_shift_hold.txt $(SDC_FUNC),$(FLOW)/reports/8_eco_timing.rpt \
   $(FLOW)/final_ss_100C_1v60.spef $(FLOW)/final_ff_n40C_1v95.spef))
 
 # final layout
@@ -287,6 +292,11 @@ final-picture: $(FLOW)/final.png
 $(FLOW)/final.png: $(FLOW)/final.def flow/picture.tcl
 	@$(PNR_ENV) DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(FLOW)/logs/final_picture.log 2>&1
 
+# picture of the routed layout with the power grid and the core_clk trunk
+routed-picture: $(FLOW)/final_routed.png
+$(FLOW)/final_routed.png: $(FLOW)/final.gds $(FLOW)/final.def flow/picture_routed.py
+	$(PYTHON_EXE) flow/picture_routed.py $(FLOW)/final.gds $(FLOW)/final.def $@
+
 # layout picture of the placed design
 picture: $(FLOW)/4_place.png
 $(FLOW)/4_place.png: $(FLOW)/4_place.def flow/picture.tcl
@@ -297,7 +307,7 @@ SIGNOFF_CONFIG := signoff/honfleur_cte.toml
 SIGNOFF_CORES ?= 8
 # --record renews runs/signoff.csv after a run whose figures are to stand
 SIGNOFF_FLAGS ?=
-PLACED_NETLIST := $(BUILD)/netsim/4_place/honfleur_cte.v
+ROUTED_NETLIST := $(BUILD)/netsim/8_eco/honfleur_cte.v
 
 # The whole sign-off on a design rebuilt from the sources, with the project's own checks. Every part runs even
 # when an earlier one fails, and the target fails if any did.
@@ -310,8 +320,7 @@ signoff: gds handoff
 
 # Landing checks: the function checks on the sources, the flow at full size through detailed routing with its own
 # checks and the hand-off views, the constraints and taps on the placed design, the netlist simulations, and
-# equivalence to the RTL. The equivalence tool gives no answer once the clock tree has copied the clock gates (see
-# tools/README.rst), so it proves the placed, stitched netlist, and sign-off's equiv and rtl checks prove the routed one.
+# equivalence of the routed netlist to the RTL, by the equivalence tool and by sign-off's equiv and rtl checks.
 ci: tools-present
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-function
 	$(MAKE) route-check test-route-check check-floorplan test-check-floorplan lane-report test-clock-report test-lane-report
@@ -319,5 +328,5 @@ ci: tools-present
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/4_place.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-early
 	$(MAKE) scan-sim reset-sim NETSIM_LAYOUT=$(FLOW)/8_eco.odb
 	$(MAKE) test-scan-sim test-reset-sim
-	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST)
+	$(MAKE) equiv EQUIV_NETLIST=$(ROUTED_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --only equiv,rtl -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-equiv

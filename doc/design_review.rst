@@ -99,3 +99,64 @@ bench run (``+test=NAME``) or layout run that shows the fix. The state of each t
      - serious
      - The lowest numbered firing unit with a level action decides; any trigger action takes effect.
      - ``sequencer``: every combination of simultaneous fires
+
+Clock tree change
+-----------------
+
+The fifth core_clk tree (Honfleur-CTE plan, section Clock trees) changed the plan's clocking, so that section was
+reviewed the same way, against the requirements and the rest of the plan. The version reviewed had roots of two,
+levels of four above the first, and a trunk rule of twice the width and spacing. The layout of that version routed
+its latest sink at 4.39 ns, so the built tree keeps the fourth tree's levels with roots of three and a rule of twice
+the spacing alone; the fixes below apply to both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 14
+     - Skew read with the late derate at both ends leaves out OCV. With separate roots from the pin, sinks share no
+       path, and late minus early arrival at a latest sink of 3.6 ns is 0.34 ns more than the plan's figure, so a
+       0.6 ns window reads 0.94 ns.
+     - serious
+     - None to the figure: the targets of the specification define skew as the spread of the sinks at ss, and the
+       clock report reads it so. OCV enters every setup and hold check, which sign-off makes with the 5% derate on
+       clock paths too; the plan now says so.
+     - sign-off ``slack`` in both modes at ss and ff; clock report
+   * - 15
+     - The routed balance refuses a leaf whose launched paths lack setup slack, and nothing then keeps the skew
+       under 0.7 ns.
+     - moderate
+     - The stage names every such leaf in its report, and the clock report fails when the skew is over the limit.
+     - ``7_balance_timing.rpt``; clock report
+   * - 16
+     - The routed balance delays capture clocks after hold repair, so a zero-logic scan stitch into a slowed leaf
+       can miss hold at ff by 0.03 to 0.06 ns.
+     - moderate
+     - Hold is repaired after the balance: the shift hold step and the ECO stage work on the balanced layout.
+     - sign-off ``slack`` in mode shift and func at ff
+   * - 17
+     - The fclk tree has no insertion bound that keeps hold at the lane pins; a tree of four stages behind the mux
+       gives about -0.4 ns of hold at the pins.
+     - moderate
+     - Delay cells behind each lane pin even the setup and hold margins at ss after the tree is built; the plan now
+       says so, and the lane report checks every pin and edge at ss and ff.
+     - lane report
+   * - 18
+     - The gate copies have no stated shift override; an enable that toggles with scan data would corrupt the
+       chains.
+     - minor
+     - Each copy's test enable comes from ``scan_en`` through a buffer tree of its own; the plan now says so.
+     - scan shift simulation of the routed netlist, all eight chains
+   * - 19
+     - The test clock path to the fclk flops may not reach the middle of the core_clk registers, with the lanes low
+       on the west edge.
+     - minor
+     - The pins' place is in the floorplan document, and the delay cells of the test path are set from the tree as
+       built; shift timing shows the result.
+     - sign-off ``slack`` in mode shift
+

@@ -100,6 +100,73 @@ and interval checkers. Each unit decodes its own address. A unit drives its ``re
 after ``unit_reg_rd`` and holds 0 otherwise, and ``cte_regs`` ORs all of them in a pipelined tree. A unit's
 configuration flops sit behind one clock gate (``cte_clock_gate``) whose enable is a write to that unit.
 
+Clock trees
+~~~~~~~~~~~
+
+The core_clk tree is built by the flow's own script, since the tree builder balanced gated against free branches too
+coarsely for a 0.7 ns skew limit over 17,710 sinks. Every register and macro clock pin sees the same five stages from
+the corner pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cell
+     - Loads
+   * - leaf
+     - ``clkbuf_16``
+     - at most 24 registers within 75 um
+   * - clock gate copy
+     - ``sdlclkp_4``
+     - at most 7 registers of one gate within 45 um; every copy latches the gate's own enable, and its test enable
+       comes from ``scan_en`` through a buffer tree of its own
+   * - level 1
+     - ``clkbuf_16``
+     - at most 8 leaves and gate copies within 300 um
+   * - level 2
+     - ``clkbuf_16``, 30% of the way from its loads' centre to the corner
+     - 4 level 1 buffers
+   * - level 3
+     - ``clkbuf_16``, placed the same way
+     - 6 level 2 buffers, so that 16 or fewer remain
+   * - roots
+     - ``clkbuf_16`` at the northeast corner, fed by the ``core_clk`` pin
+     - 3 level 3 buffers
+
+The registers of ``trig_out`` and ``axis_*`` sit in a fence at the corner with leaves of their own. The trunk, from
+the roots down to level 1, is routed on met4 and met5 with a rule of twice the default spacing on met3 to met5.
+
+The budget comes from the routed fourth tree, which had roots of four and the default rule. At ss with the late
+derate a ``clkbuf_16`` stage took about 0.33 ns plus 1.0 ns per pF of load, and routed trunk wire carried 0.18 to
+0.23 fF per um, mostly to neighbouring wires. Its roots drove up to 0.5 pF and took 0.84 ns, and its latest sink came
+at 4.01 ns against the 4.0 ns limit. Roots of three and the wider spacing aim at root loads near 0.3 pF and the latest
+sink near 3.8 ns. Roots of two were tried as well: twelve roots then loaded the port net to a 0.7 ns slew, which cost
+more at every root than the smaller loads saved.
+
+Two balance steps follow the tree. When the tree is built, delay cells go in front of first-level buffers whose
+registers arrive more than 0.5 ns before the latest on a global route (0.55 ns for the port registers, which the
+output budgets need early). After routed repair, on the extracted parasitics, a second step puts a delay cell in
+front of every leaf and gate copy whose earliest register is more than 0.6 ns before the latest sink, in two rounds
+with routing and extraction in each. It never makes a sink later than the latest less 0.05 ns, and it keeps 0.15 ns
+of setup slack on the paths that the slowed registers launch. A leaf that it cannot slow for lack of setup slack is
+named in its report, and the clock report fails if the skew is then over the limit. Hold is repaired after this
+step, in the ECO stage, on the balanced layout.
+
+The clock report reads insertion and skew at ss with the late derate over all core_clk sinks, the port registers
+included, as the targets of the specification define them. The early and late spread of OCV between two sinks is
+not part of that figure. It enters every setup and hold check, at ss and ff, which sign-off makes with the 5% derate
+on the clock paths too.
+
+The ``trig_out`` register must launch by about 3.7 ns at ss (10 ns less the 5.0 ns output delay, 0.3 ns of
+uncertainty, the flop and the output wire), and the ``axis_*`` registers by about 4.7 ns, so both stay inside the
+window. The fclk and apb_clk trees are built by the tree builder behind their clock muxes, in clusters of 20
+registers within 80 um. Delay cells behind each lane pin then move the lane data until its setup and hold margins at
+the capture flops are even at ss on the placement's estimates. The routed balance step sets them again on the
+extracted parasitics, bringing every pin to a common shift within 0.08 ns, and the lane report checks the margins at
+ss and ff and the spread within and across lanes. In test mode the muxes take
+core_clk from a root of their own through repeaters about 1.2 mm apart, with delay cells that bring their flops near
+the middle of the core_clk registers for shift.
+
 Units and pipeline
 ------------------
 

@@ -105,6 +105,28 @@ proc corner_timing {} {
   return $lines
 }
 
+# One extraction for each corner, max rules for ss and min rules for ff
+proc extract_corners {stem} {
+  foreach corner {ss_100C_1v60 ff_n40C_1v95} rules [list $::env(RC_RULES_SLOW) $::env(RC_RULES_FAST)] {
+    extract_parasitics -ext_model_file $rules
+    write_spef [file join $::results ${stem}_$corner.spef]
+  }
+  foreach corner {ss_100C_1v60 ff_n40C_1v95} {
+    read_spef -corner $corner [file join $::results ${stem}_$corner.spef]
+  }
+}
+
+# Router markers and antenna violations of the routed design, each with its
+# report under the stage's name
+proc route_checks {stem} {
+  set drc_report [file join $::results reports ${stem}_drc.rpt]
+  detailed_route -check_only -output_drc $drc_report -verbose 0
+  set file [open $drc_report]
+  set markers [llength [regexp -all -inline -line {^violation type} [read $file]]]
+  close $file
+  return [list $markers [check_antennas -report_file [file join $::results reports ${stem}_antenna.rpt]]]
+}
+
 # Antenna repair over every net. Clock and reset tree nets carry dont_touch,
 # which would keep diodes off them, so it is lifted for a pass by diodes
 # alone; a full pass, which may add repeaters, then leaves those nets as they

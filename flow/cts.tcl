@@ -255,9 +255,10 @@ timed "planned trunk" {
 
   set loads [buffer_level $leaves 8 300 $trunk_cell clock_trunk_1 0.0]
   puts "cts: trunk level 1, [llength $loads] buffers"
-  # The second level drives four loads and the upper ones six; the port
-  # feeds as many roots at the corner as take four loads each, since one root
-  # with six far loads was the slowest stage of the routed tree.
+  # The second level drives four loads and the upper ones six, and the port
+  # feeds as many roots at the corner as take three loads each. Roots of four
+  # drove up to 0.5 pF and took 0.84 ns on the routed fourth tree; roots of
+  # two put twelve roots on the port net, whose slew then reached 0.7 ns.
   set level 1
   while {[llength $loads] > 16} {
     incr level
@@ -266,7 +267,7 @@ timed "planned trunk" {
     puts "cts: trunk level $level, [llength $loads] buffers"
   }
   set index 0
-  foreach group [split_groups $loads 4] {
+  foreach group [split_groups $loads 3] {
     set root [clock_buffer clock_trunk_root_$index $trunk_cell [expr {$root_x - 12 * $index}] $root_y]
     [$root findITerm A] connect $clock_net
     set root_net [[$root findITerm X] getNet]
@@ -457,6 +458,16 @@ timed "test clock paths" {
       }
       detailed_placement
     }
+  }
+}
+
+# Trunk nets go on met4 and met5 at twice the spacing. On the fourth tree,
+# routed at the default rule, they carried 1.5 to 2 times the capacitance
+# that the global route estimated, most of it to neighbouring wires.
+create_ndr -name clock_trunk -spacing {met3:met5 *2}
+foreach inst $trunk_cells {
+  if {![string match *leaf_* [$inst getName]]} {
+    assign_ndr -ndr clock_trunk -net [[[$inst findITerm X] getNet] getName]
   }
 }
 

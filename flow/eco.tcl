@@ -2,7 +2,7 @@
 
 set both_corners 1
 source [file join [file dirname [info script]] common.tcl]
-load_stage 7_repair
+load_stage 7_balance
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
@@ -15,7 +15,7 @@ set_dont_use {
 # cells, so each keeps a site free on both sides.
 set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 foreach corner {ss_100C_1v60 ff_n40C_1v95} {
-  read_spef -corner $corner [file join $results 7_repair_$corner.spef]
+  read_spef -corner $corner [file join $results 7_balance_$corner.spef]
 }
 
 set block [ord::get_db_block]
@@ -81,37 +81,93 @@ foreach pin $long_pins {
   incr index
 }
 if {$setup_misses > 0} {
-  repair_setup_in_place
+  repair_setup_in_place 0.0
 }
 
 detailed_placement
 check_placement
 global_route -end_incremental
-detailed_route -bottom_routing_layer met1 -top_routing_layer met5 -output_drc [file join $reports 8_eco_drc.rpt]
+set route_args [list -bottom_routing_layer met1 -top_routing_layer met5 -output_drc [file join $reports 8_eco_drc.rpt]]
+detailed_route {*}$route_args
 # Antennas of the rerouted nets, by diodes alone, as the load gates that the
 # repair may choose otherwise slow their nets past the slew limit.
-repair_antennas_and_route -diode_only \
-  [list -bottom_routing_layer met1 -top_routing_layer met5 -output_drc [file join $reports 8_eco_drc.rpt]]
+repair_antennas_and_route -diode_only $route_args
+
+# Diodes load nets that repair left near the slew limit, and slew repair can
+# slow a path, so slew, load, setup and antennas are checked on extracted
+# parasitics after the last antenna pass, and repaired and routed again until
+# no pin comes within 10% of a limit, setup keeps 0.1 ns and no antenna is
+# left. Sign-off's extraction read the slew of such a net 4% higher than the
+# flow's, and repair judges new nets on estimates, so it aims 20% under the
+# limit.
+set closing_rounds {}
+set antenna_report [file join $reports 8_eco_antenna.rpt]
+set antenna_buffers 0
+for {set round 1} {$round <= 4} {incr round} {
+  extract_corners final
+  set setup [tcl::mathfunc::min {*}[lmap corner {ss_100C_1v60 ff_n40C_1v95} {worst_slack -max -scene $corner}]]
+  set antennas [check_antennas -report_file $antenna_report]
+  # Both modes hold test_mode and scan_en constant, so the timer gives their
+  # nets no slew, while sign-off checks those too. Their case analysis is
+  # lifted for the limits and their repair.
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  set slew_slack [sta::max_slew_check_slack]
+  set load_misses [sta::max_capacitance_violation_count]
+  lappend closing_rounds [format "round %d: %d slew misses, worst slew slack %.3f ns, %d load misses, setup %.3f ns, %d antennas" \
+    $round [sta::max_slew_violation_count] $slew_slack $load_misses $setup $antennas]
+  puts "eco: [lindex $closing_rounds end]"
+  set limits_met [expr {$slew_slack >= 0.1 * [sta::max_slew_check_limit] && $load_misses == 0}]
+  if {($limits_met && $setup >= 0.1 && $antennas == 0) || $round == 4} {
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+    break
+  }
+  global_route -start_incremental
+  if {!$limits_met} {
+    repair_design -slew_margin 20 -cap_margin 10
+  }
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  if {$setup < 0.1} {
+    repair_setup_in_place 0.15
+  }
+  # An input at the end of a long met5 wire kept its violation through
+  # diodes, and met5 has no layer above for a jumper. A buf_16 beside the
+  # input ends the wire on a gate ten times the area of a flop's data input.
+  set pin ""
+  foreach line [split [read [set file [open $antenna_report]]] \n] {
+    regexp {^\s*Pin:\s+(\S+)} $line -> pin
+    if {[string match *VIOLATED* $line] && $pin ne ""} {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      set input [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      set name eco_antenna_$antenna_buffers
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16] $name]
+      set net [odb::dbNet_create $block ${name}_out]
+      [$buffer findITerm A] connect [$input getNet]
+      $input disconnect
+      $input connect $net
+      [$buffer findITerm X] connect $net
+      $buffer setLocation {*}[$inst getLocation]
+      $buffer setPlacementStatus PLACED
+      incr antenna_buffers
+      set pin ""
+    }
+  }
+  close $file
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  detailed_route {*}$route_args
+  repair_antennas_and_route -diode_only $route_args
+}
+
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 check_placement
-
-foreach corner {ss_100C_1v60 ff_n40C_1v95} rules [list $::env(RC_RULES_SLOW) $::env(RC_RULES_FAST)] {
-  extract_parasitics -ext_model_file $rules
-  write_spef [file join $results final_$corner.spef]
-}
-foreach corner {ss_100C_1v60 ff_n40C_1v95} {
-  read_spef -corner $corner [file join $results final_$corner.spef]
-}
 foreach line [corner_timing] {
   lappend summary "after the ECO          $line"
 }
 
-set drc_report [file join $reports 8_eco_drc.rpt]
-detailed_route -check_only -output_drc $drc_report -verbose 0
-set drc_count [llength [regexp -all -inline -line {^violation type} [read [set file [open $drc_report]]]]]
-close $file
-set antennas [check_antennas -report_file [file join $reports 8_eco_antenna.rpt]]
+lassign [route_checks 8_eco] drc_count antennas
 
 set report [file join $reports 8_eco_timing.rpt]
 set out [open $report w]
@@ -120,6 +176,8 @@ puts $out "hold delay cells       [expr {[llength $hold_pins] + [llength $long_p
 puts $out "setup misses before    $setup_misses"
 puts $out "router DRC markers     $drc_count"
 puts $out "antenna violations     $antennas"
+puts $out "antenna buffers        $antenna_buffers"
+puts $out "closing rounds         [join $closing_rounds {; }]"
 foreach line $summary {
   puts $out $line
 }

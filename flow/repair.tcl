@@ -19,17 +19,6 @@ set reports [file join $results reports]
 set started [clock seconds]
 set summary {}
 
-# One extraction for each corner, max rules for ss and min rules for ff
-proc extract_corners {stem} {
-  foreach corner {ss_100C_1v60 ff_n40C_1v95} rules [list $::env(RC_RULES_SLOW) $::env(RC_RULES_FAST)] {
-    extract_parasitics -ext_model_file $rules
-    write_spef [file join $::results ${stem}_$corner.spef]
-  }
-  foreach corner {ss_100C_1v60 ff_n40C_1v95} {
-    read_spef -corner $corner [file join $::results ${stem}_$corner.spef]
-  }
-}
-
 extract_corners 6_route
 foreach line [corner_timing] {
   lappend summary "after routing          $line"
@@ -62,11 +51,7 @@ foreach line [corner_timing] {
   lappend summary "after its repair       $line"
 }
 
-set drc_report [file join $reports 7_repair_drc.rpt]
-detailed_route -check_only -output_drc $drc_report -verbose 0
-set drc_count [llength [regexp -all -inline -line {^violation type} [read [set file [open $drc_report]]]]]
-close $file
-set antennas [check_antennas -report_file [file join $reports 7_repair_antenna.rpt]]
+lassign [route_checks 7_repair] drc_count antennas
 
 set report [file join $reports 7_repair_timing.rpt]
 set out [open $report w]

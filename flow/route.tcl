@@ -96,10 +96,7 @@ timed "fill" {
   check_placement
 }
 
-set antennas [check_antennas -report_file [file join $reports 6_route_antenna.rpt]]
-detailed_route -check_only -output_drc $drc_report -verbose 0
-set drc_count [llength [regexp -all -inline -line {^violation type} [read [set file [open $drc_report]]]]]
-close $file
+lassign [route_checks 6_route] drc_count antennas
 
 set report [file join $reports 6_route_timing.rpt]
 set out [open $report w]

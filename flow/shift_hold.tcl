@@ -1,13 +1,13 @@
-# Hold in mode shift on the repaired layout: the load pins that the ECO stage pads
+# Hold in mode shift on the balanced layout: the load pins that the ECO stage pads
 
 set both_corners 1
 source [file join [file dirname [info script]] common.tcl]
-load_stage 7_repair
+load_stage 7_balance
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_SHIFT)
 foreach corner {ss_100C_1v60 ff_n40C_1v95} {
-  read_spef -corner $corner [file join $results 7_repair_$corner.spef]
+  read_spef -corner $corner [file join $results 7_balance_$corner.spef]
 }
 
 # The flow times mode func alone, where the crossings between the clocks have

@@ -1,9 +1,11 @@
 Clock tree
 ==========
 
-Four designs of the core_clk tree have missed the requirements' 4.0 ns insertion and 0.7 ns skew at ss, the fourth by
-much less than the others: it met the insertion in one whole run of four. All routed with no router marker. The figures come from the clock report on the final
-layout with extracted parasitics, over the 17,710 core_clk sinks.
+Four designs of the core_clk tree missed the requirements' 4.0 ns insertion and 0.7 ns skew at ss, the fourth by
+much less than the others: it met the insertion in one whole run of four. The fifth, below, keeps the fourth's
+stages, puts the trunk on met4 and met5 at twice the spacing with roots of three, and adds a balance on the routed
+layout's own parasitics. All routed with no router marker. The figures come from the clock report on the final layout
+with extracted parasitics, over the 17,710 core_clk sinks.
 
 .. list-table::
    :header-rows: 1
@@ -139,3 +141,61 @@ The latest registers move between runs with placement by about 0.15 ns, and the 
 leaves 0.3 to 0.4 ns more spread on the routed layout than it aimed for. A balance on the routed layout's own
 parasitics, in the ECO stage, is the next step for the skew. This is the fourth well-founded design to miss these two
 targets, so they stay in the pending list with these figures while hand-off goes on from this layout.
+
+Fifth design: trunk rule and a routed balance
+---------------------------------------------
+
+The routed fourth tree (layout of 227ee31, the same by content as that of ee0882a) was read stage by stage with its
+extracted parasitics. Its 102 trunk nets above level 1 carried 0.235 fF per um of wire on average, and its stages ran
+at about 0.33 ns plus 1.0 ns per pF. The roots drove 0.22 to 0.50 pF, and the latest sink (4.008 ns) came through the
+root of 0.50 pF (0.84 ns), a third-level net of 0.43 pF (0.98 ns) and a second-level net of 0.31 pF (0.91 ns). The
+earliest sinks (3.16 ns) hung from short branches near the corner whose first-level balance, judged on a global route,
+had come out 0.3 ns early.
+
+The plan's fifth design (Honfleur-CTE plan, section Clock trees, and its review) was tried first as written, then in
+two variants, each from the same placement through the ECO stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Trunk
+     - Trunk wire (fF/um), root input slew (ns)
+     - ss insertion / skew before the routed balance (ns)
+   * - fourth tree, 227ee31
+     - levels of 4 and 6, roots of four, default rule, met3 to met5
+     - 0.235, 0.30
+     - 4.008 / 0.845
+   * - trial 1
+     - levels of 4, roots of two (twelve roots), twice the width and spacing, met4 and met5
+     - 0.241, 0.70
+     - 4.391 / 1.161
+   * - trial 2
+     - levels of 4 and 6, roots of three, default rule, met3 to met5
+     - 0.234, 0.35
+     - 4.222 / 1.045
+   * - trial 3 (in the flow now)
+     - levels of 4 and 6, roots of three, twice the spacing, met4 and met5
+     - 0.210, 0.38
+     - 3.826 / 0.675
+
+Twelve roots loaded the port net to a 0.70 ns slew, which cost every root 0.15 to 0.2 ns, and twice the width added as
+much ground capacitance as the spacing took from the neighbours. Twice the spacing alone cut the trunk's wire
+capacitance by a tenth. Trials 2 and 3 differ in the rule and the layers, and the latest sink moved 0.4 ns between
+them, more than the tenth explains; runs of one design have moved the latest sink by about 0.15 ns with placement, so
+part of that gain may not repeat.
+
+The routed balance (``flow/balance.tcl``) puts a delay cell in front of each leaf and gate copy whose earliest
+register is more than 0.6 ns before the latest sink, never past the latest less 0.05 ns, and keeping 0.15 ns of setup
+on what the slowed registers launch. On the fourth tree it took the skew from 0.846 to 0.611 ns in two rounds with
+659 and 235 cells. Its first version cost one axis_tdata output path 0.35 ns of setup, which the setup guard now
+prevents; the port registers' leaf then stays early, since its output paths had 0.29 ns of slack. On trial 3 it took
+the skew from 0.675 to 0.611 ns with 36 cells, two leaves held back by setup.
+
+The same stage now centres the lane pins again on the routed layout. The lane delay cells, set on the placement's
+estimates, left pins up to 0.5 ns off centre once the fclk tree was routed on met4 and met5 (fclk insertion 2.58 ns
+against 2.16 before), and the lane report read 0.79 ns of spread within lane 1 on trial 3. A first try, with the
+cells' thresholds of the clock tree script taken for their delays, overshot to 1.18 ns; with their routed delays and
+a common aim for the pins that have no cell to remove, the spread came to 0.32 ns within a lane and 0.46 ns across
+lanes at ss.
+

@@ -129,3 +129,13 @@ something is linked in the first column.
      - 0 router, 0 in the deck
      - 74,315 synthesized
      - 2,404 x 2,005
+   * - `clock-tree <clock-tree.rst>`_, fifth design, three trials
+     - not committed (trials on 1ebdc21 with the trunk changes of the record)
+     - GDS (trial 1 stopped after the routed balance)
+     - see the record
+     - -
+     - -
+     - 0
+     - 0 router
+     - 74,315 synthesized
+     - 2,404 x 2,005

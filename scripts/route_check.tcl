@@ -1,5 +1,5 @@
 # Landing check of the routed design: legal macros and cells, every supply pin and signal net connected and routed,
-# router markers and negative slack, each a miss unless the pending list names its check.
+# router markers, negative slack and broken slew or load limits, each a miss unless the pending list names its check.
 
 set both_corners 1
 source [file join [file dirname [info script]] .. flow common.tcl]
@@ -127,6 +127,21 @@ foreach corner {ss_100C_1v60 ff_n40C_1v95} {
       miss slack $text
     }
   }
+}
+
+# slew and load limits of the constraints, at both corners together, on the
+# nets of test_mode and scan_en too, which the constraints hold constant
+unset_case_analysis [get_ports {test_mode scan_en}]
+set slews [sta::max_slew_violation_count]
+set loads [sta::max_capacitance_violation_count]
+set text [format "%d pins over the slew limit, worst slack %.3f ns against a limit of %.3f ns; %d nets over the load limit" \
+  $slews [sta::max_slew_check_slack] [sta::max_slew_check_limit] $loads]
+if {$slews + $loads == 0} {
+  puts "PASS limits: $text"
+} elseif {[listed electrical]} {
+  puts "OPEN limits: $text, listed as pending"
+} else {
+  miss limits $text
 }
 
 puts "$misses misses"

@@ -1,0 +1,391 @@
+# Balance on the routed design: delay cells at the early core_clk leaves and gate copies, lane pins centred again
+
+set both_corners 1
+source [file join [file dirname [info script]] common.tcl]
+load_stage 7_repair
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_extraction_rules_file $::env(RC_RULES_SLOW)
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
+foreach corner {ss_100C_1v60 ff_n40C_1v95} {
+  read_spef -corner $corner [file join $results 7_repair_$corner.spef]
+}
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set reports [file join $results reports]
+file mkdir $reports
+set started [clock seconds]
+set summary {}
+
+# The sinks are those of the clock report: register and macro clock pins on
+# core_clk, less the fclk and apb_clk flops behind the test clock muxes.
+set others {}
+foreach clock {fclk apb_clk} {
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    dict set others [get_full_name $pin] 1
+  }
+}
+set sinks {}
+foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+  if {![dict exists $others [get_full_name $pin]]} {
+    dict set sinks [get_full_name $pin] 1
+  }
+}
+
+# Late arrival at ss of every sink, grouped by the tree cell that drives its
+# clock pin: a leaf buffer or a gate copy. Every sink must be found below one.
+proc driver_spans {} {
+  global block sinks
+  set spans [dict create]
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![regexp {__(clkbuf|sdlclkp)_} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    if {$output eq "NULL"} {
+      set output [$inst findITerm GCLK]
+    }
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {![dict exists $sinks [get_full_name $pin]]} {
+        continue
+      }
+      set arrival [get_property $pin arrival_max_rise]
+      set launch 1e9
+      foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+        set slack [get_property $output slack_max]
+        if {[string is double -strict $slack]} {
+          set launch [expr {min($launch, $slack)}]
+        }
+      }
+      set name [$inst getName]
+      if {![dict exists $spans $name]} {
+        dict set spans $name [list $arrival $arrival $launch]
+      }
+      lassign [dict get $spans $name] low high least
+      dict set spans $name [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}] [expr {min($least, $launch)}]]
+      incr found
+    }
+  }
+  if {$found != [dict size $sinks]} {
+    error "found $found of [dict size $sinks] core_clk sinks below leaves and gate copies"
+  }
+  return $spans
+}
+
+proc spread_line {label spans} {
+  set lows [lmap span [dict values $spans] {lindex $span 0}]
+  set highs [lmap span [dict values $spans] {lindex $span 1}]
+  set earliest [tcl::mathfunc::min {*}$lows]
+  set latest [tcl::mathfunc::max {*}$highs]
+  return [format "%-22s earliest %.3f ns  latest %.3f ns  skew %.3f ns" $label $earliest $latest \
+    [expr {$latest - $earliest}]]
+}
+
+# Delay that each cell adds in front of a leaf at ss with the late derate,
+# from the kit's tables at a light load, less what the leaf gains from the
+# sharper slew that the cell gives it. Cells of drive 2 and 4 keep near it
+# where legalization has to put them some way off.
+set delay_cells {0.95 sky130_fd_sc_hd__clkdlybuf4s50_2 0.58 sky130_fd_sc_hd__clkdlybuf4s25_2
+  0.42 sky130_fd_sc_hd__clkdlybuf4s18_2 0.30 sky130_fd_sc_hd__clkbuf_4}
+
+# Every sink should arrive within a window under the latest sink as the tree
+# was routed, 0.1 ns inside the skew limit of 0.7 ns for what the tables
+# miss. A driver whose sinks come early gets the cell that brings its
+# earliest sink 40% of the way into the room between the window's start and
+# the latest, and never a cell that would make its latest sink the new
+# latest. The cell also delays what its registers launch, so it must leave
+# those paths the setup margin of the repair stage.
+set window 0.6
+set latest_margin 0.05
+set setup_margin 0.15
+set balance_cells {}
+set spans [driver_spans]
+set latest [tcl::mathfunc::max {*}[lmap span [dict values $spans] {lindex $span 1}]]
+lappend summary [spread_line "before the balance" $spans]
+puts "balance: [lindex $summary end]"
+
+# The delay cells behind each lane pin were chosen on the placement's
+# estimates, before the fclk tree was routed, and pins came out up to 0.5 ns
+# off centre on the routed layout. Each pin's chain of delay cells is
+# shortened, made smaller or lengthened until its shift (half its setup less
+# half its hold margin at ss, averaged over its capture edges) is within
+# 0.08 ns of a common aim. The aim is
+# even margins, or the lowest shift of a pin without delay cells, which can
+# only go lower, but no lower than -0.3 ns. A cell in place counts at its
+# delay on the routed layout, a new one at its delay at ss from the kit's
+# tables at a light load, with the late derate.
+set lane_cells {1.26 sky130_fd_sc_hd__dlygate4sd3_1 0.58 sky130_fd_sc_hd__dlygate4sd1_1 0.29 sky130_fd_sc_hd__buf_1}
+set lane_ports [lmap port [concat [get_ports lane_data*] [get_ports lane_hs_active*]] {get_full_name $port}]
+set lane_added 0
+
+# Shift of a lane pin: for each fclk edge that captures it, half its setup
+# less half its hold margin at ss, averaged over the edges
+proc lane_shift {port} {
+  set margins {}
+  foreach delay {max min} {
+    foreach path [find_timing_paths -from [get_ports $port] -path_delay $delay -scenes ss_100C_1v60 \
+        -group_path_count 64 -endpoint_path_count 8] {
+      set edge [[$path target_clk_edge] transition]
+      set slack [get_property $path slack]
+      if {![dict exists $margins $edge $delay] || $slack < [dict get $margins $edge $delay]} {
+        dict set margins $edge $delay $slack
+      }
+    }
+  }
+  if {[dict size $margins] == 0} {
+    error "no path from $port at ss"
+  }
+  set sum 0.0
+  dict for {edge slack} $margins {
+    set sum [expr {$sum + ([dict get $slack max] - [dict get $slack min]) / 2}]
+  }
+  return [expr {$sum / [dict size $margins]}]
+}
+
+# Delay cells behind a lane pin, from the pin on
+proc lane_chain {port} {
+  global block
+  set cells {}
+  set net [[$block findBTerm $port] getNet]
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match lane_delay_* [[$iterm getInst] getName]]} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} {
+      return $cells
+    }
+    lappend cells $next
+    set net [[$next findITerm X] getNet]
+  }
+}
+
+# The change to a pin's chain that brings its shift nearest zero: add a
+# cell, remove one, or give one a smaller master
+proc lane_edit {port shift aim} {
+  global lane_cells
+  set best [list $shift keep]
+  set options {}
+  if {$shift > $aim} {
+    foreach {delay master} $lane_cells {
+      lappend options [list [expr {$shift - $delay}] add $master]
+    }
+  } else {
+    foreach cell [lane_chain $port] {
+      set table [dict get [lreverse $lane_cells] [[$cell getMaster] getName]]
+      set delay [expr {[get_property [get_pins [$cell getName]/X] arrival_max_rise] \
+        - [get_property [get_pins [$cell getName]/A] arrival_max_rise]}]
+      lappend options [list [expr {$shift + $delay}] remove $cell]
+      foreach {smaller master} $lane_cells {
+        if {$smaller < $table} {
+          lappend options [list [expr {$shift + $delay * (1 - $smaller / $table)}] swap $cell $master]
+        }
+      }
+    }
+  }
+  foreach option $options {
+    if {abs([lindex $option 0] - $aim) < abs([lindex $best 0] - $aim) - 0.04} {
+      set best $option
+    }
+  }
+  return [lrange $best 1 end]
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  set edits {}
+  set held 0
+  dict for {driver span} $spans {
+    lassign $span low high launch
+    set need [expr {$latest - $window - $low}]
+    if {$need <= 0} {
+      continue
+    }
+    set room [expr {min($latest - $latest_margin - $high, $launch - $setup_margin)}]
+    set aim [expr {$need + 0.4 * max(0.0, $room - $need)}]
+    set best ""
+    foreach {delay master} $delay_cells {
+      if {$delay <= $room && ($best eq "" || abs($delay - $aim) < abs([lindex $best 0] - $aim))} {
+        set best [list $delay $master]
+      }
+    }
+    if {$best eq ""} {
+      incr held
+      puts [format "balance: %s held, sinks %.3f to %.3f ns, launch slack %.3f ns" $driver $low $high $launch]
+    } else {
+      lappend edits [list $driver [lindex $best 1]]
+    }
+  }
+  set lane_edits {}
+  set shifts [dict create]
+  set aim 0.0
+  foreach port $lane_ports {
+    dict set shifts $port [lane_shift $port]
+    if {[llength [lane_chain $port]] == 0} {
+      set aim [expr {max(-0.3, min($aim, [dict get $shifts $port]))}]
+    }
+  }
+  dict for {port shift} $shifts {
+    if {abs($shift - $aim) > 0.08} {
+      set edit [lane_edit $port $shift $aim]
+      if {[lindex $edit 0] ne "keep"} {
+        lappend lane_edits [concat [list $port] $edit]
+      }
+    }
+  }
+  puts [format "balance: round %d, %d drivers slowed, %d early ones without room, %d lane pins moved to %.3f ns" \
+    $round [llength $edits] $held [llength $lane_edits] $aim]
+  lappend summary "round $round                [llength $edits] drivers slowed, [llength $lane_edits] lane pins moved"
+  if {[llength $edits] + [llength $lane_edits] == 0} {
+    break
+  }
+
+  remove_fillers
+  global_route -start_incremental
+
+  # Each cell goes in front of the driver's clock input, beside it; only the
+  # new cells move in legalization.
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend placed $inst
+    }
+  }
+  foreach edit $edits {
+    lassign $edit driver master_name
+    set inst [$block findInst $driver]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    set name clock_routed_balance_[llength $balance_cells]
+    set cell [odb::dbInst_create $block [$db findMaster $master_name] $name]
+    set net [odb::dbNet_create $block ${name}_clk]
+    $net setSigType CLOCK
+    # The tree's cells and nets are held with dont_touch, lifted for the edit.
+    set upper [$input getNet]
+    $inst setDoNotTouch 0
+    $upper setDoNotTouch 0
+    $input disconnect
+    [$cell findITerm A] connect $upper
+    [$cell findITerm X] connect $net
+    $input connect $net
+    $inst setDoNotTouch 1
+    $upper setDoNotTouch 1
+    lassign [$inst getLocation] x y
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    lappend balance_cells $name
+  }
+  foreach edit $lane_edits {
+    lassign $edit port action target master_name
+    if {$action eq "add"} {
+      set net [[$block findBTerm $port] getNet]
+      set loads [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else {continue}}]
+      set cell [odb::dbInst_create $block [$db findMaster $target] lane_delay_routed_$lane_added]
+      set delayed [odb::dbNet_create $block lane_delay_routed_${lane_added}_out]
+      [$cell findITerm A] connect $net
+      [$cell findITerm X] connect $delayed
+      foreach iterm $loads {
+        set inst [$iterm getInst]
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $delayed
+        $inst setDoNotTouch $held
+      }
+      $cell setLocation {*}[[[lindex $loads 0] getInst] getLocation]
+      $cell setPlacementStatus PLACED
+      incr lane_added
+    } elseif {$action eq "remove"} {
+      $target setDoNotTouch 0
+      set input [[$target findITerm A] getNet]
+      set output [[$target findITerm X] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $target} {
+          set inst [$iterm getInst]
+          set held [$inst isDoNotTouch]
+          $inst setDoNotTouch 0
+          $iterm disconnect
+          $iterm connect $input
+          $inst setDoNotTouch $held
+        }
+      }
+      set placed [lsearch -all -inline -not -exact $placed $target]
+      odb::dbInst_destroy $target
+      odb::dbNet_destroy $output
+    } else {
+      $target setDoNotTouch 0
+      $target swapMaster [$db findMaster $master_name]
+      $target setPlacementStatus PLACED
+      $target setDoNotTouch 1
+    }
+  }
+  detailed_placement
+  foreach inst $placed {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer met1 -top_routing_layer met5 \
+    -output_drc [file join $reports 7_balance_drc.rpt]
+  repair_antennas_and_route -diode_only \
+    [list -bottom_routing_layer met1 -top_routing_layer met5 -output_drc [file join $reports 7_balance_drc.rpt]]
+  filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+  global_connect
+  check_placement
+
+  extract_corners 7_balance
+  set spans [driver_spans]
+  lappend summary [spread_line "after round $round" $spans]
+  puts "balance: [lindex $summary end]"
+}
+
+set shifts [lmap port $lane_ports {lane_shift $port}]
+lappend summary [format "lane pins              shifts from even margins %.3f to %.3f ns at ss" \
+  [tcl::mathfunc::min {*}$shifts] [tcl::mathfunc::max {*}$shifts]]
+puts "balance: [lindex $summary end]"
+
+# The cells keep their place through later repair.
+foreach name $balance_cells {
+  set_dont_touch $name
+  set_dont_touch ${name}_clk
+}
+for {set index 0} {$index < $lane_added} {incr index} {
+  set_dont_touch lane_delay_routed_$index
+}
+if {$round == 1} {
+  extract_corners 7_balance
+}
+foreach line [corner_timing] {
+  lappend summary "after the balance      $line"
+}
+
+lassign [route_checks 7_balance] drc_count antennas
+
+set report [file join $reports 7_balance_timing.rpt]
+set out [open $report w]
+puts $out [format "balance runtime        %.1f min" [expr {([clock seconds] - $started) / 60.0}]]
+puts $out "delay cells            [llength $balance_cells]"
+puts $out "router DRC markers     $drc_count"
+puts $out "antenna violations     $antennas"
+foreach line $summary {
+  puts $out $line
+}
+puts $out ""
+close $out
+
+save_stage 7_balance
