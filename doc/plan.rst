@@ -134,14 +134,16 @@ the corner pin:
      - 3 level 3 buffers
 
 The registers of ``trig_out`` and ``axis_*`` sit in a fence at the corner with leaves of their own. The trunk, from
-the roots down to level 1, is routed on met4 and met5 with a rule of twice the default spacing on met3 to met5.
+the roots down to level 1, is routed with a rule of twice the default spacing on met3 to met5. The floorplan asks for
+met4 and met5 for clock nets that reach no register, but on the routed layout of the release 72% of the trunk's wire
+lies on met1 to met3 (47% on met3), so that part of the design has not taken effect.
 
-The budget comes from the routed fourth tree, which had roots of four and the default rule. At ss with the late
-derate a ``clkbuf_16`` stage took about 0.33 ns plus 1.0 ns per pF of load, and routed trunk wire carried 0.18 to
-0.23 fF per um, mostly to neighbouring wires. Its roots drove up to 0.5 pF and took 0.84 ns, and its latest sink came
-at 4.01 ns against the 4.0 ns limit. Roots of three and the wider spacing aim at root loads near 0.3 pF and the latest
-sink near 3.8 ns. Roots of two were tried as well: twelve roots then loaded the port net to a 0.7 ns slew, which cost
-more at every root than the smaller loads saved.
+The budget comes from the routed fourth tree, which had roots of four and the default rule. At ss with the late derate
+a ``clkbuf_16`` stage took about 0.33 ns plus 1.0 ns per pF of load, and routed trunk wire carried 0.18 to 0.23 fF per
+um, mostly to neighbouring wires. Its roots drove up to 0.5 pF and took 0.84 ns, and its latest sink came at 4.01 ns
+against the 4.0 ns limit. Roots of three and the wider spacing aim at root loads near 0.3 pF and the latest sink near
+3.8 ns; the release layout has it at 3.83 ns. Roots of two were tried as well: twelve roots then loaded the port net
+to a 0.7 ns slew, which cost more at every root than the smaller loads saved.
 
 Two balance steps follow the tree. When the tree is built, delay cells go in front of first-level buffers whose
 registers arrive more than 0.5 ns before the latest on a global route (0.55 ns for the port registers, which the

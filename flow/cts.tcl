@@ -461,9 +461,11 @@ timed "test clock paths" {
   }
 }
 
-# Trunk nets go on met4 and met5 at twice the spacing. On the fourth tree,
-# routed at the default rule, they carried 1.5 to 2 times the capacitance
-# that the global route estimated, most of it to neighbouring wires.
+# Trunk nets get twice the default spacing on met3 to met5. On the fourth
+# tree, routed at the default rule, they carried 1.5 to 2 times the
+# capacitance that the global route estimated, most of it to neighbouring
+# wires. The floorplan asks for met4 and met5 for them, but the router put
+# about 70% of their wire on met1 to met3.
 create_ndr -name clock_trunk -spacing {met3:met5 *2}
 foreach inst $trunk_cells {
   if {![string match *leaf_* [$inst getName]]} {

@@ -3,8 +3,8 @@ Clock tree
 
 Four designs of the core_clk tree missed the requirements' 4.0 ns insertion and 0.7 ns skew at ss, the fourth by
 much less than the others: it met the insertion in one whole run of four. The fifth, below, keeps the fourth's
-stages, puts the trunk on met4 and met5 at twice the spacing with roots of three, and adds a balance on the routed
-layout's own parasitics. All routed with no router marker. The figures come from the clock report on the final layout
+stages, routes the trunk at twice the spacing with roots of three, and adds a balance on the routed layout's own
+parasitics. It met both targets in the release run. All routed with no router marker. The figures come from the clock report on the final layout
 with extracted parasitics, over the 17,710 core_clk sinks.
 
 .. list-table::
@@ -181,9 +181,11 @@ two variants, each from the same placement through the ECO stage:
 
 Twelve roots loaded the port net to a 0.70 ns slew, which cost every root 0.15 to 0.2 ns, and twice the width added as
 much ground capacitance as the spacing took from the neighbours. Twice the spacing alone cut the trunk's wire
-capacitance by a tenth. Trials 2 and 3 differ in the rule and the layers, and the latest sink moved 0.4 ns between
-them, more than the tenth explains; runs of one design have moved the latest sink by about 0.15 ns with placement, so
-part of that gain may not repeat.
+capacitance by a tenth. The layer range did not take hold: on the release layout 72% of the trunk's wire (all
+``clock_trunk_*`` and ``clock_test_*`` nets, 165 mm) lies on met1 to met3, 47% on met3, and 28% on met4 and met5, so
+trials 2 and 3 differ in effect by the rule alone. The latest sink moved 0.4 ns between them, more than the tenth
+explains; runs of one design have moved the latest sink by about 0.15 ns with placement, so part of that gain may not
+repeat. Why the router left the range was not examined.
 
 The routed balance (``flow/balance.tcl``) puts a delay cell in front of each leaf and gate copy whose earliest
 register is more than 0.6 ns before the latest sink, never past the latest less 0.05 ns, and keeping 0.15 ns of setup
@@ -193,8 +195,8 @@ prevents; the port registers' leaf then stays early, since its output paths had 
 the skew from 0.675 to 0.611 ns with 36 cells, two leaves held back by setup.
 
 The same stage now centres the lane pins again on the routed layout. The lane delay cells, set on the placement's
-estimates, left pins up to 0.5 ns off centre once the fclk tree was routed on met4 and met5 (fclk insertion 2.58 ns
-against 2.16 before), and the lane report read 0.79 ns of spread within lane 1 on trial 3. A first try, with the
+estimates, left pins up to 0.5 ns off centre once the fclk tree was routed (fclk insertion 2.58 ns against 2.16 ns
+on the fourth tree, a rise whose cause was not examined), and the lane report read 0.79 ns of spread within lane 1 on trial 3. A first try, with the
 cells' thresholds of the clock tree script taken for their delays, overshot to 1.18 ns; with their routed delays and
 a common aim for the pins that have no cell to remove, the spread came to 0.32 ns within a lane and 0.46 ns across
 lanes at ss.
