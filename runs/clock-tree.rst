@@ -167,7 +167,7 @@ two variants, each from the same placement through the ECO stage:
      - 0.235, 0.30
      - 4.008 / 0.845
    * - trial 1
-     - levels of 4, roots of two (twelve roots), twice the width and spacing, met4 and met5
+     - levels of 4, roots of two (twelve roots), twice the width and spacing, met4 and met5 asked for
      - 0.241, 0.70
      - 4.391 / 1.161
    * - trial 2
@@ -175,7 +175,7 @@ two variants, each from the same placement through the ECO stage:
      - 0.234, 0.35
      - 4.222 / 1.045
    * - trial 3 (in the flow now)
-     - levels of 4 and 6, roots of three, twice the spacing, met4 and met5
+     - levels of 4 and 6, roots of three, twice the spacing, met4 and met5 asked for
      - 0.210, 0.38
      - 3.826 / 0.675
 
