@@ -5,11 +5,10 @@ Honfleur-CTE goes into the chip as one hard block, ``honfleur_cte``, on one supp
 domains. The D-PHY front end delivers the four lanes and their forwarded clock at the west edge, the host bridge
 drains the ring over AXI4-Stream at the east edge, ``trig_out`` leaves at the east edge for the cross-trigger matrix,
 and the registers and test ports are on the north edge. The specification (Honfleur-CTE interface) gives the behaviour
-at the ports and registers. The block is not signed off, and its open items are listed at the end with their figures.
+at the ports and registers. Release 1.0 (commit e9d0e37) is signed off, and its few open items are listed at the end.
 
-Measured figures come from named runs and are collected in the last table, so that they can be renewed at the release
-run. The layout of the whole sign-off run of ee0882a is the one that the hand-off views, the clock report and the
-lane report below were taken from.
+Measured figures come from named runs and are collected in the last table. They are those of the whole sign-off run
+of release 1.0, whose layout the hand-off views, the clock report and the lane report were taken from.
 
 Views
 -----
@@ -66,7 +65,8 @@ Outline and pins
 ----------------
 
 The die is 2,424.2 x 2,026.4 um with the core about 10 um inside its edge. That margin holds only the pins and the
-supply strap ends. The outline was frozen at RTL freeze, so later layouts keep it. Positions below are those of the abstract of the ee0882a layout, in um from the southwest corner.
+supply strap ends. The outline was frozen at RTL freeze, so later layouts keep it. Positions below are those of the abstract of release 1.0, in um from the southwest corner (the pins have not moved
+since ee0882a).
 
 .. list-table::
    :header-rows: 1
@@ -244,7 +244,7 @@ held and the functional outputs masked during shift.
 
 There are eight chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched in layout. The RTL ties ``scan_out`` to 0,
 so a chip-level scan simulation needs ``honfleur_cte.v``. A pattern takes as many shift cycles as its chain has
-flops. The lengths below are those of the ee0882a layout, whose scan shift simulation passed on all eight chains.
+flops. The lengths below are those of release 1.0, whose scan shift simulation passed on all eight chains.
 
 .. list-table::
    :header-rows: 1
@@ -269,28 +269,17 @@ flops. The lengths below are those of the ee0882a layout, whose scan shift simul
 Open items
 ----------
 
-Sign-off's pending list holds these items with their figures. The views carry them as they stand.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Figure, run of ee0882a
-   * - slew (sign-off electrical check)
-     - 15 pins over the 1.0 ns limit at ss, worst 1.153 ns, on one net loaded by antenna diodes added after routed
-       repair
-   * - core_clk tree (clock report)
-     - insertion 4.008 ns at ss against 4.0 ns, skew 0.845 ns against 0.7 ns
-   * - equivalence of the routed netlist
-     - the equivalence tool gives no answer once the tree copies the clock gates, and sign-off's equiv and rtl checks
-       passed on the routed netlist
+Sign-off's pending list is empty. Two points remain for the chip team to know. The floorplan asks for met4 and met5
+for the core_clk trunk, but most of its wire lies on met1 to met3, which does not change the abstract. The router
+warned that coupling could disturb seven nets of the core reset tree, and no noise analysis has been run, so a chip
+noise check should include the block's netlist and parasitics.
 
 Figures
 -------
 
-Clock and lane figures are from ``make clock-report`` and ``make lane-report`` on the final layout of the run of
-ee0882a, with its extracted parasitics (ss late arrivals with the late derate, ff early arrivals with the early
-derate). Power and drop are from that run's sign-off report, at the workload, tt_025C_1v80 and 1.8 V.
+Clock and lane figures are from ``make clock-report`` and ``make lane-report`` on the final layout of release 1.0,
+with its extracted parasitics (ss late arrivals with the late derate, ff early arrivals with the early derate). Power
+and drop are from that run's sign-off report, at the workload, tt_025C_1v80 and 1.8 V.
 
 .. list-table::
    :header-rows: 1
@@ -299,37 +288,37 @@ derate). Power and drop are from that run's sign-off report, at the workload, tt
      - Value
      - Run
    * - ``core_clk`` insertion, ss
-     - 3.164 to 4.008 ns over 17,710 sinks, 3.24 ns at the ``trig_out`` and ``axis_*`` registers
-     - clock report, ee0882a
+     - 3.214 to 3.829 ns over 17,710 sinks, 3.34 to 3.35 ns at the ``trig_out`` and ``axis_*`` registers
+     - clock report, e9d0e37
    * - ``core_clk`` insertion, ff
-     - 1.022 to 1.297 ns, 1.07 ns at the port registers
-     - clock report, ee0882a
+     - 1.035 to 1.252 ns, 1.10 ns at the port registers
+     - clock report, e9d0e37
    * - ``fclk`` insertion, ss and ff
-     - 2.030 to 2.164 ns and 0.657 to 0.707 ns over 972 sinks
-     - clock report, ee0882a
+     - 2.454 to 2.578 ns and 0.785 to 0.828 ns over 972 sinks
+     - clock report, e9d0e37
    * - ``apb_clk`` insertion, ss and ff
-     - 1.754 to 1.871 ns and 0.548 to 0.596 ns over 85 sinks
-     - clock report, ee0882a
+     - 1.777 to 1.865 ns and 0.550 to 0.588 ns over 85 sinks
+     - clock report, e9d0e37
    * - lane margins at the pins, ss
-     - setup at least 0.456 ns, hold at least 0.913 ns
-     - lane report, ee0882a
+     - setup at least 0.419 ns, hold at least 0.793 ns
+     - lane report, e9d0e37
    * - capture spread, ss
-     - 0.455 ns within a lane (lane 2), 0.477 ns across lanes
-     - lane report, ee0882a
+     - 0.323 ns within a lane (lane 3), 0.462 ns across lanes
+     - lane report, e9d0e37
    * - power at the workload
-     - 226.6 mW, an estimate, of which macros 106.4 mW (50.5 mW of the specification's figures and 55.9 mW from
-       the SRAMs' typical view), clock 60.6 mW and leakage 0.2 mW
-     - sign-off power, ee0882a
+     - 225.8 mW, an estimate, of which macros 106.4 mW (the specification's figures and the SRAMs' typical view),
+       clock 59.8 mW and leakage 0.2 mW
+     - sign-off power, e9d0e37
    * - current per rail
-     - 125.9 mA, an estimate, with ``VPWR`` 65.3 mA at the west ends and 60.6 mA at the east ends and ``VGND``
-       64.7 and 61.2 mA, at most 4.0 mA at one ``VPWR`` end and 5.9 mA at one ``VGND`` end
-     - sign-off ir, ee0882a
+     - about 125 mA, an estimate (power over 1.8 V); measured on ee0882a, about half of it came in at each of the
+       west and east strap ends, at most 4.0 mA at one ``VPWR`` end and 5.9 mA at one ``VGND`` end
+     - sign-off power, e9d0e37; sign-off ir, ee0882a
    * - static drop, ``VPWR``
-     - 9.00 mV, 0.50%, an estimate
-     - sign-off ir, ee0882a
+     - 8.86 mV, 0.49%, an estimate
+     - sign-off ir, e9d0e37
    * - static drop, ``VGND``
-     - 9.06 mV, 0.50%, an estimate
-     - sign-off ir, ee0882a
+     - 8.76 mV, 0.49%, an estimate
+     - sign-off ir, e9d0e37
    * - share of the 2% limit
-     - the block takes a quarter (9.06 of 36 mV), which leaves 1.5% (27 mV) to the chip up to the strap ends
-     - sign-off ir, ee0882a
+     - the block takes a quarter (8.86 of 36 mV), which leaves 1.5% (27 mV) to the chip up to the strap ends
+     - sign-off ir, e9d0e37

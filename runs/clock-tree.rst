@@ -201,3 +201,7 @@ cells' thresholds of the clock tree script taken for their delays, overshot to 1
 a common aim for the pins that have no cell to remove, the spread came to 0.32 ns within a lane and 0.46 ns across
 lanes at ss.
 
+
+In the whole sign-off runs of 7f39abc and of release 1.0 (e9d0e37), both of this design, the clock report read
+3.829 ns of insertion and 0.615 ns of skew at ss, the port registers at 3.34 to 3.35 ns, and sign-off's clocks
+check passed (clock-pin slew at tt, port-register spread). See the `release record <release-1.0.rst>`_.

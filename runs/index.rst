@@ -139,3 +139,13 @@ something is linked in the first column.
      - 0 router
      - 74,315 synthesized
      - 2,404 x 2,005
+   * - `release-1.0 <release-1.0.rst>`_
+     - e9d0e37 (and 7f39abc, the same flow)
+     - GDS, whole sign-off, hand-off views
+     - +0.046 (sign-off, worst of modes and corners)
+     - 0
+     - +0.094
+     - 0
+     - 0 router, 0 in the deck
+     - 74,315 synthesized
+     - 2,404 x 2,005
