@@ -272,22 +272,7 @@ for {set round 1} {$round <= 3} {incr round} {
       set input [$inst findITerm A]
     }
     set name clock_routed_balance_[llength $balance_cells]
-    set cell [odb::dbInst_create $block [$db findMaster $master_name] $name]
-    set net [odb::dbNet_create $block ${name}_clk]
-    $net setSigType CLOCK
-    # The tree's cells and nets are held with dont_touch, lifted for the edit.
-    set upper [$input getNet]
-    $inst setDoNotTouch 0
-    $upper setDoNotTouch 0
-    $input disconnect
-    [$cell findITerm A] connect $upper
-    [$cell findITerm X] connect $net
-    $input connect $net
-    $inst setDoNotTouch 1
-    $upper setDoNotTouch 1
-    lassign [$inst getLocation] x y
-    $cell setLocation $x $y
-    $cell setPlacementStatus PLACED
+    insert_in_front $input $master_name $name ${name}_clk
     lappend balance_cells $name
   }
   foreach edit $lane_edits {
@@ -300,12 +285,7 @@ for {set round 1} {$round <= 3} {incr round} {
       [$cell findITerm A] connect $net
       [$cell findITerm X] connect $delayed
       foreach iterm $loads {
-        set inst [$iterm getInst]
-        set held [$inst isDoNotTouch]
-        $inst setDoNotTouch 0
-        $iterm disconnect
-        $iterm connect $delayed
-        $inst setDoNotTouch $held
+        move_pin $iterm $delayed
       }
       $cell setLocation {*}[[[lindex $loads 0] getInst] getLocation]
       $cell setPlacementStatus PLACED
@@ -316,12 +296,7 @@ for {set round 1} {$round <= 3} {incr round} {
       set output [[$target findITerm X] getNet]
       foreach iterm [$output getITerms] {
         if {[$iterm getInst] ne $target} {
-          set inst [$iterm getInst]
-          set held [$inst isDoNotTouch]
-          $inst setDoNotTouch 0
-          $iterm disconnect
-          $iterm connect $input
-          $inst setDoNotTouch $held
+          move_pin $iterm $input
         }
       }
       set placed [lsearch -all -inline -not -exact $placed $target]

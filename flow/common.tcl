@@ -149,6 +149,35 @@ proc repair_all_antennas {args} {
   return $diodes
 }
 
+# An input pin moved to another net, its cell's dont_touch lifted for the move
+proc move_pin {iterm net} {
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch $held
+}
+
+# A new cell in front of one input pin, at the pin's cell, on a new net of the
+# same kind as the pin's; the pin's net keeps its dont_touch
+proc insert_in_front {input master_name name net_name} {
+  set block [ord::get_db_block]
+  set upper [$input getNet]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType [$upper getSigType]
+  set held [$upper isDoNotTouch]
+  $upper setDoNotTouch 0
+  move_pin $input $net
+  [$cell findITerm A] connect $upper
+  [$cell findITerm X] connect $net
+  $upper setDoNotTouch $held
+  $cell setLocation {*}[[$input getInst] getLocation]
+  $cell setPlacementStatus PLACED
+  return $cell
+}
+
 # Place of a pin in um, or of its instance where the pin has no shape
 proc pin_place {iterm} {
   lassign [$iterm getAvgXY] found x y

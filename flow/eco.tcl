@@ -139,15 +139,7 @@ for {set round 1} {$round <= 4} {incr round} {
       set slash [string last / $pin]
       set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
       set input [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-      set name eco_antenna_$antenna_buffers
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16] $name]
-      set net [odb::dbNet_create $block ${name}_out]
-      [$buffer findITerm A] connect [$input getNet]
-      $input disconnect
-      $input connect $net
-      [$buffer findITerm X] connect $net
-      $buffer setLocation {*}[$inst getLocation]
-      $buffer setPlacementStatus PLACED
+      insert_in_front $input sky130_fd_sc_hd__buf_16 eco_antenna_$antenna_buffers eco_antenna_${antenna_buffers}_out
       incr antenna_buffers
       set pin ""
     }
