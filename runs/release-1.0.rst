@@ -134,3 +134,14 @@ Not met, not run, and weaknesses
   points (review table, rows 14 to 19).
 * The equivalence tool gave no answer, rather than a difference, on a routed netlist with one gate copy's enable tied
   to another unit's; the landing checks fail on that as they should, but without a trace.
+
+After the release
+-----------------
+
+Commit c6569dd merges the insertion of a cell in front of a pin and the move of a pin between nets into two
+procedures that the balance and ECO stages share. Its landing check built the layout again: the balanced and final
+DEFs are the release's, line for line, once the pins within each net are sorted (the new cells' nets list their pins
+in another order). Not merged: the per-edge lane margins that the balance stage and the lane report both compute (the
+report loads one corner per session and sources no flow file), and the report-writing lines at the end of each stage
+script.
+

@@ -12,7 +12,8 @@ with 11 SRAM macros, timed at 100 MHz at ss, 1.60 V, 100 C with 5% OCV.
 **State: release 1.0, commit e9d0e37, signed off.** A whole sign-off run from a clean checkout of that commit gave
 SIGNOFF PASS at `honfleur_cte` (29 checks passed), and the project's own scripts passed on the same layout; the record
 is [release 1.0](runs/release-1.0.rst). The RTL has been frozen since commit e6fe3af, and the outline since RTL
-freeze. The pending list is empty.
+freeze. The pending list is empty. Commit c6569dd, after the release, only merges repeated code in the layout scripts;
+its layout came out the same as the release's by content, but for the order of pins within 36 nets.
 
 ## Targets
 
