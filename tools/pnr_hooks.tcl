@@ -12,3 +12,8 @@ proc repair_after_routing {setup_margin hold_margin route_args} {
 proc repair_setup_in_place {setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -few_cells -skip_buffering
 }
+
+# Layer range that the routers and repairs keep a net to, buffers behind it included
+proc keep_net_layers {layers nets} {
+  set_net_routing -layers $layers {*}$nets
+}

@@ -5,7 +5,7 @@ PDK_ROOT ?= /opt/pdk
 SIM_DIR := $(BUILD)/sim
 SIM_THREADS ?= 2
 SIM_SEED ?= 1
-SIM_RUNS := workload packets sequencer capture lanes resets registers levels intervals saturation testmode
+SIM_RUNS := workload packets sequencer capture lanes resets registers levels intervals saturation testmode timestamp
 SIM_TOP := honfleur_cte_tb
 
 CELL_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
