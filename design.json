@@ -66,7 +66,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 10,
+    "seconds": 30,
     "plusargs": [
       "+test=workload",
       "+test=packets",
@@ -78,7 +78,8 @@
       "+test=levels",
       "+test=intervals",
       "+test=saturation",
-      "+test=testmode"
+      "+test=testmode",
+      "+test=timestamp"
     ]
   },
   "spec": "doc/interface.rst",

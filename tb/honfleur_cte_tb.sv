@@ -129,16 +129,27 @@ module honfleur_cte_tb;
     forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 
+  // fclk and apb_clk stop low while clocks_held is set
+  bit clocks_held = 0;
+
   initial begin
     #3.7;
     if (!test_mode)
-      forever #(lane_half) fclk = ~fclk;
+      forever begin
+        #(lane_half) fclk = ~fclk;
+        if (!fclk)
+          wait (!clocks_held);
+      end
   end
 
   initial begin
     #6.1;
     if (!test_mode)
-      forever #10.0 apb_clk = ~apb_clk;
+      forever begin
+        #10.0 apb_clk = ~apb_clk;
+        if (!apb_clk)
+          wait (!clocks_held);
+      end
   end
 
   // core cycle count since the core reset port rose
@@ -2073,6 +2084,53 @@ module honfleur_cte_tb;
     end
   endtask
 
+  // the timestamp against the core cycles around a TS_LO read, then TS_HI as that read copied it
+  task automatic check_timestamp(string phase, inout longint unsigned previous);
+    bit [31:0] low;
+    bit [31:0] high;
+    longint unsigned count;
+    real earliest = ($realtime - core_release_time) / core_period;
+    real latest;
+    reg_read(REG_TS_LO, low);
+    latest = ($realtime - core_release_time) / core_period;
+    reg_read(REG_TS_HI, high);
+    count = {high[15:0], low};
+    if (count + 3 < longint'(earliest) || count > longint'(latest))
+      fail($sformatf("%s: timestamp 0x%012h read between %0.0f and %0.0f cycles after the core reset", phase, count,
+                     earliest, latest));
+    if (count <= previous)
+      fail($sformatf("%s: timestamp 0x%012h after 0x%012h", phase, count, previous));
+    previous = count;
+  endtask
+
+  // timestamp through the carry into bit 21
+
+  task automatic test_timestamp();
+    longint unsigned previous = 0;
+    real carry = 2.0 ** 21;
+    start_run();
+    capture_setup(18'h3_0000, 0, 0, 3'b110);
+    check_timestamp("after the reset", previous);
+    send_checked(short_packet(8'h00, 16'h1));
+    send_checked(long_packet(8'h2B, 40));
+    settle("before the carry");
+
+    // We stop fclk and apb_clk for most of the wait, since the simulator then takes the 2^21 cycles in about half
+    // the time. The lanes are idle and no access is open, and the timestamp counts core_clk alone.
+    clocks_held = 1;
+    wait_core(int'(carry - 400.0 - ($realtime - core_release_time) / core_period));
+    clocks_held = 0;
+
+    // reads on both sides of the carry, then packets
+    while (($realtime - core_release_time) / core_period < carry + 200.0)
+      check_timestamp("across the carry into bit 21", previous);
+    send_checked(short_packet(8'h01, 16'h1));
+    send_checked(long_packet(8'h2B, 40));
+    send_checked(short_packet(8'h00, 16'h2));
+    settle("after the carry");
+    check_counters("after the carry");
+  endtask
+
   // test mode: core_clk clocks every flop and the resets pass straight through
 
   task automatic test_testmode();
@@ -2115,6 +2173,7 @@ module honfleur_cte_tb;
       "intervals": test_intervals();
       "saturation": test_saturation();
       "testmode": test_testmode();
+      "timestamp": test_timestamp();
       default: fail($sformatf("no run named %s", test_name));
     endcase
   endtask
@@ -2127,7 +2186,7 @@ module honfleur_cte_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("watchdog_us=%f", limit_us))
-      limit_us = 4000.0;
+      limit_us = test_name == "timestamp" ? 25000.0 : 4000.0;
     random = new(seed);
     model = new(16);
     fork
