@@ -144,10 +144,15 @@ proc stitch_scan_chains {chain_count report_file} {
 
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
-  # scan flops with their place, tree and edge
+  # scan flops with their place, tree and edge; the spare flops stay out
   set flops {}
+  set spares 0
   foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] eq "NULL" || [$inst findITerm SCE] eq "NULL"} {
+      continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
       continue
     }
     set clock_pin [flop_clock_pin $inst]
@@ -386,5 +391,5 @@ proc stitch_scan_chains {chain_count report_file} {
   }
 
   set sync_flops [llength [lmap flop $flops {if {[dict get $flop sync]} {set flop} else {continue}}]]
-  puts "scan: $total flops in $chain_count chains, $lockups lockup latches, [dict size $tree_sizes] clock trees, $sync_flops synchronizer first stages"
+  puts "scan: $total flops in $chain_count chains, $lockups lockup latches, [dict size $tree_sizes] clock trees, $sync_flops synchronizer first stages, $spares spare flops left out"
 }

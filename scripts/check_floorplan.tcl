@@ -318,19 +318,25 @@ proc scan_stops {net depth inversions} {
   return $stops
 }
 
+# The spare flops stay out of the chains, so they are left out by name.
 proc check_scan {} {
   global block
   set flops 0
   set plain 0
+  set spares 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[$inst findITerm SCD] ne "NULL"} {
+    if {[string match spare_* [$inst getName]]} {
+      if {[$inst findITerm SCD] ne "NULL"} {
+        incr spares
+      }
+    } elseif {[$inst findITerm SCD] ne "NULL"} {
       incr flops
     } elseif {[regexp {__(df|edf)[a-z]*_\d} $master]} {
       incr plain
     }
   }
-  verdict scan_flops [expr {$plain == 0 && $flops > 0}] "$flops scan flops, $plain flops without scan"
+  verdict scan_flops [expr {$plain == 0 && $flops > 0}] "$flops scan flops, $plain flops without scan, $spares spare flops left out"
 
   set lengths {}
   set bad {}
