@@ -12,11 +12,11 @@ FLOW := $(BUILD)/flow
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 .PHONY: signoff ci route-check test-route-check all floorplan pdn scan place check-floorplan test-check-floorplan picture FORCE
-.PHONY: cts route repair balance eco gds clock-report test-clock-report lane-report test-lane-report route-picture
-.PHONY: handoff test-handoff final-picture routed-picture
+.PHONY: cts route repair balance eco close gds clock-report test-clock-report lane-report test-lane-report route-picture
+.PHONY: handoff test-handoff final-picture routed-picture decap-table test-decap-table decap-report test-decap-report spare-report test-spare-report
 
 .DEFAULT_GOAL := all
-all: gds handoff check-floorplan clock-report lane-report
+all: gds handoff check-floorplan clock-report lane-report decap-report spare-report
 
 FORCE:
 
@@ -70,7 +70,7 @@ $(FLOW)/stamps/%.sum: $$($$*_inputs) FORCE
 	@{ sha256sum $($*_inputs); echo '$(PNR_SETTINGS) $(PNR_ENV)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-flow_common := flow/common.tcl tools/pnr.mk $(PNR_HOOKS) $(TECH_LEF) $(CELL_LEF) $(CELL_LIB_SLOW) $(RC_RULES_SLOW) $(SRAM_LEFS) \
+flow_common := flow/common.tcl flow/extract.tcl tools/pnr.mk $(PNR_HOOKS) $(TECH_LEF) $(CELL_LEF) $(CELL_LIB_SLOW) $(RC_RULES_SLOW) $(SRAM_LEFS) \
   $(SRAM_LIBS)
 
 # $(call stage,FILE,NAME,INPUTS,REPORTS): flow/NAME.tcl turns its inputs into FILE.odb and FILE.def
@@ -85,7 +85,7 @@ endef
 $(eval $(call stage,1_floorplan,floorplan,$(NETLIST)))
 $(eval $(call stage,2_pdn,pdn,$(FLOW)/1_floorplan.odb))
 $(eval $(call stage,3_scan,scan,$(FLOW)/2_pdn.odb $(SDC_FUNC)))
-$(eval $(call stage,4_place,place,$(FLOW)/3_scan.odb flow/scan_chains.tcl flow/reset_tree.tcl $(SDC_FUNC),$(FLOW)/reports/4_place_timing.rpt))
+$(eval $(call stage,4_place,place,$(FLOW)/3_scan.odb flow/scan_chains.tcl flow/reset_tree.tcl flow/spares.tcl $(SDC_FUNC),$(FLOW)/reports/4_place_timing.rpt))
 $(eval $(call stage,5_cts,cts,$(FLOW)/4_place.odb $(SDC_FUNC),$(FLOW)/reports/5_cts_timing.rpt))
 $(eval $(call stage,6_route,route,$(FLOW)/5_cts.odb $(SDC_FUNC),$(FLOW)/6_global.odb $(FLOW)/6_global.def $(FLOW)/reports/6_route_timing.rpt))
 $(eval $(call stage,7_repair,repair,$(FLOW)/6_route.odb $(SDC_FUNC),$(FLOW)/reports/7_repair_timing.rpt \
@@ -103,15 +103,28 @@ $(FLOW)/reports/7_shift_hold.txt: $(FLOW)/stamps/shift_hold.sum
 
 $(eval $(call stage,8_eco,eco,$(FLOW)/7_balance.odb $(FLOW)/7_balance_ss_100C_1v60.spef \
   $(FLOW)/7_balance_ff_n40C_1v95.spef $(FLOW)/reports/7_shift_hold.txt $(SDC_FUNC),$(FLOW)/reports/8_eco_timing.rpt \
-  $(FLOW)/final_ss_100C_1v60.spef $(FLOW)/final_ff_n40C_1v95.spef))
+  $(FLOW)/8_eco_ss_100C_1v60.spef $(FLOW)/8_eco_ff_n40C_1v95.spef))
 
-# final layout
+# last repair on the ECO stage's layout
+$(eval $(call stage,9_close,close,$(FLOW)/8_eco.odb $(FLOW)/8_eco_ss_100C_1v60.spef \
+  $(FLOW)/8_eco_ff_n40C_1v95.spef $(SDC_FUNC),$(FLOW)/reports/9_close_timing.rpt))
+
+# $(call extract_run,DEF,CORNER,RULES,SPEF): parasitics of a layout at one corner, in a session of its own
+extract_run = @echo 'extraction: $(4)' && $(PNR_ENV) EXTRACT_DEF=$(1) EXTRACT_CORNER=$(2) EXTRACT_RULES=$(3) EXTRACT_SPEF=$(4) \
+  openroad -no_splash -exit flow/extract.tcl > $(FLOW)/logs/extract_$(notdir $(4)).log 2>&1 || \
+  { tail -n 20 $(FLOW)/logs/extract_$(notdir $(4)).log; exit 1; }
+
+# final layout, and its parasitics by the extractor that sign-off runs, max rules at ss and min rules at ff
 FINAL_SPEF := $(FLOW)/final_ss_100C_1v60.spef $(FLOW)/final_ff_n40C_1v95.spef
+$(FLOW)/final_ss_100C_1v60.spef: EXTRACT_RULES = $(RC_RULES_SLOW)
+$(FLOW)/final_ff_n40C_1v95.spef: EXTRACT_RULES = $(RC_RULES_FAST)
+$(FINAL_SPEF): $(FLOW)/final_%.spef: $(FLOW)/final.def flow/extract.tcl $(RC_RULES_SLOW) $(RC_RULES_FAST)
+	$(call extract_run,$<,$*,$(EXTRACT_RULES),$@)
 CELL_GDS := $(CELL_KIT)/gds/sky130_fd_sc_hd.gds $(SRAMS:%=$(SRAM_KIT)/gds/%.gds)
 LAYER_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
 PYTHON_EXE ?= python3
 
-$(FLOW)/final.def: $(FLOW)/8_eco.def
+$(FLOW)/final.def: $(FLOW)/9_close.def
 	cp $< $@
 
 gds: $(FLOW)/final.gds
@@ -136,7 +149,7 @@ HANDOFF_LANE_REPORT := $(HANDOFF)/honfleur_cte_lane_report.txt
 HANDOFF_CHECK = HANDOFF_RTL=rtl/honfleur_cte.sv HANDOFF_LEF=$(HANDOFF_LEF) HANDOFF_NETLISTS="$(HANDOFF_NETLISTS)" \
   HANDOFF_SDCS="$(HANDOFF_SDCS)" HANDOFF_LIBS="$(HANDOFF_LIBS)" HANDOFF_SPEFS="$(HANDOFF_SPEFS)" \
   CELL_LIB_TYPICAL=$(CELL_LIB_TYPICAL)
-handoff_inputs := $(FLOW)/8_eco.odb flow/handoff.tcl $(flow_common)
+handoff_inputs := $(FLOW)/9_close.odb flow/handoff.tcl $(flow_common)
 
 # $(call handoff_verdicts,LOG), right after a read-back step: its PASS and FAIL lines, the end of its log if it could
 # not say why it failed, and the worse exit status in status
@@ -149,7 +162,7 @@ handoff_verdicts = result=$$?; grep -E '^(PASS|FAIL)' $(1); \
 # parasitics, and the timing model against the routed netlist's own timing.
 handoff: $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLISTS) $(HANDOFF_SDCS) $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(FINAL_SPEF)
 	@status=0; \
-	  ( $(call lane_report,$(FLOW)/8_eco.odb,final,$(HANDOFF_LANE_REPORT)) ) > /dev/null; \
+	  ( $(call lane_report,$(FLOW)/9_close.odb,final,$(HANDOFF_LANE_REPORT)) ) > /dev/null; \
 	  $(call handoff_verdicts,$(HANDOFF_LANE_REPORT)); \
 	  ( $(call pnr_report,scripts/handoff_check.tcl,$(HANDOFF_CHECK),$(FLOW)/logs/handoff_check.log) ) > /dev/null; \
 	  $(call handoff_verdicts,$(FLOW)/logs/handoff_check.log); \
@@ -223,7 +236,7 @@ test-handoff: $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLISTS) $(HANDOFF_SDCS) 
 	@echo "hand-off timing check fails on tests/cases/handoff_shifted_arc.sed as it should"
 
 # clock insertion and skew, and the lane report, on the final layout with its extracted parasitics
-CLOCK_DESIGN ?= $(FLOW)/8_eco.odb
+CLOCK_DESIGN ?= $(FLOW)/9_close.odb
 clock-report: $(CLOCK_DESIGN) $(FINAL_SPEF)
 	@$(call pnr_report,scripts/clock_report.tcl,CLOCK_INPUT=$(CLOCK_DESIGN) SPEF="$(FINAL_SPEF)" \
 	  CLOCK_REPORT=$(FLOW)/reports/clock_report.txt,$(FLOW)/logs/clock_report.log)
@@ -254,18 +267,61 @@ test-lane-report: $(FLOW)/5_cts.odb
 	@grep -q '^FAIL spread within a lane at ss_100C_1v60: .*, at most 0.01 ns$$' $(FLOW)/reports/lane_report_tight.txt
 	@echo "lane report fails on a spread limit of 0.01 ns as it should"
 
+# The capacitance table is generated and committed. test-decap-table regenerates it beside the build and fails when
+# it differs from the committed one.
+decap-table:
+	python3 scripts/decap_capacitance.py flow/decap_cells.tsv
+
+test-decap-table:
+	@mkdir -p $(FLOW)
+	@python3 scripts/decap_capacitance.py $(FLOW)/decap_cells.tsv > /dev/null
+	@diff flow/decap_cells.tsv $(FLOW)/decap_cells.tsv && echo "decap table matches a fresh run of its generator"
+
+# decoupling capacitance of the decap cells on the final layout
+decap-report: $(CLOCK_DESIGN) flow/decap_cells.tsv $(CELL_LEF) $(SRAM_LEFS) $(SRAM_LIBS)
+	@$(call pnr_report,scripts/decap_report.tcl,CHECK_DATABASE=$(CLOCK_DESIGN),$(FLOW)/logs/decap_report.log)
+
+# The report must fail with exit status 1 on a decap cell off the rails and on a master that the table lacks, and
+# with exit status 2 when the table is missing.
+test-decap-report: flow/decap_cells.tsv $(CELL_LEF) $(SRAM_LEFS) $(SRAM_LIBS)
+	@( $(call pnr_report,scripts/decap_report.tcl,CHECK_DATABASE=tests/cases/decap_misses.def,$(FLOW)/logs/decap_report_misses.log) ) \
+	  > /dev/null; status=$$?; if [ $$status -ne 1 ]; then echo "decap report ended with $$status, not 1"; exit 1; fi
+	@grep -q '^FAIL masters: 1 decap masters not in the table: sky130_fd_sc_hd__lpflow_decapkapwr_4$$' $(FLOW)/logs/decap_report_misses.log
+	@grep -q '^FAIL supplies: 1 decap cells .*, first decap_3 (sky130_fd_sc_hd__decap_8) VPWR on VGND$$' $(FLOW)/logs/decap_report_misses.log
+	@test $$(grep -c '^FAIL' $(FLOW)/logs/decap_report_misses.log) -eq 2
+	@echo "decap report fails on tests/cases/decap_misses.def as it should"
+	@( $(call pnr_report,scripts/decap_report.tcl,CHECK_DATABASE=tests/cases/decap_misses.def DECAP_TABLE=$(FLOW)/no_decap_table.tsv,$(FLOW)/logs/decap_report_no_table.log) ) \
+	  > /dev/null; status=$$?; if [ $$status -ne 2 ]; then echo "decap report ended with $$status, not 2"; exit 1; fi
+	@grep -q '^FAIL report could not run: table .*no_decap_table.tsv cannot be read$$' $(FLOW)/logs/decap_report_no_table.log
+	@echo "decap report fails without its table as it should"
+
+# spare cells of the final layout, each with its kind and place
+spare-report: $(CLOCK_DESIGN) flow/spares.tcl
+	@$(call pnr_report,scripts/spare_report.tcl,CHECK_DATABASE=$(CLOCK_DESIGN) SPARE_REPORT=$(FLOW)/reports/spares.tsv,$(FLOW)/logs/spare_report.log)
+
+# The report must fail on a copy of the final layout with one fault of each kind in its spare cells.
+test-spare-report: $(CLOCK_DESIGN) flow/spares.tcl tests/cases/spare_faults.tcl
+	@$(call pnr_script,tests/cases/spare_faults.tcl,SPARE_INPUT=$(CLOCK_DESIGN) SPARE_OUTPUT=$(FLOW)/spare_faults.odb,$(FLOW)/logs/spare_faults.log)
+	@( $(call pnr_report,scripts/spare_report.tcl,CHECK_DATABASE=$(FLOW)/spare_faults.odb SPARE_REPORT=$(FLOW)/reports/spare_faults.tsv,$(FLOW)/logs/spare_report_faults.log) ) \
+	  > /dev/null; status=$$?; if [ $$status -ne 1 ]; then echo "spare report ended with $$status, not 1"; exit 1; fi
+	@for item in ties clocks outputs dont_touch fixed reach; do \
+	  grep -q "^FAIL $$item:" $(FLOW)/logs/spare_report_faults.log || { echo "spare report did not fail on $$item"; exit 1; }; done
+	@echo "spare report fails on one fault of each kind as it should"
+
 # routed design: legal, connected, routed, no router marker or negative slack unless pending
 route-check: $(CLOCK_DESIGN) $(FINAL_SPEF)
-	@$(call pnr_report,scripts/route_check.tcl,CHECK_DATABASE=$(CLOCK_DESIGN) CHECK_DRC_REPORT=$(FLOW)/reports/8_eco_drc.rpt \
-	  CHECK_PENDING=signoff/pending,$(FLOW)/logs/route_check.log)
+	@$(call pnr_report,scripts/route_check.tcl,CHECK_DATABASE=$(CLOCK_DESIGN) CHECK_DRC_REPORT=$(FLOW)/reports/9_close_drc.rpt \
+	  CHECK_PENDING=signoff/pending CHECK_LOG="$(FLOW)/logs/8_eco.log $(FLOW)/logs/9_close.log" CHECK_COUPLING_PATTERN=$(PNR_COUPLING_WARNING),$(FLOW)/logs/route_check.log)
 
-# The route check must fail on a router report with a marker when no pending row lists routing.
+# The route check must fail on a router report with a marker when no pending row lists routing, and on the
+# coupling warning in the ECO log of release 1.0.
 test-route-check: $(CLOCK_DESIGN) $(FINAL_SPEF)
 	@( $(call pnr_report,scripts/route_check.tcl,CHECK_DATABASE=$(CLOCK_DESIGN) CHECK_DRC_REPORT=tests/cases/router_marker.rpt \
-	  CHECK_PENDING=/dev/null,$(FLOW)/logs/route_check_marker.log) ) > /dev/null; \
+	  CHECK_PENDING=/dev/null CHECK_LOG=$(PNR_COUPLING_EXCERPT) CHECK_COUPLING_PATTERN=$(PNR_COUPLING_WARNING),$(FLOW)/logs/route_check_marker.log) ) > /dev/null; \
 	  status=$$?; if [ $$status -ne 1 ]; then echo "route check ended with $$status, not 1"; exit 1; fi
 	@grep -q '^FAIL routing: 1 router markers' $(FLOW)/logs/route_check_marker.log
-	@echo "route check fails on tests/cases/router_marker.rpt as it should"
+	@grep -q '^FAIL coupling: 1 warnings in $(PNR_COUPLING_EXCERPT)' $(FLOW)/logs/route_check_marker.log
+	@echo "route check fails on tests/cases/router_marker.rpt and on release 1.0's coupling warning as it should"
 
 # picture of the globally routed placement, before detailed routing
 route-picture: $(FLOW)/6_global.png
@@ -307,14 +363,14 @@ SIGNOFF_CONFIG := signoff/honfleur_cte.toml
 SIGNOFF_CORES ?= 8
 # --record renews runs/signoff.csv after a run whose figures are to stand
 SIGNOFF_FLAGS ?=
-ROUTED_NETLIST := $(BUILD)/netsim/8_eco/honfleur_cte.v
+ROUTED_NETLIST := $(BUILD)/netsim/9_close/honfleur_cte.v
 
 # The whole sign-off on a design rebuilt from the sources, with the project's own checks. Every part runs even
 # when an earlier one fails, and the target fails if any did.
 signoff: gds handoff
 	@status=0; \
-	  $(MAKE) -k check-floorplan clock-report lane-report route-check || status=1; \
-	  $(MAKE) -k scan-sim reset-sim NETSIM_LAYOUT=$(FLOW)/8_eco.odb || status=1; \
+	  $(MAKE) -k check-floorplan clock-report lane-report route-check decap-report spare-report || status=1; \
+	  $(MAKE) -k scan-sim reset-sim NETSIM_LAYOUT=$(FLOW)/9_close.odb || status=1; \
 	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	  exit $$status
 
@@ -324,9 +380,10 @@ signoff: gds handoff
 ci: tools-present
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-function
 	$(MAKE) route-check test-route-check check-floorplan test-check-floorplan lane-report test-clock-report test-lane-report
+	$(MAKE) decap-report test-decap-report test-decap-table spare-report test-spare-report
 	$(MAKE) handoff test-handoff
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/4_place.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-early
-	$(MAKE) scan-sim reset-sim NETSIM_LAYOUT=$(FLOW)/8_eco.odb
+	$(MAKE) scan-sim reset-sim NETSIM_LAYOUT=$(FLOW)/9_close.odb
 	$(MAKE) test-scan-sim test-reset-sim
 	$(MAKE) equiv EQUIV_NETLIST=$(ROUTED_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --only equiv,rtl -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-equiv

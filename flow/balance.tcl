@@ -103,11 +103,14 @@ set delay_cells {0.95 sky130_fd_sc_hd__clkdlybuf4s50_2 0.58 sky130_fd_sc_hd__clk
 # was routed, 0.1 ns inside the skew limit of 0.7 ns for what the tables
 # miss. A driver whose sinks come early gets the cell that brings its
 # earliest sink 40% of the way into the room between the window's start and
-# the latest, and never a cell that would make its latest sink the new
-# latest. The cell also delays what its registers launch, so it must leave
-# those paths the setup margin of the repair stage.
+# the latest, and never a cell that would bring its latest sink within
+# 0.35 ns of the latest: with the extractor that sign-off runs, a cell in
+# front of a gate copy added up to 0.3 ns more than the tables, and margins
+# of 0.05 and 0.2 ns let the latest sink move out by 0.08 and 0.09 ns. The
+# cell also delays what its registers launch, so it must leave those paths
+# the setup margin of the repair stage.
 set window 0.6
-set latest_margin 0.05
+set latest_margin 0.35
 set setup_margin 0.15
 set balance_cells {}
 set spans [driver_spans]

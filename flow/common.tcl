@@ -1,5 +1,7 @@
 # Libraries, stage databases and the scan cell map, shared by the stage scripts
 
+set flow_dir [file dirname [info script]]
+
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
 foreach lef $::env(SRAM_LEFS) {
@@ -105,15 +107,54 @@ proc corner_timing {} {
   return $lines
 }
 
-# One extraction for each corner, max rules for ss and min rules for ff
+# Load pins of a path from its endpoint back to the first cell after its
+# startpoint
+proc path_load_pins {path} {
+  set pins {}
+  foreach point [lrange [get_property $path points] 1 end] {
+    set pin [get_property $point pin]
+    if {![get_property $pin is_port] && [get_property $pin direction] eq "input"} {
+      set pins [linsert $pins 0 [get_full_name $pin]]
+    }
+  }
+  return $pins
+}
+
+# The first of the pins with the setup room (worst setup slack through the pin), or "" where none has it
+proc branch_pin {pins room} {
+  foreach pin $pins {
+    if {[get_property [get_pins $pin] slack_max] >= $room} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+# One extraction for each corner, max rules for ss and min rules for ff, by
+# the extractor that sign-off runs, from the layout written as DEF. The
+# router's own extraction read release 1.0's worst setup path 0.10 ns better
+# than sign-off did, and its core_clk tree 0.3 ns earlier, so every stage
+# from routing on times the layout as sign-off will.
 proc extract_corners {stem} {
+  set def [file join $::results ${stem}_extract.def]
+  write_def $def
+  set runs {}
   foreach corner {ss_100C_1v60 ff_n40C_1v95} rules [list $::env(RC_RULES_SLOW) $::env(RC_RULES_FAST)] {
-    extract_parasitics -ext_model_file $rules
-    write_spef [file join $::results ${stem}_$corner.spef]
+    set spef [file join $::results ${stem}_$corner.spef]
+    file delete $spef
+    set log [file join $::results logs extract_${stem}_$corner.log]
+    lappend runs "EXTRACT_DEF=$def EXTRACT_CORNER=$corner EXTRACT_RULES=$rules EXTRACT_SPEF=$spef\
+      openroad -no_splash -exit [file join $::flow_dir extract.tcl] > $log 2>&1 &"
   }
+  exec sh -c "[join $runs "\n"]\nwait"
   foreach corner {ss_100C_1v60 ff_n40C_1v95} {
-    read_spef -corner $corner [file join $::results ${stem}_$corner.spef]
+    set spef [file join $::results ${stem}_$corner.spef]
+    if {![file exists $spef]} {
+      error "extraction of $stem at $corner wrote no parasitics, see [file join $::results logs extract_${stem}_$corner.log]"
+    }
+    read_spef -corner $corner $spef
   }
+  file delete $def
 }
 
 # Router markers and antenna violations of the routed design, each with its

@@ -464,8 +464,9 @@ timed "test clock paths" {
 # Trunk nets get twice the default spacing on met3 to met5. On the fourth
 # tree, routed at the default rule, they carried 1.5 to 2 times the
 # capacitance that the global route estimated, most of it to neighbouring
-# wires. The floorplan asks for met4 and met5 for them, but the router put
-# about 70% of their wire on met1 to met3.
+# wires. Their layers are the router's choice: held to met4 and met5, or to
+# met3 and met4, the trunk grew longer and no lighter, and its latest sink
+# passed 4.2 ns.
 create_ndr -name clock_trunk -spacing {met3:met5 *2}
 foreach inst $trunk_cells {
   if {![string match *leaf_* [$inst getName]]} {
@@ -485,6 +486,13 @@ foreach name $balance_insts {
 foreach inst $gate_copies {
   set_dont_touch [$inst getName]
   set_dont_touch [[[$inst findITerm GCLK] getNet] getName]
+}
+
+# The spare flops are leaves like any other, and stay as they are from here on.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    set_dont_touch [$inst getName]
+  }
 }
 
 # Clock cells stay for clock trees, delay cells now serve hold repair.

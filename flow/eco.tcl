@@ -28,39 +28,74 @@ foreach line [corner_timing] {
 
 # What the repair left: hold slack under the 0.12 ns margin that sign-off's
 # extraction needs at ff, and setup misses not on port paths, whose clock
-# insertion no cell change can take back.
+# insertion no cell change can take back. Each hold miss gets its delay cell
+# on the branch of its short path nearest to the endpoint that has the setup
+# room for it, so that a short path's fix never sits on the long path into
+# the same register. The smaller cell takes up to 0.55 ns at ss, and the
+# room asked for covers that and the difference between the flow's
+# extraction and sign-off's.
+set short_cell sky130_fd_sc_hd__dlygate4sd1_1
+set short_room 0.8
+set long_cell sky130_fd_sc_hd__dlygate4sd3_1
+set long_room 2.0
+
 set hold_pins {}
-foreach path [find_timing_paths -path_delay min -slack_max 0.12 -group_path_count 1000 -endpoint_path_count 1] {
-  set pin [get_property $path endpoint]
-  if {![get_property $pin is_port] && [get_property $pin slack_max] > 0.5} {
-    lappend hold_pins [get_full_name $pin]
+set moved_pins 0
+set no_room {}
+foreach path [find_timing_paths -path_delay min -slack_max 0.12 -group_path_count 100000 -endpoint_path_count 1] {
+  set endpoint [get_property $path endpoint]
+  if {[get_property $endpoint is_port]} {
+    continue
+  }
+  set pin [branch_pin [path_load_pins $path] $short_room]
+  if {$pin eq ""} {
+    lappend no_room [get_full_name $endpoint]
+  } elseif {[lsearch -exact $hold_pins $pin] < 0} {
+    lappend hold_pins $pin
+    if {$pin ne [get_full_name $endpoint]} {
+      incr moved_pins
+    }
   }
 }
 
-# Hold misses in mode shift, found on the same layout by the shift hold step.
-# Those that already miss, where the clock reaches the fclk and apb_clk flops
-# late through the test clock muxes, take the longer delay cell, if their
-# setup room in func allows.
+# Hold misses in mode shift, found on the same layout by the shift hold step
+# with the load pins of each one's path. Those that already miss, where the
+# clock reaches the fclk and apb_clk flops late through the test clock muxes,
+# take the longer delay cell.
 set shift_file [open [file join $reports 7_shift_hold.txt]]
 set shift_pins 0
 set long_pins {}
 foreach line [split [string trim [read $shift_file]] \n] {
-  lassign $line pin slack
-  if {$pin eq "" || [lsearch -exact $hold_pins $pin] >= 0} {
+  set pins [lassign $line endpoint slack]
+  if {$endpoint eq ""} {
     continue
   }
-  set room [get_property [get_pins $pin] slack_max]
-  if {$slack < 0.0 && $room > 2.0} {
-    lappend long_pins $pin
-  } elseif {$room > 0.5} {
-    lappend hold_pins $pin
+  set pins [linsert $pins 0 $endpoint]
+  if {$slack < 0.0} {
+    set pin [branch_pin $pins $long_room]
+    set list long_pins
   } else {
+    set pin [branch_pin $pins $short_room]
+    set list hold_pins
+  }
+  if {$pin eq ""} {
+    lappend no_room $endpoint
     continue
+  }
+  if {[lsearch -exact $hold_pins $pin] >= 0 || [lsearch -exact $long_pins $pin] >= 0} {
+    continue
+  }
+  lappend $list $pin
+  if {$pin ne $endpoint} {
+    incr moved_pins
   }
   incr shift_pins
 }
 close $shift_file
-puts "eco: $shift_pins of them from mode shift"
+puts "eco: $shift_pins of them from mode shift, $moved_pins ahead of the endpoint, [llength $no_room] without setup room"
+foreach endpoint [lrange $no_room 0 9] {
+  puts "eco: no setup room on the short path into $endpoint"
+}
 set setup_misses [llength [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1]]
 puts "eco: [llength $hold_pins] hold endpoints under the margin with setup room, $setup_misses setup misses"
 
@@ -71,13 +106,11 @@ global_route -start_incremental
 # delay at ss stays well inside the setup room required above.
 set index 0
 foreach pin $hold_pins {
-  insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd1_1 -load_pins [get_pins $pin] \
-    -buffer_name eco_hold_$index -net_name eco_hold_$index
+  insert_buffer -buffer_cell $short_cell -load_pins [get_pins $pin] -buffer_name eco_hold_$index -net_name eco_hold_$index
   incr index
 }
 foreach pin $long_pins {
-  insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -load_pins [get_pins $pin] \
-    -buffer_name eco_hold_$index -net_name eco_hold_$index
+  insert_buffer -buffer_cell $long_cell -load_pins [get_pins $pin] -buffer_name eco_hold_$index -net_name eco_hold_$index
   incr index
 }
 if {$setup_misses > 0} {
@@ -104,7 +137,7 @@ set closing_rounds {}
 set antenna_report [file join $reports 8_eco_antenna.rpt]
 set antenna_buffers 0
 for {set round 1} {$round <= 4} {incr round} {
-  extract_corners final
+  extract_corners 8_eco
   set setup [tcl::mathfunc::min {*}[lmap corner {ss_100C_1v60 ff_n40C_1v95} {worst_slack -max -scene $corner}]]
   set antennas [check_antennas -report_file $antenna_report]
   # Both modes hold test_mode and scan_en constant, so the timer gives their
@@ -152,7 +185,10 @@ for {set round 1} {$round <= 4} {incr round} {
   repair_antennas_and_route -diode_only $route_args
 }
 
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+# Decap cells take the free row space, and fill cells only what no decap
+# cell fits. Both are spacers that the next ECO removes.
+filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4
+  sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 check_placement
 foreach line [corner_timing] {
@@ -164,7 +200,8 @@ lassign [route_checks 8_eco] drc_count antennas
 set report [file join $reports 8_eco_timing.rpt]
 set out [open $report w]
 puts $out [format "ECO runtime            %.1f min" [expr {([clock seconds] - $started) / 60.0}]]
-puts $out "hold delay cells       [expr {[llength $hold_pins] + [llength $long_pins]}], $shift_pins of them for mode shift"
+puts $out "hold delay cells       [expr {[llength $hold_pins] + [llength $long_pins]}], $shift_pins of them for mode shift, $moved_pins ahead of the endpoint"
+puts $out "hold without room      [llength $no_room] [lrange $no_room 0 9]"
 puts $out "setup misses before    $setup_misses"
 puts $out "router DRC markers     $drc_count"
 puts $out "antenna violations     $antennas"

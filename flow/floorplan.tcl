@@ -206,7 +206,7 @@ make_core $core_width $core_height
 place_macros
 place_taps
 set tap_share [expr {[tap_area] / [free_area $halo]}]
-set_routing_layers -signal met1-met5 -clock met4-met5
+set_routing_layers -signal met1-met5
 
 set core [$block getCoreArea]
 set core_x1 [to_um [$core xMax]]

@@ -6,7 +6,7 @@ file mkdir $handoff
 
 if {$view eq "layout"} {
   source [file join [file dirname [info script]] common.tcl]
-  load_stage 8_eco
+  load_stage 9_close
 
   # abstract, each layer in use blocked over the whole block
   write_abstract_lef -bloat_occupied_layers [file join $handoff $design.lef]
@@ -37,7 +37,7 @@ if {$view eq "layout"} {
 } elseif {$view in {func shift}} {
   set both_corners 1
   source [file join [file dirname [info script]] common.tcl]
-  load_stage 8_eco
+  load_stage 9_close
   foreach corner {ss_100C_1v60 ff_n40C_1v95} {
     read_spef -corner $corner [file join $results final_$corner.spef]
   }
@@ -62,7 +62,7 @@ if {$view eq "layout"} {
 
 } elseif {$view eq "extraction"} {
   source [file join [file dirname [info script]] common.tcl]
-  load_stage 8_eco
+  load_stage 9_close
 
   # typical parasitics, which the flow does not extract
   extract_parasitics -ext_model_file $::env(RC_RULES_TYPICAL)
@@ -80,7 +80,7 @@ if {$view eq "layout"} {
   foreach lib $::env(SRAM_LIBS) {
     read_liberty $lib
   }
-  read_db [file join $::env(RESULTS_DIR) 8_eco.odb]
+  read_db [file join $::env(RESULTS_DIR) 9_close.odb]
   read_spef [file join $handoff ${design}_$corner.spef]
 
   # The model is written from the handed-off func constraints without their

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] scan_chains.tcl]
 source [file join [file dirname [info script]] reset_tree.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 load_stage 3_scan
 
 read_sdc $::env(SDC_FUNC)
@@ -28,6 +29,10 @@ proc timed {label script} {
   set minutes [expr {([clock milliseconds] - $start) / 60000.0}]
   lappend ::steps [format "%-22s %6.1f min" $label $minutes]
   puts [format "place: %s took %.1f min" $label $minutes]
+}
+
+timed "spare cells" {
+  place_spare_cells [file join $reports 4_place_spares.txt]
 }
 
 timed "global placement" {
@@ -58,6 +63,7 @@ timed "reset trees" {
   if {[llength $synchronizers] != 3} {
     error "found [llength $synchronizers] reset synchronizers, not 3"
   }
+  create_ndr -name reset_tree -spacing {met1:met5 *2}
   set out [open [file join $reports 4_place_reset_trees.txt] w]
   foreach inst $synchronizers {
     set line [build_reset_tree $inst]

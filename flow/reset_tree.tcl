@@ -99,12 +99,29 @@ proc build_reset_tree {flop} {
     }
   }
 
-  # Repair would otherwise resize, remove or chain the tree.
+  # Repair would otherwise resize, remove or chain the tree. The nets above
+  # the first level run up to 2 mm, and switching neighbours could pull them
+  # far enough to reset registers. Those nets are left to repair, which
+  # buffers a net that neighbours could flip, and get twice the spacing; the
+  # nets above the second level also get the thick upper layers. A few leaf
+  # and first-level groups beside the macros and fences spread over more than
+  # 400 um, and their nets are left to repair as well.
+  set pattern "^${stem}_(\[0-9\]+)_\[0-9\]+\$"
   set_dont_touch [$net getName]
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match ${stem}_* [$inst getName]]} {
-      set_dont_touch [$inst getName]
-      set_dont_touch [[[$inst findITerm X] getNet] getName]
+    if {![regexp $pattern [$inst getName] -> level]} {
+      continue
+    }
+    set tree_net [[[$inst findITerm X] getNet] getName]
+    set_dont_touch [$inst getName]
+    set box [[[$inst findITerm X] getNet] getTermBBox]
+    if {$level < 2 && [to_um [$box dx]] + [to_um [$box dy]] <= 400} {
+      set_dont_touch $tree_net
+    } elseif {$level >= 2} {
+      keep_net_layers met4-met5 [list $tree_net]
+    }
+    if {$level >= 1} {
+      assign_ndr -ndr reset_tree -net $tree_net
     }
   }
   return [format "%-30s %6d sinks, %4d placement buffers removed, tree buffers from the root: %s" [$flop getName] \

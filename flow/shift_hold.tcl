@@ -1,4 +1,4 @@
-# Hold in mode shift on the balanced layout: the load pins that the ECO stage pads
+# Hold in mode shift on the balanced layout: the endpoints that the ECO stage pads, with their paths' load pins
 
 set both_corners 1
 source [file join [file dirname [info script]] common.tcl]
@@ -17,10 +17,10 @@ foreach corner {ss_100C_1v60 ff_n40C_1v95} {
 # flow's, and shift has room for setup.
 set margin 0.2
 set out [open [file join $results reports 7_shift_hold.txt] w]
-foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
   set pin [get_property $path endpoint]
   if {![get_property $pin is_port]} {
-    puts $out [format "%s %.3f" [get_full_name $pin] [get_property $path slack]]
+    puts $out [format "%s %.3f %s" [get_full_name $pin] [get_property $path slack] [lrange [path_load_pins $path] 1 end]]
   }
 }
 close $out

@@ -81,7 +81,9 @@ set lines {}
 if {[catch {
   lappend lines "clock report on $::env(CLOCK_INPUT), parasitics $parasitics"
   lappend lines "ss: late arrivals with the late derate; ff: early arrivals with the early derate"
-  lappend lines [format "%-9s %-14s %6s %10s %10s %8s  %s" clock corner sinks earliest latest skew "latest sink"]
+  lappend lines "insertion: from the clock pin, the latest sink less the earliest arrival at the pin's loads, so without"
+  lappend lines "the delay of the constraints' driving cell outside the pin (the pin's own short net stays in)"
+  lappend lines [format "%-9s %-14s %6s %10s %10s %8s %10s  %s" clock corner sinks earliest latest skew insertion "latest sink"]
   foreach clock {core_clk fclk apb_clk} {
     set sinks [clock_sinks $clock]
     if {[llength $sinks] == 0} {
@@ -89,8 +91,10 @@ if {[catch {
     }
     foreach corner {ss_100C_1v60 ff_n40C_1v95} property {arrival_max_rise arrival_min_rise} {
       lassign [spread $sinks $property] earliest latest
-      set insertion [lindex $latest 0]
-      set skew [expr {$insertion - [lindex $earliest 0]}]
+      set at_pin [lindex [spread [get_pins -of_objects [get_nets -of_objects [get_ports $clock]] -filter "direction == input"] \
+        $property] 0 0]
+      set insertion [expr {[lindex $latest 0] - $at_pin}]
+      set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
       set verdict ""
       if {[dict exists $limits ${clock}_insertion] && $insertion > [dict get $limits ${clock}_insertion]} {
         set verdict " FAIL insertion over [dict get $limits ${clock}_insertion] ns"
@@ -100,8 +104,8 @@ if {[catch {
         append verdict " FAIL skew over [dict get $limits ${clock}_skew] ns"
         incr misses
       }
-      lappend lines [format "%-9s %-14s %6d %10.3f %10.3f %8.3f  %s%s" $clock $corner [llength $sinks] \
-        [lindex $earliest 0] $insertion $skew [lindex $latest 1] $verdict]
+      lappend lines [format "%-9s %-14s %6d %10.3f %10.3f %8.3f %10.3f  %s%s" $clock $corner [llength $sinks] \
+        [lindex $earliest 0] [lindex $latest 0] $skew $insertion [lindex $latest 1] $verdict]
     }
   }
 
@@ -128,6 +132,75 @@ if {[catch {
       lappend worst $value
     }
     lappend lines [format "%-12s %10.3f %10.3f  %s" $port {*}$worst $name]
+  }
+
+  # core_clk trunk: the tree's nets that reach no register or macro, their
+  # wire by layer and their stages by level at ss, as figures. A placed
+  # design has no wire to measure.
+  if {[llength $spefs] == 0} {
+    lappend lines "" "core_clk trunk layers not measured: the design is not routed"
+  } else {
+    set block [ord::get_db_block]
+    set layers [dict create]
+    set levels [dict create]
+    set shape [odb::dbShape]
+    foreach inst [$block getInsts] {
+      if {![regexp {^clock_(trunk_[a-z0-9]+|balance)_} [$inst getName] -> level]} {
+        continue
+      }
+      set net [[$inst findITerm X] getNet]
+      set sinks 0
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && ([$master isSequential] || [$master isBlock])} {
+          incr sinks
+        }
+      }
+      if {$sinks > 0} {
+        continue
+      }
+      if {[$net getWire] eq "NULL"} {
+        error "trunk net [$net getName] has no wire"
+      }
+      set shapes [odb::dbWireShapeItr]
+      $shapes begin [$net getWire]
+      while {[$shapes next $shape]} {
+        if {![$shape isVia]} {
+          dict incr layers [[$shape getTechLayer] getName] [expr {max([$shape getDX], [$shape getDY])}]
+        }
+      }
+      set name [$inst getName]
+      set delay [expr {[get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+      set load [get_property [get_nets [$net getName]] capacitance]
+      set slew [get_property [get_pins $name/X] slew_max_rise]
+      dict lappend levels $level [list $delay $load $slew]
+    }
+    set total [tcl::mathop::+ 0 {*}[dict values $layers]]
+    if {$total == 0} {
+      error "the core_clk trunk has no wire"
+    }
+    set upper 0
+    set shares {}
+    foreach layer [lsort [dict keys $layers]] {
+      set length [dict get $layers $layer]
+      if {$layer in {met4 met5}} {
+        incr upper $length
+      }
+      lappend shares [format "%s %.1f mm" $layer [expr {[to_um $length] / 1000.0}]]
+    }
+    set upper_pct [expr {100.0 * $upper / $total}]
+    lappend lines ""
+    lappend lines [format "core_clk trunk wire %.1f mm, %.1f%% on met4 and met5 (%s)" [expr {[to_um $total] / 1000.0}] \
+      $upper_pct [join $shares ", "]]
+    lappend lines [format "%-12s %6s %10s %10s %10s" "trunk stage" cells "delay ss" "load pF" "slew ss"]
+    foreach level [lsort [dict keys $levels]] {
+      set stages [dict get $levels $level]
+      set worst {}
+      foreach index {0 1 2} {
+        lappend worst [tcl::mathfunc::max {*}[lmap stage $stages {lindex $stage $index}]]
+      }
+      lappend lines [format "%-12s %6d %10.3f %10.3f %10.3f" $level [llength $stages] {*}$worst]
+    }
   }
 } message]} {
   puts [join $lines \n]

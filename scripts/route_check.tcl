@@ -104,6 +104,25 @@ if {![file readable $drc_report]} {
   }
 }
 
+# Warnings of the last two stages that switching neighbours could flip a net
+# ahead of set or reset pins. The pattern of that warning comes from the
+# layout tool's make include.
+set pattern $::env(CHECK_COUPLING_PATTERN)
+foreach log_file $::env(CHECK_LOG) {
+  if {$pattern eq "" || ![file readable $log_file]} {
+    miss coupling "no warning pattern, or log $log_file cannot be read"
+    continue
+  }
+  set file [open $log_file]
+  set warnings [regexp -all -inline -line -- "^.*$pattern.*\$" [read $file]]
+  close $file
+  if {[llength $warnings] == 0} {
+    puts "PASS coupling: no net ahead of set or reset pins at risk in $log_file"
+  } else {
+    miss coupling "[llength $warnings] warnings in $log_file, the last: [lindex $warnings end]"
+  }
+}
+
 # slack at both corners, with the final parasitics
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
@@ -128,6 +147,36 @@ foreach corner {ss_100C_1v60 ff_n40C_1v95} {
     }
   }
 }
+
+# Hold delay cells on the 100 worst setup paths at ss, a figure only. Lane
+# delay chains are part of the lane capture timing and not counted.
+set hold_cells 0
+set hold_paths 0
+set counted 0
+foreach path [find_timing_paths -path_delay max -scenes ss_100C_1v60 -group_path_count 100 -endpoint_path_count 1 \
+  -sort_by_slack] {
+  if {[incr counted] > 100} {
+    break
+  }
+  set found 0
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [get_property $pin instance]
+    set name [get_full_name $inst]
+    if {![string match lane_delay_* $name] && ([regexp {__dly(gate|metal)} [get_property $inst ref_name]] || \
+      [regexp {^(eco_)?hold} $name])} {
+      incr found
+    }
+  }
+  incr hold_cells $found
+  if {$found > 0} {
+    incr hold_paths
+  }
+}
+puts "FIGURE hold cells on the 100 worst setup paths at ss: $hold_cells, on $hold_paths paths"
 
 # slew and load limits of the constraints, at both corners together, on the
 # nets of test_mode and scan_en too, which the constraints hold constant

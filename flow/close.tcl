@@ -1,0 +1,103 @@
+# Last timing repair on the ECO stage's extracted parasitics, reroute and fill
+
+set both_corners 1
+source [file join [file dirname [info script]] common.tcl]
+load_stage 8_eco
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_extraction_rules_file $::env(RC_RULES_SLOW)
+set_dont_use {
+  sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__clkinv_* sky130_fd_sc_hd__clkinvlp_* sky130_fd_sc_hd__clkdlybuf4s*
+}
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
+foreach corner {ss_100C_1v60 ff_n40C_1v95} {
+  read_spef -corner $corner [file join $results 8_eco_$corner.spef]
+}
+
+set reports [file join $results reports]
+set started [clock seconds]
+set summary {}
+foreach line [corner_timing] {
+  lappend summary "before                 $line"
+}
+
+# Setup is sized back to 0.1 ns past zero, and hold under 0.05 ns at either
+# corner gets a delay cell on the branch of its short path that has the
+# setup room for it, as in the ECO stage.
+set setup_margin 0.1
+set hold_margin 0.05
+set hold_pins {}
+foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1] {
+  if {[get_property [get_property $path endpoint] is_port]} {
+    continue
+  }
+  set pin [branch_pin [path_load_pins $path] 0.8]
+  if {$pin ne "" && [lsearch -exact $hold_pins $pin] < 0} {
+    lappend hold_pins $pin
+  }
+}
+# Sign-off holds every clock pin to 150 ps of slew at tt, which here is
+# about 0.59 of the slew at ss. The registers of a leaf or gate copy whose
+# clock pins pass 0.24 ns at ss get a clkbuf_8 of their own behind it.
+set slow_nets {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max_rise] > 0.24} {
+    dict set slow_nets [get_full_name [get_nets -of_objects $pin]] 1
+  }
+}
+
+set setup [tcl::mathfunc::min {*}[lmap corner {ss_100C_1v60 ff_n40C_1v95} {worst_slack -max -scene $corner}]]
+puts "close: setup [format %.3f $setup] ns, [llength $hold_pins] hold endpoints under $hold_margin ns,\
+  [dict size $slow_nets] clock nets over 0.24 ns of slew"
+
+remove_fillers
+global_route -start_incremental
+set index 0
+foreach pin $hold_pins {
+  insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd1_1 -load_pins [get_pins $pin] -buffer_name close_hold_$index \
+    -net_name close_hold_$index
+  incr index
+}
+set index 0
+foreach net [dict keys $slow_nets] {
+  set loads [get_pins -of_objects [get_nets $net] -filter "direction == input"]
+  unset_dont_touch $net
+  set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins $loads -buffer_name close_clock_$index \
+    -net_name close_clock_$index]
+  set_dont_touch $net
+  set_dont_touch [get_full_name $buffer]
+  set_dont_touch [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]
+  incr index
+}
+if {$setup < $setup_margin} {
+  repair_setup_in_place [expr {$setup_margin + 0.05}]
+}
+detailed_placement
+check_placement
+global_route -end_incremental
+set route_args [list -bottom_routing_layer met1 -top_routing_layer met5 -output_drc [file join $reports 9_close_drc.rpt]]
+detailed_route {*}$route_args
+repair_antennas_and_route -diode_only $route_args
+
+filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4
+  sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement
+
+lassign [route_checks 9_close] drc_count antennas
+
+set report [file join $reports 9_close_timing.rpt]
+set out [open $report w]
+puts $out [format "closing runtime        %.1f min" [expr {([clock seconds] - $started) / 60.0}]]
+puts $out "hold delay cells       [llength $hold_pins]"
+puts $out "clock buffers          [dict size $slow_nets] for clock pins over 0.24 ns of slew at ss"
+puts $out "router DRC markers     $drc_count"
+puts $out "antenna violations     $antennas"
+foreach line $summary {
+  puts $out $line
+}
+close $out
+
+save_stage 9_close
