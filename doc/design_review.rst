@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work against the requirements, by working concrete cases through it. A second
-set of cases was found later by reading the plan and the requirements. Every case below held for the plan as it then
+set of cases was found later by reading the plan and the requirements, and a third (rows 20 to 28) by a review of
+the plan's clock, reset and spare-cell sections for release 1.1, made with only the requirements and the plan. Every case below held for the plan as it then
 stood; the fix is in the specification (Honfleur-CTE interface) and the plan (Honfleur-CTE plan). The last column names the
 bench run (``+test=NAME``) or layout run that shows the fix. The state of each test is in the README.
 
@@ -159,4 +160,64 @@ the spacing alone; the fixes below apply to both.
      - The pins' place is in the floorplan document, and the delay cells of the test path are set from the tree as
        built; shift timing shows the result.
      - sign-off ``slack`` in mode shift
+   * - 20
+     - Skew read with OCV: the latest sink late at 3.83 ns against an early arrival of a leaf left 0.6 ns early
+       gives 0.91 ns.
+     - serious
+     - None to the figure, as in row 14: the clock report reads the spread of the sinks at ss, and OCV enters every
+       setup and hold check. The reading is the project's and is listed as an open question in the README.
+     - sign-off ``slack``; clock report
+   * - 21
+     - The lane clear handshake can leave clear on a ``wr_ack`` seen high in the same core cycle as a torn pointer
+       sample, or on a ``wr_ack`` left high from a random start, or with fclk stopped.
+     - moderate
+     - None in release 1.1, whose RTL is frozen but for the spare cells. Listed as open in the README, with the
+       tests that it asks for (per-bit synchronizer delay, random state without reset, fclk stopped).
+     - open
+   * - 22
+     - The met4 straps, a pair every 56 um, cannot put both supplies into every 30 to 40 um channel row, which
+       would leave a rail floating; the count of 67 strap ends for each supply is odd.
+     - moderate
+     - None: sign-off's grid check finds every supply pin on a supply net in one piece, which a floating rail
+       piece would fail, and its drop check reads 2% at most. The strap-end count was not examined.
+     - sign-off ``grid`` and ``ir``
+   * - 23
+     - The reset coupling cure leaves out the net from the reset port to the synchronizer, the synchronizer's own
+       output net, driven by a flop about seven times weaker than a ``buf_16``, and the leaf nets; the route check
+       reads only the repair's warnings. The plan's level counts (six, four, two) reach 6,144 pins, not 13,555.
+     - moderate
+     - The synchronizer's output drives the bypass mux beside it, and the root buffer sits beside the mux, so those
+       nets are short; leaf and first-level nets that spread over 400 um are now left to repair as well. The check
+       still rests on the repair's own analysis, and the README lists that. The plan now gives the levels as built.
+     - route check (coupling)
+   * - 24
+     - A metal-only change that uses a spare fails the spare report (input off its tie, output on a net), and a
+       spare flop used in a change does not shift.
+     - moderate
+     - The report describes the release layout; a change brings its own list of used spares. The spare flops stay
+       out of the chains, as the plan states, so a change that uses one adds a flop that does not shift.
+     - spare report
+   * - 25
+     - The plan's trunk root counts and root loads cannot be derived from the text, and the spacing rule covers
+       met3 to met5 while most of the trunk lay on met1 to met3.
+     - minor
+     - The clock report now prints the trunk's stages by level with their loads, and its wire by layer.
+     - clock report
+   * - 26
+     - Spare outputs are on li1 with no contact, so a change from met1 up needs contacts; nor3_1 can exceed its load
+       limit at the grid's longest distance; the spare flops' clocks draw power.
+     - minor
+     - The plan now says which masks a change touches (contacts and metal) and that the spare flops load the
+       core_clk tree. Loads are checked by sign-off on each change.
+     - sign-off ``electrical`` on a change
+   * - 27
+     - The ``trig_out`` launch bound of 3.7 ns assumes a port load that the plan does not state.
+     - minor
+     - None: sign-off's port budgets use the constraints' load of 20 fF on every output.
+     - sign-off ``slack``, ``sdc``
+   * - 28
+     - The floorplan document's region sizes (485, 726 and 194 um) belong to an earlier, larger core.
+     - minor
+     - Corrected from the frozen outline.
+     - floorplan document
 

@@ -94,8 +94,8 @@ the north and south edges (met4) follow the macro's own pitch, which is not the 
 of them on tracks. Macros sit on the site grid. The rows in the channels are cut back to the halos, and each row
 piece keeps its taps.
 
-The logic region left between the index and the ring is 485 um wide, the region above the index 726 um tall, and the
-strip above the ring 194 um tall.
+The logic region left between the index and the ring is 398 um wide between the halos, the region above the index 653 um tall, and the
+strip above the ring 121 um tall.
 
 Pins
 ----
@@ -173,6 +173,33 @@ ring there. Every cell and macro supply pin is connected by ``global_connect``. 
 ends of the met5 straps on the west and east edges, so only those ends are pins: 67 shapes for each supply over the two edges, each
 covering the strap from the die edge to the core edge. Sign-off computes the drop from them, and its static drop
 check passed in the first whole sign-off run (with the SRAM power from the specification's figures, so an estimate).
+
+Spare cells
+-----------
+
+Placement fixes the spare groups that the plan describes before global placement. Each group takes three rows about
+20 um wide, skips the taps, and keeps a free site on each side of its tie cell. The grid's columns are 237.4 um
+apart, the outer ones 15 um inside the west and east edges along the channels that the index and the ring leave
+there. Its rows run along the ring's channels and the strip above the ring, and halfway between them, with every
+other row shifted by half a column. A grid point on a macro, halo, channel mouth or fence moves to the nearest free
+place within 130 um, or is dropped. That gives 76 groups, and the flow adds 8 where a row site is still more than
+147.5 um from a group, mostly above the index, where the grid rows are 254 um apart. The ring's channels get groups
+too, since its partial blockage only thins global placement.
+
+A group at grid column c (in half columns from the west) and row r names its cells ``spare_c_r_kind_n`` and its tie
+net ``spare_c_r_tie``, for example ``spare_10_2_nand2_0``. The stitching and the floorplan check leave the spare
+flops out of the chains by name. The spare report lists every spare with its kind, master and place, and fails on a
+group that differs from the flow's, an input off its tie, a flop clock off the core_clk tree, an output on a net, a
+missing dont_touch, a cell that is not fixed, an open supply pin, or a cell more than 150 um from a group.
+
+Decoupling and fill
+-------------------
+
+After the last routing of the ECO stage, the free row space is filled with the kit's decap cells (``decap_12`` down
+to ``decap_3``), and fill cells take only the gaps of one or two sites that no decap cell fits. Both are spacers, so
+an ECO stage removes them, places its cells and fills again. The decap report counts the decap cells on the final
+layout and sums their capacitance from VPWR to VGND, using a table of each cell's capacitance that
+``scripts/decap_capacitance.py`` computes with ngspice from the kit's transistor netlists and models at ss and tt.
 
 Scan chains
 -----------

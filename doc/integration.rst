@@ -213,6 +213,13 @@ apb_clk cycles) with all three clocks running. The APB side sees the core domain
 lanes take bursts again after a reset of either side. What a reset of one domain alone does to the others is in the
 specification, section Resets.
 
+The reset nets inside run up to 2 mm. The router's repair checks every net ahead of set or reset pins for switching
+neighbours that could pull it far enough to clear registers, and the flow cures what it finds by spacing, upper
+layers and buffers, as the plan says. The route check fails on any such warning in the logs of the last two layout
+stages, and release 1.1 has none. That check rests on the repair's own analysis of each net. No other noise analysis
+has been run: crosstalk delay and glitches on signal nets are not analysed by any check here, and sign-off's timing
+counts coupling capacitance as if to ground. A chip noise check should include the block's netlist and parasitics.
+
 Test
 ----
 
@@ -265,6 +272,52 @@ flops. The lengths below are those of release 1.0, whose scan shift simulation p
      - 2,343
      - 0
      - 1
+
+Spare cells and decoupling
+--------------------------
+
+The block carries 84 groups of spare cells on a grid over the standard-cell area, 1,008 cells in all, so that every
+placed cell has a group within 150 um. A change of function can then be made in contacts and metal alone. Each group
+holds these cells, all named ``spare_<column>_<row>_<kind>_<n>``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In each group
+   * - ``flop``
+     - ``sky130_fd_sc_hd__sdfxtp_1``, clock on core_clk
+     - 2
+   * - ``nand2``, ``nand3``
+     - ``nand2_2``, ``nand3_1``
+     - 1 each
+   * - ``nor2``, ``nor3``
+     - ``nor2_2``, ``nor3_1``
+     - 1 each
+   * - ``a21oi``, ``o21ai``
+     - ``a21oi_1``, ``o21ai_1``
+     - 1 each
+   * - ``mux2``
+     - ``mux2_1``
+     - 1
+   * - ``inv``, ``buf``
+     - ``inv_4``, ``buf_4``
+     - 1 each
+   * - ``tie``
+     - ``conb_1``, whose low output ties every other input of the group
+     - 1
+
+Every output is open, and the spare flops are outside the scan chains, so a change that uses one adds a flop that
+does not shift. ``make spare-report`` lists every spare with its kind, master and place in
+``build/flow/reports/spares.tsv``. The equivalence proofs, the scan shift simulation and sign-off run on the layout
+with the spares in place.
+
+The free row space is filled with the kit's decap cells, and fill cells take only the gaps that no decap cell fits.
+The figures table gives their capacitance from ``VPWR`` to ``VGND``, the one pair of rails, from ``make decap-report``;
+each cell's capacitance comes from an ngspice run of the kit's transistor netlist and models
+(``scripts/decap_capacitance.py``, which wrote ``flow/decap_cells.tsv``). The SRAMs' own capacitance and that of the
+other cells are not in that figure.
 
 Open items
 ----------

@@ -134,9 +134,25 @@ the corner pin:
      - 3 level 3 buffers
 
 The registers of ``trig_out`` and ``axis_*`` sit in a fence at the corner with leaves of their own. The trunk, from
-the roots down to level 1, is routed with a rule of twice the default spacing on met3 to met5. The floorplan asks for
-met4 and met5 for clock nets that reach no register, but on the routed layout of the release 72% of the trunk's wire
-lies on met1 to met3 (47% on met3), so that part of the design has not taken effect.
+the roots down to level 1, is routed with a rule of twice the default spacing on met3 to met5, on the layers that the
+router chooses.
+
+Earlier versions of this plan put the trunk on met4 and met5. The flow set that range only in the floorplan stage,
+and the router keeps a layer range for the session alone, so the later stages never saw it; in release 1.0, 72% of
+the trunk's wire lay on met1 to met3. With the range set in every stage the trunk did keep to it (89% on met4 and
+met5, and 99% on met3 and met4 in a second trial), but its wire grew from 165 mm to 187 and 172 mm, as met4 is blocked over
+the SRAMs and each layer carries one direction only. Fitted over the trunk's nets, met5 wire carries 0.22 to 0.25 fF
+per um (its minimum width is 1.6 um), met3 0.20 and met4 0.13 to 0.15, so the upper layers saved no capacitance.
+The upper stages slowed by 0.1 to 0.2 ns each, and the latest sink came at 4.22 and 4.24 ns after the balance step,
+over the 4.0 ns limit. The trunk therefore keeps the router's choice of layers, and the clock report prints its
+wire by layer with its stages' delay, load and slew.
+
+A shared stage between the pin and the roots would give launch and capture a common clock path, and the timer takes
+back the derate on it (reconvergence credit). A ``clkbuf_16`` at the corner that drives the five roots and the test
+root would take about 0.39 ns at ss (0.33 ns plus 1.0 ns per pF of about 0.06 pF). The credit is the 10% between
+the late and early derates on that stage, about 0.04 ns, while every sink, the port registers included, gets
+0.39 ns later. With the latest sink at 3.83 ns against the 4.0 ns limit and the ``trig_out`` register near its
+3.7 ns bound, the shared stage costs more than it returns.
 
 The budget comes from the routed fourth tree, which had roots of four and the default rule. At ss with the late derate
 a ``clkbuf_16`` stage took about 0.33 ns plus 1.0 ns per pF of load, and routed trunk wire carried 0.18 to 0.23 fF per
@@ -155,7 +171,10 @@ named in its report, and the clock report fails if the skew is then over the lim
 step, in the ECO stage, on the balanced layout.
 
 The clock report reads insertion and skew at ss with the late derate over all core_clk sinks, the port registers
-included, as the targets of the specification define them. The early and late spread of OCV between two sinks is
+included, as the targets of the specification define them. Insertion counts from the clock pin, so the delay of the
+driving cell that the constraints put outside the pin (0.26 ns at ss) is not in it. Since release 1.1 the report
+reads the parasitics of sign-off's extractor. On release 1.0's layout that extractor gives 3.81 ns of insertion from
+the pin and 0.85 ns of skew, where the router's own extraction had read 3.83 ns from the clock source and 0.62 ns. The early and late spread of OCV between two sinks is
 not part of that figure. It enters every setup and hold check, at ss and ff, which sign-off makes with the 5% derate
 on the clock paths too.
 
@@ -168,6 +187,23 @@ extracted parasitics, bringing every pin to a common shift within 0.08 ns, and t
 ss and ff and the spread within and across lanes. In test mode the muxes take
 core_clk from a root of their own through repeaters about 1.2 mm apart, with delay cells that bring their flops near
 the middle of the core_clk registers for shift.
+
+Reset trees
+~~~~~~~~~~~
+
+Each reset synchronizer drives its domain through a tree of buffers built by location after the first global
+placement: ``buf_8`` leaves with up to 16 reset pins each, a ``buf_16`` level of six, ``buf_16`` levels of four, and
+pairs at the top. The core reset tree reaches 13,555 pins through seven levels (848, 142, 36, 9, 3, 2 and 1
+buffers), and the nets near its top run 1 to 2 mm across the die. A long reset net that runs beside switching wires
+can be pulled far enough to clear registers, and the router's repair warned of exactly that on up to seven core
+reset nets in release 1.0 (the worst by 0.71 of the supply). We cure it on the tree itself. Every net above the
+leaves gets twice the default spacing. The nets above the first level keep to met4 and met5, and repair may buffer
+them, which it does where it finds a net that switching neighbours could flip. Leaf and first-level nets stay as
+built, since repair would otherwise chain them for slew and cost the core reset several ns of recovery at ss, except
+the few whose pins spread over more than 400 um beside the macros and fences, which are left to repair too. The
+synchronizer's output drives the test bypass mux beside it, and the root buffer sits at the mux, so those nets are
+short. The route check fails on any such warning in the logs of the last two layout stages. That warning comes from
+the repair's own analysis. No other noise check looks at the reset nets.
 
 Units and pipeline
 ------------------
@@ -373,3 +409,19 @@ Memories
 Each macro sits behind a wrapper (``cte_sram_512x32``, ``cte_sram_256x32``) that ties port 0 to writes, port 1 to
 reads, and registers the port 1 data on the rising edge after the read. The kit gives these macros a typical Liberty
 view only, so every figure on a path through an SRAM is an estimate.
+
+Spare cells
+-----------
+
+The layout carries groups of spare cells, so that a late change of function can be made in the metal layers alone.
+Each group holds two scan flops without reset (``sdfxtp_1``), a ``nand2_2``, a ``nand3_1``, a ``nor2_2``, a
+``nor3_1``, an ``a21oi_1``, an ``o21ai_1``, a ``mux2_1``, an ``inv_4``, a ``buf_4`` and a tie cell (``conb_1``).
+The groups sit on a grid over the standard-cell area, so that every placed cell has a group within 150 um (84
+groups, 1,008 cells, about 1.1% of the placed cells). Every input is on the low output of its group's tie cell and
+every output is open, so the spares are constant. The flops' clock pins are on core_clk, so the clock tree takes them
+as sinks and a change can use them without new clock wiring; their clock pins are the only spare load that switches.
+A change that uses a spare adds contacts and metal (the cells' pins are on li1) and leaves the base layers as they
+are. The cells are fixed before
+global placement and carry dont_touch from the clock tree on, so no repair resizes or moves them. The flops stay out
+of the scan chains. Their names, ``spare_<column>_<row>_<kind>_<n>``, let a script find them, and the spare report
+lists each one with its kind and place. The floorplan document gives the grid.

@@ -185,7 +185,7 @@ capacitance by a tenth. The layer range did not take hold: on the release layout
 ``clock_trunk_*`` and ``clock_test_*`` nets, 165 mm) lies on met1 to met3, 47% on met3, and 28% on met4 and met5, so
 trials 2 and 3 differ in effect by the rule alone. The latest sink moved 0.4 ns between them, more than the tenth
 explains; runs of one design have moved the latest sink by about 0.15 ns with placement, so part of that gain may not
-repeat. Why the router left the range was not examined.
+repeat. Why the router left the range is in the next section.
 
 The routed balance (``flow/balance.tcl``) puts a delay cell in front of each leaf and gate copy whose earliest
 register is more than 0.6 ns before the latest sink, never past the latest less 0.05 ns, and keeping 0.15 ns of setup
@@ -196,7 +196,7 @@ the skew from 0.675 to 0.611 ns with 36 cells, two leaves held back by setup.
 
 The same stage now centres the lane pins again on the routed layout. The lane delay cells, set on the placement's
 estimates, left pins up to 0.5 ns off centre once the fclk tree was routed (fclk insertion 2.58 ns against 2.16 ns
-on the fourth tree, a rise whose cause was not examined), and the lane report read 0.79 ns of spread within lane 1 on trial 3. A first try, with the
+on the fourth tree, a rise explained in the next section), and the lane report read 0.79 ns of spread within lane 1 on trial 3. A first try, with the
 cells' thresholds of the clock tree script taken for their delays, overshot to 1.18 ns; with their routed delays and
 a common aim for the pins that have no cell to remove, the spread came to 0.32 ns within a lane and 0.46 ns across
 lanes at ss.
@@ -205,3 +205,60 @@ lanes at ss.
 In the whole sign-off runs of 7f39abc and of release 1.0 (e9d0e37), both of this design, the clock report read
 3.829 ns of insertion and 0.615 ns of skew at ss, the port registers at 3.34 to 3.35 ns, and sign-off's clocks
 check passed (clock-pin slew at tt, port-register spread). See the `release record <release-1.0.rst>`_.
+
+Trunk layers and the fclk rise
+------------------------------
+
+The floorplan stage set the clock layer range (``set_routing_layers -clock``), but the router keeps that setting in
+the session, not in the database, so the stages that route never saw it. We set the range in every stage and routed
+the fifth tree twice, without other changes: once with met4 and met5 for the trunk as the plan asked, and once with
+met3 and met4. The range held both times. ``clock_trunk_*`` nets only, at ss on the routed layout before the balance
+step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trunk layers
+     - Trunk wire
+     - On the range
+     - Root, level 3, level 2: worst delay (ns) and load (pF)
+     - Latest sink after the balance
+   * - router's choice (release 1.0)
+     - 165 mm
+     - 28% on met4 and met5
+     - 0.71 / 0.37, 0.79 / 0.40, 0.75 / 0.31
+     - 3.83 ns
+   * - met4 and met5
+     - 187 mm
+     - 89%
+     - 0.91 / 0.52, 1.00 / 0.49, 0.88 / 0.38
+     - 4.22 ns
+   * - met3 and met4
+     - 172 mm
+     - 99%
+     - 0.73 / 0.41, 0.90 / 0.53, 0.87 / 0.42
+     - 4.24 ns
+
+A fit of each trunk net's extracted capacitance to its wire by layer gave 0.22 to 0.25 fF per um on met5, whose
+minimum width is 1.6 um, 0.20 on met3 and 0.13 to 0.15 on met4. The upper layers save no capacitance, and held to the
+range the wire grew by 4 to 13%, as met4 is blocked over the SRAMs and each layer runs one way. Both trials
+missed the 4.0 ns insertion limit, so the trunk keeps the router's choice of layers, and the plan says so. The clock
+report now prints the trunk's wire by layer and its stages' delay, load and slew. The stage delays of 0.6 to 0.8 ns
+at the root and level 3 remain; shorter stages would need more levels, each about 0.35 ns, against 0.17 ns of room
+under the limit.
+
+The fclk insertion rose from 2.16 ns on the fourth tree (ee0882a) to 2.58 ns on release 1.0 (e9d0e37). We read both
+routed trees stage by stage at ss with their final parasitics. The whole tree moved, not one branch: the 972 sinks
+arrive at 2.03 to 2.16 ns on the fourth tree and at 2.45 to 2.58 ns on release 1.0. The release tree has one buffer
+level more (0.36 ns): its root drives a single buffer 361 um away, and the wire from the fclk pin to the test clock
+mux is 262 um long instead of 149 um (0.07 ns). The change that set this off is the clock layer range in the
+floorplan stage, met3 to met5 before 7f39abc and met4 and met5 since. Placement estimates clock wires on those
+layers, so timing-driven placement took another course, and the fclk mux, which nothing holds in place, moved 283 um
+north of its sinks' centre. Placed with the range set back to met3 to met5, release 1.0's scan-stage database gives
+exactly the placement of ee0882a. The figure itself is not tied to that setting: rebuilt from controlled inputs
+through routing, the same sinks gave 2.16 to 2.83 ns with four or five levels, and moving the mux back made the tree
+slower. The rise costs little against the targets. The insertion stays 0.92 ns under its limit, and the routed
+balance keeps the lane spread at 0.32 ns within and 0.46 ns across lanes at ss, though the pins lose 0.15 to 0.18 ns
+of their setup and hold window at ss and carry 54 lane delay cells instead of 28. A hand-built top of the fclk tree,
+with the mux beside the fclk pin, would make the figure repeatable; it has not been tried.
+
