@@ -81,9 +81,7 @@ set route_args [list -bottom_routing_layer met1 -top_routing_layer met5 -output_
 detailed_route {*}$route_args
 repair_antennas_and_route -diode_only $route_args
 
-filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4
-  sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-global_connect
+puts "close: [fill_rows] decap cells beside tie cells and and2_0 replaced by fill"
 check_placement
 
 lassign [route_checks 9_close] drc_count antennas

@@ -157,6 +157,63 @@ proc extract_corners {stem} {
   file delete $def
 }
 
+# Free row space takes decap cells, and fill cells only what no decap cell
+# fits. A decap cell that abuts the tie cell or the smallest and2 breaks the
+# npc spacing rule there, as other cells do, so plain fill cells take its
+# place. Returns the number of decap cells so replaced.
+proc fill_rows {} {
+  filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set by_left {}
+  set by_right {}
+  foreach inst [$block getInsts] {
+    if {[string match sky130_fd_sc_hd__decap_* [[$inst getMaster] getName]]} {
+      set box [$inst getBBox]
+      dict set by_left [list [$box yMin] [$box xMin]] $inst
+      dict set by_right [list [$box yMin] [$box xMax]] $inst
+    }
+  }
+  set decaps {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach {table x} [list $by_left [$box xMax] $by_right [$box xMin]] {
+      if {[dict exists $table [list [$box yMin] $x]]} {
+        set decap [dict get $table [list [$box yMin] $x]]
+        dict set decaps [$decap getName] $decap
+      }
+    }
+  }
+  set fills {}
+  foreach width {8 4 2 1} {
+    lappend fills $width [$db findMaster sky130_fd_sc_hd__fill_$width]
+  }
+  dict for {name decap} $decaps {
+    set sites [expr {[[$decap getMaster] getWidth] / [[$db findMaster sky130_fd_sc_hd__fill_1] getWidth]}]
+    lassign [$decap getLocation] x y
+    set orient [$decap getOrient]
+    odb::dbInst_destroy $decap
+    set index 0
+    foreach {width master} $fills {
+      while {$sites >= $width} {
+        set fill [odb::dbInst_create $block $master ${name}_fill_$index]
+        $fill setOrient $orient
+        $fill setLocation $x $y
+        $fill setPlacementStatus PLACED
+        set x [expr {$x + [$master getWidth]}]
+        set sites [expr {$sites - $width}]
+        incr index
+      }
+    }
+  }
+  global_connect
+  return [dict size $decaps]
+}
+
 # Router markers and antenna violations of the routed design, each with its
 # report under the stage's name
 proc route_checks {stem} {

@@ -185,11 +185,7 @@ for {set round 1} {$round <= 4} {incr round} {
   repair_antennas_and_route -diode_only $route_args
 }
 
-# Decap cells take the free row space, and fill cells only what no decap
-# cell fits. Both are spacers that the next ECO removes.
-filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4
-  sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-global_connect
+puts "eco: [fill_rows] decap cells beside tie cells and and2_0 replaced by fill"
 check_placement
 foreach line [corner_timing] {
   lappend summary "after the ECO          $line"
