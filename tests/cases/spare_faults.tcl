@@ -36,10 +36,13 @@ $inst setDoNotTouch 1
 
 # a flop clock on the tie
 set inst [spare ${first}_flop_0]
+set clock_net [[$inst findITerm CLK] getNet]
+$clock_net setDoNotTouch 0
 $tie setDoNotTouch 0
 [$inst findITerm CLK] disconnect
 [$inst findITerm CLK] connect $tie
 $tie setDoNotTouch 1
+$clock_net setDoNotTouch 1
 $inst setDoNotTouch 1
 
 # a cell without dont_touch
