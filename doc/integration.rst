@@ -5,10 +5,11 @@ Honfleur-CTE goes into the chip as one hard block, ``honfleur_cte``, on one supp
 domains. The D-PHY front end delivers the four lanes and their forwarded clock at the west edge, the host bridge
 drains the ring over AXI4-Stream at the east edge, ``trig_out`` leaves at the east edge for the cross-trigger matrix,
 and the registers and test ports are on the north edge. The specification (Honfleur-CTE interface) gives the behaviour
-at the ports and registers. Release 1.0 (commit e9d0e37) is signed off, and its few open items are listed at the end.
+at the ports and registers. Release 1.1 (commit bf4e2a9) passed the sign-off command, but its core_clk skew misses the
+specification's limit, so it is not signed off; that and the other open items are listed at the end.
 
 Measured figures come from named runs and are collected in the last table. They are those of the whole sign-off run
-of release 1.0, whose layout the hand-off views, the clock report and the lane report were taken from.
+of release 1.1, whose layout the hand-off views, the clock report and the lane report were taken from.
 
 Views
 -----
@@ -322,17 +323,19 @@ other cells are not in that figure.
 Open items
 ----------
 
-Sign-off's pending list is empty. Two points remain for the chip team to know. The floorplan asks for met4 and met5
-for the core_clk trunk, but most of its wire lies on met1 to met3, which does not change the abstract. The router
-warned that coupling could disturb seven nets of the core reset tree, and no noise analysis has been run, so a chip
-noise check should include the block's netlist and parasitics.
+The core_clk skew at ss is 0.965 ns over all sinks against the specification's 0.7 ns (in sign-off's pending list),
+with the parasitics of sign-off's extractor; insertion from the pin is 3.917 ns. Every setup and hold check passes in
+both modes at all three corners, so the skew costs the chip nothing at the ports beyond what the models state. The
+coupling check of the reset nets rests on the router's own analysis, as the Resets section says, and the paths
+through the SRAMs rest on their typical-only views.
 
 Figures
 -------
 
-Clock and lane figures are from ``make clock-report`` and ``make lane-report`` on the final layout of release 1.0,
-with its extracted parasitics (ss late arrivals with the late derate, ff early arrivals with the early derate). Power
-and drop are from that run's sign-off report, at the workload, tt_025C_1v80 and 1.8 V.
+Clock and lane figures are from ``make clock-report`` and ``make lane-report`` on the final layout of release 1.1,
+with the parasitics of sign-off's extractor (ss late arrivals with the late derate, ff early arrivals with the early
+derate). Insertion counts from the clock pin, without the driving cell that the constraints put outside it. Power and
+drop are from that run's sign-off report, at the workload, tt_025C_1v80 and 1.8 V.
 
 .. list-table::
    :header-rows: 1
@@ -341,37 +344,44 @@ and drop are from that run's sign-off report, at the workload, tt_025C_1v80 and 
      - Value
      - Run
    * - ``core_clk`` insertion, ss
-     - 3.214 to 3.829 ns over 17,710 sinks, 3.34 to 3.35 ns at the ``trig_out`` and ``axis_*`` registers
-     - clock report, e9d0e37
+     - 3.917 ns from the pin to the latest of 17,878 sinks (4.179 ns with the driving cell), skew 0.965 ns;
+       3.31 to 3.60 ns at the ``trig_out`` and ``axis_*`` registers, with the driving cell
+     - clock report, bf4e2a9
    * - ``core_clk`` insertion, ff
-     - 1.035 to 1.252 ns, 1.10 ns at the port registers
-     - clock report, e9d0e37
+     - 1.295 ns from the pin (1.090 to 1.396 ns with the driving cell), 1.10 to 1.19 ns at the port registers
+     - clock report, bf4e2a9
    * - ``fclk`` insertion, ss and ff
-     - 2.454 to 2.578 ns and 0.785 to 0.828 ns over 972 sinks
-     - clock report, e9d0e37
+     - 2.426 and 0.790 ns from the pin over 972 sinks (2.534 to 2.633 and 0.829 to 0.862 ns with the driving cell)
+     - clock report, bf4e2a9
    * - ``apb_clk`` insertion, ss and ff
-     - 1.777 to 1.865 ns and 0.550 to 0.588 ns over 85 sinks
-     - clock report, e9d0e37
+     - 1.647 and 0.525 ns from the pin over 85 sinks
+     - clock report, bf4e2a9
    * - lane margins at the pins, ss
-     - setup at least 0.419 ns, hold at least 0.793 ns
-     - lane report, e9d0e37
+     - setup at least 0.688 ns, hold at least 0.569 ns
+     - lane report, bf4e2a9
    * - capture spread, ss
-     - 0.323 ns within a lane (lane 3), 0.462 ns across lanes
-     - lane report, e9d0e37
+     - 0.458 ns within a lane (lane 2), 0.471 ns across lanes
+     - lane report, bf4e2a9
+   * - decoupling, ``VPWR`` to ``VGND``
+     - 1,352 pF at ss, 1,377 pF at tt, in 47,912 decap cells (443,799 um2)
+     - decap report, bf4e2a9
+   * - spare cells
+     - 84 groups, 1,008 cells, 9,564 um2, every placed cell within 147.3 um of a group
+     - spare report, bf4e2a9
    * - power at the workload
-     - 225.8 mW, an estimate, of which macros 106.4 mW (the specification's figures and the SRAMs' typical view),
-       clock 59.8 mW and leakage 0.2 mW
-     - sign-off power, e9d0e37
+     - 244.3 mW, an estimate, of which macros 106.4 mW (the specification's figures and the SRAMs' typical view),
+       clock 77.4 mW and leakage 0.2 mW
+     - sign-off power, bf4e2a9
    * - current per rail
-     - about 125 mA, an estimate (power over 1.8 V); measured on ee0882a, about half of it came in at each of the
+     - about 136 mA, an estimate (power over 1.8 V); measured on ee0882a, about half of it came in at each of the
        west and east strap ends, at most 4.0 mA at one ``VPWR`` end and 5.9 mA at one ``VGND`` end
-     - sign-off power, e9d0e37; sign-off ir, ee0882a
+     - sign-off power, bf4e2a9; sign-off ir, ee0882a
    * - static drop, ``VPWR``
-     - 8.86 mV, 0.49%, an estimate
-     - sign-off ir, e9d0e37
+     - 10.3 mV, 0.57%, an estimate
+     - sign-off ir, bf4e2a9
    * - static drop, ``VGND``
-     - 8.76 mV, 0.49%, an estimate
-     - sign-off ir, e9d0e37
+     - 10.2 mV, 0.57%, an estimate
+     - sign-off ir, bf4e2a9
    * - share of the 2% limit
-     - the block takes a quarter (8.86 of 36 mV), which leaves 1.5% (27 mV) to the chip up to the strap ends
-     - sign-off ir, e9d0e37
+     - the block takes 10.3 of 36 mV, which leaves 1.4% (25.7 mV) to the chip up to the strap ends
+     - sign-off ir, bf4e2a9

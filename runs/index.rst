@@ -149,3 +149,33 @@ something is linked in the first column.
      - 0 router, 0 in the deck
      - 74,315 synthesized
      - 2,404 x 2,005
+   * - `clock-tree <clock-tree.rst>`_, trunk held to met4 and met5, and to met3 and met4
+     - not committed (trials on 78bda92 with the layer range set in every stage)
+     - GDS
+     - see the record: latest sink 4.22 and 4.24 ns
+     - -
+     - -
+     - 0
+     - 0 router
+     - 74,315 synthesized
+     - 2,404 x 2,005
+   * - `release-1.1 <release-1.1.rst>`_, first whole run
+     - da2d46a
+     - GDS, whole sign-off, hand-off views
+     - +0.165 (sign-off, worst of modes and corners)
+     - 0
+     - +0.113
+     - 0
+     - 0 router, 4 npc.2 in the deck
+     - 74,315 synthesized
+     - 2,404 x 2,005
+   * - `release-1.1 <release-1.1.rst>`_
+     - bf4e2a9
+     - GDS, whole sign-off, hand-off views
+     - +0.165 (sign-off, worst of modes and corners)
+     - 0
+     - +0.113
+     - 0
+     - 0 router, 0 in the deck
+     - 74,315 synthesized
+     - 2,404 x 2,005
