@@ -134,7 +134,7 @@ proc branch_pin {pins room} {
 # the extractor that sign-off runs, from the layout written as DEF. The
 # router's own extraction read release 1.0's worst setup path 0.10 ns better
 # than sign-off did, and its core_clk tree 0.3 ns earlier, so every stage
-# from routing on times the layout as sign-off will.
+# from the repair stage on times the layout as sign-off will.
 proc extract_corners {stem} {
   set def [file join $::results ${stem}_extract.def]
   write_def $def

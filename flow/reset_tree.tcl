@@ -102,9 +102,9 @@ proc build_reset_tree {flop} {
   # Repair would otherwise resize, remove or chain the tree. The nets above
   # the first level run up to 2 mm, and switching neighbours could pull them
   # far enough to reset registers. Those nets are left to repair, which
-  # buffers a net that neighbours could flip, and get twice the spacing; the
-  # nets above the second level also get the thick upper layers. A few leaf
-  # and first-level groups beside the macros and fences spread over more than
+  # buffers a net that neighbours could flip, and keep to the thick upper
+  # layers; every net above the leaves gets twice the spacing. A few leaf and
+  # first-level groups beside the macros and fences spread over more than
   # 400 um, and their nets are left to repair as well.
   set pattern "^${stem}_(\[0-9\]+)_\[0-9\]+\$"
   set_dont_touch [$net getName]
