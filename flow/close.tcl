@@ -28,16 +28,7 @@ foreach line [corner_timing] {
 # setup room for it, as in the ECO stage.
 set setup_margin 0.1
 set hold_margin 0.05
-set hold_pins {}
-foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1] {
-  if {[get_property [get_property $path endpoint] is_port]} {
-    continue
-  }
-  set pin [branch_pin [path_load_pins $path] 0.8]
-  if {$pin ne "" && [lsearch -exact $hold_pins $pin] < 0} {
-    lappend hold_pins $pin
-  }
-}
+set hold_pins [lindex [hold_branch_pins $hold_margin 0.8] 0]
 # Sign-off holds every clock pin to 150 ps of slew at tt, which here is
 # about 0.59 of the slew at ss. The registers of a leaf or gate copy whose
 # clock pins pass 0.24 ns at ss get a clkbuf_8 of their own behind it.

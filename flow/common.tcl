@@ -130,6 +130,32 @@ proc branch_pin {pins room} {
   return ""
 }
 
+# Pins that take a hold delay cell: for each endpoint under the hold margin,
+# ports aside, the load pin of its short path nearest the endpoint that has
+# the setup room. Returns the pins, how many of them lie ahead of their
+# endpoint, and the endpoints without room.
+proc hold_branch_pins {margin room} {
+  set pins {}
+  set moved 0
+  set no_room {}
+  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    if {[get_property $endpoint is_port]} {
+      continue
+    }
+    set pin [branch_pin [path_load_pins $path] $room]
+    if {$pin eq ""} {
+      lappend no_room [get_full_name $endpoint]
+    } elseif {[lsearch -exact $pins $pin] < 0} {
+      lappend pins $pin
+      if {$pin ne [get_full_name $endpoint]} {
+        incr moved
+      }
+    }
+  }
+  return [list $pins $moved $no_room]
+}
+
 # One extraction for each corner, max rules for ss and min rules for ff, by
 # the extractor that sign-off runs, from the layout written as DEF. The
 # router's own extraction read release 1.0's worst setup path 0.10 ns better

@@ -39,24 +39,7 @@ set short_room 0.8
 set long_cell sky130_fd_sc_hd__dlygate4sd3_1
 set long_room 2.0
 
-set hold_pins {}
-set moved_pins 0
-set no_room {}
-foreach path [find_timing_paths -path_delay min -slack_max 0.12 -group_path_count 100000 -endpoint_path_count 1] {
-  set endpoint [get_property $path endpoint]
-  if {[get_property $endpoint is_port]} {
-    continue
-  }
-  set pin [branch_pin [path_load_pins $path] $short_room]
-  if {$pin eq ""} {
-    lappend no_room [get_full_name $endpoint]
-  } elseif {[lsearch -exact $hold_pins $pin] < 0} {
-    lappend hold_pins $pin
-    if {$pin ne [get_full_name $endpoint]} {
-      incr moved_pins
-    }
-  }
-}
+lassign [hold_branch_pins 0.12 $short_room] hold_pins moved_pins no_room
 
 # Hold misses in mode shift, found on the same layout by the shift hold step
 # with the load pins of each one's path. Those that already miss, where the
