@@ -188,6 +188,11 @@ report's failing-input test: the script that plants the faults moved a spare flo
 carries dont_touch. Commit cbb1cc7 lifts that net's dont_touch in the test's copy of the layout; the test then passed
 on the release layout. The landing checks after that step (hand-off read-back, early sign-off, netlist simulations,
 equivalence) were not reached in that run; the whole sign-off run above covers them but for the equivalence tool.
+The landing check on a922717, the record's commit, then passed in 32 minutes, the equivalence tool included.
+
+Commit 211387f puts the ECO and closing stages' choice of hold cell pins into one procedure. Rerun by hand from the
+release's balanced layout and parasitics, the two stages wrote the same hold counts and a closing-stage DEF identical
+to the release run's; no whole run was made of it.
 
 Not met, not run, and weaknesses
 --------------------------------

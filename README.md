@@ -16,8 +16,9 @@ stage with the parasitics of the extractor that sign-off runs; read that way, re
 too, where its record gave 0.615 ns from the router's own extraction. The record is [release 1.1](runs/release-1.1.rst).
 Release 1.0 is commit e9d0e37 and is rebuilt from a clean checkout of it with `make signoff`; its record is
 [release 1.0](runs/release-1.0.rst). The RTL has been frozen since commit e6fe3af, and the outline since RTL freeze.
-Commit cbb1cc7, after the release, only mends the spare report's failing-input test, which builds nothing of the
-layout.
+After the release, commit cbb1cc7 mends the spare report's failing-input test, 42d7e14 corrects two comments, and
+211387f merges the ECO and closing stages' choice of hold cell pins into one procedure; rerun from the release's
+balanced layout, those two stages wrote a closing-stage DEF identical to the release run's.
 
 ## Targets
 
