@@ -12,7 +12,7 @@ FLOW := $(BUILD)/flow
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 .PHONY: signoff ci route-check test-route-check all floorplan pdn scan place check-floorplan test-check-floorplan picture FORCE
-.PHONY: cts route repair balance eco close gds clock-report test-clock-report lane-report test-lane-report route-picture
+.PHONY: cts route repair balance eco close gds skew-table clock-report test-clock-report lane-report test-lane-report route-picture
 .PHONY: handoff test-handoff final-picture routed-picture decap-table test-decap-table decap-report test-decap-report spare-report test-spare-report
 
 .DEFAULT_GOAL := all
@@ -240,6 +240,12 @@ CLOCK_DESIGN ?= $(FLOW)/9_close.odb
 clock-report: $(CLOCK_DESIGN) $(FINAL_SPEF)
 	@$(call pnr_report,scripts/clock_report.tcl,CLOCK_INPUT=$(CLOCK_DESIGN) SPEF="$(FINAL_SPEF)" \
 	  CLOCK_REPORT=$(FLOW)/reports/clock_report.txt,$(FLOW)/logs/clock_report.log)
+
+# early and late core_clk leaves with what holds each back, for the clock tree record
+skew-table: $(CLOCK_DESIGN) $(FINAL_SPEF)
+	@$(call pnr_report,scripts/skew_table.tcl,CLOCK_INPUT=$(CLOCK_DESIGN) SPEF="$(FINAL_SPEF)" \
+	  SKEW_TABLE=$(FLOW)/reports/skew_table.txt,$(FLOW)/logs/skew_table.log) > /dev/null
+	@sed -n '/^[0-9]* early leaves/,/^early sinks/p' $(FLOW)/reports/skew_table.txt
 
 # $(call lane_report,DESIGN,PARASITICS,REPORT,SETTINGS): one session a corner, each adding its section to REPORT, with
 # the parasitics PARASITICS_CORNER.spef of the flow, or estimated when PARASITICS is empty; the worse exit status
