@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work against the requirements, by working concrete cases through it. A second
 set of cases was found later by reading the plan and the requirements, and a third (rows 20 to 28) by a review of
-the plan's clock, reset and spare-cell sections for release 1.1, made with only the requirements and the plan. Every case below held for the plan as it then
+the plan's clock, reset and spare-cell sections for release 1.1, made with only the requirements and the plan. Rows 29 to 31 come from the same kind of review of the lane clear handshake as changed for release 1.2. Every case below held for the plan as it then
 stood; the fix is in the specification (Honfleur-CTE interface) and the plan (Honfleur-CTE plan). The last column names the
 bench run (``+test=NAME``) or layout run that shows the fix. The state of each test is in the README.
 
@@ -171,9 +171,12 @@ the spacing alone; the fixes below apply to both.
      - The lane clear handshake can leave clear on a ``wr_ack`` seen high in the same core cycle as a torn pointer
        sample, or on a ``wr_ack`` left high from a random start, or with fclk stopped.
      - moderate
-     - None in release 1.1, whose RTL is frozen but for the spare cells. Listed as open in the README, with the
-       tests that it asks for (per-bit synchronizer delay, random state without reset, fclk stopped).
-     - open
+     - Release 1.2: each clear sends a new token from the core side, which the lane side echoes only on an fclk edge
+       on which it holds every write pointer at 0. The core side lets go once the echo matches and, from the next
+       cycle, every synchronized write pointer reads 0. A level left from before never matches, so with fclk stopped
+       the clear stays asserted until fclk runs and the handshake completes.
+     - ``clear_torn``: pointer and handshake bits late at random; ``clear_random``: random start with only the core
+       reset; ``clear_stopped``: fclk stopped during a clear
    * - 22
      - The met4 straps, a pair every 56 um, cannot put both supplies into every 30 to 40 um channel row, which
        would leave a rail floating; the count of 67 strap ends for each supply is odd.
@@ -220,4 +223,25 @@ the spacing alone; the fixes below apply to both.
      - minor
      - Corrected from the frozen outline.
      - floorplan document
+   * - 29
+     - The changed lane clear, read from the plan: a clear from ``core_rst_n`` alone resets only the write pointers
+       and holds the lane captures, so a parked end-of-burst marker or a lost-bytes flag left from a random start,
+       or set when the read pointer's jump to 0 crosses one fclk edge ahead of ``wr_clear``, reaches byte merge after
+       the clear and puts one lane a burst out of step.
+     - serious
+     - None to the RTL, which already clears the parked marker and the lost-bytes flag and returns every lane capture
+       to waiting for idle lanes while ``wr_clear`` is high. The plan said less than the RTL does and now says it.
+     - ``clear_random`` (lane side from a random state, only the core reset); the mid-burst case of the read
+       pointer crossing first has no run of its own
+   * - 30
+     - The 50 ns bound for ``STATUS.lanes_ready`` falling after ``fclk_rst_n`` has no margin if the flag is
+       registered once more on the core side.
+     - minor
+     - The plan now states that ``lanes_ready`` is the inverse of ``rd_clear`` with no further register.
+     - ``resets``, ``clear_stopped``
+   * - 31
+     - The plan's "the clear ends about 80 ns later" holds only after a core reset.
+     - minor
+     - The plan gives the figure for each case.
+     - plan
 

@@ -769,9 +769,9 @@ Resets
 
 Each domain has its own reset. A reset asserts asynchronously and is released through a synchronizer in its domain.
 Every reset must be held low for at least 400 ns (20 apb_clk cycles) with all three clocks running, which covers
-the synchronizers and the clear handshakes between domains. Shorter pulses are outside the specification: a core
-reset pulse of under one core cycle, for example, can end the lane clear on the previous handshake's acknowledge. While a domain is in reset, its ports accept no
-transfer.
+the synchronizers and the handshakes between domains. Shorter pulses are outside the specification. The lane clear
+needs no length of its own, since it runs its handshake after the reset ends. While a domain is in reset, its ports
+accept no transfer.
 
 .. list-table::
    :header-rows: 1
@@ -796,8 +796,30 @@ transfer.
 An APB access in flight when ``core_rst_n`` asserts ends with ``apb_pslverr``, unless the core had already answered
 it; either way, a write that it made is undone by the reset. The APB side sees the core domain in reset until its
 release has crossed back, about 60 ns after ``core_rst_n`` rises, and an access that starts in that window also ends
-with ``apb_pslverr``. ``STATUS.lanes_ready`` is 1 once the lane buffers have
-been cleared after the last reset of either side and the lanes accept bursts again.
+with ``apb_pslverr``.
+
+Lane clear
+~~~~~~~~~~
+
+A reset of either the lane domain or the core domain clears the lane buffers on both sides, through a handshake
+between the two domains. ``STATUS.lanes_ready`` falls within 50 ns after the reset starts and stays 0 until the
+handshake has completed. It rises only once the lane side has set the write pointer of every lane buffer to 0 in
+answer to this clear, and the read side of every lane buffer has seen that pointer at 0. No byte written before the
+reset, and no byte that the lanes never delivered, then reaches byte merge. The guarantee holds in these cases:
+
+- A lane buffer holds data when the clear starts. Its write pointer returns to 0 in one step, which is not a Gray
+  step, so its bits can cross in different core cycles. The read side uses no pointer sample taken before every bit
+  has reached 0.
+- The lane side starts without ``fclk_rst_n``, for example at power-up with only ``core_rst_n`` asserted. Whatever
+  state the lane side starts in, ``STATUS.lanes_ready`` rises only after the lane side has answered the clear of the
+  core reset.
+- ``fclk`` stops. A clear that the lane side has not answered when fclk stops keeps ``STATUS.lanes_ready`` at 0
+  until fclk runs again and the handshake completes. An acknowledge that the lane side sent before the clear started
+  is never taken as its answer.
+
+With all clocks running, ``STATUS.lanes_ready`` rises at most 200 ns after the last reset ends or after fclk starts
+again. The lane side leaves the clear at most 50 ns later, and each lane takes part from the next group burst that
+starts with all four flags low after that.
 
 APB timing
 ~~~~~~~~~~

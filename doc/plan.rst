@@ -49,21 +49,39 @@ Lane clear handshake
 ~~~~~~~~~~~~~~~~~~~~
 
 The four lane buffers and the four lane captures are cleared together by one handshake (``cte_lane_clear``), so that
-after a reset all lanes restart on the same fclk edge and at the same group burst. The handshake has three flops that
+after a reset all lanes restart on the same fclk edge and at the same group burst. The handshake has four flops that
 matter:
 
 - ``wr_request`` (fclk side) is set asynchronously by the fclk domain reset and cleared once the core side is seen
   clearing. It says that the lane side has lost its state.
-- ``rd_clear`` (core side) is set asynchronously by the core domain reset, and set while ``wr_request`` is seen. It
-  is cleared when the core domain is out of reset, ``wr_request`` is seen low and ``wr_ack`` is seen high.
-- ``wr_ack`` (fclk side) follows ``wr_clear`` one cycle later, so it rises on the edge on which the write pointers
-  reach 0.
+- ``rd_clear`` (core side) is set asynchronously by the core domain reset, and set while ``wr_request`` is seen.
+- ``rd_token`` (core side) is 0 after the core domain reset. Each clear first waits until the echo equals the token
+  and then inverts the token, so every clear asks with a value that the lane side has not yet answered.
+- ``wr_ack`` (fclk side) is the echo. It takes the token as seen on the fclk side, but only on an fclk edge on which
+  ``wr_clear`` is high, which is an edge on which every write pointer is set to 0.
+
+The core side clears ``rd_clear`` when ``wr_request`` is seen low, the echo has matched the new token in an earlier
+cycle, and every lane buffer's synchronized write pointer reads 0 (the buffers' ``rd_write_zero`` outputs).
 
 ``wr_clear`` and ``wr_ack`` have no reset. An fclk reset therefore leaves the write pointers alone until the core
-side has seen the request and stopped reading.
+side has seen the request and stopped reading, and it cannot set an echo that answers a token the lane side never
+saw.
 
-``wr_clear`` is ``rd_clear`` as seen on the fclk side. While it is high, every lane capture is held idle and every
-buffer's write pointer is 0. While ``rd_clear`` is high, every read pointer is 0, the buffers read as empty and the
+The token was added in release 1.2 for row 21 of the design review. Before, ``wr_ack`` simply followed ``wr_clear``,
+and the core side let go as soon as it saw that level high. A level left high by an earlier clear, by a start in which
+``fclk_rst_n`` was never asserted, or by a clear that was under way when fclk stopped, then ended the new clear
+before the lane side had answered it. An echo matches only after the lane side has seen the new token, so a
+stale level never ends a clear, and a stopped fclk keeps the clear asserted until fclk runs and the handshake
+completes. The pointer check covers the jump of the write pointers to 0, which is not a Gray step. A pointer bit may
+reach the core side up to two core cycles after the echo, one cycle for its path (the constraints allow 10 ns) and
+one for metastability. The first read used to come one cycle after the acknowledge was seen, which such a bit could
+tear. The pointers are now checked one cycle after the match and first read one cycle after that, so no bit can tear
+the first sample. After a core reset the clear now ends about 80 ns later than before, and after fclk restarts with an echo left from before it, about 100 ns later. After an fclk reset alone it ends as before, since the echo comes back during the reset. The handshake runs after the reset
+and needs no reset length of its own, so the minimum of 400 ns stands.
+
+``wr_clear`` is ``rd_clear`` as seen on the fclk side. While it is high, every lane capture is returned to waiting
+for the lanes to go idle, and every buffer's write pointer, its parked end-of-burst marker and its lost-bytes flag are
+cleared. ``STATUS.lanes_ready`` is the inverse of ``rd_clear``, read without a further register. While ``rd_clear`` is high, every read pointer is 0, the buffers read as empty and the
 merge unit ends any packet in progress with ``lane_error``. A lane capture that leaves ``wr_clear`` waits until all
 four HS-active flags have been low together before it takes part in a burst. Because ``wr_request`` is a flop, even a
 short fclk reset pulse leads to a full clear. The write pointer is never reset by the fclk reset itself, so the core

@@ -14,7 +14,8 @@ module cte_lane_fifo (
   input  logic       rd_pop,
   output logic       rd_valid,
   output logic [9:0] rd_entry,
-  output logic [4:0] rd_level
+  output logic [4:0] rd_level,
+  output logic       rd_write_zero
 );
 
   localparam int DEPTH = 16;
@@ -158,6 +159,7 @@ module cte_lane_fifo (
   );
 
   assign wr_binary_seen = gray_to_binary(wr_gray_seen);
+  assign rd_write_zero = wr_gray_seen == 5'd0;
 
   // Both candidates for the next head are formed ahead of the pop, which arrives late from the merge unit.
   assign pop = rd_pop && rd_valid;

@@ -88,14 +88,16 @@ module honfleur_cte #(
   logic [3:0]  lane_valid;
   logic [39:0] lane_entry;
   logic [19:0] lane_level;
+  logic [3:0]  lane_write_zero;
 
   cte_lane_clear u_lane_clear (
-    .wr_clk   (fclk_int),
-    .wr_rst_n (fclk_rst_q_n),
-    .rd_clk   (core_clk),
-    .rd_rst_n (core_rst_q_n),
-    .wr_clear (lane_wr_clear),
-    .rd_clear (lane_rd_clear)
+    .wr_clk        (fclk_int),
+    .wr_rst_n      (fclk_rst_q_n),
+    .rd_clk        (core_clk),
+    .rd_rst_n      (core_rst_q_n),
+    .rd_write_zero (lane_write_zero),
+    .wr_clear      (lane_wr_clear),
+    .rd_clear      (lane_rd_clear)
   );
 
   assign lane_group_active = |lane_hs_sampled;
@@ -114,18 +116,19 @@ module honfleur_cte #(
     );
 
     cte_lane_fifo u_fifo (
-      .wr_clk   (fclk_int),
-      .wr_rst_n (fclk_rst_q_n),
-      .wr_clear (lane_wr_clear),
-      .wr_en    (lane_wr_en[lane]),
-      .wr_entry (lane_wr_entry[10*lane+9:10*lane]),
-      .rd_clk   (core_clk),
-      .rd_rst_n (core_rst_q_n),
-      .rd_clear (lane_rd_clear),
-      .rd_pop   (lane_pop[lane]),
-      .rd_valid (lane_valid[lane]),
-      .rd_entry (lane_entry[10*lane+9:10*lane]),
-      .rd_level (lane_level[5*lane+4:5*lane])
+      .wr_clk        (fclk_int),
+      .wr_rst_n      (fclk_rst_q_n),
+      .wr_clear      (lane_wr_clear),
+      .wr_en         (lane_wr_en[lane]),
+      .wr_entry      (lane_wr_entry[10*lane+9:10*lane]),
+      .rd_clk        (core_clk),
+      .rd_rst_n      (core_rst_q_n),
+      .rd_clear      (lane_rd_clear),
+      .rd_pop        (lane_pop[lane]),
+      .rd_valid      (lane_valid[lane]),
+      .rd_entry      (lane_entry[10*lane+9:10*lane]),
+      .rd_level      (lane_level[5*lane+4:5*lane]),
+      .rd_write_zero (lane_write_zero[lane])
     );
   end
 

@@ -65,8 +65,8 @@ reason = "Gray-coded pointers of the lane buffers, one bit changing per step, ea
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_lane_clear.wr_request", "u_lane_clear.wr_ack", "u_lane_clear.rd_clear"]
-reason = "Levels of the lane clear handshake, each held until the other side has seen it."
+from = ["u_lane_clear.wr_request", "u_lane_clear.wr_ack", "u_lane_clear.rd_clear", "u_lane_clear.rd_token"]
+reason = "Levels of the lane clear handshake and its token, each held until the other side has seen it."
 
 [[crossing]]
 scheme = "synchroniser"
