@@ -5,7 +5,8 @@ PDK_ROOT ?= /opt/pdk
 SIM_DIR := $(BUILD)/sim
 SIM_THREADS ?= 2
 SIM_SEED ?= 1
-SIM_RUNS := workload packets sequencer capture lanes resets registers levels intervals saturation testmode timestamp
+SIM_RUNS := workload packets sequencer capture lanes resets registers levels intervals saturation testmode timestamp \
+  clear_torn clear_random clear_stopped
 SIM_TOP := honfleur_cte_tb
 
 CELL_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
@@ -18,13 +19,15 @@ RTL_UNITS := $(filter-out $(RTL_TOP),$(sort $(wildcard rtl/*.sv)))
 TB_FILES := tb/cte_model.sv tb/honfleur_cte_tb.sv
 
 CELL_DEFINES := -DFUNCTIONAL -DUNIT_DELAY=
+# The bench may reach inside the design in these builds, which run the RTL alone; sign-off's bench builds without it.
+BENCH_DEFINES := -DBENCH_RTL_ONLY
 CELL_LIBRARIES := -v $(CELL_DIR)/primitives.v -v $(CELL_DIR)/sky130_fd_sc_hd.v
 
 VERILATOR_FLAGS := --binary --timing -j $(SIM_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  $(CELL_DEFINES) --top-module $(SIM_TOP)
+  $(CELL_DEFINES) $(BENCH_DEFINES) --top-module $(SIM_TOP)
 
 .PHONY: sim sim-verilator sim-poppy sim-levels $(addprefix sim-verilator-,$(SIM_RUNS)) \
-  $(addprefix sim-poppy-,$(SIM_RUNS)) sim-poppy-random sim-levels-7 sim-levels-18
+  $(addprefix sim-poppy-,$(SIM_RUNS)) sim-poppy-random sim-clear-random sim-levels-7 sim-levels-18
 
 sim: sim-verilator sim-poppy
 
@@ -38,7 +41,7 @@ $(SIM_DIR)/sram/%.v: $(SRAM_DIR)/%.v
 define sim_files
 $(1)/files.f: $(2) $(RTL_UNITS) $(TB_FILES) $(SRAM_COPIES)
 	mkdir -p $(1)
-	( echo "$(CELL_DEFINES)"; echo "-v $(CELL_DIR)/primitives.v"; \
+	( echo "$(CELL_DEFINES) $(BENCH_DEFINES)"; echo "-v $(CELL_DIR)/primitives.v"; \
 	  echo "-v $(CELL_DIR)/sky130_fd_sc_hd.v"; \
 	  for f in $(SRAM_COPIES) $(RTL_UNITS) $(2) $(TB_FILES); do echo $$$$f; done ) > $$@
 endef
@@ -81,6 +84,16 @@ sim-poppy-random: $(SIM_DIR)/files.f
 	  --timescale 1ns/1ps --two-state=random:$(SIM_SEED) --two-state-module honfleur_cte \
 	  +test=resets +seed=$(SIM_SEED) +period_ns=10 > $(SIM_DIR)/logs/poppy-random-resets.log 2>&1; \
 	  $(call sim_check,$(SIM_DIR)/logs/poppy-random-resets.log)
+
+# the lane clear from a random start in every flop, fclk stopped through the core reset on odd seeds
+CLEAR_RANDOM_SEEDS := 2 7 13
+sim-clear-random: $(SIM_DIR)/verilator/V$(SIM_TOP)
+	mkdir -p $(SIM_DIR)/logs
+	for seed in $(CLEAR_RANDOM_SEEDS); do \
+	  $< +test=clear_random +seed=$$seed +verilator+rand+reset+2 +verilator+seed+$$seed +period_ns=10 \
+	    > $(SIM_DIR)/logs/verilator-clear_random-$$seed.log 2>&1; \
+	  $(call sim_check,$(SIM_DIR)/logs/verilator-clear_random-$$seed.log) || exit 1; \
+	done
 
 # the sequencer runs unchanged against the smallest and largest accepted LEVELS
 sim-levels: sim-levels-7 sim-levels-18
