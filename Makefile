@@ -385,6 +385,7 @@ signoff: gds handoff
 # equivalence of the routed netlist to the RTL, by the equivalence tool and by sign-off's equiv and rtl checks.
 ci: tools-present
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-function
+	$(MAKE) sim-verilator-clear_torn sim-clear-random
 	$(MAKE) route-check test-route-check check-floorplan test-check-floorplan lane-report test-clock-report test-lane-report
 	$(MAKE) decap-report test-decap-report test-decap-table spare-report test-spare-report
 	$(MAKE) handoff test-handoff

@@ -72,8 +72,8 @@
       "+test=packets",
       "+test=sequencer",
       "+test=capture",
-      "+test=lanes",
-      "+test=resets",
+      "+test=clear_random,lanes +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=resets,clear_stopped",
       "+test=registers",
       "+test=levels",
       "+test=intervals",

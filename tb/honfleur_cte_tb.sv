@@ -102,15 +102,27 @@ module honfleur_cte_tb;
     $display("[%0.1f ns] %s", $realtime, message);
   endfunction
 
+  // A run from a random start state judges the reset state of the outputs only after the first edge of every clock,
+  // because a flop whose asynchronous reset was already low at time 0 clears on its first clock edge.
+  bit start_settled = 1;
+
   // resets asserted from the start, as an edge so that asynchronous resets act
+  // The clear_random run starts the lane side from its power-up state, so it never asserts fclk_rst_n.
   initial begin
+    string name;
+    bit random_start;
+    random_start = $value$plusargs("test=%s", name) && name.len() >= 12 && name.substr(0, 11) == "clear_random";
+    start_settled = !random_start;
     fclk_rst_n = 1;
     core_rst_n = 1;
     apb_rst_n = 1;
     #0.1;
-    fclk_rst_n = 0;
+    if (!random_start)
+      fclk_rst_n = 0;
     core_rst_n = 0;
     apb_rst_n = 0;
+    #40;
+    start_settled = 1;
   end
 
   // clocks, mutually asynchronous; fclk and apb_clk stay low in test mode
@@ -129,16 +141,17 @@ module honfleur_cte_tb;
     forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 
-  // fclk and apb_clk stop low while clocks_held is set
+  // fclk and apb_clk stop low while clocks_held is set, fclk alone while lane_clock_held is set
   bit clocks_held = 0;
+  bit lane_clock_held = 0;
 
   initial begin
     #3.7;
     if (!test_mode)
       forever begin
-        #(lane_half) fclk = ~fclk;
         if (!fclk)
-          wait (!clocks_held);
+          wait (!clocks_held && !lane_clock_held);
+        #(lane_half) fclk = ~fclk;
       end
   end
 
@@ -288,7 +301,7 @@ module honfleur_cte_tb;
 
   // the APB side in reset completes nothing
   always @(posedge register_clock)
-    if (apb_rst_n === 1'b0 && apb_pready === 1'b1)
+    if (start_settled && apb_rst_n === 1'b0 && apb_pready === 1'b1)
       fail("apb_pready high while apb_rst_n is low");
 
   // readout side: tready patterns
@@ -504,7 +517,7 @@ module honfleur_cte_tb;
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
-      if (axis_tvalid !== 1'b0)
+      if (start_settled && axis_tvalid !== 1'b0)
         fail("axis_tvalid is not low while the core is in reset");
       frame_data.delete();
       frame_keep.delete();
@@ -1691,6 +1704,402 @@ module honfleur_cte_tb;
     trigger_check = 1;
   endtask
 
+  // lane clear handshake
+
+`ifdef BENCH_RTL_ONLY
+  // The clear_torn run reaches inside the design, so it is built for RTL simulation alone. A bit that has just
+  // changed at the output of one of the clear handshake's synchronizers shows one cycle of its clock late at random,
+  // as a bit sampled during its change may resolve either way. The output is put back to its old value just after
+  // the edge, and the next edge loads the new one again.
+  bit jitter_enable = 0;
+  cte_random jitter_random;
+
+  function automatic bit hold_back(bit changed, bit was_late);
+    return jitter_enable && changed && !was_late && jitter_random.chance(50);
+  endfunction
+
+  // A write pointer bit may take up to one core cycle on its path to the read side and one more to resolve, so each
+  // of its changes shows 0, 1 or 2 core cycles late at random. The acknowledge launched on the same fclk edge as the
+  // jump to 0 can thus be seen two cycles ahead of a pointer bit. Gray steps are further apart than the path, so no
+  // step shows ahead of an earlier one, but the bits of the jump to 0 each take their own time.
+  function automatic int pointer_lag();
+    return jitter_enable ? jitter_random.range(0, 2) : 0;
+  endfunction
+
+  for (genvar lane = 0; lane < 4; lane++) begin : gen_pointer_jitter
+    initial begin
+      logic [4:0] previous;
+      logic [4:0] loaded;
+      logic [4:0] shown;
+      logic [4:0] flip [3];
+      int earliest;
+      int latest;
+      int lag;
+      wait (jitter_enable);
+      previous = dut.gen_lane[lane].u_fifo.u_wr_pointer_sync.stage2;
+      shown = previous;
+      flip = '{default: 0};
+      earliest = 0;
+      forever begin
+        @(posedge core_clk);
+        #0.2;
+        loaded = dut.gen_lane[lane].u_fifo.u_wr_pointer_sync.stage2;
+
+        // lag of each changed bit, no less than that of the last bit of the step before
+        if (earliest > 0)
+          earliest--;
+        latest = earliest;
+        for (int b = 0; b < 5; b++) begin
+          if (loaded[b] != previous[b]) begin
+            lag = pointer_lag();
+            if (lag < earliest)
+              lag = earliest;
+            flip[lag][b] = !flip[lag][b];
+            if (lag > latest)
+              latest = lag;
+          end
+        end
+        earliest = latest;
+        previous = loaded;
+
+        // changes due in this cycle
+        shown ^= flip[0];
+        flip[0] = flip[1];
+        flip[1] = flip[2];
+        flip[2] = 0;
+        if (shown != loaded)
+          dut.gen_lane[lane].u_fifo.u_wr_pointer_sync.stage2 = shown;
+      end
+    end
+  end
+
+  initial begin
+    logic request_seen;
+    logic ack_seen;
+    bit request_late;
+    bit ack_late;
+    wait (jitter_enable);
+    request_seen = dut.u_lane_clear.u_request_sync.stage2;
+    ack_seen = dut.u_lane_clear.u_ack_sync.stage2;
+    request_late = 0;
+    ack_late = 0;
+    forever begin
+      @(posedge core_clk);
+      #0.2;
+      request_late = hold_back(dut.u_lane_clear.u_request_sync.stage2 != request_seen, request_late);
+      if (request_late)
+        dut.u_lane_clear.u_request_sync.stage2 = request_seen;
+      ack_late = hold_back(dut.u_lane_clear.u_ack_sync.stage2 != ack_seen, ack_late);
+      if (ack_late)
+        dut.u_lane_clear.u_ack_sync.stage2 = ack_seen;
+      request_seen = dut.u_lane_clear.u_request_sync.stage2;
+      ack_seen = dut.u_lane_clear.u_ack_sync.stage2;
+    end
+  end
+
+  initial begin
+    logic clear_seen;
+    logic token_seen;
+    bit clear_late;
+    bit token_late;
+    wait (jitter_enable);
+    clear_seen = dut.u_lane_clear.u_clear_sync.stage2;
+    token_seen = dut.u_lane_clear.u_token_sync.stage2;
+    clear_late = 0;
+    token_late = 0;
+    forever begin
+      @(posedge fclk);
+      #0.2;
+      clear_late = hold_back(dut.u_lane_clear.u_clear_sync.stage2 != clear_seen, clear_late);
+      if (clear_late)
+        dut.u_lane_clear.u_clear_sync.stage2 = clear_seen;
+      token_late = hold_back(dut.u_lane_clear.u_token_sync.stage2 != token_seen, token_late);
+      if (token_late)
+        dut.u_lane_clear.u_token_sync.stage2 = token_seen;
+      clear_seen = dut.u_lane_clear.u_clear_sync.stage2;
+      token_seen = dut.u_lane_clear.u_token_sync.stage2;
+    end
+  end
+
+  // After every reset the lane side must hold its clear on an fclk edge before the core side lets go, and no lane
+  // buffer may show an entry between the clear and the next burst. The core side takes the clear within 50 ns of a
+  // reset starting and lets go at most 200 ns after the last reset ends or fclk starts again, and the lane side
+  // follows within 50 ns.
+  bit clear_monitor = 0;
+  bit lanes_quiet = 0;
+  bit lane_side_cleared = 1;
+  logic rd_clear_before = 1;
+  real release_time = 0;
+  real rd_clear_fell = 0;
+  bit lane_side_leaving = 0;
+
+  always @(negedge fclk_rst_n or negedge core_rst_n) begin
+    lane_side_cleared = 0;
+    #50.0;
+    if (clear_monitor && dut.lane_rd_clear !== 1'b1)
+      fail("lanes still ready 50 ns after a reset started");
+  end
+
+  always @(posedge fclk_rst_n or posedge core_rst_n)
+    release_time = $realtime;
+
+  always @(negedge lane_clock_held) begin
+    @(posedge fclk);
+    release_time = $realtime;
+  end
+
+  always @(negedge dut.lane_rd_clear) begin
+    rd_clear_fell = $realtime;
+    lane_side_leaving = 1;
+    if (clear_monitor && $realtime - release_time > 200.0)
+      fail($sformatf("lanes ready %0.1f ns after the last reset ended or fclk started", $realtime - release_time));
+  end
+
+  always @(negedge dut.lane_wr_clear) begin
+    if (clear_monitor && lane_side_leaving && $realtime - rd_clear_fell > 50.0)
+      fail($sformatf("the lane side left the clear %0.1f ns after the core side", $realtime - rd_clear_fell));
+    lane_side_leaving = 0;
+  end
+
+  always @(posedge fclk)
+    if (dut.lane_wr_clear === 1'b1)
+      lane_side_cleared = 1;
+
+  always @(posedge core_clk) begin
+    if (clear_monitor && rd_clear_before === 1'b1 && dut.lane_rd_clear === 1'b0 && !lane_side_cleared)
+      fail("the core side let go of the lane clear before the lane side had cleared since the last reset");
+    if (clear_monitor && lanes_quiet && dut.lane_valid !== 4'h0) begin
+      fail($sformatf("lane buffers show entries (valid 0x%0h) after the clear, with no burst sent", dut.lane_valid));
+      lanes_quiet = 0;
+    end
+    rd_clear_before = dut.lane_rd_clear;
+  end
+`endif
+
+  // the handshake monitors, where the bench is built for RTL simulation
+  task automatic clear_watch();
+`ifdef BENCH_RTL_ONLY
+    clear_monitor = 1;
+`endif
+  endtask
+
+  // while quiet is set, no burst is sent and no lane buffer may show an entry
+  task automatic expect_lanes_quiet(bit quiet);
+`ifdef BENCH_RTL_ONLY
+    lanes_quiet = quiet;
+`endif
+  endtask
+
+  // lanes_ready must read 0 on every STATUS read for the given time
+  task automatic expect_lanes_not_ready(string phase, real length_ns);
+    bit [31:0] data;
+    real end_time = $realtime + length_ns;
+    while ($realtime < end_time) begin
+      reg_read(REG_STATUS, data);
+      if (data[16]) begin
+        fail($sformatf("%s: STATUS.lanes_ready is 1 while fclk is stopped", phase));
+        break;
+      end
+    end
+  endtask
+
+  // With every clock running, lanes_ready reads 1 from 200 ns after the last reset ended or fclk started again. The
+  // read samples STATUS some cycles after it starts, so this bound is looser than the monitor's.
+  task automatic expect_lanes_ready_after(string phase, real start);
+    bit [31:0] data;
+    if (start + 200.0 > $realtime)
+      #(start + 200.0 - $realtime);
+    reg_read(REG_STATUS, data);
+    if (!data[16])
+      fail($sformatf("%s: STATUS.lanes_ready is 0 %0.1f ns after the release", phase, $realtime - start));
+  endtask
+
+  // fclk stops at its next falling edge
+  task automatic stop_lane_clock();
+    lane_clock_held = 1;
+    #(2.0 * lane_period);
+  endtask
+
+  // The lanes of this packet start up to four fclk cycles apart, so the early lanes hold bytes in their buffers until
+  // the late ones catch up.
+  task automatic send_skewed(int bytes, bit optional);
+    cte_packet packet = long_packet(8'h2B, bytes);
+    random_lanes(packet, 4, 15);
+    packet.skew[random.range(0, 3)] = 0;
+    packet.skew[random.range(0, 3)] = 4;
+    clamp_lanes(packet);
+    packet.optional = optional;
+    send(packet);
+  endtask
+
+  // some fclk cycles into the lane bursts of the last packet sent
+  task automatic wait_into_packet(int cycles);
+    int id = packet_id - 1;
+    int guard = 0;
+    while (!packet_start.exists(id) && guard < 20000) begin
+      @(posedge core_clk);
+      guard++;
+    end
+    if (!packet_start.exists(id))
+      fail($sformatf("packet %0d never reached the lanes", id));
+    #(cycles * lane_period + lane_quarter);
+  endtask
+
+  // After a clear, two good packets must be captured exactly as the model has them. With count_from_reset set, the
+  // counters are checked against the packets sent since the core reset, so that a record made of stale or phantom
+  // bytes at any time after the reset shows. Otherwise they are cleared once the lanes are idle.
+  task automatic clear_packets_exact(string phase, bit count_from_reset);
+    wait_lanes_idle();
+    wait_lanes_ready();
+    wait_readout(50000);
+    if (!count_from_reset)
+      clear_counters();
+    make_optional();
+    sb_resync = 1;
+    if (model.filter != 18'h3_0000 || !model.capture_enable || !model.readout_enable)
+      capture_setup(18'h3_0000, 0, 0, 3'b110);
+    expect_lanes_quiet(0);
+    send_checked(long_packet(8'h2B, random.range(20, 90)));
+    send_checked(short_packet(8'h00, 16'h0));
+    settle(phase);
+    check_counters(phase);
+    if (sb_skipped != 0)
+      fail($sformatf("%s: %0d records skipped", phase, sb_skipped));
+  endtask
+
+  // core resets in which fclk stops, with part of a packet in the lane buffers or just after a clear has ended
+  task automatic test_clear_stopped();
+    start_run();
+    clear_watch();
+    capture_setup(18'h3_0000, 0, 0, 3'b110);
+    for (int round = 0; round < 16; round++) begin
+      string phase;
+      if (round % 2 == 0) begin
+        phase = $sformatf("core reset with fclk stopped in a packet, round %0d", round);
+        send_skewed(random.range(40, 120), 0);
+        wait_into_packet(random.range(3, 12));
+        stop_lane_clock();
+        pulse_reset(2, 400.0);
+      end else begin
+        phase = $sformatf("core reset with fclk stopped %0d ns after a clear, round %0d", 12 * (round / 2), round);
+        pulse_reset(2, 400.0);
+        #(12.0 * (round / 2));
+        stop_lane_clock();
+        pulse_reset(2, 400.0);
+      end
+      expect_lanes_quiet(1);
+      forget_core_state();
+      wait_core(20);
+      expect_lanes_not_ready(phase, 1500.0);
+      reg_expect(REG_PKT_COUNT, 0, {phase, ": PKT_COUNT while fclk is stopped"});
+      lane_clock_held = 0;
+      expect_lanes_ready_after(phase, $realtime + lane_half);
+      clear_packets_exact(phase, 1);
+    end
+  endtask
+
+  // Random start state in every flop. The lane side is never reset, and only the core and APB resets are asserted.
+  // On an odd seed fclk first runs after the core reset has ended, and on an even seed it runs from the start, with
+  // a packet on the lanes through the end of the core reset.
+  task automatic test_clear_random();
+    bit [31:0] id;
+    bit late_clock = seed[0];
+    if (late_clock) begin
+      lane_clock_held = 1;
+    end else begin
+      cte_packet packet = long_packet(8'h2B, random.range(300, 400));
+      random_lanes(packet, 4, 15);
+      packet.optional = 1;
+      send(packet);
+    end
+    #(480.0 + random.range(0, 40));
+    core_rst_n = 1;
+    #3.9;
+    apb_rst_n = 1;
+    wait_core(8);
+    reg_read(REG_ID, id);
+    levels = int'(id[7:0]);
+    if (id[31:8] != 24'h435445 || levels < 7 || levels > 18) begin
+      fail($sformatf("ID reads 0x%08h", id));
+      levels = 16;
+    end
+    model = new(levels);
+    if (late_clock)
+      note($sformatf("run %s, seed %0d, %0d levels, fclk stopped until after the core reset", test_name, seed, levels));
+    else
+      note($sformatf("run %s, seed %0d, %0d levels, fclk running from the start", test_name, seed, levels));
+    clear_watch();
+    if (late_clock) begin
+      expect_lanes_quiet(1);
+      expect_lanes_not_ready("power-up with fclk stopped", 1500.0);
+      check_counters("power-up with fclk stopped");
+      send_skewed(random.range(40, 120), 1);
+      lane_clock_held = 0;
+      expect_lanes_ready_after("first clear after power-up", $realtime + lane_half);
+    end else begin
+      expect_lanes_ready_after("first clear after power-up", core_release_time);
+    end
+    clear_packets_exact("first clear after power-up", 1);
+
+    // core reset alone in mid-traffic
+    for (int round = 0; round < 6; round++) begin
+      string phase = $sformatf("core reset in mid-traffic, round %0d", round);
+      send_skewed(random.range(40, 160), 0);
+      wait_into_packet(random.range(0, 20));
+      pulse_reset(2, 400.0 + random.range(0, 40));
+      expect_lanes_quiet(1);
+      forget_core_state();
+      expect_lanes_ready_after(phase, $realtime);
+      clear_packets_exact(phase, 1);
+    end
+  endtask
+
+  // core and lane resets, alone and together, and core resets with fclk stopped, each with part of a packet in the
+  // lane buffers
+  task automatic test_clear_torn();
+`ifdef BENCH_RTL_ONLY
+    start_run();
+    jitter_random = new(seed ^ 32'h7A3D_0011);
+    jitter_enable = 1;
+    clear_watch();
+    capture_setup(18'h3_0000, 0, 0, 3'b110);
+    for (int round = 0; round < 24; round++) begin
+      int which = round % 4 == 0 ? 1 : round % 4 == 2 ? 3 : 2;
+      bit stopped = round % 4 == 3;
+      string phase;
+      if (which == 1)
+        phase = $sformatf("lane reset, round %0d", round);
+      else if (which == 3)
+        phase = $sformatf("both resets, round %0d", round);
+      else if (stopped)
+        phase = $sformatf("core reset with fclk stopped, round %0d", round);
+      else
+        phase = $sformatf("core reset, round %0d", round);
+      send_skewed(random.range(40, 160), 0);
+      wait_into_packet(random.range(2, 16));
+      if (stopped) begin
+        stop_lane_clock();
+        pulse_reset(2, 400.0 + random.range(0, 40));
+        expect_lanes_quiet(1);
+        wait_core(20 + random.range(0, 60));
+        #(0.37 * random.range(0, 27));
+        lane_clock_held = 0;
+        expect_lanes_ready_after(phase, $realtime + lane_half);
+      end else begin
+        pulse_reset(which, 400.0 + random.range(0, 40));
+        expect_lanes_quiet(1);
+        expect_lanes_ready_after(phase, $realtime);
+      end
+      if (which != 1)
+        forget_core_state();
+      clear_packets_exact(phase, which != 1);
+    end
+    jitter_enable = 0;
+`else
+    fail("run clear_torn reaches inside the design: build the bench with BENCH_RTL_ONLY defined, on the RTL alone");
+`endif
+  endtask
+
   // registers
 
   task automatic test_registers();
@@ -2160,8 +2569,21 @@ module honfleur_cte_tb;
   endtask
 
 
-  task automatic run_test();
-    case (test_name)
+  // A run may name several tests, separated by commas, which follow each other from a reset; sign-off's bench takes
+  // twelve runs at most.
+  function automatic void split_tests(string names, ref string tests[$]);
+    int first = 0;
+    tests.delete();
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == ",") begin
+        tests.push_back(names.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "packets": test_packets();
       "sequencer": test_sequencer();
@@ -2174,19 +2596,24 @@ module honfleur_cte_tb;
       "saturation": test_saturation();
       "testmode": test_testmode();
       "timestamp": test_timestamp();
-      default: fail($sformatf("no run named %s", test_name));
+      "clear_torn": test_clear_torn();
+      "clear_random": test_clear_random();
+      "clear_stopped": test_clear_stopped();
+      default: fail($sformatf("no test named %s", name));
     endcase
   endtask
 
   // run selection and watchdog
   initial begin
     real limit_us;
+    string tests[$];
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    split_tests(test_name, tests);
     if (!$value$plusargs("watchdog_us=%f", limit_us))
-      limit_us = test_name == "timestamp" ? 25000.0 : 4000.0;
+      limit_us = test_name == "timestamp" ? 25000.0 : 4000.0 * tests.size();
     random = new(seed);
     model = new(16);
     fork
@@ -2197,7 +2624,8 @@ module honfleur_cte_tb;
         $finish;
       end
       begin
-        run_test();
+        foreach (tests[i])
+          run_test(tests[i]);
         note($sformatf("%0d frames checked, %0d records skipped, %0d trigger pulses, %0d packets sent", frames_seen,
                        sb_skipped, triggers_seen, packet_id));
         if (errors == 0) begin
