@@ -130,8 +130,11 @@ puts "balance: [lindex $summary end]"
 # even margins, or the lowest shift of a pin without delay cells, which can
 # only go lower, but no lower than -0.3 ns. A cell in place counts at its
 # delay on the routed layout, a new one at its delay at ss from the kit's
-# tables at a light load, with the late derate.
-set lane_cells {1.26 sky130_fd_sc_hd__dlygate4sd3_1 0.58 sky130_fd_sc_hd__dlygate4sd1_1 0.29 sky130_fd_sc_hd__buf_1}
+# tables at a light load, with the late derate. The cell of 0.86 ns fills the
+# step between the two gates, without which a pin with two 1.26 ns cells stood
+# 0.29 ns from the aim, since every edit overshot it.
+set lane_cells {1.26 sky130_fd_sc_hd__dlygate4sd3_1 0.86 sky130_fd_sc_hd__clkdlybuf4s50_1 0.58 sky130_fd_sc_hd__dlygate4sd1_1
+  0.29 sky130_fd_sc_hd__buf_1}
 set lane_ports [lmap port [concat [get_ports lane_data*] [get_ports lane_hs_active*]] {get_full_name $port}]
 set lane_added 0
 
@@ -180,7 +183,8 @@ proc lane_chain {port} {
 }
 
 # The change to a pin's chain that brings its shift nearest zero: add a
-# cell, remove one, or give one a smaller master
+# cell, remove one, or give one a smaller master and perhaps add another,
+# since a pin with two 1.26 ns cells can need less than any one swap takes off
 proc lane_edit {port shift aim} {
   global lane_cells
   set best [list $shift keep]
@@ -197,7 +201,11 @@ proc lane_edit {port shift aim} {
       lappend options [list [expr {$shift + $delay}] remove $cell]
       foreach {smaller master} $lane_cells {
         if {$smaller < $table} {
-          lappend options [list [expr {$shift + $delay * (1 - $smaller / $table)}] swap $cell $master]
+          set swapped [expr {$shift + $delay * (1 - $smaller / $table)}]
+          lappend options [list $swapped swap $cell $master]
+          foreach {added extra} $lane_cells {
+            lappend options [list [expr {$swapped - $added}] swapadd $cell $master $extra]
+          }
         }
       }
     }
@@ -208,6 +216,23 @@ proc lane_edit {port shift aim} {
     }
   }
   return [lrange $best 1 end]
+}
+
+# A delay cell at a lane pin, ahead of its chain
+proc lane_add {port master_name} {
+  global block db lane_added
+  set net [[$block findBTerm $port] getNet]
+  set loads [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else {continue}}]
+  set cell [odb::dbInst_create $block [$db findMaster $master_name] lane_delay_routed_$lane_added]
+  set delayed [odb::dbNet_create $block lane_delay_routed_${lane_added}_out]
+  [$cell findITerm A] connect $net
+  [$cell findITerm X] connect $delayed
+  foreach iterm $loads {
+    move_pin $iterm $delayed
+  }
+  $cell setLocation {*}[[[lindex $loads 0] getInst] getLocation]
+  $cell setPlacementStatus PLACED
+  incr lane_added
 }
 
 for {set round 1} {$round <= 3} {incr round} {
@@ -282,20 +307,9 @@ for {set round 1} {$round <= 3} {incr round} {
     lappend balance_cells $name
   }
   foreach edit $lane_edits {
-    lassign $edit port action target master_name
+    lassign $edit port action target master_name extra
     if {$action eq "add"} {
-      set net [[$block findBTerm $port] getNet]
-      set loads [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else {continue}}]
-      set cell [odb::dbInst_create $block [$db findMaster $target] lane_delay_routed_$lane_added]
-      set delayed [odb::dbNet_create $block lane_delay_routed_${lane_added}_out]
-      [$cell findITerm A] connect $net
-      [$cell findITerm X] connect $delayed
-      foreach iterm $loads {
-        move_pin $iterm $delayed
-      }
-      $cell setLocation {*}[[[lindex $loads 0] getInst] getLocation]
-      $cell setPlacementStatus PLACED
-      incr lane_added
+      lane_add $port $target
     } elseif {$action eq "remove"} {
       $target setDoNotTouch 0
       set input [[$target findITerm A] getNet]
@@ -313,6 +327,9 @@ for {set round 1} {$round <= 3} {incr round} {
       $target swapMaster [$db findMaster $master_name]
       $target setPlacementStatus PLACED
       $target setDoNotTouch 1
+      if {$action eq "swapadd"} {
+        lane_add $port $extra
+      }
     }
   }
   detailed_placement
