@@ -373,8 +373,9 @@ ROUTED_NETLIST := $(BUILD)/netsim/9_close/honfleur_cte.v
 
 # The whole sign-off on a design rebuilt from the sources, with the project's own checks. Every part runs even
 # when an earlier one fails, and the target fails if any did.
-signoff: gds handoff
+signoff: gds
 	@status=0; \
+	  $(MAKE) -k handoff || status=1; \
 	  $(MAKE) -k check-floorplan clock-report lane-report route-check decap-report spare-report || status=1; \
 	  $(MAKE) -k scan-sim reset-sim NETSIM_LAYOUT=$(FLOW)/9_close.odb || status=1; \
 	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
