@@ -179,3 +179,63 @@ something is linked in the first column.
      - 0 router, 0 in the deck
      - 74,315 synthesized
      - 2,404 x 2,005
+   * - `clock-tree <clock-tree.rst>`_, release 1.2 trials: spans
+     - de67115 with a trial tree script
+     - routed balance
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 74,315 synthesized
+     - 2,404 x 2,005
+   * - `clock-tree <clock-tree.rst>`_, release 1.2 trials: spans, smallest cell
+     - de67115 with a trial tree script
+     - ECO
+     - -0.451 after the balance (core reset recovery)
+     - -30.7
+     - 0.000
+     - not read
+     - not read
+     - 74,315 synthesized
+     - 2,404 x 2,005
+   * - `clock-tree <clock-tree.rst>`_, release 1.2 trials: far first level, reset repeaters
+     - de67115 with trial tree and reset tree scripts
+     - closing stage
+     - +0.155 after the ECO stage; 9 pins over the slew limit
+     - 0
+     - not read
+     - not read
+     - not read
+     - 74,315 synthesized
+     - 2,404 x 2,005
+   * - `clock-tree <clock-tree.rst>`_, release 1.2 trials: spans, reset repeaters kept
+     - de67115 with trial tree and reset tree scripts
+     - ECO
+     - 0.000 after the balance
+     - 0
+     - -0.085 at ff after the balance
+     - not read
+     - not read
+     - 74,315 synthesized
+     - 2,404 x 2,005
+   * - `release-1.2 <release-1.2.rst>`_, first whole run
+     - 623280a
+     - GDS, hand-off views; stopped at the hand-off's lane report (0.633 ns within lane 0, 0.714 ns across lanes)
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run
+     - 73,872 synthesized
+     - 2,404 x 2,005
+   * - `release-1.2 <release-1.2.rst>`_
+     - cc62f49
+     - GDS, whole sign-off, hand-off views
+     - +0.139 (sign-off, worst of modes and corners)
+     - 0
+     - +0.126
+     - 0
+     - 0 router, 0 in the deck
+     - 73,872 synthesized
+     - 2,404 x 2,005
