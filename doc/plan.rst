@@ -118,6 +118,11 @@ and interval checkers. Each unit decodes its own address. A unit drives its ``re
 after ``unit_reg_rd`` and holds 0 otherwise, and ``cte_regs`` ORs all of them in a pipelined tree. A unit's
 configuration flops sit behind one clock gate (``cte_clock_gate``) whose enable is a write to that unit.
 
+The unit bus crosses the die in one cycle from registers in the middle of the pattern array. On release 1.1 the
+leaf of those registers was the earliest core_clk sink, at 3.213 ns, and its paths kept 0.419 ns of setup slack,
+0.054 ns once slowed to 0.6 ns under the latest sink. The bus therefore needs no pipeline stage for the clock skew,
+and its read latency stays as it is. The clock tree record has the table.
+
 Clock trees
 ~~~~~~~~~~~
 
@@ -182,11 +187,19 @@ to a 0.7 ns slew, which cost more at every root than the smaller loads saved.
 Two balance steps follow the tree. When the tree is built, delay cells go in front of first-level buffers whose
 registers arrive more than 0.5 ns before the latest on a global route (0.55 ns for the port registers, which the
 output budgets need early). After routed repair, on the extracted parasitics, a second step puts a delay cell in
-front of every leaf and gate copy whose earliest register is more than 0.6 ns before the latest sink, in two rounds
-with routing and extraction in each. It never makes a sink later than the latest less 0.05 ns, and it keeps 0.15 ns
-of setup slack on the paths that the slowed registers launch. A leaf that it cannot slow for lack of setup slack is
-named in its report, and the clock report fails if the skew is then over the limit. Hold is repaired after this
-step, in the ECO stage, on the balanced layout.
+front of every leaf and gate copy whose earliest register is more than 0.6 ns before the latest sink, in three
+rounds with routing and extraction in each. Its cells add 0.22 to 0.95 ns. It never brings a sink within 0.35 ns of
+the latest, and it keeps 0.15 ns of setup slack on the paths that the slowed registers launch. A leaf that it cannot
+slow is named in its report, and the clock report fails if the skew is then over the limit. Hold is repaired after
+this step, in the ECO stage, on the balanced layout.
+
+Two groups of registers must see the clock early, and they set the early end of the skew. The ``trig_out`` register
+has about 0.15 ns of setup slack at 3.3 ns from the source, and the core reset synchronizer launches a release that
+takes about 9.5 ns through the reset tree to the farthest reset pins. The latest sinks lie in the southwest corner,
+4.4 mm from the clock pin, behind three trunk stages that each drive 0.35 to 0.5 pF. Release 1.2 tried shorter
+groups, a level less for the farthest sinks and repeaters on the reset tree (the clock tree record has the trials);
+each that moved the latest sink earlier broke the root slew limit, the reset recovery or the coupling of the reset
+nets, so the tree is release 1.1's and the skew limit is not met.
 
 The clock report reads insertion and skew at ss with the late derate over all core_clk sinks, the port registers
 included, as the targets of the specification define them. Insertion counts from the clock pin, so the delay of the

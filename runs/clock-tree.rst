@@ -262,3 +262,182 @@ balance keeps the lane spread at 0.32 ns within and 0.46 ns across lanes at ss, 
 of their setup and hold window at ss and carry 54 lane delay cells instead of 28. A hand-built top of the fclk tree,
 with the mux beside the fclk pin, would make the figure repeatable; it has not been tried.
 
+
+Release 1.2: what sets the skew
+-------------------------------
+
+The skew table (``make skew-table``, ``scripts/skew_table.tcl``) reads the final layout with the parasitics of
+sign-off's extractor at ss. For every leaf and gate copy whose earliest register comes more than 0.6 ns before the
+latest sink it gives the registers' count and units, the place, the worst setup slack of the paths that its
+registers launch (recovery included) now and with the leaf slowed to the latest less 0.6 ns, and the worst hold
+slack of the paths into them. For the leaves within 0.1 ns of the latest sink it gives every stage of the clock path
+with its cell delay, wire delay, load and slew. Release 1.1's table is in ``runs/skew-table-release-1.1.txt``.
+
+On release 1.1 the sinks arrive from 3.213 to 4.179 ns after the clock source. 573 leaves and gate copies start more
+than 0.6 ns before the latest; 571 of them keep positive setup slack when slowed to 3.579 ns, and the balance step held
+them back only because its smallest delay cell (0.30 ns) would have brought their latest register too near the
+latest sink. Two would fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaf
+     - Registers, place (um)
+     - Arrival
+     - Setup slack now / slowed
+     - What holds it
+   * - ``clock_leaf_760``
+     - the core reset synchronizer's last stage, 926, 1763
+     - 3.247 ns
+     - +0.187 / -0.144 ns
+     - recovery through the core reset tree, 9.9 ns from the synchronizer to the farthest reset pin, about 30
+       buffers deep, most of them put in by repair on the long upper nets
+   * - ``clock_port_leaf_0``
+     - 19 ``u_readout`` output registers and the ``trig_out`` register, 2347, 1950
+     - 3.309 ns
+     - +0.165 / -0.105 ns
+     - the ``trig_out`` output budget (0.919 ns clock to output of its flop and 0.302 ns of output buffer against
+       4.7 ns from the clock pin)
+
+The register bus of ``u_regs`` is not among them. Its earliest leaf, ``clock_leaf_609`` at 3.213 ns (17 ``u_regs``
+registers with three pattern units' and two checkers'), launches paths with +0.419 ns of setup slack and keeps
++0.054 ns when slowed to 3.579 ns. So the table gives no cause for a pipeline stage on the register bus, and the RTL
+keeps its read latency.
+
+The latest sinks all sit in the southwest corner, under ``clock_trunk_3_0`` and two of its second-level buffers. Their
+path from the source:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Place (um)
+     - Load
+     - Output slew
+     - Cell delay
+     - Wire delay before it
+   * - port and driving cell
+     - 2424, 2026
+     -
+     -
+     - 0.261 ns
+     -
+   * - root ``clock_trunk_root_0``
+     - 2386, 2005
+     - 0.516 pF
+     - 0.782 ns
+     - 0.786 ns
+     - 0.000 ns
+   * - level 3 ``clock_trunk_3_0``
+     - 1641, 1213
+     - 0.397 pF
+     - 0.609 ns
+     - 0.880 ns
+     - 0.166 ns
+   * - level 2 ``clock_trunk_2_0``
+     - 765, 843
+     - 0.372 pF
+     - 0.573 ns
+     - 0.836 ns
+     - 0.153 ns
+   * - level 1 ``clock_trunk_1_5``
+     - 27, 541
+     - 0.114 pF
+     - 0.200 ns
+     - 0.578 ns
+     - 0.093 ns
+   * - leaf ``clock_leaf_71``
+     - 10, 588
+     - 0.041 pF
+     - 0.095 ns
+     - 0.327 ns
+     - 0.007 ns
+
+The three upper stages each drive more than 0.35 pF over 1.4 to 1.7 mm, and the slow slew that each hands on makes
+the next slower too.
+
+Release 1.2: trees tried
+------------------------
+
+We rebuilt the release 1.1 netlist from its placement (or from the floorplan where the trial changed placement)
+through routing and the routed balance, each time with one set of changes to the tree script, and read every routed
+layout with sign-off's extractor and the skew table. The scripts of the trials were working copies and are not
+committed; their changes are described here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Routed, before the balance
+     - After the routed balance
+     - Stopped by
+   * - release 1.1
+     - none
+     - 2.988 to 4.172 ns
+     - 3.214 to 4.178 ns (0.964 ns)
+     -
+   * - spans
+     - level 2 groups within 500 um, level 3 within 600 um, a root's loads within 700 um (6 roots)
+     - 3.117 to 4.072 ns
+     - 3.160 to 4.073 ns (0.913 ns); 426 leaves held, each needing under 0.1 ns, which no cell of 0.30 ns or
+       more fits
+     - the balance's smallest cell
+   * - reach
+     - groups cut until the driver's wire reaches under 900 um (level 2), 1,100 um (level 3) and 2,200 um (roots)
+     - 3.046 to 4.466 ns
+     - not run
+     - nine roots on the port net: the roots' input arrived 0.445 ns after the source instead of 0.26 ns, and a
+       root drove 0.627 pF
+   * - spans, far first level
+     - first-level buffers over 3.3 mm from the corner hang from level 3 directly (8 roots)
+     - 3.489 to 4.604 ns; the far sinks 3.72 to 3.87 ns
+     - not run
+     - the global-route balance put 1.07 ns of delay cells on a gate copy that the routed wire then made late
+   * - spans, smallest cell
+     - spans, a clkbuf_2 step of 0.22 ns in the routed balance, delay cells behind the data inputs for hold
+     - 3.171 to 4.067 ns
+     - 3.287 to 4.071 ns (0.784 ns)
+     - recovery of the core reset -0.451 ns: the global-route balance slowed the synchronizer's first-level buffer
+       by 0.64 ns; three ``axis_tready`` paths short of setup after routing
+   * - far first level, reset repeaters
+     - as above, first level over 3.2 mm from level 3, core reset tree repeaters every 700 um left to repair, the
+       global-route balance aiming 0.6 ns under the latest and keeping 0.3 ns from it
+     - 2.998 to 4.052 ns
+     - 3.237 to 4.061 ns (0.824 ns); held: the core reset synchronizer (recovery +0.206 ns) and the port registers
+       (``trig_out``, +0.165 ns)
+     - roots driving 0.55 pF over long wires: 1.14 ns of slew at the third-level inputs, over the 1.0 ns limit,
+       through the ECO stage
+   * - as above, far from 2.6 mm
+     - first level over 2.6 mm from level 3 (11 roots), repeater nets kept as built
+     - 3.211 to 4.703 ns
+     - not run
+     - 1.63 ns of slew on a second-level net after the global-route balance; roots' input 0.50 ns after the source
+   * - spans, reset repeaters kept as built
+     - spans, core reset repeater nets under 800 um kept as built
+     - 3.203 to 4.279 ns
+     - 3.242 to 4.275 ns (1.034 ns)
+     - a second-level net of 0.43 pF whose wire took 0.54 ns to a delay cell; the router warned that switching
+       neighbours could flip up to three of the kept reset nets, the worst by 0.70 of the supply
+
+The reset tree was also tried alone on release 1.1's clock tree, with repeaters every 500 um kept as built and
+three times the spacing on every reset net above the leaves: the router still warned of one to two repeater nets
+(0.65 to 0.69 of the supply), the release still crossed about 30 buffers, and the recovery slack of the core reset
+came to -0.044 ns after routed repair.
+
+Three things bind in every trial. The ``trig_out`` register leaves the tree near 3.3 ns, since its output budget
+leaves about 0.15 ns; the core reset synchronizer must launch early, since its release takes about 9.5 ns through
+the reset tree to the farthest reset pins; and a faster way to the far corner needs either more roots, which slow
+every sink on the port net, or heavier roots, whose slew then passes the limit. The trials that moved the latest sink
+under 4.07 ns broke one of the other two. The release keeps release 1.1's tree and adds the balance's 0.22 ns cell,
+which lets the earliest leaf of release 1.1 (``u_regs``, 0.27 ns of room) be slowed. On the release 1.2 layout
+(``runs/skew-table-release-1.2.txt``) the leaves more than 0.6 ns before the latest fell from 573 to 69, with 2,278
+balance cells against 2,362, but the sinks span 3.176 to 4.173 ns (0.997 ns): the earliest is the leaf of the core
+reset synchronizer and 22 checker registers, which recovery holds (+0.182 ns, -0.215 ns once slowed), and the latest
+still sit in the southwest corner.
+
+Delay cells behind the data inputs were tried for the hold of ``axis_tready``, which the router's repair had put on
+paths that the input shares with register paths (item 5 of the release record). The input's own paths to the
+``axis_*`` registers leave it too little setup room: with 0.5 ns of margin at placement, three of them missed setup
+after routing, and with 1.2 ns one cell went in and the input still needed 0.085 ns of hold at ff before the ECO
+stage. The release keeps the router's repair there.
