@@ -5,11 +5,11 @@ Honfleur-CTE goes into the chip as one hard block, ``honfleur_cte``, on one supp
 domains. The D-PHY front end delivers the four lanes and their forwarded clock at the west edge, the host bridge
 drains the ring over AXI4-Stream at the east edge, ``trig_out`` leaves at the east edge for the cross-trigger matrix,
 and the registers and test ports are on the north edge. The specification (Honfleur-CTE interface) gives the behaviour
-at the ports and registers. Release 1.1 (commit bf4e2a9) passed the sign-off command, but its core_clk skew misses the
+at the ports and registers. Release 1.2 (commit cc62f49) passed the sign-off command, but its core_clk skew misses the
 specification's limit, so it is not signed off; that and the other open items are listed at the end.
 
 Measured figures come from named runs and are collected in the last table. They are those of the whole sign-off run
-of release 1.1, whose layout the hand-off views, the clock report and the lane report were taken from.
+of release 1.2, whose layout the hand-off views, the clock report and the lane report were taken from.
 
 Views
 -----
@@ -210,14 +210,15 @@ Each domain has its own active-low reset (``fclk_rst_n``, ``core_rst_n``, ``apb_
 asynchronously and is released through a two-flop synchronizer in its domain, so the chip's reset controller can
 assert and release the three in any order and at any time. Each reset must be held low for at least 400 ns (20
 apb_clk cycles) with all three clocks running. The APB side sees the core domain in reset until about 60 ns after
-``core_rst_n`` rises, and an access in that window ends with ``apb_pslverr``. ``STATUS.lanes_ready`` reads 1 once the
-lanes take bursts again after a reset of either side. What a reset of one domain alone does to the others is in the
+``core_rst_n`` rises, and an access in that window ends with ``apb_pslverr``. ``STATUS.lanes_ready`` falls within 50 ns
+of a reset of either side and reads 1 once the lanes take bursts again, at most 200 ns after the last reset ends or
+after fclk starts again; with fclk stopped it stays 0. What a reset of one domain alone does to the others is in the
 specification, section Resets.
 
 The reset nets inside run up to 2 mm. The router's repair checks every net ahead of set or reset pins for switching
 neighbours that could pull it far enough to clear registers, and the flow cures what it finds by spacing, upper
 layers and buffers, as the plan says. The route check fails on any such warning in the logs of the last two layout
-stages, and release 1.1 has none. That check rests on the repair's own analysis of each net. No other noise analysis
+stages, and release 1.2 has none. That check rests on the repair's own analysis of each net. No other noise analysis
 has been run: crosstalk delay and glitches on signal nets are not analysed by any check here, and sign-off's timing
 counts coupling capacitance as if to ground. A chip noise check should include the block's netlist and parasitics.
 
@@ -323,8 +324,8 @@ other cells are not in that figure.
 Open items
 ----------
 
-The core_clk skew at ss is 0.965 ns over all sinks against the specification's 0.7 ns (in sign-off's pending list),
-with the parasitics of sign-off's extractor; insertion from the pin is 3.917 ns. Every setup and hold check passes in
+The core_clk skew at ss is 0.997 ns over all sinks against the specification's 0.7 ns (in sign-off's pending list),
+with the parasitics of sign-off's extractor; insertion from the pin is 3.898 ns. Every setup and hold check passes in
 both modes at all three corners, so the skew costs the chip nothing at the ports beyond what the models state. The
 coupling check of the reset nets rests on the router's own analysis, as the Resets section says, and the paths
 through the SRAMs rest on their typical-only views.
@@ -332,7 +333,7 @@ through the SRAMs rest on their typical-only views.
 Figures
 -------
 
-Clock and lane figures are from ``make clock-report`` and ``make lane-report`` on the final layout of release 1.1,
+Clock and lane figures are from ``make clock-report`` and ``make lane-report`` on the final layout of release 1.2,
 with the parasitics of sign-off's extractor (ss late arrivals with the late derate, ff early arrivals with the early
 derate). Insertion counts from the clock pin, without the driving cell that the constraints put outside it. Power and
 drop are from that run's sign-off report, at the workload, tt_025C_1v80 and 1.8 V.
@@ -344,44 +345,44 @@ drop are from that run's sign-off report, at the workload, tt_025C_1v80 and 1.8 
      - Value
      - Run
    * - ``core_clk`` insertion, ss
-     - 3.917 ns from the pin to the latest of 17,878 sinks (4.179 ns with the driving cell), skew 0.965 ns;
-       3.31 to 3.60 ns at the ``trig_out`` and ``axis_*`` registers, with the driving cell
-     - clock report, bf4e2a9
+     - 3.898 ns from the pin to the latest of 17,881 sinks (4.173 ns with the driving cell), skew 0.997 ns;
+       3.31 to 3.59 ns at the ``trig_out`` and ``axis_*`` registers, with the driving cell
+     - clock report, cc62f49
    * - ``core_clk`` insertion, ff
-     - 1.295 ns from the pin (1.090 to 1.396 ns with the driving cell), 1.10 to 1.19 ns at the port registers
-     - clock report, bf4e2a9
+     - 1.290 ns from the pin (1.071 to 1.397 ns with the driving cell), 1.11 to 1.20 ns at the port registers
+     - clock report, cc62f49
    * - ``fclk`` insertion, ss and ff
-     - 2.426 and 0.790 ns from the pin over 972 sinks (2.534 to 2.633 and 0.829 to 0.862 ns with the driving cell)
-     - clock report, bf4e2a9
+     - 2.421 and 0.785 ns from the pin over 974 sinks (2.420 to 2.584 and 0.785 to 0.842 ns with the driving cell)
+     - clock report, cc62f49
    * - ``apb_clk`` insertion, ss and ff
-     - 1.647 and 0.525 ns from the pin over 85 sinks
-     - clock report, bf4e2a9
+     - 1.797 and 0.574 ns from the pin over 85 sinks
+     - clock report, cc62f49
    * - lane margins at the pins, ss
-     - setup at least 0.688 ns, hold at least 0.569 ns
-     - lane report, bf4e2a9
+     - setup at least 0.540 ns, hold at least 0.727 ns
+     - lane report, cc62f49
    * - capture spread, ss
-     - 0.458 ns within a lane (lane 2), 0.471 ns across lanes
-     - lane report, bf4e2a9
+     - 0.442 ns within a lane (lane 3), 0.483 ns across lanes
+     - lane report, cc62f49
    * - decoupling, ``VPWR`` to ``VGND``
-     - 1,352 pF at ss, 1,377 pF at tt, in 47,912 decap cells (443,799 um2)
-     - decap report, bf4e2a9
+     - 1,370 pF at ss, 1,396 pF at tt, in 49,660 decap cells (452,005 um2)
+     - decap report, cc62f49
    * - spare cells
      - 84 groups, 1,008 cells, 9,564 um2, every placed cell within 147.3 um of a group
-     - spare report, bf4e2a9
+     - spare report, cc62f49
    * - power at the workload
-     - 244.3 mW, an estimate, of which macros 106.4 mW (the specification's figures and the SRAMs' typical view),
-       clock 77.4 mW and leakage 0.2 mW
-     - sign-off power, bf4e2a9
+     - 237.9 mW, an estimate, of which macros 106.4 mW (the specification's figures and the SRAMs' typical view),
+       clock 71.2 mW and leakage 0.2 mW
+     - sign-off power, cc62f49
    * - current per rail
-     - about 136 mA, an estimate (power over 1.8 V); measured on ee0882a, about half of it came in at each of the
+     - about 132 mA, an estimate (power over 1.8 V); measured on ee0882a, about half of it came in at each of the
        west and east strap ends, at most 4.0 mA at one ``VPWR`` end and 5.9 mA at one ``VGND`` end
-     - sign-off power, bf4e2a9; sign-off ir, ee0882a
+     - sign-off power, cc62f49; sign-off ir, ee0882a
    * - static drop, ``VPWR``
-     - 10.3 mV, 0.57%, an estimate
-     - sign-off ir, bf4e2a9
+     - 11.1 mV, 0.61%, an estimate
+     - sign-off ir, cc62f49
    * - static drop, ``VGND``
-     - 10.2 mV, 0.57%, an estimate
-     - sign-off ir, bf4e2a9
+     - 11.0 mV, 0.61%, an estimate
+     - sign-off ir, cc62f49
    * - share of the 2% limit
-     - the block takes 10.3 of 36 mV, which leaves 1.4% (25.7 mV) to the chip up to the strap ends
-     - sign-off ir, bf4e2a9
+     - the block takes 11.1 of 36 mV, which leaves 1.4% (24.9 mV) to the chip up to the strap ends
+     - sign-off ir, cc62f49
