@@ -234,6 +234,18 @@ paths (14 on 5 in release 1.1).
 Recovery and lane spread. The recovery slack of the core reset at ss is +0.182 ns (release 1.1: 0.193 ns). The lane
 spread within a lane at ss is 0.442 ns (lane 3) against 0.5 ns (release 1.1: 0.458 ns, lane 2).
 
+Landing check
+-------------
+
+``bash .ci/run`` on a clean clone of c467f81 (the release commit with this record, the plan, the clock tree record and
+the README) passed in 51 minutes: sign-off's lock, design, bench (the twelve runs with the two merged lane clear runs),
+coverage and mutants; ``clear_torn`` and ``clear_random`` on seeds 2, 7 and 13 on the RTL; the flow to the GDS with the
+route, floorplan, clock, lane, decap, spare and hand-off checks, each failing-input test failing as it should; early
+sign-off; scan and reset simulations of the routed netlist; the equivalence tool EQUIVALENT on the routed netlist; and
+sign-off's equiv and rtl PASS (5 of 56,960 compare points, CRC bits, rest on 20,000 random cycles). Release 1.1's
+landing check took 32 minutes; in this one sign-off's function checks took 16 minutes (mutants 948 s) and the
+RTL-only bench build about 5 minutes. Their times in release 1.1's check were not compared.
+
 Not met, not run, and weaknesses
 --------------------------------
 
