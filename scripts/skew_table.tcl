@@ -86,7 +86,6 @@ proc place_of {driver} {
 }
 
 proc worst_slack {kind pins} {
-  set flag [expr {$kind eq "setup" ? "max" : "min"}]
   if {$kind eq "setup"} {
     set paths [find_timing_paths -from $pins -path_delay max -group_path_count 1 -sort_by_slack]
   } else {
@@ -117,20 +116,20 @@ table_line [format "%-58s %-26s %5s %7s %11s %-40s %7s %7s %7s" driver cell sink
 set early_rows {}
 dict for {driver sinks} $leaves {
   set sinks [lsort -real -index 0 $sinks]
-  set earliest [lindex $sinks 0 0]
-  if {$earliest >= $target} {
+  set first [lindex $sinks 0 0]
+  if {$first >= $target} {
     continue
   }
-  lappend early_rows [list $earliest $driver $sinks]
+  lappend early_rows [list $first $driver $sinks]
 }
 set held 0
 foreach row [lsort -real -index 0 $early_rows] {
-  lassign $row earliest driver sinks
+  lassign $row first driver sinks
   set pins {}
   foreach sink $sinks {
     lappend pins [lindex $sink 1]
   }
-  set shift [expr {$target - $earliest}]
+  set shift [expr {$target - $first}]
   set setup [worst_slack setup $pins]
   set hold [worst_slack hold $pins]
   set slowed [expr {$setup eq "" ? "" : $setup - $shift}]
@@ -138,7 +137,7 @@ foreach row [lsort -real -index 0 $early_rows] {
     incr held
   }
   table_line [format "%-58s %-26s %5d %7.3f %11s %-40s %7s %7s %7s" $driver \
-    [get_property [get_cells -of_objects [get_pins $driver]] ref_name] [llength $sinks] $earliest [place_of $driver] \
+    [get_property [get_cells -of_objects [get_pins $driver]] ref_name] [llength $sinks] $first [place_of $driver] \
     [units_of $sinks] [fmt $setup] [fmt $slowed] [fmt $hold]]
 }
 table_line [format "%d early leaves, %d of them with negative setup slack once slowed to %.3f ns" \
