@@ -176,7 +176,7 @@ to fail on release 1.1's RTL (a saved copy of its ``rtl/``) and to pass on relea
 Sign-off's bench takes twelve runs at most and no run that reaches inside the design, so a run may now name several
 tests: sign-off's bench runs ``clear_random,lanes`` from a random start (seed 7) and ``resets,clear_stopped``; CI also
 runs ``clear_torn`` and ``clear_random`` on three seeds from the project's make targets. A second review of the
-changed handshake, made from the requirements and the plan only, gave rows 29 to 31 of the review table: the plan had
+changed handshake, made from the requirements, the plan and the specification's section Resets only, gave rows 29 to 31 of the review table: the plan had
 not said that the clear also drops a parked end-of-burst marker and the lost-bytes flag, which the RTL already does.
 
 The skew table. ``make skew-table`` reads the final layout with sign-off's parasitics and lists every leaf and gate
