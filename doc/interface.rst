@@ -793,10 +793,22 @@ accept no transfer.
      - the APB side forgets any access in progress and ``apb_pready`` stays low
      - an access that had reached the core is performed whole or not at all; core registers are otherwise unchanged
 
+The core domain's release takes three core_clk cycles, and every core register leaves reset on the same edge. The
+reset is released on the third rising core_clk edge after ``core_rst_n`` rises, or on the fourth when the rise falls
+so close to an edge that the synchronizer's first stage resolves one cycle late; core registers first change state
+on the edge after that. The timestamp is 0 until then and counts every core_clk edge from it: it reads 1 after the
+fourth rising edge from the rise of ``core_rst_n`` (the fifth when the synchronizer resolves late). A pulse of
+``core_rst_n`` of any length clears every core register, since the clear is asynchronous, and is always followed by
+the whole release.
+
 An APB access in flight when ``core_rst_n`` asserts ends with ``apb_pslverr``, unless the core had already answered
 it; either way, a write that it made is undone by the reset. The APB side sees the core domain in reset until its
-release has crossed back, about 60 ns after ``core_rst_n`` rises, and an access that starts in that window also ends
+release has crossed back, about 70 ns after ``core_rst_n`` rises, and an access that starts in that window also ends
 with ``apb_pslverr``.
+
+``test_mode`` changes only while all three resets are asserted. Scan shift leaves arbitrary values in every flop,
+the reset stages included, so normal operation after test mode starts with every reset asserted for the minimum
+length above.
 
 Lane clear
 ~~~~~~~~~~

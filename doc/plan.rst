@@ -38,7 +38,8 @@ Clocks and resets
 
 Each domain has a reset synchronizer (``cte_reset_sync``): two flops cleared asynchronously by the reset port and
 released by the domain's clock. In test mode the synchronizer passes the port straight through, so that the scan
-chains see a controllable reset. The clock muxes (``cte_clock_mux``) in front of the fclk and apb_clk trees select
+chains see a controllable reset. In the core domain the synchronizer does not drive the registers itself: it drives
+one local reset stage (``cte_reset_stage``) for each unit, as the section Reset trees describes. The clock muxes (``cte_clock_mux``) in front of the fclk and apb_clk trees select
 ``core_clk`` in test mode.
 
 Every signal that crosses a clock goes through one of four wrappers: ``cte_sync`` (two flops, no reset), the lane
@@ -222,19 +223,49 @@ the middle of the core_clk registers for shift.
 Reset trees
 ~~~~~~~~~~~
 
-Each reset synchronizer drives its domain through a tree of buffers built by location after the first global
-placement: ``buf_8`` leaves with up to 16 reset pins each, a ``buf_16`` level of six, ``buf_16`` levels of four, and
-pairs at the top. The core reset tree reaches 13,555 pins through seven levels (848, 142, 36, 9, 3, 2 and 1
-buffers), and the nets near its top run 1 to 2 mm across the die. A long reset net that runs beside switching wires
-can be pulled far enough to clear registers, and the router's repair warned of exactly that on up to seven core
-reset nets in release 1.0 (the worst by 0.71 of the supply). We cure it on the tree itself. Every net above the
-leaves gets twice the default spacing. The nets above the first level keep to met4 and met5, and repair may buffer
-them, which it does where it finds a net that switching neighbours could flip. Leaf and first-level nets stay as
-built, since repair would otherwise chain them for slew and cost the core reset several ns of recovery at ss, except
-the few whose pins spread over more than 400 um beside the macros and fences, which are left to repair too. The
-synchronizer's output drives the test bypass mux beside it, and the root buffer sits at the mux, so those nets are
-short. The route check fails on any such warning in the logs of the last two layout stages. That warning comes from
-the repair's own analysis. No other noise check looks at the reset nets.
+Release 1.2's skew table showed that the core reset release was the one path that kept a clock leaf early: the core
+synchronizer drove 13,555 reset pins over the whole die through seven buffer levels, about 9.5 ns at ss, so its
+release met recovery only because its leaf saw the clock 0.8 ns before the latest sink, and once slowed to the skew
+limit it missed by 0.215 ns. A synchronous release that must cross the die in one cycle is a long path, and since
+release 1.3 it is cut in the RTL.
+
+The core synchronizer now drives one local reset stage for each unit: each of the 33 pattern units, each of the 16
+interval checkers, the lane side of the core domain (the lane clear's core side, the four lane buffers' read sides and
+byte merge) and each of the packet checker, the timestamp, the broadcast registers, the sequencer, capture, readout,
+the APB bridge's core side and the register file, 58 stages in all. A stage is one flop, cleared asynchronously by the
+synchronizer's output and set on the next core_clk edge after that output rises, followed by the test bypass mux.
+
+- Assertion: ``core_rst_n`` clears the synchronizer, whose output clears every local stage at once, without a clock,
+  and each local stage clears its unit. The clear passes two trees and two flops' clear-to-output delays.
+- Release: the synchronizer's last stage rises on the second core_clk edge after ``core_rst_n`` rises, every local
+  stage on the third, and every core register leaves reset on that same third edge, since every unit sits behind one
+  local stage. No unit is released before or after another.
+- Timing: the synchronizer's release reaches 58 clear pins (with the bypass muxes, 116 pins), and each local stage
+  reaches only its unit's pins, at most 614 (the register file). Both are recovery checks of an ordinary core_clk
+  path, with no exception, and neither has to cross the die with thousands of loads in one cycle. The reset port
+  reaches only the two synchronizer flops in functional mode, as before, and keeps its bound of one core_clk period.
+- Test mode: every local stage passes the synchronizer's output, which is then the port itself, straight through, so
+  scan sees the reset from the pin in shift and capture. The local stage flops are scan flops in the chains like any
+  other. Leaving test mode, they hold shifted values, so the specification asks for a core reset before normal
+  operation (Honfleur-CTE interface, Resets).
+
+The fclk and apb_clk synchronizers still drive their domains directly: in release 1.2 they reached 197 and 35
+reset pins.
+
+Each reset net is then driven through a tree of buffers built by location after the first global placement:
+``buf_8`` leaves with up to 16 reset pins each, a ``buf_16`` level of six, ``buf_16`` levels of four, and pairs at the
+top. In the core domain there is one tree from the synchronizer to the local stages and one from each local stage to
+its unit. A long reset net that runs beside switching wires can be pulled far enough to clear registers, and the
+router's repair warned of exactly that on up to seven core reset nets in release 1.0 (the worst by 0.71 of the
+supply). We cure it on the trees themselves. Every net above the leaves gets twice the default spacing. The nets
+above the first level keep to met4 and met5, and repair may buffer them, which it does where it finds a net that
+switching neighbours could flip. Leaf and first-level nets stay as built, except the few whose pins spread over more
+than 400 um beside the macros and fences, which are left to repair too. Each synchronizer and local stage drives its
+test bypass mux beside it, and the tree's root buffer sits at the mux, so those nets are short. The route check fails
+on any such warning in the logs of the last two layout stages, and prints the worst recovery slack of each reset
+stage: the synchronizers' release into the local stages and into the fclk and apb_clk domains, and the local stages'
+release into their units. That warning comes from the repair's own analysis. No other noise check looks at the
+reset nets.
 
 Units and pipeline
 ------------------
