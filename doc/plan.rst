@@ -194,13 +194,16 @@ the latest, and it keeps 0.15 ns of setup slack on the paths that the slowed reg
 slow is named in its report, and the clock report fails if the skew is then over the limit. Hold is repaired after
 this step, in the ECO stage, on the balanced layout.
 
-Two groups of registers must see the clock early, and they set the early end of the skew. The ``trig_out`` register
-has about 0.15 ns of setup slack at 3.3 ns from the source, and the core reset synchronizer launches a release that
-takes about 9.5 ns through the reset tree to the farthest reset pins. The latest sinks lie in the southwest corner,
-4.4 mm from the clock pin, behind three trunk stages that each drive 0.35 to 0.5 pF. Release 1.2 tried shorter
-groups, a level less for the farthest sinks and repeaters on the reset tree (the clock tree record has the trials);
-each that moved the latest sink earlier broke the root slew limit, the reset recovery or the coupling of the reset
-nets, so the tree is release 1.1's and the skew limit is not met.
+Up to release 1.2 two groups of registers had to see the clock early and set the early end of the skew: the
+``trig_out`` register, with about 0.15 ns of setup slack at 3.3 ns from the source, and the core reset synchronizer,
+whose release took about 9.5 ns through one tree to 13,555 reset pins. Release 1.2's skew table showed that every
+other leaf lay within 0.611 ns of the latest sink. Since release 1.3 the synchronizer's release reaches only the local
+reset stages (section Reset trees), so its leaf is balanced like any other, and only the port registers' output
+budgets still pull a leaf early; the routed balance slows the ``trig_out`` leaf as far as its setup slack allows. The
+latest sinks lie in the southwest corner, 4.4 mm from the clock pin, behind three trunk stages that each drive 0.35
+to 0.5 pF; the tree is release 1.1's, and release 1.2's trials of shorter groups, a level less for the farthest sinks
+and repeaters on the reset tree are in the clock tree record. The aim is a skew of 0.65 ns or less, under the 0.7 ns
+limit, since runs of one design move the latest sink by about 0.15 ns.
 
 The clock report reads insertion and skew at ss with the late derate over all core_clk sinks, the port registers
 included, as the targets of the specification define them. Insertion counts from the clock pin, so the delay of the
@@ -232,7 +235,7 @@ release 1.3 it is cut in the RTL.
 The core synchronizer now drives one local reset stage for each unit: each of the 33 pattern units, each of the 16
 interval checkers, the lane side of the core domain (the lane clear's core side, the four lane buffers' read sides and
 byte merge) and each of the packet checker, the timestamp, the broadcast registers, the sequencer, capture, readout,
-the APB bridge's core side and the register file, 58 stages in all. A stage is one flop, cleared asynchronously by the
+the APB bridge's core side and the register file: 3 x ``LEVELS`` + 25 stages, 58 at the size built. A stage is one flop, cleared asynchronously by the
 synchronizer's output and set on the next core_clk edge after that output rises, followed by the test bypass mux.
 
 - Assertion: ``core_rst_n`` clears the synchronizer, whose output clears every local stage at once, without a clock,
@@ -257,10 +260,12 @@ Each reset net is then driven through a tree of buffers built by location after 
 top. In the core domain there is one tree from the synchronizer to the local stages and one from each local stage to
 its unit. A long reset net that runs beside switching wires can be pulled far enough to clear registers, and the
 router's repair warned of exactly that on up to seven core reset nets in release 1.0 (the worst by 0.71 of the
-supply). We cure it on the trees themselves. Every net above the leaves gets twice the default spacing. The nets
-above the first level keep to met4 and met5, and repair may buffer them, which it does where it finds a net that
-switching neighbours could flip. Leaf and first-level nets stay as built, except the few whose pins spread over more
-than 400 um beside the macros and fences, which are left to repair too. Each synchronizer and local stage drives its
+supply). A glitch on the synchronizer's tree would now clear some local stages and not others, and hold those units
+in reset for a cycle while the rest run on, so that tree needs the cure most. We cure it on the trees themselves.
+Every net above the leaves, and every net whose pins spread over more than 400 um, gets twice the default spacing,
+keeps to met4 and met5 above the first level or beyond 400 um, and is left to repair, which buffers a net that
+switching neighbours could flip. The synchronizer's tree to the local stages spreads over the die, so all its nets
+are treated so. Other leaf and first-level nets stay as built, since repair would otherwise chain them for slew. Each synchronizer and local stage drives its
 test bypass mux beside it, and the tree's root buffer sits at the mux, so those nets are short. The route check fails
 on any such warning in the logs of the last two layout stages, and prints the worst recovery slack of each reset
 stage: the synchronizers' release into the local stages and into the fclk and apb_clk domains, and the local stages'
