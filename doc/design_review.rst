@@ -257,8 +257,9 @@ the spacing alone; the fixes below apply to both.
        first-level nets as built; a glitch there would clear some local stages and not others and hold those units
        in reset for a cycle while the rest run on.
      - moderate
-     - Every net of that tree, and every reset net whose pins spread over more than 400 um, gets twice the spacing,
-       keeps to met4 and met5 and is left to repair, which buffers a net that neighbours could flip.
+     - Every net of that tree (and of the core reset port's tree) gets twice the spacing, keeps to met4 and met5 and
+       is left to routed repair, which buffers a net that neighbours could flip; so are the upper nets of every reset
+       tree, and its leaf and first-level nets that spread over more than 400 um are left to routed repair too.
      - route check (coupling) in the ECO and closing stages
    * - 34
      - The plan's clock tree section still says that the core reset synchronizer must see the clock early, which the
