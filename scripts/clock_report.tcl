@@ -76,6 +76,40 @@ proc spread {pins property} {
   return [list [lindex $values 0] [lindex $values end]]
 }
 
+# Output pins of the clock cells from a sink back to the clock pin: the
+# driver of each net and the clock input of its cell
+set clock_parents [dict create]
+proc clock_path {pin} {
+  set nodes {}
+  set tail {}
+  while 1 {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      break
+    }
+    set name [get_full_name $driver]
+    if {[dict exists $::clock_parents $name]} {
+      set tail [concat [list $name] [dict get $::clock_parents $name]]
+      break
+    }
+    lappend nodes $name
+    set pin ""
+    foreach input [get_pins -of_objects [get_property $driver instance] -filter "direction == input"] {
+      if {[get_property $input lib_pin_name] in {A CLK}} {
+        set pin $input
+      }
+    }
+    if {$pin eq ""} {
+      error "clock cell [get_full_name [get_property $driver instance]] has no clock input A or CLK"
+    }
+  }
+  set path [concat $nodes $tail]
+  for {set index 0} {$index < [llength $nodes]} {incr index} {
+    dict set ::clock_parents [lindex $nodes $index] [lrange $path [expr {$index + 1}] end]
+  }
+  return $path
+}
+
 set misses 0
 set lines {}
 if {[catch {
@@ -108,6 +142,38 @@ if {[catch {
         [lindex $earliest 0] [lindex $latest 0] $skew $insertion [lindex $latest 1] $verdict]
     }
   }
+
+  # For information, not the specification's figure: the core_clk spread at
+  # ss with the late derate at the latest sink and the early derate at each
+  # other, the clock path that the two share credited. The constraints derate
+  # every cell and net alike, so the early arrival is the late one scaled.
+  set early_ratio [expr {0.95 / 1.05}]
+  set sinks [clock_sinks core_clk]
+  lassign [spread $sinks arrival_max_rise] - latest
+  set latest_pin [get_pins [lindex $latest 1]]
+  set latest_path [clock_path $latest_pin]
+  set worst {0.0 ""}
+  foreach pin $sinks {
+    set common ""
+    foreach node [clock_path $pin] {
+      if {$node in $latest_path} {
+        set common $node
+        break
+      }
+    }
+    # Sinks under different roots share only the clock pin, which is not credited.
+    set shared 0.0
+    if {$common ne ""} {
+      set shared [get_property [get_pins $common] arrival_max_rise]
+    }
+    set value [expr {[lindex $latest 0] - $shared - $early_ratio * ([get_property $pin arrival_max_rise] - $shared)}]
+    if {$value > [lindex $worst 0]} {
+      set worst [list $value [get_full_name $pin]]
+    }
+  }
+  lappend lines "" [format "core_clk spread at ss with early and late derates, shared path credited, for information: %.3f ns" \
+    [lindex $worst 0]]
+  lappend lines "  from [lindex $worst 1] to [lindex $latest 1]"
 
   # core_clk insertion at the port registers, from their output paths
   lappend lines ""
