@@ -199,7 +199,9 @@ Up to release 1.2 two groups of registers had to see the clock early and set the
 whose release took about 9.5 ns through one tree to 13,555 reset pins. Release 1.2's skew table showed that every
 other leaf lay within 0.611 ns of the latest sink. Since release 1.3 the synchronizer's release reaches only the local
 reset stages (section Reset trees), so its leaf is balanced like any other, and only the port registers' output
-budgets still pull a leaf early; the routed balance slows the ``trig_out`` leaf as far as its setup slack allows. The
+budgets still pull a leaf early. In release 1.2 ``trig_out``'s register, a ``sdfrtp_1``, took 0.80 ns from clock to
+output into its port buffer and left 0.28 ns of slack; the port registers now take the strongest scan flop,
+``sdfrtp_4``, so that the routed balance can slow their leaf too. The
 latest sinks lie in the southwest corner, 4.4 mm from the clock pin, behind three trunk stages that each drive 0.35
 to 0.5 pF; the tree is release 1.1's, and release 1.2's trials of shorter groups, a level less for the farthest sinks
 and repeaters on the reset tree are in the clock tree record. The aim is a skew of 0.65 ns or less, under the 0.7 ns
@@ -258,14 +260,21 @@ reset pins.
 Each reset net is then driven through a tree of buffers built by location after the first global placement:
 ``buf_8`` leaves with up to 16 reset pins each, a ``buf_16`` level of six, ``buf_16`` levels of four, and pairs at the
 top. In the core domain there is one tree from the synchronizer to the local stages and one from each local stage to
-its unit. A long reset net that runs beside switching wires can be pulled far enough to clear registers, and the
+its unit, and the core reset port has a tree of its own to the synchronizer and, for test mode, to every local
+stage's bypass mux. Left to placement's repair, that port net became a chain of about 30 buffers, 8.8 ns against the
+port's 10 ns bound. A long reset net that runs beside switching wires can be pulled far enough to clear registers, and the
 router's repair warned of exactly that on up to seven core reset nets in release 1.0 (the worst by 0.71 of the
 supply). A glitch on the synchronizer's tree would now clear some local stages and not others, and hold those units
 in reset for a cycle while the rest run on, so that tree needs the cure most. We cure it on the trees themselves.
-Every net above the leaves, and every net whose pins spread over more than 400 um, gets twice the default spacing,
-keeps to met4 and met5 above the first level or beyond 400 um, and is left to repair, which buffers a net that
-switching neighbours could flip. The synchronizer's tree to the local stages spreads over the die, so all its nets
-are treated so. Other leaf and first-level nets stay as built, since repair would otherwise chain them for slew. Each synchronizer and local stage drives its
+Every net above the leaves gets twice the default spacing, and every net above the first level keeps to met4 and
+met5. The synchronizer's tree to the local stages and the port's tree spread over the die, so all their nets are
+treated so. These nets, and the leaf and first-level nets whose pins spread over more than 400 um, are left to
+routed repair, which buffers a net that switching neighbours could flip. The long leaf and first-level nets of the
+local stages' trees stay on the router's layers: held to met4 and met5 as well, they took the tracks along the north
+edge from the other nets, and global routing overflowed there. Every tree is kept as built until routing, since placement's repair, which sees
+only estimated wires, would chain the long nets for slew (a local stage's tree became 12.7 ns long in the first trial
+of release 1.3); routed repair then buffers only where the routed wires need it. Other leaf and first-level nets stay
+as built throughout. Each synchronizer and local stage drives its
 test bypass mux beside it, and the tree's root buffer sits at the mux, so those nets are short. The route check fails
 on any such warning in the logs of the last two layout stages, and prints the worst recovery slack of each reset
 stage: the synchronizers' release into the local stages and into the fclk and apb_clk domains, and the local stages'
