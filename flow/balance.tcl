@@ -111,10 +111,13 @@ set delay_cells {0.95 sky130_fd_sc_hd__clkdlybuf4s50_2 0.58 sky130_fd_sc_hd__clk
 # front of a gate copy added up to 0.3 ns more than the tables, and margins
 # of 0.05 and 0.2 ns let the latest sink move out by 0.08 and 0.09 ns. The
 # cell also delays what its registers launch, so it must leave those paths
-# the setup margin of the repair stage.
+# a setup margin. The flow's extraction has read the worst setup paths within
+# 0.01 ns of sign-off's since release 1.1, so 0.1 ns suffices; at 0.15 ns a
+# register bus leaf with 0.36 ns of launch slack was held in release 1.3's
+# first trial, since the smallest cell adds 0.22 ns.
 set window 0.6
 set latest_margin 0.35
-set setup_margin 0.15
+set setup_margin 0.1
 set balance_cells {}
 set spans [driver_spans]
 set latest [tcl::mathfunc::max {*}[lmap span [dict values $spans] {lindex $span 1}]]
