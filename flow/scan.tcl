@@ -144,7 +144,6 @@ if {[llength [$register_net getITerms]] != 2 || $register eq "" || [$register ge
 odb::dbInst_destroy $buffer
 $port connect $register_net
 odb::dbNet_destroy $port_net
-$register setDoNotTouch 1
 puts "scan: trig_out driven by [$register getName] without a buffer"
 
 global_connect
