@@ -112,7 +112,8 @@ All ports are single-bit or packed vectors. Clocks are mutually asynchronous.
      - in
      - 1
      - static
-     - 0 in normal operation; 1 selects ``core_clk`` for every flop and bypasses the reset synchronizers
+     - 0 in normal operation; 1 selects ``core_clk`` for every flop and bypasses the reset synchronizers and the
+       core domain's local reset stages; changes only while every reset is asserted
    * - ``scan_en``
      - in
      - 1
