@@ -116,36 +116,6 @@ foreach buffer $port_buffers {
 }
 puts "scan: [llength $port_buffers] port buffers"
 
-# trig_out's register drives its pin itself. Its output budget is the
-# tightest of the port registers, and the port buffer took 0.30 ns of it in
-# release 1.3's first trial, which kept the port registers' leaf early.
-set port [$block findBTerm trig_out]
-set port_net [$port getNet]
-set buffer ""
-foreach iterm [$port_net getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set buffer [$iterm getInst]
-  }
-}
-if {$buffer eq "" || ![regexp {__buf_} [[$buffer getMaster] getName]]} {
-  error "trig_out has no port buffer to take out"
-}
-set register_net [[$buffer findITerm A] getNet]
-set register ""
-foreach iterm [$register_net getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set register [$iterm getInst]
-  }
-}
-if {[llength [$register_net getITerms]] != 2 || $register eq "" || [$register getGroup] eq "NULL" ||
-    [[$register getGroup] getName] ne "port_registers"} {
-  error "trig_out's port buffer is not driven by a port register alone"
-}
-odb::dbInst_destroy $buffer
-$port connect $register_net
-odb::dbNet_destroy $port_net
-puts "scan: trig_out driven by [$register getName] without a buffer"
-
 global_connect
 
 set total 0
