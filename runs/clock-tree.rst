@@ -441,3 +441,87 @@ paths that the input shares with register paths (item 5 of the release record). 
 ``axis_*`` registers leave it too little setup room: with 0.5 ns of margin at placement, three of them missed setup
 after routing, and with 1.2 ns one cell went in and the input still needed 0.085 ns of hold at ff before the ECO
 stage. The release keeps the router's repair there.
+
+Release 1.3 attempt: the reset release pipelined, withdrawn
+-----------------------------------------------------------
+
+Release 1.2's table showed that the core reset synchronizer's leaf was the one leaf that recovery held early. The
+attempt at release 1.3 had the synchronizer drive 58 local reset stages, one per unit, each a flop cleared by the
+synchronizer's output and set on the next edge, with a test bypass mux, and each stage drove its unit through its
+own reset tree (commits dd08487 to cf9ccaa, with the specification, plan, review rows, bench and flow changes). A
+reviewer who had no part in it read the changed plan and specification first and found six faults, none serious (the
+APB window after a core reset, the coupling rule for the die-wide tree to the stages, the stale clock tree text,
+short reset pulses, the untimed clear, a core reset with fclk stopped), and the texts were fixed after it. The bench
+checked the release edge at the ports and failed, as it should, with the model one edge off and on release 1.2's RTL.
+The trials below ran the whole flow or part of it on copies of the working tree at 8 threads unless stated, and
+their layouts were not kept; E was a release run of db50c2f stopped in the balance stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Trial
+     - What it changed
+     - What it showed
+   * - A
+     - local stages in the RTL; the trees built as in release 1.2, long nets left to placement's repair
+     - placement's repair chained the long tree nets for slew: the readout stage's release took 12.7 ns to its
+       farthest pin (recovery -0.42 ns with ideal clocks), and the core reset port's net became a chain of about 30
+       buffers, 8.8 ns of its 10 ns bound; stopped in detailed routing
+   * - B
+     - every tree kept as built until routed repair, a tree for the core reset port, long leaf nets on met4 and met5,
+       port registers ``sdfrtp_4``
+     - global routing failed: 1,107 nets had to cross 672 tracks above the north row of banks, where the placer had
+       put twelve pattern units (release 1.2 had interval checkers there); the same with the long leaf nets on the
+       router's layers, at 6 and at 8 threads, and with the reset pins held out of global placement (1,127 nets,
+       674 tracks)
+   * - C
+     - as B, with the strip north of the ring block held to 50% in global placement
+     - routed: 11,408 congestion entries at global route against 8,899 for release 1.2, and detailed routing took
+       26.2 minutes to no violation against 1.1 minutes; after routed repair no setup or hold miss and the worst core
+       recovery +2.319 ns (the readout's local stage); the balance took the spread from 3.137-4.045 ns (0.908 ns) to
+       3.159-4.043 ns (0.884 ns) and held three leaves: the port registers' (``trig_out``, 0.28 to 0.33 ns of output
+       slack), and two register bus leaves with 0.11 and 0.36 ns of launch slack, which the 0.15 ns margin and the
+       0.22 ns smallest cell left no room
+   * - D
+     - as C, the north strip at 30%, 6 threads
+     - routed globally; stopped in detailed routing once C had shown the way
+   * - E (a release attempt of db50c2f)
+     - as C, with ``trig_out``'s port buffer taken out in the scan stage and the balance's setup margin at 0.1 ns
+     - the changed netlist moved global placement again: the latest sink came at 4.214 ns before the balance (C:
+       4.045 ns), the balance put 1,897 delay cells in and moved it to 4.550 ns (3.376 to 4.550 ns, 1.174 ns), over
+       the insertion limit; stopped
+   * - C, balance again
+     - C's repaired layout, with the buffer taken out in the balance's first round and the margin at 0.1 ns
+     - 3.137 to 4.045 ns before the balance, 3.174 to 4.046 ns after the first round, 3.370 to 4.047 ns after the
+       second, with the port registers' leaf free, and 3.445 to 4.047 ns (0.602 ns) after the third, with 1,218
+       delay cells
+
+The skew tables of trial C, before and after that balance, are ``runs/skew-table-trial-1.3-before-balance.txt`` and
+``-after-balance.txt`` (``scripts/skew_table.tcl`` on the flow's own parasitics of the repair and balance stages). Before
+the balance 1,093 leaves lay more than 0.6 ns before the latest sink and none failed setup once slowed; after it 12
+did, each within 0.002 ns of the window, and the latest sinks sat on the west edge behind a trunk loaded as in
+release 1.2 (root 0.47 pF, level 3 0.34 pF).
+
+The skew target was within reach, but the layout was not usable. The ECO stage of trial C inserted hold cells at
+1,473 endpoints (release 1.2: 1,621) and then did not close: its three closing rounds left 108, 54 and 52 slew misses
+(worst -1.84 ns of slew slack), -3.65, -0.67 and -1.83 ns of setup, and the router warned of up to nine reset nets
+that switching neighbours could flip (0.64 to 0.72 of the supply); detailed routing had left a violation after 40
+rounds in the first. A fourth round had 217 setup misses when it was stopped. The repair counted 95 to 360 nets ahead of set or
+reset pins at risk of coupling, against 48 at most in release 1.2, and 517 to 735 nets with a
+non-default rule could not keep it near their pins.
+
+What did it: the new netlist changed global placement. In release 1.2 interval checkers 0 to 7 lay in the strip
+north of the ring block and the pattern units in the west channel; in every trial of the new netlist twelve pattern
+units moved into that strip or the north-west corner, whether the reset pins took part in global placement on the
+stages' nets (A, B), were held out (B, C) or were joined on one net as before release 1.3 (a last trial, which
+overflowed the strip like B). With the strip held to half its area (C) the units went to the west and the north-west
+corner, and global routing reported 28% more congested places than in release 1.2 (11,408 against 8,899). The flow of
+such a layout ran over two hours and had not finished, against 16 minutes for release 1.2, which the landing check
+could not hold. The design was therefore returned to release 1.2's
+RTL and flow (commit da89059), and release 1.3 was not made.
+
+Next: a placement plan for the pattern units and interval checkers (regions for each group, as release 1.2's
+arrangement had them) so that the netlist with local stages places as routably as release 1.2's; then the local
+stages, the port register without its buffer in the routed balance, and the 0.1 ns balance margin, which met the skew
+in trial C.

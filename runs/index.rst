@@ -239,3 +239,53 @@ something is linked in the first column.
      - 0 router, 0 in the deck
      - 73,872 synthesized
      - 2,404 x 2,005
+   * - `clock-tree <clock-tree.rst>`_, release 1.3 attempt, trial A
+     - copy of the working tree, local stages (064c7fd)
+     - detailed route, stopped
+     - core_clk -0.424 at placement (reset recovery, ideal clocks)
+     - -70.6 at placement
+     - not read
+     - not read
+     - not read
+     - not recorded
+     - 2,404 x 2,005
+   * - `clock-tree <clock-tree.rst>`_, release 1.3 attempt, trial B (three runs)
+     - copies of the working tree (b897344 and before)
+     - global route failed
+     - +0.444 core_clk at placement (first run)
+     - 0
+     - not read
+     - 1,107 to 1,127 nets over 672 to 674 tracks above the north row of banks
+     - not run
+     - not recorded
+     - 2,404 x 2,005
+   * - `clock-tree <clock-tree.rst>`_, release 1.3 attempt, trial C
+     - copy of 24be0b7's files
+     - ECO stage, stopped in its fourth round
+     - setup -1.83 ns at ss after the ECO's third round; 0 after routed repair
+     - not recorded
+     - 0 after routed repair
+     - 11,408 congested places at global route, none after it
+     - 0 after detailed route; 1 left after 40 rounds in the ECO
+     - 93,405
+     - 2,404 x 2,005
+   * - `clock-tree <clock-tree.rst>`_, release 1.3 attempt, trial D
+     - copy of 7dfc600's files, north strip at 30%, 6 threads
+     - detailed route, stopped
+     - -0.038 core_clk at placement
+     - -0.038 at placement
+     - not read
+     - 11,245 congested places at global route
+     - not run
+     - not recorded
+     - 2,404 x 2,005
+   * - `clock-tree <clock-tree.rst>`_, release 1.3 attempt, trial E
+     - db50c2f (release run)
+     - balance, stopped
+     - 0 after routed repair
+     - 0
+     - 0 after routed repair
+     - 9,013 congested places at global route
+     - 0 after detailed route
+     - not recorded
+     - 2,404 x 2,005

@@ -20,6 +20,14 @@ Releases 1.1 (commit bf4e2a9, [record](runs/release-1.1.rst)) and 1.0 (commit e9
 are rebuilt from clean checkouts of their commits with `make signoff`; release 1.1's layout has 0.965 ns of skew and
 release 1.0's 0.852 ns, both read with sign-off's extractor. The outline has been frozen since RTL freeze (e6fe3af).
 
+An attempt at release 1.3 (commits dd08487 to cf9ccaa) pipelined the core reset release through one local reset
+stage per unit and met the skew at the routed balance of a trial layout (0.602 ns), but the new netlist placed the
+pattern units where global routing overflowed or, held off that strip, routed slowly and left the ECO stage with slew
+and setup misses and reset coupling warnings. It was withdrawn (da89059), so the design on this branch is release
+1.2's; the [clock tree record](runs/clock-tree.rst) has the trials and what comes next. Since then the clock report
+also prints, for information, the core_clk spread with the early derate at the earliest sink and the late derate at
+the latest, their shared path credited.
+
 ## Targets
 
 Figures from the whole sign-off run of release 1.2 (commit cc62f49) and the project's reports on the same layout,
@@ -37,6 +45,7 @@ unless the row says otherwise.
 | Hold slack, both modes, ss, tt and ff | not negative | +0.126 ns (sign-off, worst of both modes and three corners); +0.140 ns at ff in the route check (mode func) | as above |
 | core_clk insertion at ss | 4.0 ns from the pin | 3.898 ns (4.173 ns with the driving cell outside the pin) | clock report, cc62f49 |
 | core_clk skew at ss | 0.7 ns | **0.997 ns, missed** (pending) | clock report, cc62f49 |
+| core_clk spread with early and late derates, shared path credited | for information, not a target | 1.299 ns | clock report of da89059 on release 1.2's layout |
 | fclk insertion at ss | 3.5 ns | 2.421 ns from the pin (2.584 ns with the driving cell) | clock report and lane report, cc62f49 |
 | Lane capture spread at ss | 0.5 ns within, 0.7 ns across lanes | 0.442 and 0.483 ns (ff 0.191 and 0.191 ns); pin margins at least 0.540 ns setup, 0.727 ns hold | lane report, cc62f49 |
 | Slew, capacitance, fanout (sign-off) | the constraints' limits | passed, 0 pins over | as above |
@@ -72,8 +81,9 @@ Open: the core_clk skew (0.997 ns against 0.7 ns), in the pending list, set by t
 when set in every stage but cost 0.4 ns of insertion, so the trunk keeps the router's layers; two surviving mutants
 that no test within the specification reaches and one control mutant; whether the specification's skew includes OCV
 (review table, rows 14 and 20); the reset coupling check rests on the router's own analysis, and no other noise
-analysis was run; `clear_torn` reaches inside the design and so runs on the RTL in CI only. The
-[release record](runs/release-1.2.rst) lists them.
+analysis was run; `clear_torn` reaches inside the design and so runs on the RTL in CI only; the pipelined core reset release, built
+and routed in trials and withdrawn until the pattern units and interval checkers have a placement plan that routes
+(clock tree record). The [release record](runs/release-1.2.rst) lists the others.
 
 ## Building and checking
 
