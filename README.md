@@ -21,9 +21,9 @@ are rebuilt from clean checkouts of their commits with `make signoff`; release 1
 release 1.0's 0.852 ns, both read with sign-off's extractor. The outline has been frozen since RTL freeze (e6fe3af).
 
 An attempt at release 1.3 (commits dd08487 to cf9ccaa) pipelined the core reset release through one local reset
-stage per unit and met the skew at the routed balance of a trial layout (0.602 ns), but the new netlist placed the
-pattern units where global routing overflowed or, held off that strip, routed slowly and left the ECO stage with slew
-and setup misses and reset coupling warnings. It was withdrawn (da89059), so the design on this branch is release
+stage per unit and met the skew at the routed balance of a trial layout (0.602 ns on the flow's own parasitics),
+but the new netlist placed the pattern units where global routing overflowed or, held off that strip, routed slowly
+and left the ECO stage with slew and setup misses and reset coupling warnings. It was withdrawn (da89059), so the design on this branch is release
 1.2's; the [clock tree record](runs/clock-tree.rst) has the trials and what comes next. Since then the clock report
 also prints, for information, the core_clk spread with the early derate at the earliest sink and the late derate at
 the latest, their shared path credited.
