@@ -521,7 +521,13 @@ such a layout ran over two hours and had not finished, against 16 minutes for re
 could not hold. The design was therefore returned to release 1.2's
 RTL and flow (commit da89059), and release 1.3 was not made.
 
-Next: a placement plan for the pattern units and interval checkers (regions for each group, as release 1.2's
-arrangement had them) so that the netlist with local stages places as routably as release 1.2's; then the local
+A last trial on cf9ccaa's files put interval checkers 0 to 7 in a fence along the north strip and 8 to 15 in one in
+the north-west corner, where release 1.2's placement had them, with the strip free of its partial blockage. The
+pattern units then went to the west channel and the north-west corner, but setup at placement came to -2.906 ns
+(-4,484 ns in all): a fence spreads each checker's registers along 1.4 mm while its logic stays free. It was stopped
+there.
+
+Next: a placement plan for the pattern units and interval checkers (a compact region for each group, as release
+1.2's arrangement had them) so that the netlist with local stages places as routably as release 1.2's; then the local
 stages, the port register without its buffer in the routed balance, and the 0.1 ns balance margin, which met the skew
 in trial C.

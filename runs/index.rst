@@ -289,3 +289,13 @@ something is linked in the first column.
      - 0 after detailed route
      - not recorded
      - 2,404 x 2,005
+   * - `clock-tree <clock-tree.rst>`_, release 1.3 attempt, checker fences
+     - copy of cf9ccaa's files with two fences for the interval checkers, 6 threads
+     - place, stopped
+     - +0.142 / -2.906 / +6.168
+     - -4,484
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - 2,404 x 2,005
