@@ -522,7 +522,8 @@ could not hold. The design was therefore returned to release 1.2's
 RTL and flow (commit da89059), and release 1.3 was not made.
 
 A last trial on cf9ccaa's files put interval checkers 0 to 7 in a fence along the north strip and 8 to 15 in one in
-the north-west corner, where release 1.2's placement had them, with the strip free of its partial blockage. The
+the north-west corner, where release 1.2's placement had them, with the strip free of its partial blockage and the
+spare cells allowed into the fences. The
 pattern units then went to the west channel and the north-west corner, but setup at placement came to -2.906 ns
 (-4,484 ns in all): a fence spreads each checker's registers along 1.4 mm while its logic stays free. It was stopped
 there.
