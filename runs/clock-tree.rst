@@ -514,7 +514,7 @@ non-default rule could not keep it near their pins.
 What did it: the new netlist changed global placement. In release 1.2 interval checkers 0 to 7 lay in the strip
 north of the ring block and the pattern units in the west channel; in every trial of the new netlist twelve pattern
 units moved into that strip or the north-west corner, whether the reset pins took part in global placement on the
-stages' nets (A, B), were held out (B, C) or were joined on one net as before release 1.3 (a last trial, which
+stages' nets (A, B), were held out (B, C) or were joined on one net as before release 1.3 (a further trial, which
 overflowed the strip like B). With the strip held to half its area (C) the units went to the west and the north-west
 corner, and global routing reported 28% more congested places than in release 1.2 (11,408 against 8,899). The flow of
 such a layout ran over two hours and had not finished, against 16 minutes for release 1.2, which the landing check
