@@ -79,6 +79,26 @@ proc spread {pins property} {
 # Output pins of the clock cells from a sink back to the clock pin: the
 # driver of each net and the clock input of its cell
 set clock_parents [dict create]
+
+# The constraints' derate of one kind (early or late), which must be the same
+# on cell and net delays for the early arrival to be the late one scaled
+proc constraint_derate {kind} {
+  set file [open $::env(SDC_FUNC)]
+  set text [read $file]
+  close $file
+  set values {}
+  foreach delay {cell net} {
+    if {![regexp -line "^set_timing_derate -$kind (\[0-9.\]+) -${delay}_delay\$" $text -> value]} {
+      error "no $kind $delay derate for the whole design in $::env(SDC_FUNC)"
+    }
+    lappend values $value
+  }
+  if {[lindex $values 0] != [lindex $values 1]} {
+    error "the $kind derates of cells and nets differ in $::env(SDC_FUNC)"
+  }
+  return [lindex $values 0]
+}
+
 proc clock_path {pin} {
   set nodes {}
   set tail {}
@@ -112,6 +132,7 @@ proc clock_path {pin} {
 
 set misses 0
 set lines {}
+set clock_sink_pins [dict create]
 if {[catch {
   lappend lines "clock report on $::env(CLOCK_INPUT), parasitics $parasitics"
   lappend lines "ss: late arrivals with the late derate; ff: early arrivals with the early derate"
@@ -120,6 +141,7 @@ if {[catch {
   lappend lines [format "%-9s %-14s %6s %10s %10s %8s %10s  %s" clock corner sinks earliest latest skew insertion "latest sink"]
   foreach clock {core_clk fclk apb_clk} {
     set sinks [clock_sinks $clock]
+    dict set clock_sink_pins $clock $sinks
     if {[llength $sinks] == 0} {
       error "clock $clock has no sinks"
     }
@@ -147,8 +169,8 @@ if {[catch {
   # ss with the late derate at the latest sink and the early derate at each
   # other, the clock path that the two share credited. The constraints derate
   # every cell and net alike, so the early arrival is the late one scaled.
-  set early_ratio [expr {0.95 / 1.05}]
-  set sinks [clock_sinks core_clk]
+  set early_ratio [expr {[constraint_derate early] / [constraint_derate late]}]
+  set sinks [dict get $clock_sink_pins core_clk]
   lassign [spread $sinks arrival_max_rise] - latest
   set latest_pin [get_pins [lindex $latest 1]]
   set latest_path [clock_path $latest_pin]
