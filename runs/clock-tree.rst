@@ -497,6 +497,21 @@ their layouts were not kept; E was a release run of db50c2f stopped in the balan
        second, with the port registers' leaf free, and 3.445 to 4.047 ns (0.602 ns) after the third, with 1,218
        delay cells
 
+From the trials' logs::
+
+    B  [WARNING GRT-1285] 1107 nets must cross the edge of the area from (952.2, 1876.8) to (1621.5, 2026.4) um,
+       but at these settings the router counts 672 tracks across it, so the route can't finish.
+    C  route: detailed route took 26.2 min
+       balance: before the balance     earliest 3.137 ns  latest 4.045 ns  skew 0.908 ns
+       balance: after round 3          earliest 3.445 ns  latest 4.047 ns  skew 0.602 ns   (balance again, margin 0.1)
+       eco: round 1: 108 slew misses, worst slew slack -1.738 ns, 12 load misses, setup -3.646 ns, 0 antennas
+       eco: round 2: 54 slew misses, worst slew slack -1.758 ns, 3 load misses, setup -0.666 ns, 0 antennas
+       eco: round 3: 52 slew misses, worst slew slack -1.837 ns, 1 load misses, setup -1.827 ns, 2 antennas
+       [WARNING RSZ-9971] Switching neighbours could flip 9 net(s) ahead of set or reset pins: net37717 may move
+       by 0.72 of the supply.
+    E  balance: before the balance     earliest 3.093 ns  latest 4.214 ns  skew 1.121 ns
+       balance: after round 3          earliest 3.376 ns  latest 4.550 ns  skew 1.174 ns
+
 The skew tables of trial C, before and after that balance, are ``runs/skew-table-trial-1.3-before-balance.txt`` and
 ``-after-balance.txt`` (``scripts/skew_table.tcl`` on the flow's own parasitics of the repair and balance stages). Before
 the balance 1,093 leaves lay more than 0.6 ns before the latest sink and none failed setup once slowed; after it 12
