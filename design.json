@@ -15,6 +15,7 @@
     "rtl/cte_pattern_unit.sv",
     "rtl/cte_readout.sv",
     "rtl/cte_regs.sv",
+    "rtl/cte_reset_stage.sv",
     "rtl/cte_reset_sync.sv",
     "rtl/cte_sequencer.sv",
     "rtl/cte_sram_256x32.sv",

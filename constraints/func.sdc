@@ -91,7 +91,8 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 
 # asynchronous resets
 # Each reset port clears its domain's reset synchronizer at any time and is released through it. We bound the port
-# to the synchronizer at one core_clk period, like the crossings.
+# to the synchronizer at one core_clk period, like the crossings. In this mode the core reset port reaches nothing
+# else: its paths to the local reset stages' bypass muxes end there, as test_mode is 0.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports {fclk_rst_n core_rst_n apb_rst_n}]
 # The release is synchronized, so the reset ports have no hold check.
 set_false_path -hold -from [get_ports {fclk_rst_n core_rst_n apb_rst_n}]

@@ -29,8 +29,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # asynchronous resets
-# In test mode the reset synchronizers pass their ports straight through, so each reset port reaches the clear pin
-# of every flop in its domain. The tester holds them inactive during shift; we bound them at half the shift period.
+# In test mode the reset synchronizers and the core domain's local reset stages pass their ports straight through,
+# so each reset port reaches the clear pin of every flop in its domain. The tester holds them inactive during shift;
+# we bound them at half the shift period.
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports {fclk_rst_n core_rst_n apb_rst_n}]
 # The tester releases the resets well away from any shift edge, so they have no hold check.
 set_false_path -hold -from [get_ports {fclk_rst_n core_rst_n apb_rst_n}]

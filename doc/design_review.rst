@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work against the requirements, by working concrete cases through it. A second
 set of cases was found later by reading the plan and the requirements, and a third (rows 20 to 28) by a review of
-the plan's clock, reset and spare-cell sections for release 1.1, made with only the requirements and the plan. Rows 29 to 31 come from the same kind of review of the lane clear handshake as changed for release 1.2. Every case below held for the plan as it then
+the plan's clock, reset and spare-cell sections for release 1.1, made with only the requirements and the plan. Rows 29 to 31 come from the same kind of review of the lane clear handshake as changed for release 1.2. Rows 32 to 37 come from the same kind of review of the core reset release through local reset stages, before its RTL was written for release 1.3. Every case below held for the plan as it then
 stood; the fix is in the specification (Honfleur-CTE interface) and the plan (Honfleur-CTE plan). The last column names the
 bench run (``+test=NAME``) or layout run that shows the fix. The state of each test is in the README.
 
@@ -244,4 +244,48 @@ the spacing alone; the fixes below apply to both.
      - minor
      - The plan gives the figure for each case.
      - plan
-
+   * - 32
+     - The APB side's window after a core reset, "about 70 ns", is neither a bound nor recomputed: with the core's
+       reset state changing on the fourth core_clk edge (fifth if its synchronizer resolves late) and two or three
+       apb_clk edges to cross, an access sees the core in reset for 50 to 110 ns after the rise.
+     - moderate
+     - The specification gives the window in edges, 50 to 110 ns, and says that an access that starts within 50 ns of
+       the rise always ends with ``apb_pslverr``.
+     - ``resets``: an access in the first cycle after each reset, and the exact release edge
+   * - 33
+     - The synchronizer's tree to the 58 local stages spreads over the die, but the coupling rule leaves leaf and
+       first-level nets as built; a glitch there would clear some local stages and not others and hold those units
+       in reset for a cycle while the rest run on.
+     - moderate
+     - Every net of that tree (and of the core reset port's tree) gets twice the spacing, keeps to met4 and met5 and
+       is left to routed repair, which buffers a net that neighbours could flip; so are the upper nets of every reset
+       tree, and its leaf and first-level nets that spread over more than 400 um are left to routed repair too.
+     - route check (coupling) in the ECO and closing stages
+   * - 34
+     - The plan's clock tree section still says that the core reset synchronizer must see the clock early, which the
+       new reset trees no longer require, and does not say whether the skew limit is now expected to be met.
+     - moderate
+     - The section now says that only the port registers' budgets pull a leaf early and gives the aim of 0.65 ns.
+     - clock report and skew table of release 1.3
+   * - 35
+     - The specification says that a reset pulse of any length clears every core register, beside a minimum length
+       below which pulses are outside the specification; a runt shorter than the flops' minimum clear width can
+       leave some local stages cleared and others not.
+     - minor
+     - The specification now says that a pulse of at least one core_clk period, shorter than the minimum, still
+       clears every core register and is followed by the whole release; shorter pulses stay outside it.
+     - None: a simulation without delays cannot show a runt
+   * - 36
+     - The clear from the port through the synchronizer, a local stage and two buffer trees is not timed, so a
+       transfer can complete on a core_clk edge after ``core_rst_n`` falls, against "its ports accept no transfer".
+     - minor
+     - The specification now says that the clear takes effect some ns after the fall and that a transfer before it
+       may complete. Not bounded: the timer's setting for clear arcs was tried and did not carry paths through them.
+     - None
+   * - 37
+     - The minimum reset length asks for all three clocks running, which puts a core reset with fclk stopped outside
+       the specification although the design handles it; the plan's 58 stages hold only for 11 levels.
+     - minor
+     - The specification says that a core reset needs only core_clk (and apb_clk for the error answers); the plan
+       gives the count as 3 x ``LEVELS`` + 25.
+     - ``clear_stopped``

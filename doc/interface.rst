@@ -112,7 +112,8 @@ All ports are single-bit or packed vectors. Clocks are mutually asynchronous.
      - in
      - 1
      - static
-     - 0 in normal operation; 1 selects ``core_clk`` for every flop and bypasses the reset synchronizers
+     - 0 in normal operation; 1 selects ``core_clk`` for every flop and bypasses the reset synchronizers and the
+       core domain's local reset stages; changes only while every reset is asserted
    * - ``scan_en``
      - in
      - 1
@@ -793,10 +794,29 @@ accept no transfer.
      - the APB side forgets any access in progress and ``apb_pready`` stays low
      - an access that had reached the core is performed whole or not at all; core registers are otherwise unchanged
 
+The core domain's release takes three core_clk cycles, and every core register leaves reset on the same edge. The
+reset is released on the third rising core_clk edge after ``core_rst_n`` rises, or on the fourth when the rise falls
+so close to an edge that the synchronizer's first stage resolves one cycle late; core registers first change state
+on the edge after that. The timestamp is 0 until then and counts every core_clk edge from it: it reads 1 after the
+fourth rising edge from the rise of ``core_rst_n`` (the fifth when the synchronizer resolves late). The clear is
+asynchronous: it needs no clock edge, and passes the synchronizer, a local reset stage and the buffers that they
+drive, so it takes effect some ns after the fall of ``core_rst_n``, and a transfer on a core_clk edge that comes before
+it may still complete. That delay is not timed or bounded. A ``core_rst_n`` pulse shorter than the minimum
+but at least one core_clk period long still clears every core register and is followed by the whole release; the
+minimum stands for the handshakes with the other domains. A core reset needs only core_clk running, and apb_clk for
+the ``apb_pslverr`` answers below; with fclk stopped the lane clear waits as the subsection Lane clear describes.
+
 An APB access in flight when ``core_rst_n`` asserts ends with ``apb_pslverr``, unless the core had already answered
 it; either way, a write that it made is undone by the reset. The APB side sees the core domain in reset until its
-release has crossed back, about 60 ns after ``core_rst_n`` rises, and an access that starts in that window also ends
-with ``apb_pslverr``.
+release has crossed back, and an access that starts in that window also ends with ``apb_pslverr``. The core's reset
+state changes on the fourth rising core_clk edge after ``core_rst_n`` rises (the fifth when its synchronizer resolves
+late) and reaches the APB side on the second apb_clk edge after that (the third when the APB side's synchronizer
+resolves late): between 50 and 110 ns after the rise. An access that starts within 50 ns of the rise always ends with
+``apb_pslverr``.
+
+``test_mode`` changes only while all three resets are asserted. Scan shift leaves arbitrary values in every flop,
+the reset stages included, so normal operation after test mode starts with every reset asserted for the minimum
+length above.
 
 Lane clear
 ~~~~~~~~~~

@@ -38,7 +38,8 @@ Clocks and resets
 
 Each domain has a reset synchronizer (``cte_reset_sync``): two flops cleared asynchronously by the reset port and
 released by the domain's clock. In test mode the synchronizer passes the port straight through, so that the scan
-chains see a controllable reset. The clock muxes (``cte_clock_mux``) in front of the fclk and apb_clk trees select
+chains see a controllable reset. In the core domain the synchronizer does not drive the registers itself: it drives
+one local reset stage (``cte_reset_stage``) for each unit, as the section Reset trees describes. The clock muxes (``cte_clock_mux``) in front of the fclk and apb_clk trees select
 ``core_clk`` in test mode.
 
 Every signal that crosses a clock goes through one of four wrappers: ``cte_sync`` (two flops, no reset), the lane
@@ -193,13 +194,18 @@ the latest, and it keeps 0.15 ns of setup slack on the paths that the slowed reg
 slow is named in its report, and the clock report fails if the skew is then over the limit. Hold is repaired after
 this step, in the ECO stage, on the balanced layout.
 
-Two groups of registers must see the clock early, and they set the early end of the skew. The ``trig_out`` register
-has about 0.15 ns of setup slack at 3.3 ns from the source, and the core reset synchronizer launches a release that
-takes about 9.5 ns through the reset tree to the farthest reset pins. The latest sinks lie in the southwest corner,
-4.4 mm from the clock pin, behind three trunk stages that each drive 0.35 to 0.5 pF. Release 1.2 tried shorter
-groups, a level less for the farthest sinks and repeaters on the reset tree (the clock tree record has the trials);
-each that moved the latest sink earlier broke the root slew limit, the reset recovery or the coupling of the reset
-nets, so the tree is release 1.1's and the skew limit is not met.
+Up to release 1.2 two groups of registers had to see the clock early and set the early end of the skew: the
+``trig_out`` register, with about 0.15 ns of setup slack at 3.3 ns from the source, and the core reset synchronizer,
+whose release took about 9.5 ns through one tree to 13,555 reset pins. Release 1.2's skew table showed that every
+other leaf lay within 0.611 ns of the latest sink. Since release 1.3 the synchronizer's release reaches only the local
+reset stages (section Reset trees), so its leaf is balanced like any other, and only the port registers' output
+budgets still pull a leaf early. In release 1.2 ``trig_out``'s register, a ``sdfrtp_1``, took 0.80 ns from clock to
+output into its port buffer and left 0.28 ns of slack; the port registers now take the strongest scan flop,
+``sdfrtp_4``, so that the routed balance can slow their leaf too. The
+latest sinks lie in the southwest corner, 4.4 mm from the clock pin, behind three trunk stages that each drive 0.35
+to 0.5 pF; the tree is release 1.1's, and release 1.2's trials of shorter groups, a level less for the farthest sinks
+and repeaters on the reset tree are in the clock tree record. The aim is a skew of 0.65 ns or less, under the 0.7 ns
+limit, since runs of one design move the latest sink by about 0.15 ns.
 
 The clock report reads insertion and skew at ss with the late derate over all core_clk sinks, the port registers
 included, as the targets of the specification define them. Insertion counts from the clock pin, so the delay of the
@@ -222,19 +228,58 @@ the middle of the core_clk registers for shift.
 Reset trees
 ~~~~~~~~~~~
 
-Each reset synchronizer drives its domain through a tree of buffers built by location after the first global
-placement: ``buf_8`` leaves with up to 16 reset pins each, a ``buf_16`` level of six, ``buf_16`` levels of four, and
-pairs at the top. The core reset tree reaches 13,555 pins through seven levels (848, 142, 36, 9, 3, 2 and 1
-buffers), and the nets near its top run 1 to 2 mm across the die. A long reset net that runs beside switching wires
-can be pulled far enough to clear registers, and the router's repair warned of exactly that on up to seven core
-reset nets in release 1.0 (the worst by 0.71 of the supply). We cure it on the tree itself. Every net above the
-leaves gets twice the default spacing. The nets above the first level keep to met4 and met5, and repair may buffer
-them, which it does where it finds a net that switching neighbours could flip. Leaf and first-level nets stay as
-built, since repair would otherwise chain them for slew and cost the core reset several ns of recovery at ss, except
-the few whose pins spread over more than 400 um beside the macros and fences, which are left to repair too. The
-synchronizer's output drives the test bypass mux beside it, and the root buffer sits at the mux, so those nets are
-short. The route check fails on any such warning in the logs of the last two layout stages. That warning comes from
-the repair's own analysis. No other noise check looks at the reset nets.
+Release 1.2's skew table showed that the core reset release was the one path that kept a clock leaf early: the core
+synchronizer drove 13,555 reset pins over the whole die through seven buffer levels, about 9.5 ns at ss, so its
+release met recovery only because its leaf saw the clock 0.8 ns before the latest sink, and once slowed to the skew
+limit it missed by 0.215 ns. A synchronous release that must cross the die in one cycle is a long path, and since
+release 1.3 it is cut in the RTL.
+
+The core synchronizer now drives one local reset stage for each unit: each of the 33 pattern units, each of the 16
+interval checkers, the lane side of the core domain (the lane clear's core side, the four lane buffers' read sides and
+byte merge) and each of the packet checker, the timestamp, the broadcast registers, the sequencer, capture, readout,
+the APB bridge's core side and the register file: 3 x ``LEVELS`` + 25 stages, 58 at the size built. A stage is one flop, cleared asynchronously by the
+synchronizer's output and set on the next core_clk edge after that output rises, followed by the test bypass mux.
+
+- Assertion: ``core_rst_n`` clears the synchronizer, whose output clears every local stage at once, without a clock,
+  and each local stage clears its unit. The clear passes two trees and two flops' clear-to-output delays.
+- Release: the synchronizer's last stage rises on the second core_clk edge after ``core_rst_n`` rises, every local
+  stage on the third, and every core register leaves reset on that same third edge, since every unit sits behind one
+  local stage. No unit is released before or after another.
+- Timing: the synchronizer's release reaches 58 clear pins (with the bypass muxes, 116 pins), and each local stage
+  reaches only its unit's pins, at most 614 (the register file). Both are recovery checks of an ordinary core_clk
+  path, with no exception, and neither has to cross the die with thousands of loads in one cycle. The reset port
+  reaches only the two synchronizer flops in functional mode, as before, and keeps its bound of one core_clk period.
+- Test mode: every local stage passes the synchronizer's output, which is then the port itself, straight through, so
+  scan sees the reset from the pin in shift and capture. The local stage flops are scan flops in the chains like any
+  other. Leaving test mode, they hold shifted values, so the specification asks for a core reset before normal
+  operation (Honfleur-CTE interface, Resets).
+
+The fclk and apb_clk synchronizers still drive their domains directly: in release 1.2 they reached 197 and 35
+reset pins.
+
+Each reset net is then driven through a tree of buffers built by location after the first global placement:
+``buf_8`` leaves with up to 16 reset pins each, a ``buf_16`` level of six, ``buf_16`` levels of four, and pairs at the
+top. In the core domain there is one tree from the synchronizer to the local stages and one from each local stage to
+its unit, and the core reset port has a tree of its own to the synchronizer and, for test mode, to every local
+stage's bypass mux. Left to placement's repair, that port net became a chain of about 30 buffers, 8.8 ns against the
+port's 10 ns bound. A long reset net that runs beside switching wires can be pulled far enough to clear registers, and the
+router's repair warned of exactly that on up to seven core reset nets in release 1.0 (the worst by 0.71 of the
+supply). A glitch on the synchronizer's tree would now clear some local stages and not others, and hold those units
+in reset for a cycle while the rest run on, so that tree needs the cure most. We cure it on the trees themselves.
+Every net above the leaves gets twice the default spacing, and every net above the first level keeps to met4 and
+met5. The synchronizer's tree to the local stages and the port's tree spread over the die, so all their nets are
+treated so. These nets, and the leaf and first-level nets whose pins spread over more than 400 um, are left to
+routed repair, which buffers a net that switching neighbours could flip. The long leaf and first-level nets of the
+local stages' trees stay on the router's layers: held to met4 and met5 as well, they took the tracks along the north
+edge from the other nets, and global routing overflowed there. Every tree is kept as built until routing, since placement's repair, which sees
+only estimated wires, would chain the long nets for slew (a local stage's tree became 12.7 ns long in the first trial
+of release 1.3); routed repair then buffers only where the routed wires need it. Other leaf and first-level nets stay
+as built throughout. Each synchronizer and local stage drives its
+test bypass mux beside it, and the tree's root buffer sits at the mux, so those nets are short. The route check fails
+on any such warning in the logs of the last two layout stages, and prints the worst recovery slack of each reset
+stage: the synchronizers' release into the local stages and into the fclk and apb_clk domains, and the local stages'
+release into their units. That warning comes from the repair's own analysis. No other noise check looks at the
+reset nets.
 
 Units and pipeline
 ------------------

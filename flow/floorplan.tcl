@@ -22,6 +22,7 @@ set router_grid 6.9
 set top_edge_offset 0.8
 set mouth_depth 20.0
 set ring_density 30
+set north_density 50
 set lane_pin_pitch 8.0
 set capture_reach 60.0
 set storage_reach 150.0
@@ -271,6 +272,15 @@ dict for {word inst} $index_words {
 set ring_box [[dict get $ring_banks 0] getBBox]
 create_blockage -region [list [expr {[to_um [$ring_box xMin]] - $halo}] [to_um [$core yMin]] $core_x1 \
   [expr {[to_um [[[dict get $ring_banks 6] getBBox] yMax]] + $halo}]] -max_density $ring_density
+
+# The strip between the ring block and the north edge is held to half its
+# area too, short of the port register fence. It carries the APB and test
+# wires from the north pins and every wire between the logic and the east;
+# with the strip full, as the pattern units once filled it, 1,100 nets had to
+# cross 670 tracks above the north row of banks.
+create_blockage -region [list [expr {[to_um [$ring_box xMin]] - $halo}] \
+  [expr {[to_um [[[dict get $ring_banks 6] getBBox] yMax]] + $halo}] [expr {$core_x1 - 80}] $core_y1] \
+  -max_density $north_density
 
 # pins: lanes and fclk on the west edge above the index, fclk in the middle
 set die [$block getDieArea]

@@ -35,8 +35,43 @@ timed "spare cells" {
   place_spare_cells [file join $reports 4_place_spares.txt]
 }
 
+# The synchronizers are the last stages of the reset synchronizer instances
+# of the top level; the core domain's local reset stages each drive a unit.
+set synchronizers {}
+set stages {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match {u_*_reset.stage2*} [$inst getName]]} {
+    lappend synchronizers $inst
+  } elseif {[regexp {(^|\.)u_reset(_[a-z]+)?\.stage\$} [$inst getName]]} {
+    lappend stages $inst
+  }
+}
+if {[llength $synchronizers] != 3 || [llength $stages] != 58} {
+  error "found [llength $synchronizers] reset synchronizers and [llength $stages] local reset stages, not 3 and 58"
+}
+
+# Reset pins take no part in global placement, as the trees are built after
+# it. Each local stage's net would pull its unit round it: in the first trial
+# of release 1.3 that moved the pattern units into the channel along the
+# north edge, and global routing overflowed there.
+set reset_nets [concat [lmap inst [concat $synchronizers $stages] {reset_net $inst}] [list [port_reset_net core_rst_n]]]
+set held_pins {}
+foreach net $reset_nets {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend held_pins [list $iterm $net]
+      $iterm disconnect
+    }
+  }
+}
+
 timed "global placement" {
   global_placement -timing_driven -density 0.65
+}
+
+foreach held $held_pins {
+  lassign $held iterm net
+  $iterm connect $net
 }
 
 # The floorplan's partial blockages steer global placement only. The taps
@@ -51,25 +86,19 @@ timed "scan stitching" {
   stitch_scan_chains 8 [file join $reports 4_place_scan_chains.txt]
 }
 
-# The synchronizers are the last stages of the reset synchronizer instances
-# of the top level.
 timed "reset trees" {
-  set synchronizers {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match {u_*_reset.stage2*} [$inst getName]]} {
-      lappend synchronizers $inst
-    }
-  }
-  if {[llength $synchronizers] != 3} {
-    error "found [llength $synchronizers] reset synchronizers, not 3"
-  }
   create_ndr -name reset_tree -spacing {met1:met5 *2}
   set out [open [file join $reports 4_place_reset_trees.txt] w]
-  foreach inst $synchronizers {
-    set line [build_reset_tree $inst]
+  foreach inst [concat $synchronizers $stages] {
+    set line [build_reset_tree [reset_net $inst] [reset_stem $inst] [$inst getName]]
     puts "place: $line"
     puts $out $line
   }
+  # The core reset port reaches its synchronizer and, for test mode, every
+  # local stage's bypass mux.
+  set line [build_reset_tree [port_reset_net core_rst_n] core_rst_n_tree core_rst_n]
+  puts "place: $line"
+  puts $out $line
   close $out
 }
 

@@ -1,4 +1,4 @@
-# Buffer trees on the outputs of the reset synchronizers, after the first global placement
+# Buffer trees on the reset synchronizers and the core's local reset stages, after the first global placement
 
 # Left alone, placement and repair buffer each reset net for slew as one
 # long chain, which costs the core reset several ns of recovery at ss. We
@@ -11,6 +11,9 @@ set reset_tree_fanouts {16 6 4}
 set reset_tree_leaf_master sky130_fd_sc_hd__buf_8
 set reset_tree_trunk_master sky130_fd_sc_hd__buf_16
 set reset_tree_top_fanout 2
+# The core synchronizer's tree reaches the local reset stages all over the
+# die, and the core reset port's tree their test bypass muxes.
+set reset_tree_spread {u_core_reset_tree core_rst_n_tree}
 
 # Net that carries a synchronizer's reset to its domain: the output of the
 # test bypass mux behind its last stage, or that stage's own output
@@ -23,6 +26,28 @@ proc reset_net {flop} {
     }
   }
   return $net
+}
+
+# Name stem of a synchronizer's or local stage's tree, from its instance path
+proc reset_stem {flop} {
+  regexp {^(.*)\.stage} [$flop getName] -> path
+  return [regsub -all {[^A-Za-z0-9]+} $path _]_tree
+}
+
+# Net that carries a reset port on, behind the port's input buffer
+proc port_reset_net {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set buffer [[lindex $loads 0] getInst]
+  if {[llength $loads] != 1 || ![regexp {__buf_} [[$buffer getMaster] getName]]} {
+    error "reset port $port does not drive one input buffer"
+  }
+  return [[$buffer findITerm X] getNet]
 }
 
 # One level of the tree: a buffer for each group, placed on the member
@@ -67,14 +92,13 @@ proc reset_tree_level {points fanout master_name prefix} {
   return $inputs
 }
 
-# Tree for one synchronizer, and one line of the report: sinks, the
-# placement buffers that it replaces, and its buffers by level from the root
-proc build_reset_tree {flop} {
-  set net [reset_net $flop]
+# Tree on one reset net, with buffers named from stem, and one line of the
+# report: sinks, the placement buffers that it replaces, and its buffers by
+# level from the root
+proc build_reset_tree {net stem label} {
   lassign [take_loads $net] loads removed
   set points [lmap iterm $loads {concat [pin_place $iterm] [list $iterm]}]
   set sinks [llength $points]
-  set stem [lindex [split [$flop getName] .] 0]_tree
 
   set widths {}
   set level 0
@@ -90,7 +114,7 @@ proc build_reset_tree {flop} {
     set master $::reset_tree_trunk_master
     incr level
   }
-  # The root sits beside the bypass mux, which drives it alone.
+  # The root sits beside the bypass mux or port buffer, which drives it alone.
   set root [lindex $points 0 2]
   $root connect $net
   foreach iterm [$net getITerms] {
@@ -99,31 +123,55 @@ proc build_reset_tree {flop} {
     }
   }
 
-  # Repair would otherwise resize, remove or chain the tree. The nets above
-  # the first level run up to 2 mm, and switching neighbours could pull them
-  # far enough to reset registers. Those nets are left to repair, which
-  # buffers a net that neighbours could flip, and keep to the thick upper
-  # layers; every net above the leaves gets twice the spacing. A few leaf and
-  # first-level groups beside the macros and fences spread over more than
-  # 400 um, and their nets are left to repair as well.
+  # Repair would resize, remove or chain the tree on the placement's
+  # estimates, so it is kept as built until routing. The nets above the first
+  # level run up to 2 mm, and switching neighbours could pull them far enough
+  # to reset registers. Those nets, and every net of a tree that spreads over
+  # the die, keep to the thick upper layers and get twice the spacing, and
+  # first-level nets get the spacing too. Routed repair may then buffer them,
+  # and the leaf and first-level nets whose pins spread over more than 400 um
+  # (free_reset_nets). Those stay on the default layers: on met4 and met5
+  # they took the tracks along the north edge from the other nets.
   set pattern "^${stem}_(\[0-9\]+)_\[0-9\]+\$"
   set_dont_touch [$net getName]
   foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp $pattern [$inst getName] -> level]} {
       continue
     }
-    set tree_net [[[$inst findITerm X] getNet] getName]
+    set tree_net [[$inst findITerm X] getNet]
     set_dont_touch [$inst getName]
-    set box [[[$inst findITerm X] getNet] getTermBBox]
-    if {$level < 2 && [to_um [$box dx]] + [to_um [$box dy]] <= 400} {
-      set_dont_touch $tree_net
-    } elseif {$level >= 2} {
-      keep_net_layers met4-met5 [list $tree_net]
+    set_dont_touch [$tree_net getName]
+    if {$level >= 2 || $stem in $::reset_tree_spread} {
+      keep_net_layers met4-met5 [list [$tree_net getName]]
     }
-    if {$level >= 1} {
-      assign_ndr -ndr reset_tree -net $tree_net
+    if {$level >= 1 || $stem in $::reset_tree_spread} {
+      assign_ndr -ndr reset_tree -net [$tree_net getName]
     }
   }
-  return [format "%-30s %6d sinks, %4d placement buffers removed, tree buffers from the root: %s" [$flop getName] \
+  return [format "%-30s %6d sinks, %4d placement buffers removed, tree buffers from the root: %s" $label \
     $sinks $removed [join $widths " "]]
+}
+
+# A tree net above the first level, any net of a tree that spreads over the
+# die, or one whose pins spread over more than 400 um
+proc upper_reset_net {net level} {
+  set box [$net getTermBBox]
+  regexp {^(.*)_[0-9]+_[0-9]+_out$} [$net getName] -> stem
+  return [expr {$level >= 2 || $stem in $::reset_tree_spread || [to_um [$box dx]] + [to_um [$box dy]] > 400}]
+}
+
+# The upper reset tree nets left to routed repair, which buffers a net that
+# switching neighbours could flip. Returns how many.
+proc free_reset_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[regexp {(^|_)(u_[a-z]+_reset|u_reset(_[a-z]+)?|core_rst_n)_tree_([0-9]+)_[0-9]+_out$} [$net getName] -> - - - \
+      level] && \
+      [$net isDoNotTouch] && \
+      [upper_reset_net $net $level]} {
+      unset_dont_touch [$net getName]
+      incr count
+    }
+  }
+  return $count
 }

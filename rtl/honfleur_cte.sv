@@ -41,6 +41,15 @@ module honfleur_cte #(
   logic fclk_rst_q_n;
   logic core_rst_q_n;
   logic apb_rst_q_n;
+  logic lanes_rst_n;
+  logic checker_rst_n;
+  logic timestamp_rst_n;
+  logic broadcast_rst_n;
+  logic sequencer_rst_n;
+  logic capture_rst_n;
+  logic readout_rst_n;
+  logic bridge_rst_n;
+  logic regs_rst_n;
 
   cte_clock_mux u_fclk_mux (
     .clk_func  (fclk),
@@ -77,6 +86,70 @@ module honfleur_cte #(
     .rst_out_n (apb_rst_q_n)
   );
 
+  // core reset stages, one for each unit
+  cte_reset_stage u_reset_lanes (
+    .clk       (core_clk),
+    .rst_n     (core_rst_q_n),
+    .test_mode (test_mode),
+    .rst_out_n (lanes_rst_n)
+  );
+
+  cte_reset_stage u_reset_checker (
+    .clk       (core_clk),
+    .rst_n     (core_rst_q_n),
+    .test_mode (test_mode),
+    .rst_out_n (checker_rst_n)
+  );
+
+  cte_reset_stage u_reset_timestamp (
+    .clk       (core_clk),
+    .rst_n     (core_rst_q_n),
+    .test_mode (test_mode),
+    .rst_out_n (timestamp_rst_n)
+  );
+
+  cte_reset_stage u_reset_broadcast (
+    .clk       (core_clk),
+    .rst_n     (core_rst_q_n),
+    .test_mode (test_mode),
+    .rst_out_n (broadcast_rst_n)
+  );
+
+  cte_reset_stage u_reset_sequencer (
+    .clk       (core_clk),
+    .rst_n     (core_rst_q_n),
+    .test_mode (test_mode),
+    .rst_out_n (sequencer_rst_n)
+  );
+
+  cte_reset_stage u_reset_capture (
+    .clk       (core_clk),
+    .rst_n     (core_rst_q_n),
+    .test_mode (test_mode),
+    .rst_out_n (capture_rst_n)
+  );
+
+  cte_reset_stage u_reset_readout (
+    .clk       (core_clk),
+    .rst_n     (core_rst_q_n),
+    .test_mode (test_mode),
+    .rst_out_n (readout_rst_n)
+  );
+
+  cte_reset_stage u_reset_bridge (
+    .clk       (core_clk),
+    .rst_n     (core_rst_q_n),
+    .test_mode (test_mode),
+    .rst_out_n (bridge_rst_n)
+  );
+
+  cte_reset_stage u_reset_regs (
+    .clk       (core_clk),
+    .rst_n     (core_rst_q_n),
+    .test_mode (test_mode),
+    .rst_out_n (regs_rst_n)
+  );
+
   // lane capture and buffers
   logic        lane_wr_clear;
   logic        lane_rd_clear;
@@ -94,7 +167,7 @@ module honfleur_cte #(
     .wr_clk        (fclk_int),
     .wr_rst_n      (fclk_rst_q_n),
     .rd_clk        (core_clk),
-    .rd_rst_n      (core_rst_q_n),
+    .rd_rst_n      (lanes_rst_n),
     .rd_write_zero (lane_write_zero),
     .wr_clear      (lane_wr_clear),
     .rd_clear      (lane_rd_clear)
@@ -122,7 +195,7 @@ module honfleur_cte #(
       .wr_en         (lane_wr_en[lane]),
       .wr_entry      (lane_wr_entry[10*lane+9:10*lane]),
       .rd_clk        (core_clk),
-      .rd_rst_n      (core_rst_q_n),
+      .rd_rst_n      (lanes_rst_n),
       .rd_clear      (lane_rd_clear),
       .rd_pop        (lane_pop[lane]),
       .rd_valid      (lane_valid[lane]),
@@ -142,7 +215,7 @@ module honfleur_cte #(
 
   cte_deskew_merge u_deskew (
     .clk            (core_clk),
-    .rst_n          (core_rst_q_n),
+    .rst_n          (lanes_rst_n),
     .clear          (lane_rd_clear),
     .lane_valid     (lane_valid),
     .lane_entry     (lane_entry),
@@ -169,7 +242,7 @@ module honfleur_cte #(
 
   cte_packet_checker u_checker (
     .clk              (core_clk),
-    .rst_n            (core_rst_q_n),
+    .rst_n            (checker_rst_n),
     .in_valid         (merge_valid),
     .in_data          (merge_data),
     .in_keep          (merge_keep),
@@ -192,7 +265,7 @@ module honfleur_cte #(
 
   cte_timestamp u_timestamp (
     .clk       (core_clk),
-    .rst_n     (core_rst_q_n),
+    .rst_n     (timestamp_rst_n),
     .timestamp (timestamp)
   );
 
@@ -231,7 +304,7 @@ module honfleur_cte #(
     .GROUPS (GROUPS)
   ) u_broadcast (
     .clk              (core_clk),
-    .rst_n            (core_rst_q_n),
+    .rst_n            (broadcast_rst_n),
     .pkt_valid        (pkt_valid),
     .pkt_first        (pkt_first),
     .pkt_last         (pkt_last),
@@ -251,11 +324,20 @@ module honfleur_cte #(
     localparam int LEVEL = unit / 3;
     localparam int GROUP = LEVEL / GROUP_LEVELS;
 
+    logic unit_rst_n;
+
+    cte_reset_stage u_reset (
+      .clk       (core_clk),
+      .rst_n     (core_rst_q_n),
+      .test_mode (test_mode),
+      .rst_out_n (unit_rst_n)
+    );
+
     cte_pattern_unit #(
       .UNIT (unit)
     ) u_unit (
       .clk          (core_clk),
-      .rst_n        (core_rst_q_n),
+      .rst_n        (unit_rst_n),
       .scan_en      (scan_en),
       .header_word  (bc_header_word[GROUP]),
       .payload_word (bc_payload_word[GROUP]),
@@ -280,7 +362,7 @@ module honfleur_cte #(
     .LEVELS (LEVELS)
   ) u_sequencer (
     .clk            (core_clk),
-    .rst_n          (core_rst_q_n),
+    .rst_n          (sequencer_rst_n),
     .enable         (cfg_seq_enable),
     .fire           (unit_fire),
     .action         (unit_action),
@@ -295,11 +377,20 @@ module honfleur_cte #(
 
   // interval checkers
   for (genvar index = 0; index < CHECKERS; index++) begin : gen_checker
+    logic interval_rst_n;
+
+    cte_reset_stage u_reset (
+      .clk       (core_clk),
+      .rst_n     (core_rst_q_n),
+      .test_mode (test_mode),
+      .rst_out_n (interval_rst_n)
+    );
+
     cte_interval_checker #(
       .INDEX (index)
     ) u_interval (
       .clk              (core_clk),
-      .rst_n            (core_rst_q_n),
+      .rst_n            (interval_rst_n),
       .scan_en          (scan_en),
       .pkt_valid        (pkt_valid),
       .pkt_first        (pkt_first),
@@ -346,7 +437,7 @@ module honfleur_cte #(
 
   cte_capture u_capture (
     .clk              (core_clk),
-    .rst_n            (core_rst_q_n),
+    .rst_n            (capture_rst_n),
     .enable           (cfg_capture_enable),
     .filter           (cfg_filter),
     .trunc_limit      (cfg_trunc_limit),
@@ -405,7 +496,7 @@ module honfleur_cte #(
 
   cte_readout u_readout (
     .clk           (core_clk),
-    .rst_n         (core_rst_q_n),
+    .rst_n         (readout_rst_n),
     .enable        (cfg_readout_enable),
     .claim_request (claim_request),
     .claim_grant   (claim_grant),
@@ -437,7 +528,7 @@ module honfleur_cte #(
     .apb_pready  (apb_pready),
     .apb_pslverr (apb_pslverr),
     .core_clk    (core_clk),
-    .core_rst_n  (core_rst_q_n),
+    .core_rst_n  (bridge_rst_n),
     .reg_wr      (bus_wr),
     .reg_rd      (bus_rd),
     .reg_addr    (bus_addr),
@@ -451,7 +542,7 @@ module honfleur_cte #(
     .LEVELS (LEVELS)
   ) u_regs (
     .clk             (core_clk),
-    .rst_n           (core_rst_q_n),
+    .rst_n           (regs_rst_n),
     .bus_wr          (bus_wr),
     .bus_rd          (bus_rd),
     .bus_addr        (bus_addr),

@@ -178,6 +178,31 @@ foreach path [find_timing_paths -path_delay max -scenes ss_100C_1v60 -group_path
 }
 puts "FIGURE hold cells on the 100 worst setup paths at ss: $hold_cells, on $hold_paths paths"
 
+# Worst recovery slack at ss of each reset stage, a figure: the synchronizers
+# into what they drive, and the core's local stages into their units
+proc recovery_figure {label cells} {
+  if {[llength $cells] == 0} {
+    miss recovery "no register found for $label"
+    return
+  }
+  set path [lindex [find_timing_paths -from $cells -path_delay max -scenes ss_100C_1v60 -group_path_count 1] 0]
+  if {$path eq ""} {
+    miss recovery "no path from $label"
+    return
+  }
+  set endpoint [get_full_name [get_property $path endpoint]]
+  if {![regexp {/(RESET_B|SET_B)$} $endpoint]} {
+    miss recovery "the worst path from $label ends on $endpoint, not on a reset pin"
+    return
+  }
+  puts [format "FIGURE recovery at ss, %s: %.3f ns, from %s to %s" $label [get_property $path slack] \
+    [get_full_name [get_property [get_property $path startpoint] instance]] $endpoint]
+}
+foreach domain {core fclk apb} {
+  recovery_figure "$domain synchronizer" [get_cells u_${domain}_reset.stage2*]
+}
+recovery_figure "core local stages" [get_cells {*u_reset*.stage$*}]
+
 # slew and load limits of the constraints, at both corners together, on the
 # nets of test_mode and scan_en too, which the constraints hold constant
 unset_case_analysis [get_ports {test_mode scan_en}]

@@ -92,7 +92,7 @@ reason = "The core holds its response while ack is high, and the APB side takes 
 scheme = "other"
 from = ["fclk_rst_n", "core_rst_n", "apb_rst_n"]
 modes = ["shift"]
-reason = "In test mode the reset synchronizers pass their ports straight through, so that the tester controls every clear; the tester holds them inactive during shift."
+reason = "In test mode the reset synchronizers and the core domain's local reset stages pass their ports straight through, so that the tester controls every clear; the tester holds them inactive during shift."
 
 [[crossing]]
 scheme = "reset"

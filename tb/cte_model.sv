@@ -9,6 +9,11 @@ package cte_model;
   localparam int RECORD_BYTES_MAX = 16380;
   localparam int TRIGGER_MARGIN_WORDS = 6;
 
+  // core reset release and trigger path, in core_clk edges
+  localparam int CORE_RELEASE_EDGES = 3;
+  localparam int HEADER_TRIGGER_EDGES = 4;
+  localparam int TRIGGER_LATENCY_CYCLES = 18;
+
   // register addresses
   localparam bit [11:0] REG_ID = 12'h000;
   localparam bit [11:0] REG_CTRL = 12'h004;

@@ -86,7 +86,7 @@ module honfleur_cte_tb;
   lane_cycle_t lane_queue [$];
   real packet_start [int];
   longint unsigned packet_timestamp [int];
-  real core_release_time = 0;
+  int trigger_edge [int];
 
   // error reporting
   function automatic void fail(string message);
@@ -165,9 +165,41 @@ module honfleur_cte_tb;
       end
   end
 
-  // core cycle count since the core reset port rose
+  // core_clk edges since core_rst_n rose
+  // The timestamp is 0 up to the release edge and counts every edge after it. In test mode the reset passes straight
+  // through, so the edge before the rise takes the place of the release edge.
+  real core_rise_time = 0;
+  real core_first_edge_time = 0;
+  real core_release_time = 0;
+  bit core_rise_near_edge = 0;
+  int core_edges = 0;
+
   always @(posedge core_rst_n)
-    core_release_time = $realtime;
+    core_rise_time = $realtime;
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_edges = 0;
+    end else begin
+      core_edges++;
+      if (core_edges == 1) begin
+        core_first_edge_time = $realtime;
+        core_release_time = $realtime + ((test_mode ? 0 : CORE_RELEASE_EDGES) - 1) * core_period;
+        core_rise_near_edge = $realtime - core_rise_time < 1.0 || $realtime - core_rise_time > core_period - 1.0;
+      end
+    end
+  end
+
+  // the timestamp after the last core_clk edge up to time t
+  function automatic longint unsigned timestamp_at(real t);
+    real cycles = $floor((t - core_release_time) / core_period + 0.001);
+    return cycles > 0 ? longint'(cycles) : 0;
+  endfunction
+
+  // core_clk edges from the rise of core_rst_n up to time t
+  function automatic int edges_since_rise(real t);
+    return int'($floor((t - core_first_edge_time) / core_period + 0.001)) + 1;
+  endfunction
 
   // lane driver: nibbles change midway between lane clock edges
   initial begin : lane_driver
@@ -491,21 +523,24 @@ module honfleur_cte_tb;
         fail($sformatf("timestamp %0d not after the previous %0d", timestamp, sb_last_timestamp));
 
       // no timestamp ahead of the present count
-      if (timestamp > longint'(($realtime - core_release_time) / core_period))
-        fail($sformatf("timestamp 0x%012h of packet %0d is ahead of the %0.0f cycles since the core reset", timestamp,
-                       record.packet.id, ($realtime - core_release_time) / core_period));
+      if (timestamp > timestamp_at($realtime))
+        fail($sformatf("timestamp 0x%012h of packet %0d is ahead of the present count 0x%012h", timestamp,
+                       record.packet.id, timestamp_at($realtime)));
 
       sb_last_timestamp = timestamp;
       sb_timestamp_valid = 1;
       packet_timestamp[record.packet.id] = timestamp;
       if (frame_data[3][15:0] >= 4 && packet_start.exists(record.packet.id)) begin
         header_time = word_time(record.packet, 0);
-        offset = longint'(timestamp) - longint'((header_time - core_release_time) / core_period);
+        offset = longint'(timestamp) - longint'(timestamp_at(header_time));
         if (offset < sb_timestamp_low)
           sb_timestamp_low = offset;
         if (offset > sb_timestamp_high)
           sb_timestamp_high = offset;
-        if (offset < 2 || offset > 30)
+
+        // A header unit's trigger on this word would reach trig_out a fixed number of edges after this count, within
+        // the trigger latency.
+        if (offset < 1 || offset > TRIGGER_LATENCY_CYCLES - HEADER_TRIGGER_EDGES)
           fail($sformatf("timestamp %0d of packet %0d is %0d cycles after its header word at the pins",
                          timestamp, record.packet.id, offset));
       end
@@ -570,6 +605,7 @@ module honfleur_cte_tb;
         foreach (model.history[i])
           if (model.history[i].id == expected.packet)
             packet = model.history[i];
+        trigger_edge[packet.id] = edges_since_rise(raised);
         if (!packet_start.exists(packet.id)) begin
           fail($sformatf("trigger for packet %0d before the packet was sent", packet.id));
         end else begin
@@ -577,7 +613,7 @@ module honfleur_cte_tb;
           cycles = int'($ceil(latency));
           if (cycles > latency_max)
             latency_max = cycles;
-          if (latency < 4.0 || cycles > 18)
+          if (latency < 4.0 || cycles > TRIGGER_LATENCY_CYCLES)
             fail($sformatf("trigger on packet %0d word %0d after %0.2f core cycles", packet.id, expected.word,
                            latency));
         end
@@ -1524,7 +1560,7 @@ module honfleur_cte_tb;
 
   // every register at its reset value after a core reset, CAP_TRUNC aside
   task automatic check_core_reset_state();
-    bit [31:0] data;
+    longint unsigned previous = 0;
     reg_expect(REG_CTRL, 0, "CTRL after the core reset");
     reg_expect(REG_STATUS, 32'h0001_0000, "STATUS after the core reset");
     reg_expect(REG_CAP_FILTER, 0, "CAP_FILTER after the core reset");
@@ -1536,10 +1572,7 @@ module honfleur_cte_tb;
     reg_expect(pu_address(0, PU_CFG), 0, "unit 0 CFG after the core reset");
     reg_expect(pu_address(0, PU_HDR_VALUE), 0, "unit 0 HDR_VALUE after the core reset");
     reg_expect(ic_address(0, IC_MATCH), 0, "checker 0 MATCH after the core reset");
-    reg_read(REG_TS_LO, data);
-    if (data > 32'(($realtime - core_release_time) / core_period) + 4)
-      fail($sformatf("TS_LO %0d after the core reset, %0.0f cycles since it ended", data,
-                     ($realtime - core_release_time) / core_period));
+    check_timestamp("timestamp after the core reset", previous);
   endtask
 
   // an access in the first apb_clk cycle after a reset ends
@@ -1555,6 +1588,8 @@ module honfleur_cte_tb;
       model.write(REG_CAP_TRUNC, value);
     if (error && !which[1])
       fail($sformatf("first access after reset %0d ended with pslverr", which));
+    if (!error && which == 2)
+      fail("first access after the core reset ended without pslverr, before the release can have crossed back");
     wait_lanes_ready();
     reg_expect(REG_CAP_TRUNC, 32'(model.trunc_limit), "CAP_TRUNC after the first access");
     reg_write(REG_CAP_TRUNC, 0);
@@ -2037,7 +2072,7 @@ module honfleur_cte_tb;
       lane_clock_held = 0;
       expect_lanes_ready_after("first clear after power-up", $realtime + lane_half);
     end else begin
-      expect_lanes_ready_after("first clear after power-up", core_release_time);
+      expect_lanes_ready_after("first clear after power-up", core_rise_time);
     end
     clear_packets_exact("first clear after power-up", 1);
 
@@ -2493,23 +2528,51 @@ module honfleur_cte_tb;
     end
   endtask
 
-  // the timestamp against the core cycles around a TS_LO read, then TS_HI as that read copied it
+  // the timestamp against the counts before and after a TS_LO read, then TS_HI as that read copied it
   task automatic check_timestamp(string phase, inout longint unsigned previous);
     bit [31:0] low;
     bit [31:0] high;
     longint unsigned count;
-    real earliest = ($realtime - core_release_time) / core_period;
-    real latest;
+    longint unsigned earliest = timestamp_at($realtime);
+    longint unsigned latest;
     reg_read(REG_TS_LO, low);
-    latest = ($realtime - core_release_time) / core_period;
+    latest = timestamp_at($realtime);
     reg_read(REG_TS_HI, high);
     count = {high[15:0], low};
-    if (count + 3 < longint'(earliest) || count > longint'(latest))
-      fail($sformatf("%s: timestamp 0x%012h read between %0.0f and %0.0f cycles after the core reset", phase, count,
+    if (count < earliest || count > latest)
+      fail($sformatf("%s: timestamp 0x%012h read while the count went from 0x%012h to 0x%012h", phase, count,
                      earliest, latest));
     if (count <= previous)
       fail($sformatf("%s: timestamp 0x%012h after 0x%012h", phase, count, previous));
     previous = count;
+  endtask
+
+  // The release edge, seen at the ports. A header unit triggers on a packet, and trig_out rises a fixed number of
+  // edges after the cycle whose count the packet's record holds. That count started on the release edge, so a release
+  // one edge early or late shows here, counted from the rise of core_rst_n.
+  task automatic check_release_edge(string phase);
+    cte_packet packet = short_packet(8'h3D, 16'h0);
+    int release_edge;
+    string seen;
+    program_unit(0, 32'h3D, 32'hFF, 0, 0, pu_config(0, 0, 0, 1, 0), 1);
+    reg_write(REG_CTRL, 32'h7);
+    send_checked(packet);
+    settle(phase);
+    if (core_rise_near_edge) begin
+      fail($sformatf("%s: core_rst_n rose within 1 ns of a core_clk edge, so its release edge is not exact", phase));
+    end else if (!trigger_edge.exists(packet.id) || !packet_timestamp.exists(packet.id)) begin
+      fail($sformatf("%s: packet %0d gave no trigger or no record, so the release edge is not checked", phase,
+                     packet.id));
+    end else begin
+      release_edge = trigger_edge[packet.id] - HEADER_TRIGGER_EDGES - int'(packet_timestamp[packet.id]);
+      seen = $sformatf("%s: trig_out rose on core_clk edge %0d after core_rst_n rose, for timestamp %0d", phase,
+                       trigger_edge[packet.id], packet_timestamp[packet.id]);
+      if (release_edge != CORE_RELEASE_EDGES)
+        fail($sformatf("%s, so the core was released on edge %0d, expected %0d", seen, release_edge,
+                       CORE_RELEASE_EDGES));
+      else
+        note($sformatf("%s, released on edge %0d", seen, release_edge));
+    end
   endtask
 
   // timestamp through the carry into bit 21
@@ -2518,8 +2581,28 @@ module honfleur_cte_tb;
     longint unsigned previous = 0;
     real carry = 2.0 ** 21;
     start_run();
-    capture_setup(18'h3_0000, 0, 0, 3'b110);
+    capture_setup(18'h3_0000, 0, 16'hFFFF, 3'b110);
     check_timestamp("after the reset", previous);
+    check_release_edge("release edge after the reset");
+
+    // core resets alone, released 1.5 ns after and 1.5 ns before a core_clk edge
+    for (int late = 0; late < 2; late++) begin
+      string phase = $sformatf("core reset ending %0.1f ns after a core_clk edge", late ? core_period - 1.5 : 1.5);
+      @(posedge core_clk);
+      #2.0;
+      core_rst_n = 0;
+      #400.0;
+      @(posedge core_clk);
+      #(late ? core_period - 1.5 : 1.5);
+      core_rst_n = 1;
+      forget_core_state();
+      previous = 0;
+      #200.0;
+      wait_lanes_ready();
+      capture_setup(18'h3_0000, 0, 16'hFFFF, 3'b110);
+      check_timestamp(phase, previous);
+      check_release_edge(phase);
+    end
     send_checked(short_packet(8'h00, 16'h1));
     send_checked(long_packet(8'h2B, 40));
     settle("before the carry");
@@ -2527,16 +2610,17 @@ module honfleur_cte_tb;
     // We stop fclk and apb_clk for most of the wait, since the simulator then takes the 2^21 cycles in about half
     // the time. The lanes are idle and no access is open, and the timestamp counts core_clk alone.
     clocks_held = 1;
-    wait_core(int'(carry - 400.0 - ($realtime - core_release_time) / core_period));
+    wait_core(int'(carry - 400.0) - int'(timestamp_at($realtime)));
     clocks_held = 0;
 
     // reads on both sides of the carry, then packets
-    while (($realtime - core_release_time) / core_period < carry + 200.0)
+    while (real'(timestamp_at($realtime)) < carry + 200.0)
       check_timestamp("across the carry into bit 21", previous);
     send_checked(short_packet(8'h01, 16'h1));
     send_checked(long_packet(8'h2B, 40));
     send_checked(short_packet(8'h00, 16'h2));
     settle("after the carry");
+    check_release_edge("release edge after the carry");
     check_counters("after the carry");
   endtask
 
