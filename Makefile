@@ -42,9 +42,12 @@ RC_RULES_FAST := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.mi
 SRAM_LEFS := $(SRAMS:%=$(FLOW)/lef/%.lef)
 SRAM_LIBS := $(SRAMS:%=$(FLOW)/lib/%_TT_1p8V_25C.lib)
 
+# PLACE_SEED, when set, gives global placement another seed (a trial of the arrangement)
+PLACE_SEED ?=
+
 PNR_ENV = RESULTS_DIR=$(FLOW) NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) PNR_HOOKS=$(PNR_HOOKS) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
   CELL_LIB_SLOW=$(CELL_LIB_SLOW) CELL_LIB_FAST=$(CELL_LIB_FAST) RC_RULES_SLOW=$(RC_RULES_SLOW) \
-  RC_RULES_FAST=$(RC_RULES_FAST) SRAM_LEFS="$(SRAM_LEFS)" SRAM_LIBS="$(SRAM_LIBS)"
+  RC_RULES_FAST=$(RC_RULES_FAST) SRAM_LEFS="$(SRAM_LEFS)" SRAM_LIBS="$(SRAM_LIBS)" PLACE_SEED=$(PLACE_SEED)
 
 # SRAM timing views without the 0.04 ns pin transition limit that no cell meets
 $(FLOW)/lib/%.lib: $(SRAM_KIT)/lib/%.lib
@@ -85,7 +88,8 @@ endef
 $(eval $(call stage,1_floorplan,floorplan,$(NETLIST)))
 $(eval $(call stage,2_pdn,pdn,$(FLOW)/1_floorplan.odb))
 $(eval $(call stage,3_scan,scan,$(FLOW)/2_pdn.odb $(SDC_FUNC)))
-$(eval $(call stage,4_place,place,$(FLOW)/3_scan.odb flow/scan_chains.tcl flow/reset_tree.tcl flow/spares.tcl $(SDC_FUNC),$(FLOW)/reports/4_place_timing.rpt))
+$(eval $(call stage,4_place,place,$(FLOW)/3_scan.odb flow/scan_chains.tcl flow/reset_tree.tcl flow/spares.tcl flow/regions.tcl \
+  $(SDC_FUNC),$(FLOW)/reports/4_place_timing.rpt $(FLOW)/reports/4_place_regions.txt))
 $(eval $(call stage,5_cts,cts,$(FLOW)/4_place.odb $(SDC_FUNC),$(FLOW)/reports/5_cts_timing.rpt))
 $(eval $(call stage,6_route,route,$(FLOW)/5_cts.odb $(SDC_FUNC),$(FLOW)/6_global.odb $(FLOW)/6_global.def $(FLOW)/reports/6_route_timing.rpt))
 $(eval $(call stage,7_repair,repair,$(FLOW)/6_route.odb $(SDC_FUNC),$(FLOW)/reports/7_repair_timing.rpt \

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] scan_chains.tcl]
 source [file join [file dirname [info script]] reset_tree.tcl]
 source [file join [file dirname [info script]] spares.tcl]
+source [file join [file dirname [info script]] regions.tcl]
 load_stage 3_scan
 
 read_sdc $::env(SDC_FUNC)
@@ -35,8 +36,45 @@ timed "spare cells" {
   place_spare_cells [file join $reports 4_place_spares.txt]
 }
 
+# Each logic group is held to its region of the floorplan during the first
+# pass of global placement, and set free again after it.
+timed "placement regions" {
+  set labels [region_labels]
+  set out [open [file join $reports 4_place_regions.txt] w]
+  puts $out [format "%-16s %7s %7s %7s %7s %7s %9s %9s %6s" region x0 y0 x1 y1 cells "area um2" "free um2" fill]
+  foreach line [create_placement_regions $labels] {
+    puts "place: region $line"
+    puts $out $line
+  }
+  puts $out [format "each region sized to %.3f, the share of the room for movable cells that they fill" $::region_fill]
+  close $out
+}
+
+# PLACE_SEED, when set, gives the placer another seed, to show that the
+# arrangement does not hang on one.
+set seed_args {}
+if {[info exists ::env(PLACE_SEED)] && $::env(PLACE_SEED) ne ""} {
+  set seed_args [list -random_seed $::env(PLACE_SEED)]
+}
+# The placer's timing repair may buffer the net between a synchronizer's two
+# stages, which the scan stitching and the crossing checks need as one wire.
+set synchronizer_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match {u_*_reset.stage1*} [$inst getName]]} {
+    lappend synchronizer_nets [[[$inst findITerm Q] getNet] getName]
+  }
+}
+set_dont_touch [get_nets $synchronizer_nets]
+# Global placement runs twice. The first pass holds each group in its region
+# and spreads by wire length alone: with timing on, the placer's own buffers
+# belong to no group, so they went outside every region, into the channels,
+# and global routing overflowed there. The second pass, with the regions
+# taken off, goes on from those places with timing and its buffers.
 timed "global placement" {
-  global_placement -timing_driven -density 0.65
+  global_placement -density 0.65 {*}$seed_args
+  remove_placement_regions
+  global_placement -incremental -timing_driven -density 0.65 {*}$seed_args
+  unset_dont_touch [get_nets $synchronizer_nets]
 }
 
 # The floorplan's partial blockages steer global placement only. The taps
@@ -93,6 +131,14 @@ timed "detailed placement" {
   detailed_placement
   check_placement
 }
+
+set out [open [file join $reports 4_place_regions.txt] a]
+puts $out ""
+foreach line [region_occupancy] {
+  puts "place: occupancy $line"
+  puts $out $line
+}
+close $out
 
 # slow-corner timing on estimated wires
 estimate_parasitics -placement
