@@ -138,6 +138,11 @@ foreach line [region_occupancy] {
   puts "place: occupancy $line"
   puts $out $line
 }
+puts $out ""
+foreach line [region_crossings] {
+  puts "place: crossings $line"
+  puts $out $line
+}
 close $out
 
 # slow-corner timing on estimated wires

@@ -37,8 +37,8 @@ set region_fill_most 0.645
 set region_fill_over 1.05
 set region_box_most 0.70
 set region_halo 10.0
-# regions, in the order in which they are sized
-set region_names {intervals_north patterns intervals_west}
+# regions, in the order in which they are sized (set with the regions)
+set region_names {}
 
 # label of a named cell: {group unit}, unit "" where the group has none
 proc region_label_of_name {name} {
@@ -319,16 +319,32 @@ proc create_placement_regions {labels} {
 
   # The band along the north edge, from the lane storage fence to the port
   # register fence, over the strip above the ring: as many interval
-  # checkers as it holds, from the lowest index.
+  # checkers as it holds, from the lowest index, each in a slot of its own
+  # from west to east. In one shared box each checker spread along the band,
+  # and 860 of its nets crossed the strip's west part, where 658 tracks lead.
   set boxes [dict create]
   set groups [dict create]
-  dict set boxes intervals_north [list [list $storage_x1 $ring_y1 $ports_x0 $cy1]]
+  set names {}
   set north_count [region_units_fitting $checkers [region_free_area $storage_x1 $ring_y1 $ports_x0 $cy1] $fill \
     -increasing]
+  set slot_x0 $storage_x1
   foreach checker [lsort -integer [dict keys $checkers]] {
-    set region [expr {$checker < $north_count ? "intervals_north" : "intervals_west"}]
+    if {$checker >= $north_count} {
+      dict lappend groups intervals_west [list intervals $checker]
+      continue
+    }
+    set region intervals_$checker
+    if {$checker == $north_count - 1} {
+      set slot_x1 $ports_x0
+    } else {
+      set slot_x1 [region_edge [dict get $checkers $checker] $fill $slot_x0 $ports_x0 "list $slot_x0 $ring_y1 \$edge $cy1"]
+    }
+    dict set boxes $region [list [list $slot_x0 $ring_y1 $slot_x1 $cy1]]
     dict lappend groups $region [list intervals $checker]
+    lappend names $region
+    set slot_x0 $slot_x1
   }
+  set ::region_names [concat $names {patterns intervals_west}]
 
   # The pattern units, with the broadcast stage and the sequencer, fill the
   # logic region between the index column and the ring, from the band down
@@ -525,6 +541,93 @@ proc region_occupancy {} {
     }
     lappend lines [format "%-16s %9.0f %8.1f%% %8.1f%%" $region [dict get $inside $region] \
       [expr {100 * [dict get $inside $region] / $group_area}] [expr {100 * [dict get $inside $region] / $box_area}]]
+  }
+  return $lines
+}
+
+# Signal nets that cross each region's boundary, against the routing tracks
+# that cross it: a vertical edge is crossed by the horizontal layers, a
+# horizontal one by the vertical layers, each at its pitch, with no
+# allowance for the router's adjustments, blockages or the power grid. Edges
+# on the core's boundary and edges between two boxes of one region count
+# no tracks. A net crosses if it has cells both inside and outside.
+proc region_crossings {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set cx0 [to_um [$core xMin]]
+  set cy0 [to_um [$core yMin]]
+  set cx1 [to_um [$core xMax]]
+  set cy1 [to_um [$core yMax]]
+  set across_vertical 0.0
+  set across_horizontal 0.0
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING" || ![regexp {^met[1-5]$} [$layer getName]]} {
+      continue
+    }
+    set pitch [to_um [$layer getPitch]]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      set across_vertical [expr {$across_vertical + 1.0 / $pitch}]
+    } else {
+      set across_horizontal [expr {$across_horizontal + 1.0 / $pitch}]
+    }
+  }
+  set lines [list [format "%-16s %9s %9s" region "nets out" "tracks"]]
+  dict for {region boxes} $::region_boxes {
+    set tracks 0.0
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      # each edge, less its parts on the core boundary or against another box
+      foreach edge [list [list v $x0 $y0 $y1] [list v $x1 $y0 $y1] [list h $y0 $x0 $x1] [list h $y1 $x0 $x1]] {
+        lassign $edge kind at from to
+        if {($kind eq "v" && ($at <= $cx0 || $at >= $cx1)) || ($kind eq "h" && ($at <= $cy0 || $at >= $cy1))} {
+          continue
+        }
+        set length [expr {$to - $from}]
+        foreach other $boxes {
+          if {$other eq $box} {
+            continue
+          }
+          lassign $other ox0 oy0 ox1 oy1
+          if {$kind eq "v" && ($at == $ox0 || $at == $ox1)} {
+            set length [expr {$length - max(0, min($to, $oy1) - max($from, $oy0))}]
+          } elseif {$kind eq "h" && ($at == $oy0 || $at == $oy1)} {
+            set length [expr {$length - max(0, min($to, $ox1) - max($from, $ox0))}]
+          }
+        }
+        set tracks [expr {$tracks + $length * ($kind eq "v" ? $across_vertical : $across_horizontal)}]
+      }
+    }
+    set nets 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set in 0
+      set out 0
+      foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        set x [to_um $x]
+        set y [to_um $y]
+        set inside 0
+        foreach box $boxes {
+          lassign $box x0 y0 x1 y1
+          if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+            set inside 1
+            break
+          }
+        }
+        if {$inside} {
+          set in 1
+        } else {
+          set out 1
+        }
+        if {$in && $out} {
+          incr nets
+          break
+        }
+      }
+    }
+    lappend lines [format "%-16s %9d %9.0f" $region $nets $tracks]
   }
   return $lines
 }
