@@ -532,7 +532,52 @@ proc region_occupancy {} {
       }
     }
   }
+  # the band's slots together, since checkers of equal size may trade slots
+  set band_members {}
+  set band_boxes {}
+  dict for {region names} $::region_members {
+    if {[regexp {^intervals_\d+$} $region]} {
+      set band_members [concat $band_members $names]
+      set band_boxes [concat $band_boxes [dict get $::region_boxes $region]]
+    }
+  }
+  set band_owner [dict create]
+  foreach name $band_members {
+    dict set band_owner $name 1
+  }
+  set band_inside 0.0
+  set band_total 0.0
+  set band_boxed 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    set area [region_cell_area $inst]
+    set member [dict exists $band_owner [$inst getName]]
+    if {$member} {
+      set band_total [expr {$band_total + $area}]
+    }
+    lassign [$inst getLocation] x y
+    set x [to_um $x]
+    set y [to_um $y]
+    foreach box $band_boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        set band_boxed [expr {$band_boxed + $area}]
+        if {$member} {
+          set band_inside [expr {$band_inside + $area}]
+        }
+        break
+      }
+    }
+  }
+
   set lines [list [format "%-16s %9s %9s %9s" region "in box" "of group" "of box"]]
+  if {$band_total > 0 && $band_boxed > 0} {
+    lappend lines [format "%-16s %9.0f %8.1f%% %8.1f%%" "north band" $band_inside \
+      [expr {100 * $band_inside / $band_total}] [expr {100 * $band_inside / $band_boxed}]]
+  }
   dict for {region box} $::region_boxes {
     set group_area [dict get $total $region]
     set box_area [dict get $boxed $region]
