@@ -143,11 +143,138 @@ legality check.
 
 Two fences hold the lane flops near their pins, each sized so that its flops fill at most half of it. The lane
 capture flops (180) stay within 60 um of the west edge, in a 60 x 196 um box across the lane pins. The lane buffer
-storage (640 flops) stays in a 90 x 374 um box from 60 to 150 um off the west edge. Other cells may share both
-fences, so the capture logic stays beside its flops. Measured from the middle of the lane pins, the capture flops
+storage (640 flops) stays in a 90 x 374 um box from 60 to 150 um off the west edge. The fences are regions of
+the inclusive kind, but the placer keeps every other cell out of them: in release 1.2's placement no other cell stood
+in either box, so the capture logic sits beside them, not among the flops. Measured from the middle of the lane pins, the capture flops
 lie within 104 um and the storage within 232 um. In the same flow without fences they went up to 1,760 um and
 2,022 um away, since the logic that the ring block no longer takes pushed them east, and the worst core_clk slack was
 0.45 ns lower.
+
+Logic groups
+~~~~~~~~~~~~
+
+Until release 1.2 only the lane flops were fenced and the placer arranged the rest of the logic by its connections.
+Its arrangement routed, but it was the placer's choice: in the release 1.3 trials a changed netlist moved twelve pattern
+units into the strip above the ring block, and global routing failed there (clock tree record, section "Release 1.3
+attempt"). Since then the logic groups below are held in regions during a first pass of global placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells (by name)
+     - Cell area, release 1.2's netlist
+     - Where
+   * - lanes
+     - lane capture, lane buffers, deskew and merge, lane clear, fclk reset and clock mux
+     - 27,000 um2 (without the fenced flops)
+     - no region: beside the lane fences and north of the index, where the lane data arrive
+   * - packet checker
+     - packet checker, timestamp
+     - 12,700 um2
+     - no region: beside the lanes, where the merged word arrives
+   * - registers
+     - register bank, APB bridge, apb_clk reset and clock mux
+     - 41,100 um2
+     - no region: beside the lanes and the checker (see below)
+   * - interval checkers
+     - the 16 interval checkers
+     - 234,100 um2
+     - regions ``intervals_0`` to ``intervals_10`` (slots of the band along the north edge) and ``intervals_west``
+   * - pattern units
+     - the 33 pattern units, the broadcast stage, the sequencer's level logic
+     - 383,700 um2 with the broadcast stage and the sequencer
+     - region ``patterns``: the logic region between the index column and the ring
+   * - capture
+     - capture (filter, ring and index writes)
+     - 156,500 um2
+     - no region: the south of the logic region between index and ring, the index channels, the ring channels
+   * - readout
+     - readout
+     - 26,800 um2
+     - no region: the ring's channels and the east edge, with its port registers fenced at the clock corner
+   * - macros' own cells
+     - the ring and index wrappers
+     - 14,400 um2
+     - no region: beside their macros
+
+Each register keeps its unit's name; the logic that synthesis built around it does not. The placement stage gives each
+named cell the group and unit of its name. Each unnamed cell takes the group that most of its neighbours on signal
+nets of up to 24 pins have, and within it the unit that most of those neighbours have; a tie between groups leaves it
+free. This repeats until no cell changes (within 30 passes, or the stage stops). Clock, reset, enable and scan enable
+nets are larger and take no part; the broadcast stage's copies feed up to 12 units each and do. A local reset stage
+goes with the unit that it releases. Cells that reach no named cell, or stand between groups, belong to no group.
+
+The data flow sets the order. The lanes enter at the west edge above the index; the merged word goes to the packet
+checker beside them and from there, with its header, to the broadcast stage and the 33 pattern units between the index
+column and the ring. The pattern units' match bits meet in the sequencer's level logic inside the pattern region, and
+the trigger leaves from the ``trig_out`` register in the port fence at the northeast corner: that wire crosses the strip
+above the ring eastwards, once, with a full cycle for it, and the trigger latency stays the RTL's (12 core cycles
+against 18), since the regions add no register. The interval checkers take the packet checker's signals (36 wires),
+the timestamp (48) and the unit register bus (44) from the west, and return 32 read-data bits each to the registers;
+they have no part in the trigger. Capture takes the checked words south of the pattern units and writes the index at
+its east side and the ring through the west mouths of the ring channels; the readout reads the ring's north pins and
+the index (96 data bits, 8 address bits and an enable, from the index column to the east), and drives the AXI pins on
+the east edge beside the clock corner.
+
+The registers are not under the APB pins, which sit on the north edge above the ring. Their APB side has 81 wires;
+towards the units they drive the unit register bus (44 wires) and 51 configuration wires, and they receive 1,568
+read-data bits, 32 from each pattern unit and interval checker. They stay beside those units, above the index, as
+release 1.2's placer put them, and the APB bus crosses the band along the north edge.
+
+The interval checkers are the group that the room north of the index cannot hold with the lanes, the packet checker,
+the registers and a third of the pattern units; as in release 1.2's placement, most of them sit in the band along the
+north edge, and their inputs and read data run along it. The stage reports the cut through the band at the ring
+block's west edge: the nets with a pin in the band or at a north-edge port east of it and a pin west of it, against
+the tracks of the horizontal layers over the band's height. On release 1.2's netlist that was 439 nets against 563
+tracks before the router's adjustments. Global routing is the check that fails: the routing stage stops on an
+overflow.
+
+Sizing. The movable cells fill a share of the room for them: the free area (rows less taps, spares and fences), with
+the ring block's partial blockage at its 30%. That share was 0.636 on release 1.2's netlist. Each region is sized to
+1.05 times it (0.668), and no region may exceed 0.70 nor the share 0.665, or the stage stops; the placer raises its
+density target to suit a fuller region. Each sequencer level adds about 34,900 um2 (three pattern units), so the
+share reaches about 0.661 at 12 levels and 0.686 at 13: in the frozen core, the regions hold up to 12 levels, one
+more than the block is built with. More levels need a larger core, which the outline's freeze does not allow. The 5% over the share leave the room outside the regions less full for the
+groups without a region and for the repair and tree buffers to come. The regions are sized in this order:
+
+1. The band from the lane storage fence to the port register fence, between the ring block's top halo and the core's
+   north edge (2,174 x 120 um). It takes interval checkers from index 0 as long as they fit (11), each in a slot of its
+   own from west to east (``intervals_0`` to ``intervals_10``, about 180 um wide, the last one to the fence). In a
+   first version the band was one region: each checker spread along it, and with the local reset stage netlist 858
+   of the checkers' nets had cells on both sides of the strip's west end, over the top row of banks, where global
+   routing counted 658 tracks and overflowed. Checkers of equal size may trade slots in the second placement pass, so
+   the occupancy counts the band's slots together as well.
+2. ``patterns``: every pattern unit with the broadcast stage and the sequencer, in two boxes: north of the index, from
+   the index column's east halo to the ring block, up to the band; and below that, between the index column and the
+   ring, down as far as the group needs (to 432 um on release 1.2's netlist). The index column is left out, so that no
+   pattern cell sits in the index channels with its wires across the index macros (a choice made from the layout; no
+   trial compared it on its own).
+3. ``intervals_west``: the other interval checkers (5), west of the pattern region, from the band downwards as far as
+   they need (to 1,608 um). Below them, the lanes, the packet checker and the registers keep the room above the index
+   without a region.
+
+The groups without a region each have a fixed anchor (the lane pins and fences, the macros' pins, the east ports) and
+kept their places in every trial; regions on them left no room for the placer's own buffers.
+
+Commands. The placement stage labels the cells, creates each region with ``odb::dbRegion_create`` (type inclusive),
+its boxes with ``odb::dbBox_create`` and its group with ``odb::dbGroup_create``, and runs global placement at a density
+of 0.65 by wire length alone. The placer then keeps each group's cells in its boxes and every other cell out of them.
+It takes the regions off and runs global placement again, ``-incremental -timing_driven``, from those places. A first
+version ran the one timing-driven pass with the regions on: the placer's buffers belong to no group, so they went
+outside every region, into the channels, and global routes of such placements asked for up to 551% to 810% of the
+tracks there (three trials); with the two passes none did. The second pass lets cells near a boundary move where timing
+asks; the occupancy shows how far they went. The net between a synchronizer's two stages is kept from the placer's buffering in both passes. Repair,
+legalization and the later stages see no region.
+
+The stage writes the regions, their fill, the occupancy after each pass and after placement, the nets crossing each
+region's boundary and the band cut to ``4_place_regions.txt``. The occupancy is the share of a group's cell area whose
+cells lie in its boxes, and of the cell area in the boxes that is the group's; it shows how far the second pass and
+repair moved the groups, not how far single cells went, and no limit is set on it. Crossing nets are signal nets with
+pins inside and outside (ports count as outside); nets that pass over a region without a pin in it are not counted,
+and the global route's congestion report shows those. The tracks are those of met1 to met5 across the boundary at
+their pitch, before the router's adjustments, the power grid and the macros' obstructions, with the core's edges left
+out.
 
 Power grid
 ----------

@@ -46,7 +46,8 @@ timed "placement regions" {
     puts "place: region $line"
     puts $out $line
   }
-  puts $out [format "each region sized to %.3f, the share of the room for movable cells that they fill" $::region_fill]
+  puts $out [format "the movable cells fill %.3f of their room; each region is sized to %.3f" $::region_fill \
+    $::region_fill_sized]
   close $out
 }
 
@@ -72,8 +73,10 @@ set_dont_touch [get_nets $synchronizer_nets]
 # taken off, goes on from those places with timing and its buffers.
 timed "global placement" {
   global_placement -density 0.65 {*}$seed_args
+  set first_pass [region_occupancy]
   remove_placement_regions
   global_placement -incremental -timing_driven -density 0.65 {*}$seed_args
+  set second_pass [region_occupancy]
   unset_dont_touch [get_nets $synchronizer_nets]
 }
 
@@ -133,7 +136,13 @@ timed "detailed placement" {
 }
 
 set out [open [file join $reports 4_place_regions.txt] a]
-puts $out ""
+foreach {label lines} [list "after the first pass" $first_pass "after the second pass" $second_pass] {
+  puts $out "\noccupancy $label"
+  foreach line $lines {
+    puts $out $line
+  }
+}
+puts $out "\noccupancy after placement"
 foreach line [region_occupancy] {
   puts "place: occupancy $line"
   puts $out $line
@@ -143,6 +152,9 @@ foreach line [region_crossings] {
   puts "place: crossings $line"
   puts $out $line
 }
+set line [region_band_cut]
+puts "place: $line"
+puts $out $line
 close $out
 
 # slow-corner timing on estimated wires

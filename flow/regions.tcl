@@ -30,8 +30,9 @@ set region_passes 30
 # Each region is sized so that its cells fill the same share of its free
 # area as all movable cells fill of the whole core's room for them (the free
 # area, with the floorplan's partial blockages at their density). Global
-# placement spreads to a density of 0.65, so that share must stay below it.
-set region_fill_most 0.645
+# placement spreads to a density of 0.65 and raises it to suit a fuller
+# region; the share may reach 0.665, which holds 12 sequencer levels.
+set region_fill_most 0.665
 # Regions are filled 5% over that share, and no box beyond 0.70; global
 # placement raises its density to suit a fuller region.
 set region_fill_over 1.05
@@ -106,28 +107,49 @@ proc region_labels {} {
     }
     dict set neighbours [$inst getName] $names
   }
+  # Votes go to a group first, then to a unit of the winning group. A tie
+  # between groups leaves the cell free.
   for {set pass 0} {$pass < $::region_passes} {incr pass} {
     set changed 0
     dict for {name names} $neighbours {
-      set votes [dict create]
+      set group_votes [dict create]
+      set unit_votes [dict create]
       foreach other $names {
         if {[dict exists $labels $other]} {
-          dict incr votes [dict get $labels $other]
+          set label [dict get $labels $other]
+          dict incr group_votes [lindex $label 0]
+          dict incr unit_votes $label
         }
-      }
-      if {[dict size $votes] == 0} {
-        continue
       }
       set best ""
       set most 0
-      foreach label [lsort [dict keys $votes]] {
-        if {[dict get $votes $label] > $most} {
-          set best $label
-          set most [dict get $votes $label]
+      set tied 0
+      dict for {group votes} $group_votes {
+        if {$votes > $most} {
+          set best $group
+          set most $votes
+          set tied 0
+        } elseif {$votes == $most} {
+          set tied 1
         }
       }
-      if {![dict exists $labels $name] || [dict get $labels $name] ne $best} {
-        dict set labels $name $best
+      set label ""
+      if {$best ne "" && !$tied} {
+        set most 0
+        foreach candidate [lsort -dictionary [dict keys $unit_votes]] {
+          if {[lindex $candidate 0] eq $best && [dict get $unit_votes $candidate] > $most} {
+            set label $candidate
+            set most [dict get $unit_votes $candidate]
+          }
+        }
+      }
+      set old [expr {[dict exists $labels $name] ? [dict get $labels $name] : ""}]
+      if {$label ne $old} {
+        if {$label eq ""} {
+          dict unset labels $name
+        } else {
+          dict set labels $name $label
+        }
         incr changed
       }
     }
@@ -316,6 +338,7 @@ proc create_placement_regions {labels} {
   # rest of the room less full for the cells that no region holds: capture,
   # readout, the macros' own cells, and the repair and tree buffers to come.
   set fill [expr {$fill * $::region_fill_over}]
+  set ::region_fill_sized $fill
 
   # The band along the north edge, from the lane storage fence to the port
   # register fence, over the strip above the ring: as many interval
@@ -595,7 +618,9 @@ proc region_occupancy {} {
 # horizontal one by the vertical layers, each at its pitch, with no
 # allowance for the router's adjustments, blockages or the power grid. Edges
 # on the core's boundary and edges between two boxes of one region count
-# no tracks. A net crosses if it has cells both inside and outside.
+# no tracks. A net crosses if it has pins both inside and outside; ports
+# are outside. Nets that pass over a region with no pin in it are not
+# counted: the global route's congestion report shows those.
 proc region_crossings {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -603,19 +628,7 @@ proc region_crossings {} {
   set cy0 [to_um [$core yMin]]
   set cx1 [to_um [$core xMax]]
   set cy1 [to_um [$core yMax]]
-  set across_vertical 0.0
-  set across_horizontal 0.0
-  foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getType] ne "ROUTING" || ![regexp {^met[1-5]$} [$layer getName]]} {
-      continue
-    }
-    set pitch [to_um [$layer getPitch]]
-    if {[$layer getDirection] eq "HORIZONTAL"} {
-      set across_vertical [expr {$across_vertical + 1.0 / $pitch}]
-    } else {
-      set across_horizontal [expr {$across_horizontal + 1.0 / $pitch}]
-    }
-  }
+  lassign [region_track_density] across_vertical across_horizontal
   set lines [list [format "%-16s %9s %9s" region "nets out" "tracks"]]
   dict for {region boxes} $::region_boxes {
     set tracks 0.0
@@ -648,31 +661,119 @@ proc region_crossings {} {
         continue
       }
       set in 0
-      set out 0
+      set out [expr {[llength [$net getBTerms]] > 0}]
       foreach iterm [$net getITerms] {
         lassign [[$iterm getInst] getLocation] x y
-        set x [to_um $x]
-        set y [to_um $y]
-        set inside 0
-        foreach box $boxes {
-          lassign $box x0 y0 x1 y1
-          if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-            set inside 1
-            break
-          }
-        }
-        if {$inside} {
+        if {[region_inside $boxes [to_um $x] [to_um $y]]} {
           set in 1
         } else {
           set out 1
         }
         if {$in && $out} {
-          incr nets
           break
         }
+      }
+      if {$in && $out} {
+        incr nets
       }
     }
     lappend lines [format "%-16s %9d %9.0f" $region $nets $tracks]
   }
   return $lines
+}
+
+proc region_inside {boxes x y} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# tracks per um across a vertical and across a horizontal line, met1 to met5
+proc region_track_density {} {
+  set across_vertical 0.0
+  set across_horizontal 0.0
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING" || ![regexp {^met[1-5]$} [$layer getName]]} {
+      continue
+    }
+    set pitch [to_um [$layer getPitch]]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      set across_vertical [expr {$across_vertical + 1.0 / $pitch}]
+    } else {
+      set across_horizontal [expr {$across_horizontal + 1.0 / $pitch}]
+    }
+  }
+  return [list $across_vertical $across_horizontal]
+}
+
+# The cut through the north band at the ring block's west edge: nets with a
+# pin in the band or at a north-edge port east of it, and a pin west of it,
+# must cross that cut or go round through the ring's channels. The tracks are
+# those of the horizontal layers over the band's height.
+proc region_band_cut {} {
+  set block [ord::get_db_block]
+  set band {}
+  dict for {region boxes} $::region_boxes {
+    if {[regexp {^intervals_\d+$} $region]} {
+      set band [concat $band $boxes]
+    }
+  }
+  if {[llength $band] == 0} {
+    error "regions: no band slots to cut"
+  }
+  set cut_x 1e9
+  set y0 1e9
+  set y1 -1e9
+  set halo $::region_halo
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && ![regexp {^gen_index} [$inst getName]]} {
+      set cut_x [expr {min($cut_x, [to_um [[$inst getBBox] xMin]] - $halo)}]
+    }
+  }
+  foreach box $band {
+    lassign $box bx0 by0 bx1 by1
+    set y0 [expr {min($y0, $by0)}]
+    set y1 [expr {max($y1, $by1)}]
+  }
+  set core_y1 [to_um [[$block getCoreArea] yMax]]
+  set nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set east 0
+    set west 0
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      set x [to_um $x]
+      set y [to_um $y]
+      if {$x < $cut_x} {
+        set west 1
+      } elseif {[region_inside $band $x $y]} {
+        set east 1
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lassign [$bterm getFirstPinLocation] found x y
+      if {$found} {
+        set x [to_um $x]
+        set y [to_um $y]
+        if {$x < $cut_x} {
+          set west 1
+        } elseif {$y >= $core_y1} {
+          set east 1
+        }
+      }
+    }
+    if {$east && $west} {
+      incr nets
+    }
+  }
+  lassign [region_track_density] across_vertical across_horizontal
+  return [format "band cut at x %.1f um, y %.1f to %.1f um: %d nets, %.0f tracks" $cut_x $y0 $y1 $nets \
+    [expr {($y1 - $y0) * $across_vertical}]]
 }
