@@ -46,6 +46,7 @@ proc region_label_of_name {name} {
   foreach {group patterns} $::region_groups {
     foreach pattern $patterns {
       if {[regexp $pattern $name -> unit]} {
+        dict incr ::region_pattern_hits $pattern
         return [list $group $unit]
       }
     }
@@ -74,6 +75,7 @@ proc region_labels {} {
   set block [ord::get_db_block]
   set labels [dict create]
   set free {}
+  set ::region_pattern_hits [dict create]
   foreach inst [$block getInsts] {
     if {![region_movable $inst]} {
       continue
@@ -83,6 +85,14 @@ proc region_labels {} {
       dict set labels [$inst getName] $label
     } else {
       lappend free $inst
+    }
+  }
+  # a name pattern that matches no cell means the netlist has changed
+  foreach {group patterns} $::region_groups {
+    foreach pattern $patterns {
+      if {![dict exists $::region_pattern_hits $pattern]} {
+        error "regions: no cell matches $pattern of group $group"
+      }
     }
   }
   # neighbours of each free cell over small signal nets
