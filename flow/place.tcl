@@ -113,6 +113,41 @@ foreach held $held_pins {
   $iterm connect $net
 }
 
+# With their pins held out, the local stages went where their region had
+# room, or anywhere for units without a region: the register bank's stage
+# stood 720 um east of its registers, and the long top of its tree was at risk
+# of coupling. Each stage and its bypass mux move to the middle of the reset
+# pins that they drive; legalization settles them there.
+foreach inst $stages {
+  set net [reset_net $inst]
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "local reset stage [$inst getName] drives no reset pin"
+  }
+  set x [expr {round($sum_x / $count)}]
+  set y [expr {round($sum_y / $count)}]
+  set cells [list $inst]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getInst] ne $inst} {
+      lappend cells [$iterm getInst]
+    }
+  }
+  foreach cell $cells {
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
+}
+
 # The floorplan's partial blockages steer global placement only. The taps
 # under them would fail the legality check.
 foreach blockage [[ord::get_db_block] getBlockages] {

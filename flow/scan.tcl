@@ -36,19 +36,6 @@ foreach inst [$block getInsts] {
   dict incr swapped $twin
 }
 
-# The port registers of the corner fence launch the output budgets, and
-# their leaf can come later in the tree only if they launch fast: they take
-# the strongest twin.
-set port_twin [$db findMaster sky130_fd_sc_hd__sdfrtp_4]
-foreach inst [[$block findGroup port_registers] getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![regexp {^sky130_fd_sc_hd__sdfrtp_[124]$} $master] || ![$inst swapMaster $port_twin]} {
-    error "port register [$inst getName] is a $master, not a sdfrtp to strengthen"
-  }
-  dict incr swapped $master -1
-  dict incr swapped sky130_fd_sc_hd__sdfrtp_4
-}
-
 # Port buffers. The constraints name the clocks, which keep their ports for
 # the tree builder. buffer_ports leaves out the inputs that case analysis holds
 # (test_mode, scan_en), which get theirs one at a time. The scan ports get
