@@ -11,7 +11,7 @@ FLOW := $(BUILD)/flow
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
-.PHONY: signoff ci route-check test-route-check all floorplan pdn scan place check-floorplan test-check-floorplan picture FORCE
+.PHONY: region-picture signoff ci route-check test-route-check all floorplan pdn scan place check-floorplan test-check-floorplan picture FORCE
 .PHONY: cts route repair balance eco close gds skew-table clock-report test-clock-report lane-report test-lane-report route-picture
 .PHONY: handoff test-handoff final-picture routed-picture decap-table test-decap-table decap-report test-decap-report spare-report test-spare-report
 
@@ -362,6 +362,14 @@ $(FLOW)/final.png: $(FLOW)/final.def flow/picture.tcl
 routed-picture: $(FLOW)/final_routed.png
 $(FLOW)/final_routed.png: $(FLOW)/final.gds $(FLOW)/final.def flow/picture_routed.py
 	$(PYTHON_EXE) flow/picture_routed.py $(FLOW)/final.gds $(FLOW)/final.def $@
+
+# picture of the final layout with each cell coloured by its placement region or group, and the region boxes
+region-picture: $(FLOW)/final_regions.png
+$(FLOW)/final_regions.png: $(FLOW)/9_close.odb $(FLOW)/final.def $(FLOW)/reports/4_place_regions.txt \
+  scripts/region_groups.tcl scripts/region_picture.py flow/regions.tcl
+	@$(call pnr_script,scripts/region_groups.tcl,GROUPS_INPUT=$(FLOW)/9_close.odb \
+	  GROUPS_REPORT=$(FLOW)/reports/4_place_regions.txt GROUPS_OUTPUT=$(FLOW)/reports/final_groups.txt,$(FLOW)/logs/region_groups.log)
+	$(PYTHON_EXE) scripts/region_picture.py $(FLOW)/final.def $(FLOW)/reports/final_groups.txt $@ $(CELL_LEF) $(SRAM_LEFS)
 
 # layout picture of the placed design
 picture: $(FLOW)/4_place.png
