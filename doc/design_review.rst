@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work against the requirements, by working concrete cases through it. A second
 set of cases was found later by reading the plan and the requirements, and a third (rows 20 to 28) by a review of
-the plan's clock, reset and spare-cell sections for release 1.1, made with only the requirements and the plan. Rows 29 to 31 come from the same kind of review of the lane clear handshake as changed for release 1.2. Rows 32 to 37 come from the same kind of review of the core reset release through local reset stages, before its RTL was written for release 1.3. Every case below held for the plan as it then
+the plan's clock, reset and spare-cell sections for release 1.1, made with only the requirements and the plan. Rows 29 to 31 come from the same kind of review of the lane clear handshake as changed for release 1.2. Rows 32 to 37 come from the same kind of review of the core reset release through local reset stages, before its RTL was written for release 1.3. Rows 38 to 43 come from a review of the placement plan of the logic (floorplan, section Placement regions) and its scripts, made with the requirements, the plan and the floorplan only, after the plan's trials on release 1.2's netlist and before release 1.3's layout. Every case below held for the plan as it then
 stood; the fix is in the specification (Honfleur-CTE interface) and the plan (Honfleur-CTE plan). The last column names the
 bench run (``+test=NAME``) or layout run that shows the fix. The state of each test is in the README.
 
@@ -289,3 +289,52 @@ the spacing alone; the fixes below apply to both.
      - The specification says that a core reset needs only core_clk (and apb_clk for the error answers); the plan
        gives the count as 3 x ``LEVELS`` + 25.
      - ``clear_stopped``
+   * - 38
+     - The interval checkers sit in the band along the north edge, yet all their connections are to the west: the
+       packet signals (36 wires), the timestamp (48) and the unit register bus (44) in, 32 read-data bits each out to
+       the registers. With the APB bus, 241 to 433 wires then cross the band at the ring's west edge, where met3 and
+       met5 give 211 tracks and met1 353 more; the plan also said wrongly that the checkers' match bits reach the
+       sequencer.
+     - serious
+     - Partly taken. The plan states the checkers' connections and that they have no part in the trigger. The room
+       north of the index cannot hold them with the lanes, the checker, the registers and a third of the pattern units
+       (the same arrangement as release 1.2's placer chose), so most stay in the band, each in a slot of its own. The
+       placement report gives the band cut (397 to 439 nets against 563 tracks on the runs of the placement regions
+       record), and global routing, which stops the routing stage on an overflow, is the check that fails.
+     - routing stage's global route on every layout since; placement report's band cut
+   * - 39
+     - Votes are counted per unit and a tie goes to the label that sorts first: a buffer driving 12 pattern units and
+       one interval checker is held in the checker's slot, far from 12 of its loads.
+     - moderate
+     - Votes go to a group first and then to a unit of that group; a tie between groups leaves the cell free.
+     - placement regions record, trial K and the release 1.3 runs (trial global route of release 1.3's netlist: 1,444
+       congested places against 2,829)
+   * - 40
+     - The crossing figure counts no port and no net that passes over a region, and sums the tracks over the whole
+       boundary, so it cannot show congestion, and nothing fails on it.
+     - moderate
+     - Ports count as outside; the report gives the band cut at the ring's west edge as well; the floorplan says what
+       the figure does not show and that the global route is the check. No limit is set on the figure.
+     - placement report of every layout since
+   * - 41
+     - Nothing holds the arrangement in the second placement pass, and the occupancy, written once after repair,
+       cannot tell the second pass's drift from repair; the report printed the average share as the regions' size.
+     - moderate
+     - The report gives the occupancy after each pass and after placement, and both the average share and the size of
+       the regions. No limit is set on the occupancy; the second pass moved 12% to 34% of a group's area out of its
+       boxes in every run.
+     - placement regions record, occupancy table
+   * - 42
+     - A cap of 0.645 on the movable cells' share left room for 1.4% more cells: 12 sequencer levels, which the plan's
+       sizes allow, would stop the placement stage.
+     - moderate
+     - The cap is 0.665, which holds 12 levels (0.661); the floorplan states that 13 levels and more need a larger
+       core, which the frozen outline does not allow.
+     - not run at 12 levels
+   * - 43
+     - Errors in the floorplan's text (the registers' wires, the APB's 81 wires, the readout's index read missing), and
+       name patterns that match no cell pass unseen.
+     - minor
+     - Text corrected; the placement stage stops when a group's name pattern matches no cell (seen to stop on release
+       1.2's netlist, which has no local reset stages).
+     - placement stage of every layout since

@@ -201,7 +201,13 @@ proc recovery_figure {label cells} {
 foreach domain {core fclk apb} {
   recovery_figure "$domain synchronizer" [get_cells u_${domain}_reset.stage2*]
 }
-recovery_figure "core local stages" [get_cells {*u_reset*.stage$*}]
+set stages [get_cells {*u_reset*.stage$*}]
+if {[llength $stages] == 0} {
+  miss recovery "no core local reset stage found"
+}
+foreach stage $stages {
+  recovery_figure "local stage [get_full_name $stage]" [list $stage]
+}
 
 # slew and load limits of the constraints, at both corners together, on the
 # nets of test_mode and scan_en too, which the constraints hold constant
