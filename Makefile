@@ -321,17 +321,20 @@ test-spare-report: $(CLOCK_DESIGN) flow/spares.tcl tests/cases/spare_faults.tcl
 # routed design: legal, connected, routed, no router marker or negative slack unless pending
 route-check: $(CLOCK_DESIGN) $(FINAL_SPEF)
 	@$(call pnr_report,scripts/route_check.tcl,CHECK_DATABASE=$(CLOCK_DESIGN) CHECK_DRC_REPORT=$(FLOW)/reports/9_close_drc.rpt \
-	  CHECK_PENDING=signoff/pending CHECK_LOG="$(FLOW)/logs/8_eco.log $(FLOW)/logs/9_close.log" CHECK_COUPLING_PATTERN=$(PNR_COUPLING_WARNING),$(FLOW)/logs/route_check.log)
+	  CHECK_PENDING=signoff/pending CHECK_LOG="$(FLOW)/logs/8_eco.log $(FLOW)/logs/9_close.log" CHECK_COUPLING_PATTERN=$(PNR_COUPLING_WARNING) \
+	  CHECK_COUPLING_ANALYSIS=$(PNR_COUPLING_ANALYSIS),$(FLOW)/logs/route_check.log)
 
-# The route check must fail on a router report with a marker when no pending row lists routing, and on the
-# coupling warning in the ECO log of release 1.0.
+# The route check must fail on a router report with a marker when no pending row lists routing, on the coupling
+# warning in the ECO log of release 1.0, and on a warning that no later analysis follows.
 test-route-check: $(CLOCK_DESIGN) $(FINAL_SPEF)
 	@( $(call pnr_report,scripts/route_check.tcl,CHECK_DATABASE=$(CLOCK_DESIGN) CHECK_DRC_REPORT=tests/cases/router_marker.rpt \
-	  CHECK_PENDING=/dev/null CHECK_LOG=$(PNR_COUPLING_EXCERPT) CHECK_COUPLING_PATTERN=$(PNR_COUPLING_WARNING),$(FLOW)/logs/route_check_marker.log) ) > /dev/null; \
+	  CHECK_PENDING=/dev/null CHECK_LOG="$(PNR_COUPLING_EXCERPT) $(PNR_COUPLING_LAST_EXCERPT)" CHECK_COUPLING_PATTERN=$(PNR_COUPLING_WARNING) \
+	  CHECK_COUPLING_ANALYSIS=$(PNR_COUPLING_ANALYSIS),$(FLOW)/logs/route_check_marker.log) ) > /dev/null; \
 	  status=$$?; if [ $$status -ne 1 ]; then echo "route check ended with $$status, not 1"; exit 1; fi
 	@grep -q '^FAIL routing: 1 router markers' $(FLOW)/logs/route_check_marker.log
 	@grep -q '^FAIL coupling: 1 warnings in $(PNR_COUPLING_EXCERPT)' $(FLOW)/logs/route_check_marker.log
-	@echo "route check fails on tests/cases/router_marker.rpt and on release 1.0's coupling warning as it should"
+	@grep -q '^FAIL coupling: 1 warnings in $(PNR_COUPLING_LAST_EXCERPT) after its last analysis' $(FLOW)/logs/route_check_marker.log
+	@echo "route check fails on tests/cases/router_marker.rpt, on release 1.0's coupling warning and on a warning after the last analysis as it should"
 
 # picture of the globally routed placement, before detailed routing
 route-picture: $(FLOW)/6_global.png

@@ -104,22 +104,51 @@ if {![file readable $drc_report]} {
   }
 }
 
-# Warnings of the last two stages that switching neighbours could flip a net
-# ahead of set or reset pins. The pattern of that warning comes from the
-# layout tool's make include.
+# Reset nets at risk from switching neighbours, in the last two stages' logs.
+# Each repair of the limits analyses the reset nets (the analysis pattern),
+# buffers those at risk, and warns of any that it left at risk (the warning
+# pattern); both patterns come from the layout tool's make include. The
+# closing rounds repeat that repair on the rerouted design, so a warning
+# fails only if no later analysis in the same log followed it. A log without
+# an analysis fails on any warning. Each analysis's count is a figure.
 set pattern $::env(CHECK_COUPLING_PATTERN)
+set analysis_pattern $::env(CHECK_COUPLING_ANALYSIS)
 foreach log_file $::env(CHECK_LOG) {
-  if {$pattern eq "" || ![file readable $log_file]} {
-    miss coupling "no warning pattern, or log $log_file cannot be read"
+  if {$pattern eq "" || $analysis_pattern eq "" || ![file readable $log_file]} {
+    miss coupling "no warning or analysis pattern, or log $log_file cannot be read"
     continue
   }
   set file [open $log_file]
-  set warnings [regexp -all -inline -line -- "^.*$pattern.*\$" [read $file]]
+  set lines [split [read $file] "\n"]
   close $file
-  if {[llength $warnings] == 0} {
-    puts "PASS coupling: no net ahead of set or reset pins at risk in $log_file"
+  set found {}
+  set warnings {}
+  set earlier 0
+  foreach line $lines {
+    if {[string match "*$analysis_pattern*" $line]} {
+      if {![regexp {Found (\d+) net} $line -> count]} {
+        miss coupling "unparsed analysis line in $log_file: $line"
+        continue
+      }
+      lappend found $count
+      set earlier [expr {$earlier + [llength $warnings]}]
+      set warnings {}
+    } elseif {[string match "*$pattern*" $line]} {
+      lappend warnings $line
+    }
+  }
+  if {[llength $found] > 0} {
+    puts "FIGURE reset nets at risk found by each analysis in $log_file: [join $found {, }]"
+  }
+  if {[llength $warnings] > 0} {
+    miss coupling "[llength $warnings] warnings in $log_file after its last analysis, the last: [lindex $warnings end]"
+  } elseif {$earlier > 0} {
+    puts "PASS coupling: the last analysis in $log_file left no net ahead of set or reset pins at risk\
+      ($earlier warnings of earlier analyses, each followed by another)"
+  } elseif {[llength $found] > 0} {
+    puts "PASS coupling: no net ahead of set or reset pins left at risk in $log_file"
   } else {
-    miss coupling "[llength $warnings] warnings in $log_file, the last: [lindex $warnings end]"
+    puts "PASS coupling: no analysis of the reset nets and no warning in $log_file"
   }
 }
 
@@ -201,7 +230,13 @@ proc recovery_figure {label cells} {
 foreach domain {core fclk apb} {
   recovery_figure "$domain synchronizer" [get_cells u_${domain}_reset.stage2*]
 }
-set stages [get_cells {*u_reset*.stage$*}]
+# the stage flops, not the tie cells that take their names
+set stages {}
+foreach cell [get_cells {*u_reset*.stage$*}] {
+  if {[regexp {\$_DFF_[A-Z0-9]+_$} [get_full_name $cell]]} {
+    lappend stages $cell
+  }
+}
 if {[llength $stages] == 0} {
   miss recovery "no core local reset stage found"
 }
