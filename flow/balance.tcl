@@ -114,48 +114,9 @@ set delay_cells {0.95 sky130_fd_sc_hd__clkdlybuf4s50_2 0.58 sky130_fd_sc_hd__clk
 # a setup margin. The flow's extraction has read the worst setup paths within
 # 0.01 ns of sign-off's since release 1.1, so 0.1 ns suffices; at 0.15 ns a
 # register bus leaf with 0.36 ns of launch slack was held in release 1.3's
-# first trial, since the smallest cell adds 0.22 ns.
-# trig_out's register drives its pin itself from the first round on. Its
-# output budget is the tightest of the port registers: the register takes
-# about 0.9 ns from clock to output at ss whatever its size, and the port
-# buffer took 0.30 ns more, which held the port registers' leaf 0.88 ns
-# before the latest sink in release 1.3's first trial. Taken out before
-# placement, the buffer changed global placement enough to move the latest
-# sink out by 0.17 ns, so it goes here, on the routed design.
-proc unbuffer_trig_out {} {
-  global block
-  set port [$block findBTerm trig_out]
-  set port_net [$port getNet]
-  set buffer ""
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set buffer [$iterm getInst]
-    }
-  }
-  if {$buffer eq "" || ![regexp {__buf_} [[$buffer getMaster] getName]]} {
-    error "trig_out has no port buffer to take out"
-  }
-  set register_net [[$buffer findITerm A] getNet]
-  set register ""
-  foreach iterm [$register_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set register [$iterm getInst]
-    }
-  }
-  if {$register eq "" || [$register getGroup] eq "NULL" || [[$register getGroup] getName] ne "port_registers"} {
-    error "trig_out's port buffer is not driven by a port register"
-  }
-  $buffer setDoNotTouch 0
-  $port_net setDoNotTouch 0
-  odb::dbInst_destroy $buffer
-  $port connect $register_net
-  odb::dbNet_destroy $port_net
-  if {[$register_net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$register_net getWire]
-  }
-  puts "balance: trig_out driven by [$register getName] without a buffer"
-}
-
+# first trial, since the smallest cell adds 0.22 ns. trig_out keeps its port
+# buffer: sign-off fails a port that meets logic with no buffer between, as a
+# trial that took it out showed.
 set window 0.6
 set latest_margin 0.35
 set setup_margin 0.1
@@ -329,9 +290,6 @@ for {set round 1} {$round <= 3} {incr round} {
 
   remove_fillers
   global_route -start_incremental
-  if {$round == 1} {
-    unbuffer_trig_out
-  }
 
   # Each cell goes in front of the driver's clock input, beside it; only the
   # new cells move in legalization.
