@@ -200,10 +200,11 @@ whose release took about 9.5 ns through one tree to 13,555 reset pins. Release 1
 other leaf lay within 0.611 ns of the latest sink. Since release 1.3 the synchronizer's release reaches only the local
 reset stages (section Reset trees), so its leaf is balanced like any other, and only the port registers' output
 budgets still pull a leaf early. ``trig_out`` has the tightest: its output delay of 5.0 ns leaves 4.7 ns after the
-uncertainty, and its register takes about 0.9 ns from clock to pin at ss, so its leaf cannot come later than about
-3.6 ns from the source with the balance's margin. The register stays a ``sdfrtp_1``, which is the fastest reset flop
-of the library at that load (0.87 ns at ss into 25 fF; ``sdfrtp_4`` takes 1.01 ns and ``dfrtp_1`` 0.95 ns), and the
-routed balance takes its port buffer out. The
+uncertainty, and its register and port buffer take about 1.1 ns from clock to pin at ss, so its leaf cannot come later
+than about 3.5 ns from the source with the balance's margin. The register stays a ``sdfrtp_1``, which is the fastest
+reset flop of the library at that load (0.87 ns at ss into 25 fF; ``sdfrtp_4`` takes 1.01 ns and ``dfrtp_1`` 0.95 ns).
+Without its port buffer the leaf could come 0.08 ns later, but sign-off fails a port that meets logic with no buffer
+between, so the buffer stays. The
 latest sinks lie in the southwest corner, 4.4 mm from the clock pin, behind three trunk stages that each drive 0.35
 to 0.5 pF; the tree is release 1.1's, and release 1.2's trials of shorter groups, a level less for the farthest sinks
 and repeaters on the reset tree are in the clock tree record. The aim is a skew of 0.65 ns or less, under the 0.7 ns
