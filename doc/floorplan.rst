@@ -141,11 +141,6 @@ needed one, and no ``dout1`` net exceeds its capacitance limit. The limit is a p
 placement reads. The placement stage removes it before legalization, because the taps under it would fail the
 legality check.
 
-The strip between the ring block and the north edge, west of the port register fence, is held to half its free area
-in the same way since release 1.3. The new reset stages changed the netlist enough that the placer put twelve pattern
-units in that strip, where 1,100 to 1,130 nets then had to cross about 670 tracks above the north row of banks, and
-global routing failed in three trials. With the limit it routed (release 1.3's trials are in the clock tree record).
-
 Two fences hold the lane flops near their pins, each sized so that its flops fill at most half of it. The lane
 capture flops (180) stay within 60 um of the west edge, in a 60 x 196 um box across the lane pins. The lane buffer
 storage (640 flops) stays in a 90 x 374 um box from 60 to 150 um off the west edge. The fences are regions of
