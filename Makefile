@@ -47,7 +47,8 @@ PLACE_SEED ?=
 
 PNR_ENV = RESULTS_DIR=$(FLOW) NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) PNR_HOOKS=$(PNR_HOOKS) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
   CELL_LIB_SLOW=$(CELL_LIB_SLOW) CELL_LIB_FAST=$(CELL_LIB_FAST) RC_RULES_SLOW=$(RC_RULES_SLOW) \
-  RC_RULES_FAST=$(RC_RULES_FAST) SRAM_LEFS="$(SRAM_LEFS)" SRAM_LIBS="$(SRAM_LIBS)" PLACE_SEED=$(PLACE_SEED)
+  RC_RULES_FAST=$(RC_RULES_FAST) SRAM_LEFS="$(SRAM_LEFS)" SRAM_LIBS="$(SRAM_LIBS)" PLACE_SEED=$(PLACE_SEED) \
+  PYTHON_EXE=$(PYTHON_EXE) CELL_GDS="$(CELL_GDS)" LAYER_MAP=$(LAYER_MAP)
 
 # SRAM timing views without the 0.04 ns pin transition limit that no cell meets
 $(FLOW)/lib/%.lib: $(SRAM_KIT)/lib/%.lib
@@ -110,7 +111,7 @@ $(eval $(call stage,8_eco,eco,$(FLOW)/7_balance.odb $(FLOW)/7_balance_ss_100C_1v
   $(FLOW)/8_eco_ss_100C_1v60.spef $(FLOW)/8_eco_ff_n40C_1v95.spef))
 
 # last repair on the ECO stage's layout
-$(eval $(call stage,9_close,close,$(FLOW)/8_eco.odb $(FLOW)/8_eco_ss_100C_1v60.spef \
+$(eval $(call stage,9_close,close,$(FLOW)/8_eco.odb $(FLOW)/8_eco_ss_100C_1v60.spef flow/gds.py flow/holes.py $(CELL_GDS) \
   $(FLOW)/8_eco_ff_n40C_1v95.spef $(SDC_FUNC),$(FLOW)/reports/9_close_timing.rpt))
 
 # $(call extract_run,DEF,CORNER,RULES,SPEF): parasitics of a layout at one corner, in a session of its own

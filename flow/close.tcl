@@ -75,6 +75,63 @@ repair_antennas_and_route -diode_only $route_args
 puts "close: [fill_rows] decap cells beside tie cells and and2_0 replaced by fill"
 check_placement
 
+# Holes in met1 to met4 under the kit's least areas, which the router does not
+# check: release 1.3's first whole run failed sign-off's DRC on one in met4
+# (0.198 um2 against 0.2), closed by a net's own wire and via. A GDS of the
+# layout is searched for them, and every net whose wire spans a hole is routed
+# again, until none is left or three rounds have passed.
+proc find_holes {round} {
+  set stem [file join $::results 9_close_holes_$round]
+  write_def $stem.def
+  exec $::env(PYTHON_EXE) [file join $::flow_dir gds.py] $stem.def $stem.gds >@ stdout 2>@ stderr
+  exec $::env(PYTHON_EXE) [file join $::flow_dir holes.py] $stem.gds $stem.txt >@ stdout 2>@ stderr
+  set file [open $stem.txt]
+  set holes {}
+  foreach line [split [read $file] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    if {[llength $line] != 6 || ![regexp {^met[1-4]$} [lindex $line 0]]} {
+      error "close: unparsed hole line: $line"
+    }
+    lappend holes $line
+  }
+  close $file
+  file delete $stem.def $stem.gds
+  return $holes
+}
+
+for {set round 1} {1} {incr round} {
+  set holes [find_holes $round]
+  puts "close: round $round, [llength $holes] holes under the least area"
+  if {[llength $holes] == 0} {
+    break
+  }
+  if {$round > 3} {
+    error "close: [llength $holes] holes left after three rounds: [lindex $holes 0]"
+  }
+  set nets {}
+  foreach hole $holes {
+    lassign $hole layer x0 y0 x1 y1
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+        continue
+      }
+      set box [[$net getWire] getBBox]
+      if {[$box xMin] <= [um $x1] && [um $x0] <= [$box xMax] && [$box yMin] <= [um $y1] && [um $y0] <= [$box yMax]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  puts "close: [dict size $nets] nets routed again"
+  global_route -start_incremental
+  dict for {name net} $nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  detailed_route {*}$route_args
+}
+
 lassign [route_checks 9_close] drc_count antennas
 
 set report [file join $reports 9_close_timing.rpt]
