@@ -299,7 +299,7 @@ the spacing alone; the fixes below apply to both.
      - Partly taken. The plan states the checkers' connections and that they have no part in the trigger. The room
        north of the index cannot hold them with the lanes, the checker, the registers and a third of the pattern units
        (the same arrangement as release 1.2's placer chose), so most stay in the band, each in a slot of its own. The
-       placement report gives the band cut (397 to 439 nets against 563 tracks on the runs of the placement regions
+       placement report gives the band cut (379 to 439 nets against 563 tracks on the runs of the placement regions
        record), and global routing, which stops the routing stage on an overflow, is the check that fails.
      - routing stage's global route on every layout since; placement report's band cut
    * - 39

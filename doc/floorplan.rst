@@ -203,7 +203,9 @@ named cell the group and unit of its name. Each unnamed cell takes the group tha
 nets of up to 24 pins have, and within it the unit that most of those neighbours have; a tie between groups leaves it
 free. This repeats until no cell changes (within 30 passes, or the stage stops). Clock, reset, enable and scan enable
 nets are larger and take no part; the broadcast stage's copies feed up to 12 units each and do. A local reset stage
-goes with the unit that it releases. Cells that reach no named cell, or stand between groups, belong to no group.
+goes with the unit that it releases; after global placement each stage and its bypass mux move to the middle of the
+reset pins that they drive. Cells that reach no named cell, or stand between groups, belong to no group. A name
+pattern that matches no cell stops the stage, since the netlist has then changed under the plan.
 
 The data flow sets the order. The lanes enter at the west edge above the index; the merged word goes to the packet
 checker beside them and from there, with its header, to the broadcast stage and the 33 pattern units between the index
@@ -227,7 +229,7 @@ the registers and a third of the pattern units; as in release 1.2's placement, m
 north edge, and their inputs and read data run along it. The stage reports the cut through the band at the ring
 block's west edge: the nets with a pin in the band or at a north-edge port east of it and a pin west of it, against
 the tracks of the horizontal layers over the band's height. On release 1.2's netlist that was 439 nets against 563
-tracks before the router's adjustments. Global routing is the check that fails: the routing stage stops on an
+tracks before the router's adjustments, and on release 1.3's 379. Global routing is the check that fails: the routing stage stops on an
 overflow.
 
 Sizing. The movable cells fill a share of the room for them: the free area (rows less taps, spares and fences), with
