@@ -547,3 +547,61 @@ Next: a placement plan for the pattern units and interval checkers (a compact re
 1.2's arrangement had them) so that the netlist with local stages places as routably as release 1.2's; then the local
 stages, the port register without its buffer in the routed balance, and the 0.1 ns balance margin, which met the skew
 in trial C.
+
+Release 1.3: placement regions, the local stages back in
+--------------------------------------------------------
+
+The placement plan (floorplan, section Placement regions; trials in the placement regions record) held the pattern
+units and interval checkers in regions during a first pass of global placement, and the withdrawn work went back in
+on top of it. Every layout below is the local stage netlist on the flow of the named commit, 8 threads; insertion and
+skew are the clock report's, on the parasitics of the extractor that sign-off runs, unless the row says "balance",
+which gives the routed balance's own reading on the flow's parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Layout
+     - Change
+     - Clock tree
+   * - first (merge of 5ec153b, votes by group in 8bb166f)
+     - the regions with a slot for each interval checker; ``trig_out``'s port buffer out in the balance's first round;
+       port registers as ``sdfrtp_4``
+     - balance 1.158 to 0.746 ns; clock report 0.744 ns of skew, 4.015 ns of insertion from the pin (both over); latest
+       sink in capture's start table at the southwest, 4.279 ns from the source, behind trunk stages of 0.47 and 0.55 pF
+   * - the same, ``trig_out``'s register a ``sdfrtp_4`` in the balance
+     - 
+     - port leaf held at 3.497 ns with 0.092 ns of launch slack, earlier than before: at 25 fF and ss the ``sdfrtp_4``
+       takes 1.01 ns from clock to output and the ``sdfrtp_1`` 0.87 ns. Not kept
+   * - the same, upper trunk levels of four
+     - 
+     - a fourth trunk level (20, then 5 buffers, 2 roots); stopped before routing, as the extra level adds a stage to
+       every sink. Not kept
+   * - 202e690
+     - local stages moved to the middle of their reset pins; port registers as synthesized
+     - balance 0.963 to 0.621 ns; clock report 0.613 ns of skew, 3.836 ns of insertion; latest sink an interval
+       checker in the northwest (4.108 ns). Sign-off's electrical check failed ``port_buffers``: ``trig_out`` met
+       logic with no buffer between
+   * - 645073c (release 1.3 is this layout with a12cf30's search for holes)
+     - ``trig_out`` keeps its port buffer
+     - balance 0.963 to 0.721 ns, the port registers' leaf held at 3.392 ns with 0.140 ns of launch slack; clock report
+       0.716 ns of skew, 3.840 ns of insertion; sign-off's slack and electrical checks passed
+   * - the same, weaker leaf buffers in the balance for held leaves
+     - 
+     - on the port registers' leaf a ``clkbuf_8`` moved the sinks 0.016 ns later, but its 0.208 ns of slew took
+       0.050 ns from ``trig_out``'s launch slack, and a ``clkbuf_4`` left -0.061 ns. Not kept
+
+The local stages took the core reset synchronizer's leaf out of the early end, as trial C had shown: the worst
+recovery of a local stage into its unit at ss is +0.602 ns on the release layout (the readout's) and of the
+synchronizer into the stages +0.882 ns. What holds the skew now is ``trig_out``'s output budget. Its 5.0 ns output delay and the 0.3 ns
+uncertainty leave 4.7 ns; the register (``sdfrtp_1``, the fastest reset flop at that load) and its port buffer take
+1.16 ns, so the port registers' leaf cannot come later than about 3.44 ns with the balance's 0.1 ns margin, and the
+smallest delay cell (0.22 ns) does not fit the 0.14 ns of slack that it has. Without the port buffer the leaf came to
+3.58 ns and the skew to 0.613 ns, but sign-off requires the buffer. The latest sinks lie at the far ends of the
+trunk: the interval checkers west of the pattern units in the northwest, and capture in the southwest.
+
+Next: 0.02 ns would pass the limit, and 0.2 ns more of launch slack on ``trig_out`` would let the smallest delay cell
+move the port registers' leaf. Where that could come from: a lighter load on the register's output, which also feeds
+the next flop of its scan chain (15 fF in all); a port buffer sized for the pin's 35 fF; or a faster way to the
+latest sinks, a trunk stage less to the northwest and southwest corners, which the trials of release 1.2 did not find
+without breaking another limit.

@@ -299,3 +299,53 @@ something is linked in the first column.
      - not run
      - not recorded
      - 2,404 x 2,005
+   * - `placement-regions <placement-regions.rst>`_, the plan on release 1.2's netlist
+     - 8bb166f
+     - detailed route
+     - +0.154 / +0.282 / +5.674 at placement
+     - -1.142 at placement
+     - not run
+     - 0 (7,944 congested places; detailed route 1.7 min)
+     - 0
+     - 93,022
+     - 2,404 x 2,005
+   * - `clock-tree <clock-tree.rst>`_, release 1.3, first layout with placement regions
+     - merge of 5ec153b's scripts with the local stages, 8 threads
+     - closing stage, clock report
+     - core_clk skew 0.744, insertion 4.015 from the pin (clock report)
+     - 0 at placement
+     - not read
+     - 0 (6,438 congested places; detailed route 1.8 min)
+     - 0
+     - not recorded
+     - 2,404 x 2,005
+   * - `clock-tree <clock-tree.rst>`_, release 1.3, stages at their pins
+     - 202e690
+     - closing stage, sign-off slack and electrical
+     - +0.121 setup at ss (sign-off); core_clk skew 0.613, insertion 3.836 (clock report)
+     - 0
+     - +0.122 (sign-off)
+     - 0 (8,805 congested places)
+     - 0; sign-off's electrical check failed port_buffers (``trig_out``)
+     - 92,680
+     - 2,404 x 2,005
+   * - `release-1.3 <release-1.3.rst>`_, first whole run
+     - ce7c98a
+     - GDS, whole sign-off, hand-off views
+     - +0.141 (sign-off, worst of modes and corners)
+     - 0
+     - +0.129
+     - 0 (8,805 congested places)
+     - 0 router; 1 in the deck (m4.7, a met4 hole of 0.198 um2)
+     - 73,916 synthesized
+     - 2,404 x 2,005
+   * - `release-1.3 <release-1.3.rst>`_
+     - a12cf30
+     - GDS, whole sign-off, hand-off views
+     - +0.141 (sign-off, worst of modes and corners)
+     - 0
+     - +0.129
+     - 0 (8,805 congested places)
+     - 0 router, 0 in the deck
+     - 73,916 synthesized
+     - 2,404 x 2,005
