@@ -193,4 +193,10 @@ Not run, and what stays open
   of them for mode shift, and 37 of the worst setup paths pass such a cell.
 - The placement regions' occupancy has no limit; the second placement pass moved a third of the west interval
   checkers' cell area out of their box.
+- The landing check (``make ci``) was not run on a clean clone of a12cf30 before this record. On ce7c98a's build, whose
+  layout differs only in the closing stage's 116 rerouted nets, its parts outside the whole sign-off ran and passed:
+  ``clear_torn`` and ``clear_random`` (seeds 2, 7 and 13), every failing-input test of the project's checks (the route
+  check's new case included), the early sign-off on the placed design, and the equivalence tool on the routed netlist
+  (EQUIVALENT, scan_en held at 0).
+- Sequencer sizes other than 11 levels were not built with the placement regions.
 - No noise analysis beyond the router's own was run, and no silicon exists.
