@@ -42,6 +42,11 @@ RC_RULES_FAST := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.mi
 SRAM_LEFS := $(SRAMS:%=$(FLOW)/lef/%.lef)
 SRAM_LIBS := $(SRAMS:%=$(FLOW)/lib/%_TT_1p8V_25C.lib)
 
+# cell and macro layouts, layer map and Python, for the GDS and the closing stage's search for holes
+CELL_GDS := $(CELL_KIT)/gds/sky130_fd_sc_hd.gds $(SRAMS:%=$(SRAM_KIT)/gds/%.gds)
+LAYER_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
+PYTHON_EXE ?= python3
+
 # PLACE_SEED, when set, gives global placement another seed (a trial of the arrangement)
 PLACE_SEED ?=
 
@@ -111,8 +116,8 @@ $(eval $(call stage,8_eco,eco,$(FLOW)/7_balance.odb $(FLOW)/7_balance_ss_100C_1v
   $(FLOW)/8_eco_ss_100C_1v60.spef $(FLOW)/8_eco_ff_n40C_1v95.spef))
 
 # last repair on the ECO stage's layout
-$(eval $(call stage,9_close,close,$(FLOW)/8_eco.odb $(FLOW)/8_eco_ss_100C_1v60.spef flow/gds.py flow/holes.py $(CELL_GDS) \
-  $(FLOW)/8_eco_ff_n40C_1v95.spef $(SDC_FUNC),$(FLOW)/reports/9_close_timing.rpt))
+$(eval $(call stage,9_close,close,$(FLOW)/8_eco.odb $(FLOW)/8_eco_ss_100C_1v60.spef \
+  $(FLOW)/8_eco_ff_n40C_1v95.spef $(SDC_FUNC) flow/gds.py flow/holes.py $(CELL_GDS) $(LAYER_MAP),$(FLOW)/reports/9_close_timing.rpt))
 
 # $(call extract_run,DEF,CORNER,RULES,SPEF): parasitics of a layout at one corner, in a session of its own
 extract_run = @echo 'extraction: $(4)' && $(PNR_ENV) EXTRACT_DEF=$(1) EXTRACT_CORNER=$(2) EXTRACT_RULES=$(3) EXTRACT_SPEF=$(4) \
@@ -125,9 +130,6 @@ $(FLOW)/final_ss_100C_1v60.spef: EXTRACT_RULES = $(RC_RULES_SLOW)
 $(FLOW)/final_ff_n40C_1v95.spef: EXTRACT_RULES = $(RC_RULES_FAST)
 $(FINAL_SPEF): $(FLOW)/final_%.spef: $(FLOW)/final.def flow/extract.tcl $(RC_RULES_SLOW) $(RC_RULES_FAST)
 	$(call extract_run,$<,$*,$(EXTRACT_RULES),$@)
-CELL_GDS := $(CELL_KIT)/gds/sky130_fd_sc_hd.gds $(SRAMS:%=$(SRAM_KIT)/gds/%.gds)
-LAYER_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
-PYTHON_EXE ?= python3
 
 $(FLOW)/final.def: $(FLOW)/9_close.def
 	cp $< $@
