@@ -101,3 +101,8 @@ max = 18
 [[goal]]
 figure = "die_area_um2"
 max = 4920000
+
+# Clock power recovery: the clock network's power at the workload, 11% under the 65.4 mW of the released tree.
+[[goal]]
+figure = "clock_power_mw"
+max = 58
