@@ -52,8 +52,10 @@ bench run (``+test=NAME``) or layout run that shows the fix. The state of each t
    * - 6
      - At 4.0 ns core_clk insertion the ``trig_out`` register misses its 5.0 ns output budget by 0.5 ns at ss.
      - serious
-     - The core_clk tree is planned for at most 3.5 ns at ss; the clock script reports insertion at the port
-       registers.
+     - The core_clk tree is planned with the port registers' leaf at most 3.44 ns from the clock source at ss (what
+       ``trig_out``'s output budget leaves with the routed balance's 0.1 ns setup margin) and the latest sink at most
+       4.0 ns from the pin; the balance holds the port leaf to its bound, and the clock report gives the insertion at
+       the port registers and over all sinks.
      - setup at ss on ``trig_out`` and ``axis_*`` after clock tree synthesis
    * - 7
      - The fclk domain holds about 900 flops with the buffer storage, not the few hundred planned.

@@ -138,7 +138,7 @@ the corner pin:
      - Cell
      - Loads
    * - leaf
-     - ``clkbuf_16``
+     - ``clkbuf_4``, ``clkbuf_8`` or ``clkbuf_16`` by load (section Clock power)
      - at most 24 registers within 75 um
    * - clock gate copy
      - ``sdlclkp_4``
@@ -189,7 +189,8 @@ Two balance steps follow the tree. When the tree is built, delay cells go in fro
 registers arrive more than 0.5 ns before the latest on a global route (0.55 ns for the port registers, which the
 output budgets need early). After routed repair, on the extracted parasitics, a second step puts a delay cell in
 front of every leaf and gate copy whose earliest register is more than 0.6 ns before the latest sink, in three
-rounds with routing and extraction in each. Its cells add 0.22 to 0.95 ns. It never brings a sink within 0.35 ns of
+rounds with routing and extraction in each; since release 1.4 a first-level branch whose leaves and gate copies all
+come early takes one cell in front of its buffer instead (section Clock power). Its cells add 0.22 to 0.95 ns. It never brings a sink within 0.35 ns of
 the latest, and it keeps 0.15 ns of setup slack on the paths that the slowed registers launch. A leaf that it cannot
 slow is named in its report, and the clock report fails if the skew is then over the limit. Hold is repaired after
 this step, in the ECO stage, on the balanced layout.
@@ -227,6 +228,131 @@ extracted parasitics, bringing every pin to a common shift within 0.08 ns, and t
 ss and ff and the spread within and across lanes. In test mode the muxes take
 core_clk from a root of their own through repeaters about 1.2 mm apart, with delay cells that bring their flops near
 the middle of the core_clk registers for shift.
+
+Clock power
+~~~~~~~~~~~
+
+Release 1.3 spends 65.4 mW of its 232.5 mW in the clock network, as sign-off's power check reads it at the workload
+(tt, from the bench's activity). ``make clock-power`` splits sign-off's per-instance table by the flow's instance
+names, and fails unless its parts add up to sign-off's clock figure. Release 1.3's parts, in mW, internal power with
+leakage and switching of each part's output nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Internal
+     - Switching
+     - Total
+   * - leaves (``clkbuf_16``)
+     - 947
+     - 16.60
+     - 13.07
+     - 29.66
+   * - clock gates and their copies (``sdlclkp_4``)
+     - 1,309
+     - 3.61
+     - 0.03
+     - 3.64
+   * - trunk level 1
+     - 307
+     - 5.45
+     - 6.62
+     - 12.08
+   * - trunk level 2
+     - 77
+     - 1.39
+     - 5.04
+     - 6.42
+   * - trunk level 3 and roots
+     - 18
+     - 0.32
+     - 1.74
+     - 2.07
+   * - test clock root and repeaters
+     - 4
+     - 0.07
+     - 0.23
+     - 0.31
+   * - balance cells, clock tree stage
+     - 195
+     - 0.75
+     - 0.51
+     - 1.27
+   * - balance cells, routed
+     - 1,364
+     - 4.25
+     - 3.16
+     - 7.41
+   * - fclk and apb_clk trees and their muxes
+     - 118
+     - 1.03
+     - 1.47
+     - 2.50
+   * - port register leaves
+     - 2
+     - 0.04
+     - 0.05
+     - 0.08
+
+Of the 31.9 mW of switching, 15.3 mW charge sink and buffer input pins and 16.6 mW wire: the leaf nets carry 24.6 pF
+of pins and 15.7 pF of wire, the first-level nets 9.0 pF and 11.5 pF, the second-level nets 1.5 pF and 14.1 pF. The
+gated nets switch only when their unit is written, so a gate copy costs its clock pin's internal power alone. Nearly half
+the clock power is the leaves, and the delay cells, 1,559 of them, take another 8.7 mW.
+
+The changes for release 1.4, each with the saving expected at the workload:
+
+- Leaves by load. A ``clkbuf_16`` takes 0.18 pJ a cycle at tt at a leaf's load, a ``clkbuf_8`` 0.09 pJ and a
+  ``clkbuf_4`` 0.05 pJ (the kit's tables). Each leaf takes the smallest of the three whose output slew at tt stays
+  near 0.115 ns at its load on the clock tree stage's global route: ``clkbuf_4`` up to 0.030 pF (0.103 ns),
+  ``clkbuf_8`` up to 0.060 pF (0.116 ns), which leaves 35 ps of the 150 ps clock-pin limit for the wire beyond the
+  buffer and what the estimate misses. A smaller buffer at the same load is up to 0.09 ns slower at ss, so a leaf
+  within 0.15 ns of the latest sink keeps its ``clkbuf_16``, and the latest sink does not move. Sized so on release
+  1.3's routed layout (416 to ``clkbuf_4``, 224 to ``clkbuf_8``, by load on sign-off's parasitics), the clock power
+  read with sign-off's activity fell from 65.43 to 57.10 mW, the worst clock-pin slew at tt stayed 137.9 ps (a gate
+  copy's), and the earliest and latest sinks at ss did not move: saving 8.3 mW.
+- Routed balance by branch. Release 1.3's routed balance put a cell in front of each of 1,155 early leaves and gate
+  copies, most of them under first-level buffers whose every load was early. A branch whose loads all come early now
+  takes one cell in front of its buffer, and only the rest take a cell each. With 5 to 8 loads a branch, about 1,000
+  cells of 1,364 fall away, at about 4 uW each (internal power, own wire and input pin): saving about 4 mW, an
+  estimate until a run shows it.
+- Gate copies stay ``sdlclkp_4`` in groups of at most 7 registers within 45 um: 719 of the 1,309 copies drive more
+  than 0.025 pF, where a ``sdlclkp_2`` passes 0.115 ns at tt, and copying the lighter ones to ``sdlclkp_1`` and
+  ``sdlclkp_2`` on release 1.3's layout saved 0.12 mW. Larger groups would need the same or larger cells.
+- The trunk stays. Its stages are ``clkbuf_16``, which at ss takes about 0.33 ns plus 1.0 ns per pF and whose
+  output slew grows by about 1.4 ns per pF from an input slew of 0.63 ns (the kit's tables). The second and third
+  levels and the roots drive 0.18 to 0.42 pF, 0.5 to 0.75 ns of output slew at ss; a stage held under 0.3 pF would
+  need more stages or buffers and the same wire, and the latest sink, 0.16 ns inside the 4.0 ns limit, leaves no room
+  for another stage. Its wire, 148.3 mm, is set by the corner root, which the port registers need near: no saving is
+  planned there. The smaller leaves' input pins (2.2 and 4.2 fF against 7.9 fF) lighten the first level by about
+  3 pF, which the first change's figure includes (0.4 mW).
+
+Together about 12 mW, which brings the clock power near 53 mW against the goal of 58 mW.
+
+The latest sink stays where release 1.3 put it, at the far northwest and southwest ends of the trunk, 3.840 ns from
+the pin: the leaves near it keep their size, and a delay cell never brings a sink within 0.35 ns of the latest. The
+port registers' leaf keeps its ``clkbuf_16`` and its place on the trunk, and the balance holds it within its bound of
+3.44 ns from the source, what ``trig_out``'s output budget leaves with the balance's 0.1 ns margin.
+
+In mode shift the fclk and apb_clk flops take core_clk through the test root, its repeaters, the test clock muxes and
+their own trees. On release 1.3's balanced layout the fclk mux's output saw core_clk at 2.517 ns at ss and 0.918 ns
+at ff, and the fclk flops at up to 4.379 ns at ss, 0.27 ns after the latest core_clk sink. The crossings into the
+fclk flops then missed hold by up to 0.232 ns at ss and 0.165 ns at ff, and the apb_clk crossings into the core by
+0.006 ns at ff; no single arrival of the test clock clears both directions with margin at ff (the earlier
+direction wants it 0.29 ns earlier, the other allows 0.05 ns), so those endpoints are padded, and setup in shift, with
+at least 16 ns of slack at the 40 ns period, never binds. The new core tree is no faster than release 1.3's: its
+latest sink stays, and the smaller leaves only slow the sinks that the balance would otherwise delay. The test path
+therefore stays as built, and follows the core tree as before.
+
+Hold in mode shift takes the ECO stage's margin of 0.12 ns, as func does. Release 1.3's shift hold step padded every
+endpoint under 0.2 ns: 1,091, of which 1,045 lay between 0.12 and 0.2 ns, 1,025 of them on paths within one clock
+tree, whose hold slack is the same in both modes and which func's margin already covers. The margin of 0.2 ns was
+set for the difference between the flow's extraction and sign-off's, which the flow no longer has: it reads sign-off's
+extractor from the repair stage on, and from the balanced layout to the final one the crossings lost at most 3 ps and
+the other endpoints at most 62 ps. With 0.12 ns the step pads 46 endpoints of release 1.3's balanced layout, all on
+crossings or already under the func margin; its report gives the endpoints by class (launch and capture tree, pin
+kind).
 
 Reset trees
 ~~~~~~~~~~~
