@@ -13,7 +13,7 @@ FLOW := $(BUILD)/flow
 .SECONDEXPANSION:
 .PHONY: region-picture signoff ci route-check test-route-check all floorplan pdn scan place check-floorplan test-check-floorplan picture FORCE
 .PHONY: cts route repair balance eco close gds skew-table clock-report test-clock-report lane-report test-lane-report route-picture
-.PHONY: handoff test-handoff final-picture routed-picture decap-table test-decap-table decap-report test-decap-report spare-report test-spare-report
+.PHONY: clock-power test-clock-power handoff test-handoff final-picture routed-picture decap-table test-decap-table decap-report test-decap-report spare-report test-spare-report
 
 .DEFAULT_GOAL := all
 all: gds handoff check-floorplan clock-report lane-report decap-report spare-report
@@ -108,7 +108,7 @@ $(eval $(call stage,7_balance,balance,$(FLOW)/7_repair.odb $(FLOW)/7_repair_ss_1
 # hold in mode shift, which the ECO stage pads
 shift_hold_inputs := $(FLOW)/7_balance.odb $(FLOW)/7_balance_ss_100C_1v60.spef $(FLOW)/7_balance_ff_n40C_1v95.spef $(SDC_SHIFT) \
   flow/shift_hold.tcl $(flow_common)
-$(FLOW)/reports/7_shift_hold.txt: $(FLOW)/stamps/shift_hold.sum
+$(FLOW)/reports/7_shift_hold.txt $(FLOW)/reports/7_shift_hold_classes.txt &: $(FLOW)/stamps/shift_hold.sum
 	$(call pnr_run,flow/shift_hold.tcl,$(FLOW)/logs/7_shift_hold.log)
 
 $(eval $(call stage,8_eco,eco,$(FLOW)/7_balance.odb $(FLOW)/7_balance_ss_100C_1v60.spef \
@@ -339,6 +339,17 @@ test-route-check: $(CLOCK_DESIGN) $(FINAL_SPEF)
 	@grep -q '^FAIL coupling: 1 warnings in $(PNR_COUPLING_LAST_EXCERPT) after its last analysis' $(FLOW)/logs/route_check_marker.log
 	@echo "route check fails on tests/cases/router_marker.rpt, on release 1.0's coupling warning and on a warning after the last analysis as it should"
 
+# clock network power by part, from sign-off's per-instance power table of a whole run or of --only power
+SIGNOFF_RUN ?= $(BUILD)/signoff/honfleur_cte
+clock-power:
+	$(PYTHON_EXE) scripts/clock_power.py $(SIGNOFF_RUN)/power/instances.tsv $(SIGNOFF_RUN)/report.json
+
+test-clock-power:
+	@! $(PYTHON_EXE) scripts/clock_power.py tests/cases/clock_power_short.tsv tests/cases/clock_power_report.json \
+	  > /dev/null 2> $(BUILD)/clock_power_test.log
+	@grep -q "the parts sum to 0.071 mW, sign-off's figure is 65.427 mW" $(BUILD)/clock_power_test.log
+	@echo "clock power split fails on tests/cases/clock_power_short.tsv as it should"
+
 # picture of the globally routed placement, before detailed routing
 route-picture: $(FLOW)/6_global.png
 $(FLOW)/6_global.png: $(FLOW)/6_global.def flow/picture.tcl
@@ -406,7 +417,7 @@ ci: tools-present
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-function
 	$(MAKE) sim-verilator-clear_torn sim-clear-random
 	$(MAKE) route-check test-route-check check-floorplan test-check-floorplan lane-report test-clock-report test-lane-report
-	$(MAKE) decap-report test-decap-report test-decap-table spare-report test-spare-report
+	$(MAKE) decap-report test-decap-report test-decap-table spare-report test-spare-report test-clock-power
 	$(MAKE) handoff test-handoff
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/4_place.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-early
 	$(MAKE) scan-sim reset-sim NETSIM_LAYOUT=$(FLOW)/9_close.odb
