@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work against the requirements, by working concrete cases through it. A second
 set of cases was found later by reading the plan and the requirements, and a third (rows 20 to 28) by a review of
-the plan's clock, reset and spare-cell sections for release 1.1, made with only the requirements and the plan. Rows 29 to 31 come from the same kind of review of the lane clear handshake as changed for release 1.2. Rows 32 to 37 come from the same kind of review of the core reset release through local reset stages, before its RTL was written for release 1.3. Rows 38 to 43 come from a review of the placement plan of the logic (floorplan, section Placement regions) and its scripts, made with the requirements, the plan and the floorplan only, after the plan's trials on release 1.2's netlist and before release 1.3's layout. Every case below held for the plan as it then
+the plan's clock, reset and spare-cell sections for release 1.1, made with only the requirements and the plan. Rows 29 to 31 come from the same kind of review of the lane clear handshake as changed for release 1.2. Rows 32 to 37 come from the same kind of review of the core reset release through local reset stages, before its RTL was written for release 1.3. Rows 38 to 43 come from a review of the placement plan of the logic (floorplan, section Placement regions) and its scripts, made with the requirements, the plan and the floorplan only, after the plan's trials on release 1.2's netlist and before release 1.3's layout. Rows 44 to 50 come from a review of the plan's clock power changes for release 1.4 (plan, section Clock power) and the scripts that carry them, made with the requirements, the specification, the plan and this table only, after the plan was written and before its trials were judged. Every case below held for the plan as it then
 stood; the fix is in the specification (Honfleur-CTE interface) and the plan (Honfleur-CTE plan). The last column names the
 bench run (``+test=NAME``) or layout run that shows the fix. The state of each test is in the README.
 
@@ -340,3 +340,58 @@ the spacing alone; the fixes below apply to both.
      - Text corrected; the placement stage stops when a group's name pattern matches no cell (seen to stop on release
        1.2's netlist, which has no local reset stages).
      - placement stage of every layout since
+   * - 44
+     - The latest sink stays near 4.1 ns from the source and the port registers' leaf must stay at most 3.44 ns, so
+       the skew meets 0.7 ns only with the port leaf in a window of 27 to 40 ps; release 1.3's sat at 3.397 ns (0.716
+       ns of skew), and the smallest delay cell adds 0.22 ns. The plan did not say whether release 1.4 meets the skew.
+     - serious
+     - The routed balance times the first-level buffer above the port leaf at three sizes in place and keeps the one
+       that brings the leaf nearest 0.68 ns under the latest with 0.1 ns of launch slack; the plan states the window,
+       and the skew stays in the pending list until a run reads 0.7 ns or less.
+     - clock report skew at ss; the balance report's port branch lines; sign-off setup on ``trig_out``
+   * - 45
+     - Leaves are sized on the clock tree stage's global route, whose wire came out 1.5 to 2 times lighter than routed
+       on trunk nets. A ``clkbuf_8`` at its 0.060 pF bound with 0.020 to 0.025 pF of estimated wire may reach 0.070 to
+       0.085 pF routed, 132 to 156 ps at tt; the flow never times tt.
+     - serious
+     - The routed balance sizes every leaf again on the extracted parasitics (ss rules, which give more wire than
+       tt's) with the same bounds, before its rounds.
+     - sign-off's clock-pin slew at tt; the balance report's leaf size line
+   * - 46
+     - The closing stage, the flow's last guard on clock slew, takes the tt slew as 0.59 of ss, true behind a
+       ``clkbuf_16`` but 0.63 to 0.64 behind a ``clkbuf_4`` or ``clkbuf_8``, so its 0.24 ns trigger lets 151 to 154 ps
+       at tt through; where it fires it adds a ``clkbuf_8`` stage, 0.16 to 0.21 ns at ss, after hold was padded.
+     - serious
+     - The trigger is 0.22 ns at ss, and a ``clkbuf_4`` or ``clkbuf_8`` leaf over it is sized up in place rather than
+       given a stage; other drivers keep the added buffer. The route check times func at ss and ff on the final
+       layout, and sign-off both modes.
+     - the closing report's clock buffers line; route check; sign-off's clock-pin slew and hold
+   * - 47
+     - The guard that keeps leaves within 0.15 ns of the latest at ``clkbuf_16`` acts before both balance steps, on
+       estimates; the clock tree stage's balance may bring a branch to 0.05 ns under the latest, so a smaller leaf (up
+       to 0.106 ns slower at ss) can end beside the latest sink and move it out.
+     - moderate
+     - The routed balance applies the guard again on the extracted parasitics and gives any leaf within 0.15 ns of the
+       latest its ``clkbuf_16`` back.
+     - clock report latest sink; skew table
+   * - 48
+     - Leaf sizing ignored the setup slack of the paths that the leaf's registers launch, which the balance checks for
+       every cell it adds: a register bus leaf with 0.36 ns of launch slack would lose 0.08 to 0.11 ns.
+     - minor
+     - A leaf whose registers launch with under 0.2 ns of setup slack keeps its ``clkbuf_16``, at both stages.
+     - setup at ss after the clock tree stage; sign-off setup
+   * - 49
+     - A branch's cell is bounded by its latest sink, so a branch spread over 0.25 ns gets a cell too small for its
+       earliest load, whose own cell then waits a round; and the count of whole branches was taken on release 1.3's
+       arrivals, before the smaller leaves slowed some.
+     - minor
+     - Loads that the branch's cell leaves early take their own cell in the same round; the count is read on the
+       trial layouts.
+     - the balance report's round lines; the clock power split's routed balance row
+   * - 50
+     - The plan's clock tree section gave the port leaf's bound as about 3.5 ns and ``trig_out``'s launch as about
+       3.7 ns, where the clock power section and row 6 give 3.44 ns, and aimed at a skew of 0.65 ns, which the fixed
+       ends rule out.
+     - minor
+     - One bound, 3.44 ns from the source with the balance's margin, and the skew window stated once.
+     - plan text

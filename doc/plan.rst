@@ -201,15 +201,19 @@ whose release took about 9.5 ns through one tree to 13,555 reset pins. Release 1
 other leaf lay within 0.611 ns of the latest sink. Since release 1.3 the synchronizer's release reaches only the local
 reset stages (section Reset trees), so its leaf is balanced like any other, and only the port registers' output
 budgets still pull a leaf early. ``trig_out`` has the tightest: its output delay of 5.0 ns leaves 4.7 ns after the
-uncertainty, and its register and port buffer take about 1.1 ns from clock to pin at ss, so its leaf cannot come later
-than about 3.5 ns from the source with the balance's margin. The register stays a ``sdfrtp_1``, which is the fastest
+uncertainty, and its register and port buffer take about 1.16 ns from clock to pin at ss, so its leaf cannot come
+later than 3.44 ns from the source with the balance's 0.1 ns setup margin. The register stays a ``sdfrtp_1``, which is the fastest
 reset flop of the library at that load (0.87 ns at ss into 25 fF; ``sdfrtp_4`` takes 1.01 ns and ``dfrtp_1`` 0.95 ns).
 Without its port buffer the leaf could come 0.08 ns later, but sign-off fails a port that meets logic with no buffer
 between, so the buffer stays. The
 latest sinks lie in the southwest corner, 4.4 mm from the clock pin, behind three trunk stages that each drive 0.35
 to 0.5 pF; the tree is release 1.1's, and release 1.2's trials of shorter groups, a level less for the farthest sinks
-and repeaters on the reset tree are in the clock tree record. The aim is a skew of 0.65 ns or less, under the 0.7 ns
-limit, since runs of one design move the latest sink by about 0.15 ns.
+and repeaters on the reset tree are in the clock tree record. With the latest sink about 4.1 ns from the source and the
+port registers' leaf at most 3.44 ns, the skew meets 0.7 ns only with that leaf between about 3.41 and 3.44 ns, a
+window of some 30 ps, which no delay cell can aim into (the smallest adds 0.22 ns), and runs of one design move the
+latest sink by up to 0.15 ns. Since release 1.4 the routed balance aims the port leaf into the window with a smaller
+buffer at the first level above it (section Clock power); the skew stays in the pending list until a run reads 0.7
+ns or less.
 
 The clock report reads insertion and skew at ss with the late derate over all core_clk sinks, the port registers
 included, as the targets of the specification define them. Insertion counts from the clock pin, so the delay of the
@@ -219,9 +223,9 @@ the pin and 0.85 ns of skew, where the router's own extraction had read 3.83 ns 
 not part of that figure. It enters every setup and hold check, at ss and ff, which sign-off makes with the 5% derate
 on the clock paths too.
 
-The ``trig_out`` register must launch by about 3.7 ns at ss (10 ns less the 5.0 ns output delay, 0.3 ns of
-uncertainty, the flop and the output wire), and the ``axis_*`` registers by about 4.7 ns, so both stay inside the
-window. The fclk and apb_clk trees are built by the tree builder behind their clock muxes, in clusters of 20
+The ``trig_out`` register's clock must arrive by about 3.54 ns at ss (10 ns less the 5.0 ns output delay, 0.3 ns of
+uncertainty, and 1.16 ns for the flop, its port buffer and the output wire), 3.44 ns with the balance's margin, and the
+``axis_*`` registers' by about 4.7 ns, so both stay inside the window. The fclk and apb_clk trees are built by the tree builder behind their clock muxes, in clusters of 20
 registers within 80 um. Delay cells behind each lane pin then move the lane data until its setup and hold margins at
 the capture flops are even at ss on the placement's estimates. The routed balance step sets them again on the
 extracted parasitics, bringing every pin to a common shift within 0.08 ns, and the lane report checks the margins at
@@ -308,15 +312,28 @@ The changes for release 1.4, each with the saving expected at the workload:
   near 0.115 ns at its load on the clock tree stage's global route: ``clkbuf_4`` up to 0.030 pF (0.103 ns),
   ``clkbuf_8`` up to 0.060 pF (0.116 ns), which leaves 35 ps of the 150 ps clock-pin limit for the wire beyond the
   buffer and what the estimate misses. A smaller buffer at the same load is up to 0.09 ns slower at ss, so a leaf
-  within 0.15 ns of the latest sink keeps its ``clkbuf_16``, and the latest sink does not move. Sized so on release
+  within 0.15 ns of the latest sink keeps its ``clkbuf_16``, and so does a leaf whose registers launch with under
+  0.2 ns of setup slack, since the smaller buffer delays what they launch. The clock tree stage sizes the leaves on
+  its global route, whose wire can be a third to a half short of what the router lays, and its balance may then put a
+  smaller leaf near the latest sink; the routed balance therefore sizes every leaf again on the extracted parasitics,
+  with the same bounds read at ss, whose rules give more wire capacitance than tt's, before its rounds.
+  The closing stage sizes up a ``clkbuf_4`` or ``clkbuf_8`` leaf whose clock pins still pass 0.22 ns at ss (0.15 ns at
+  tt is about 0.64 of the ss slew behind these sizes, 0.59 behind a ``clkbuf_16``). Sized so on release
   1.3's routed layout (416 to ``clkbuf_4``, 224 to ``clkbuf_8``, by load on sign-off's parasitics), the clock power
   read with sign-off's activity fell from 65.43 to 57.10 mW, the worst clock-pin slew at tt stayed 137.9 ps (a gate
   copy's), and the earliest and latest sinks at ss did not move: saving 8.3 mW.
 - Routed balance by branch. Release 1.3's routed balance put a cell in front of each of 1,155 early leaves and gate
   copies, most of them under first-level buffers whose every load was early. A branch whose loads all come early now
-  takes one cell in front of its buffer, and only the rest take a cell each. With 5 to 8 loads a branch, about 1,000
+  takes one cell in front of its buffer, and only the rest take a cell each; a load that the branch's cell leaves
+  early takes its own cell in the same round. With 5 to 8 loads a branch, about 1,000
   cells of 1,364 fall away, at about 4 uW each (internal power, own wire and input pin): saving about 4 mW, an
   estimate until a run shows it.
+- The port registers' leaf. Its place on the trunk holds it near 3.39 ns from the source, 0.02 to 0.05 ns short of
+  the window that the skew limit leaves (section Clock trees). Before its rounds the routed balance times the
+  first-level buffer above it as a ``clkbuf_16``, ``clkbuf_8`` and ``clkbuf_4`` in place, on the extracted parasitics,
+  and keeps the size that brings the port leaf's earliest sink nearest 0.68 ns under the latest, provided every
+  register below still launches with 0.1 ns of setup slack and no sink comes within 0.35 ns of the latest. No power
+  is planned from this.
 - Gate copies stay ``sdlclkp_4`` in groups of at most 7 registers within 45 um: 719 of the 1,309 copies drive more
   than 0.025 pF, where a ``sdlclkp_2`` passes 0.115 ns at tt, and copying the lighter ones to ``sdlclkp_1`` and
   ``sdlclkp_2`` on release 1.3's layout saved 0.12 mW. Larger groups would need the same or larger cells.
