@@ -345,9 +345,10 @@ the spacing alone; the fixes below apply to both.
        the skew meets 0.7 ns only with the port leaf in a window of 27 to 40 ps; release 1.3's sat at 3.397 ns (0.716
        ns of skew), and the smallest delay cell adds 0.22 ns. The plan did not say whether release 1.4 meets the skew.
      - serious
-     - The routed balance times the first-level buffer above the port leaf at three sizes in place and keeps the one
-       that brings the leaf nearest 0.68 ns under the latest with 0.1 ns of launch slack; the plan states the window,
-       and the skew stays in the pending list until a run reads 0.7 ns or less.
+     - The routed balance times the first-level buffer above the port leaf at five sizes and the port leaves at two,
+       in place, and keeps the pair that brings the leaf nearest 0.68 ns under the latest with 0.1 ns of launch slack,
+       in each round and once after the last; the plan states the window, and the skew stays in the pending list
+       until a run reads 0.7 ns or less.
      - clock report skew at ss; the balance report's port branch lines; sign-off setup on ``trig_out``
    * - 45
      - Leaves are sized on the clock tree stage's global route, whose wire came out 1.5 to 2 times lighter than routed
@@ -362,17 +363,20 @@ the spacing alone; the fixes below apply to both.
        ``clkbuf_16`` but 0.63 to 0.64 behind a ``clkbuf_4`` or ``clkbuf_8``, so its 0.24 ns trigger lets 151 to 154 ps
        at tt through; where it fires it adds a ``clkbuf_8`` stage, 0.16 to 0.21 ns at ss, after hold was padded.
      - serious
-     - The trigger is 0.22 ns at ss, and a ``clkbuf_4`` or ``clkbuf_8`` leaf over it is sized up in place rather than
-       given a stage; other drivers keep the added buffer. The route check times func at ss and ff on the final
-       layout, and sign-off both modes.
+     - A ``clkbuf_4`` or ``clkbuf_8`` leaf whose pins pass 0.22 ns at ss is sized up in place rather than given a
+       stage; other drivers keep release 1.3's trigger of 0.24 ns and the added buffer (at 0.22 ns a trial found 10
+       such nets behind ``clkbuf_16`` leaves, one with a spare flop that takes no buffer). The route check times func
+       at ss and ff on the final layout, and sign-off both modes.
      - the closing report's clock buffers line; route check; sign-off's clock-pin slew and hold
    * - 47
      - The guard that keeps leaves within 0.15 ns of the latest at ``clkbuf_16`` acts before both balance steps, on
        estimates; the clock tree stage's balance may bring a branch to 0.05 ns under the latest, so a smaller leaf (up
        to 0.106 ns slower at ss) can end beside the latest sink and move it out.
      - moderate
-     - The routed balance applies the guard again on the extracted parasitics and gives any leaf within 0.15 ns of the
-       latest its ``clkbuf_16`` back.
+     - The routed balance applies the guard again on the extracted parasitics: no leaf within 0.15 ns of the latest
+       is sized down there. Giving such leaves their ``clkbuf_16`` back, as first planned, loaded their first-level
+       buffers and moved the latest sink out by 0.065 ns in a trial (4.108 to 4.173 ns), so they keep their size
+       unless their load is over its bound.
      - clock report latest sink; skew table
    * - 48
      - Leaf sizing ignored the setup slack of the paths that the leaf's registers launch, which the balance checks for

@@ -316,7 +316,10 @@ The changes for release 1.4, each with the saving expected at the workload:
   0.2 ns of setup slack, since the smaller buffer delays what they launch. The clock tree stage sizes the leaves on
   its global route, whose wire can be a third to a half short of what the router lays, and its balance may then put a
   smaller leaf near the latest sink; the routed balance therefore sizes every leaf again on the extracted parasitics,
-  with the same bounds read at ss, whose rules give more wire capacitance than tt's, before its rounds.
+  with the same bounds read at ss, whose rules give more wire capacitance than tt's, before its rounds. There a leaf
+  over its bound is sized up, and one under a smaller size's bound is sized down only outside the guards above. A leaf
+  near the latest is not sized up for that alone: a trial that gave 15 such leaves their ``clkbuf_16`` back loaded
+  their first-level buffers and moved the latest sink out by 0.065 ns.
   The closing stage sizes up a ``clkbuf_4`` or ``clkbuf_8`` leaf whose clock pins still pass 0.22 ns at ss (0.15 ns at
   tt is about 0.64 of the ss slew behind these sizes, 0.59 behind a ``clkbuf_16``). Sized so on release
   1.3's routed layout (416 to ``clkbuf_4``, 224 to ``clkbuf_8``, by load on sign-off's parasitics), the clock power
@@ -329,11 +332,13 @@ The changes for release 1.4, each with the saving expected at the workload:
   cells of 1,364 fall away, at about 4 uW each (internal power, own wire and input pin): saving about 4 mW, an
   estimate until a run shows it.
 - The port registers' leaf. Its place on the trunk holds it near 3.39 ns from the source, 0.02 to 0.05 ns short of
-  the window that the skew limit leaves (section Clock trees). Before its rounds the routed balance times the
-  first-level buffer above it as a ``clkbuf_16``, ``clkbuf_8`` and ``clkbuf_4`` in place, on the extracted parasitics,
-  and keeps the size that brings the port leaf's earliest sink nearest 0.68 ns under the latest, provided every
-  register below still launches with 0.1 ns of setup slack and no sink comes within 0.35 ns of the latest. No power
-  is planned from this.
+  the window that the skew limit leaves (section Clock trees). In each round, and once after the last, the routed
+  balance times the first-level buffer above it at the five ``clkbuf`` sizes and the port leaves as ``clkbuf_16`` and
+  ``clkbuf_8``, in place on the extracted parasitics, and keeps the pair that brings the port leaf's earliest sink
+  nearest 0.68 ns under the latest, provided every register below still launches with 0.1 ns of setup slack and no
+  sink comes within 0.35 ns of the latest. The round's cells in front of the branch's other loads lighten it, so a
+  size chosen before them comes out fast (a trial's ``clkbuf_4`` put the leaf at 3.444 ns, 3.374 ns after the round).
+  No power is planned from this.
 - Gate copies stay ``sdlclkp_4`` in groups of at most 7 registers within 45 um: 719 of the 1,309 copies drive more
   than 0.025 pF, where a ``sdlclkp_2`` passes 0.115 ns at tt, and copying the lighter ones to ``sdlclkp_1`` and
   ``sdlclkp_2`` on release 1.3's layout saved 0.12 mW. Larger groups would need the same or larger cells.

@@ -240,28 +240,294 @@ proc lane_add {port master_name} {
   incr lane_added
 }
 
+# Edits on the routed layout: every placed cell is locked, so that only new
+# and resized cells move in legalization, then the touched nets are routed
+# again, antennas mended, the rows filled and the layout extracted.
+proc start_edits {} {
+  global block placed
+  remove_fillers
+  global_route -start_incremental
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend placed $inst
+    }
+  }
+}
+
+proc end_edits {} {
+  global placed reports
+  detailed_placement
+  foreach inst $placed {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer met1 -top_routing_layer met5 \
+    -output_drc [file join $reports 7_balance_drc.rpt]
+  repair_antennas_and_route -diode_only \
+    [list -bottom_routing_layer met1 -top_routing_layer met5 -output_drc [file join $reports 7_balance_drc.rpt]]
+  filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+  global_connect
+  check_placement
+  extract_corners 7_balance
+}
+
+# The delay cell for sinks from low to high ns whose registers launch with
+# the given setup slack, or "" where none fits
+proc balance_cell {low high launch} {
+  global latest window latest_margin setup_margin delay_cells
+  set need [expr {$latest - $window - $low}]
+  set room [expr {min($latest - $latest_margin - $high, $launch - $setup_margin)}]
+  set aim [expr {$need + 0.4 * max(0.0, $room - $need)}]
+  set best ""
+  foreach {delay master} $delay_cells {
+    if {$delay <= $room && ($best eq "" || abs($delay - $aim) < abs([lindex $best 0] - $aim))} {
+      set best [list $delay $master]
+    }
+  }
+  return [lindex $best 1]
+}
+
+# The first-level trunk buffer above a leaf or gate copy, through the delay
+# cells of earlier rounds, or ""
+proc first_level {driver} {
+  global block
+  set inst [$block findInst $driver]
+  while {1} {
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    set above ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set above [$iterm getInst]
+      }
+    }
+    if {$above eq ""} {
+      return ""
+    }
+    if {[string match clock_trunk_1_* [$above getName]]} {
+      return [$above getName]
+    }
+    if {![string match clock_routed_balance_* [$above getName]]} {
+      return ""
+    }
+    set inst $above
+  }
+}
+
+# The first-level buffer that a port step edit belongs to
+proc first_level_or_self {inst} {
+  if {[string match clock_trunk_1_* [$inst getName]]} {
+    return [$inst getName]
+  }
+  return [first_level [$inst getName]]
+}
+
+# A clock cell of the tree given another size; the cells stay held from repair
+proc swap_held {inst master_name} {
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster $master_name]
+  $inst setDoNotTouch 1
+}
+
+# Leaves by load again, on the extracted parasitics, with the bounds of the
+# clock tree stage, whose global route saw less wire than the router laid.
+# The load is read at ss, whose extraction rules give more wire capacitance
+# than tt's. A leaf over its bound takes the size that its load allows; a
+# leaf under the bound of a smaller size takes it, unless its latest sink
+# lies within 0.15 ns of the latest or its registers launch with under 0.2 ns
+# of setup slack. A leaf near the latest is not sized up for that alone: a
+# trial that gave 15 such leaves their clkbuf_16 back loaded their
+# first-level buffers and moved the latest sink out by 0.065 ns.
+set leaf_sizes {0.030 sky130_fd_sc_hd__clkbuf_4 0.060 sky130_fd_sc_hd__clkbuf_8 1e9 sky130_fd_sc_hd__clkbuf_16}
+set leaf_guard 0.15
+set leaf_launch 0.2
+set resized {}
+dict for {driver span} $spans {
+  if {![string match clock_leaf_* $driver]} {
+    continue
+  }
+  lassign $span low high launch
+  set inst [$block findInst $driver]
+  set load [expr {[sta::Net_capacitance [get_nets [[[$inst findITerm X] getNet] getName]] [sta::cmd_scene] max] * 1e12}]
+  set current [[$inst getMaster] getName]
+  foreach {most master} $leaf_sizes {
+    if {$load <= $most} {
+      set fit $master
+      break
+    }
+  }
+  set order [lmap {most master} $leaf_sizes {set master}]
+  if {[lsearch $order $current] < [lsearch $order $fit]} {
+    lappend resized [list $inst $fit]
+  } elseif {[lsearch $order $current] > [lsearch $order $fit] && $high <= $latest - $leaf_guard && $launch >= $leaf_launch} {
+    lappend resized [list $inst $fit]
+  }
+}
+set sizes [dict create]
+foreach item $resized {
+  dict incr sizes [lindex $item 1]
+}
+puts "balance: leaves resized on the extracted parasitics: [llength $resized] $sizes"
+lappend summary "leaf sizes             [llength $resized] leaves resized $sizes"
+if {[llength $resized] > 0} {
+  start_edits
+  foreach item $resized {
+    lassign $item inst size
+    swap_held $inst $size
+    $inst setPlacementStatus PLACED
+  }
+  end_edits
+  set spans [driver_spans]
+  set latest [tcl::mathfunc::max {*}[lmap span [dict values $spans] {lindex $span 1}]]
+  lappend summary [spread_line "after the leaf sizes" $spans]
+  puts "balance: [lindex $summary end]"
+}
+
+# The port registers' leaf is held early by the output budgets, closer to
+# their bound than the smallest delay cell allows. Other sizes of the
+# first-level buffer above it and of the port leaves themselves move it by a
+# few hundredths of a ns: the pair of sizes that brings its earliest sink
+# nearest 0.68 ns under the latest is taken, if every register below still
+# launches with the setup margin and no sink comes within 0.35 ns of the
+# latest. Each pair is timed in place on the extracted parasitics and the
+# sizes put back; the choice is made again in every round and once after
+# the last, as the cells that a round puts in front of the branch's other
+# loads lighten the branch.
+set port_sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
+  sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
+set port_leaf_sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8}
+proc port_step {} {
+  global spans block latest setup_margin latest_margin port_sizes port_leaf_sizes
+  set edits {}
+  set port_branches [lsort -unique [lmap driver [dict keys $spans] {
+    if {[string match clock_port_leaf_* $driver] && [first_level $driver] ne ""} {first_level $driver} else {continue}}]]
+  foreach branch $port_branches {
+    set inst [$block findInst $branch]
+    set drivers [lmap driver [dict keys $spans] {if {[first_level $driver] eq $branch} {set driver} else {continue}}]
+    set leaves [lmap driver $drivers {if {[string match clock_port_leaf_* $driver]} {$block findInst $driver} else {continue}}]
+    set sinks_below {}
+    foreach driver $drivers {
+      set output [[$block findInst $driver] findITerm X]
+      if {$output eq "NULL"} {
+        set output [[$block findInst $driver] findITerm GCLK]
+      }
+      foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend sinks_below [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+    }
+    set originals [lmap cell [concat [list $inst] $leaves] {[$cell getMaster] getName}]
+    set best ""
+    set best_gap 1e9
+    foreach size $port_sizes {
+      foreach leaf_size $port_leaf_sizes {
+        swap_held $inst $size
+        foreach leaf $leaves {
+          swap_held $leaf $leaf_size
+        }
+        set arrivals [lmap pin $sinks_below {get_property $pin arrival_max_rise}]
+        set launch 1e9
+        foreach pin $sinks_below {
+          foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+            set slack [get_property $output slack_max]
+            if {[string is double -strict $slack]} {
+              set launch [expr {min($launch, $slack)}]
+            }
+          }
+        }
+        set low [tcl::mathfunc::min {*}$arrivals]
+        set high [tcl::mathfunc::max {*}$arrivals]
+        puts [format "balance: port branch %s as %s, leaves %s, sinks %.3f to %.3f ns, launch slack %.3f ns" \
+          $branch [string range $size 17 end] [string range $leaf_size 17 end] $low $high $launch]
+        set gap [expr {abs($latest - 0.68 - $low)}]
+        if {$launch >= $setup_margin && $high <= $latest - $latest_margin && $gap < $best_gap} {
+          set best [concat [list $size] [lrepeat [llength $leaves] $leaf_size]]
+          set best_gap $gap
+        }
+      }
+    }
+    foreach cell [concat [list $inst] $leaves] original $originals {
+      swap_held $cell $original
+    }
+    if {$best ne ""} {
+      foreach cell [concat [list $inst] $leaves] original $originals size $best {
+        if {$size ne $original} {
+          lappend edits [list $cell $size]
+        }
+      }
+    }
+  }
+  return $edits
+}
+
+
 for {set round 1} {$round <= 3} {incr round} {
   set edits {}
   set held 0
+
+  # A first-level branch whose leaves and gate copies all come early takes
+  # one cell in front of its buffer. Release 1.3 put a cell in front of each
+  # of 1,155 early leaves and gate copies, 7.4 mW of the clock power at the
+  # workload, most of them under branches that were early as a whole.
+  set branches [dict create]
   dict for {driver span} $spans {
-    lassign $span low high launch
-    set need [expr {$latest - $window - $low}]
-    if {$need <= 0} {
+    dict lappend branches [first_level $driver] $driver
+  }
+  set branch_edits 0
+  set handled [dict create]
+  set port_edits [port_step]
+  set resized_branches [lmap edit $port_edits {first_level_or_self [lindex $edit 0]}]
+  dict for {branch drivers} $branches {
+    if {$branch eq ""} {
       continue
     }
-    set room [expr {min($latest - $latest_margin - $high, $launch - $setup_margin)}]
-    set aim [expr {$need + 0.4 * max(0.0, $room - $need)}]
-    set best ""
-    foreach {delay master} $delay_cells {
-      if {$delay <= $room && ($best eq "" || abs($delay - $aim) < abs([lindex $best 0] - $aim))} {
-        set best [list $delay $master]
+    if {$branch in $resized_branches} {
+      foreach driver $drivers {
+        dict set handled $driver 1e9
+      }
+      continue
+    }
+    set lows [lmap driver $drivers {lindex [dict get $spans $driver] 0}]
+    set highs [lmap driver $drivers {lindex [dict get $spans $driver] 1}]
+    set launches [lmap driver $drivers {lindex [dict get $spans $driver] 2}]
+    if {[tcl::mathfunc::max {*}$lows] >= $latest - $window} {
+      continue
+    }
+    set master [balance_cell [tcl::mathfunc::min {*}$lows] [tcl::mathfunc::max {*}$highs] \
+      [tcl::mathfunc::min {*}$launches]]
+    if {$master ne ""} {
+      lappend edits [list $branch $master]
+      incr branch_edits
+      set delay [dict get [lreverse $delay_cells] $master]
+      foreach driver $drivers {
+        dict set handled $driver $delay
       }
     }
-    if {$best eq ""} {
+  }
+
+  # Drivers that the branch's cell leaves early take a cell of their own in
+  # the same round, counted from after the branch's cell.
+  dict for {driver span} $spans {
+    lassign $span low high launch
+    set ahead 0.0
+    if {[dict exists $handled $driver]} {
+      set ahead [dict get $handled $driver]
+    }
+    if {$ahead >= 1e9 || $latest - $window - $low - $ahead <= 0} {
+      continue
+    }
+    set master [balance_cell [expr {$low + $ahead}] [expr {$high + $ahead}] [expr {$launch - $ahead}]]
+    if {$master eq ""} {
       incr held
       puts [format "balance: %s held, sinks %.3f to %.3f ns, launch slack %.3f ns" $driver $low $high $launch]
     } else {
-      lappend edits [list $driver [lindex $best 1]]
+      lappend edits [list $driver $master]
     }
   }
   set lane_edits {}
@@ -281,25 +547,18 @@ for {set round 1} {$round <= 3} {incr round} {
       }
     }
   }
-  puts [format "balance: round %d, %d drivers slowed, %d early ones without room, %d lane pins moved to %.3f ns" \
-    $round [llength $edits] $held [llength $lane_edits] $aim]
-  lappend summary "round $round                [llength $edits] drivers slowed, [llength $lane_edits] lane pins moved"
-  if {[llength $edits] + [llength $lane_edits] == 0} {
+  set slowed [expr {[llength $edits] - $branch_edits}]
+  puts [format "balance: round %d, %d first-level branches and %d drivers slowed, %d early ones without room, %d lane pins moved to %.3f ns" \
+    $round $branch_edits $slowed $held [llength $lane_edits] $aim]
+  lappend summary "round $round                $branch_edits first-level branches and $slowed drivers slowed, [llength $port_edits] port branches resized, [llength $lane_edits] lane pins moved"
+  if {[llength $edits] + [llength $lane_edits] + [llength $port_edits] == 0} {
     break
   }
 
-  remove_fillers
-  global_route -start_incremental
+  start_edits
 
   # Each cell goes in front of the driver's clock input, beside it; only the
   # new cells move in legalization.
-  set placed {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend placed $inst
-    }
-  }
   foreach edit $edits {
     lassign $edit driver master_name
     set inst [$block findInst $driver]
@@ -310,6 +569,11 @@ for {set round 1} {$round <= 3} {incr round} {
     set name clock_routed_balance_[llength $balance_cells]
     insert_in_front $input $master_name $name ${name}_clk
     lappend balance_cells $name
+  }
+  foreach edit $port_edits {
+    lassign $edit inst size
+    swap_held $inst $size
+    $inst setPlacementStatus PLACED
   }
   foreach edit $lane_edits {
     lassign $edit port action target master_name extra
@@ -324,7 +588,7 @@ for {set round 1} {$round <= 3} {incr round} {
           move_pin $iterm $input
         }
       }
-      set placed [lsearch -all -inline -not -exact $placed $target]
+      set ::placed [lsearch -all -inline -not -exact $::placed $target]
       odb::dbInst_destroy $target
       odb::dbNet_destroy $output
     } else {
@@ -337,23 +601,25 @@ for {set round 1} {$round <= 3} {incr round} {
       }
     }
   }
-  detailed_placement
-  foreach inst $placed {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
-  global_route -end_incremental
-  detailed_route -bottom_routing_layer met1 -top_routing_layer met5 \
-    -output_drc [file join $reports 7_balance_drc.rpt]
-  repair_antennas_and_route -diode_only \
-    [list -bottom_routing_layer met1 -top_routing_layer met5 -output_drc [file join $reports 7_balance_drc.rpt]]
-  filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-  global_connect
-  check_placement
-
-  extract_corners 7_balance
+  end_edits
   set spans [driver_spans]
   lappend summary [spread_line "after round $round" $spans]
+  puts "balance: [lindex $summary end]"
+}
+
+# The port step once more, after the last round's cells
+set port_edits [port_step]
+lappend summary "port step              [llength $port_edits] clock cells resized after the last round"
+if {[llength $port_edits] > 0} {
+  start_edits
+  foreach edit $port_edits {
+    lassign $edit inst size
+    swap_held $inst $size
+    $inst setPlacementStatus PLACED
+  }
+  end_edits
+  set spans [driver_spans]
+  lappend summary [spread_line "after the port step" $spans]
   puts "balance: [lindex $summary end]"
 }
 

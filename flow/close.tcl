@@ -29,19 +29,31 @@ foreach line [corner_timing] {
 set setup_margin 0.1
 set hold_margin 0.05
 set hold_pins [lindex [hold_branch_pins $hold_margin 0.8] 0]
-# Sign-off holds every clock pin to 150 ps of slew at tt, which here is
-# about 0.59 of the slew at ss. The registers of a leaf or gate copy whose
-# clock pins pass 0.24 ns at ss get a clkbuf_8 of their own behind it.
+# Sign-off holds every clock pin to 150 ps of slew at tt, which is about
+# 0.59 of the slew at ss behind a clkbuf_16 and 0.64 behind a clkbuf_4 or
+# clkbuf_8 (the kit's tables). A leaf of the smaller sizes whose clock pins
+# pass 0.22 ns at ss takes the next size up; the registers of any other leaf
+# or gate copy whose pins pass 0.24 ns get a clkbuf_8 of their own behind it.
 set slow_nets {}
+set upsized {}
 foreach pin [all_registers -clock_pins] {
-  if {[get_property $pin slew_max_rise] > 0.24} {
-    dict set slow_nets [get_full_name [get_nets -of_objects $pin]] 1
+  set slew [get_property $pin slew_max_rise]
+  if {$slew <= 0.22} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+  set master [get_property $driver ref_name]
+  if {[string match clock_leaf_* [get_full_name $driver]] && [regexp {__clkbuf_(4|8)$} $master -> size]} {
+    dict set upsized [get_full_name $driver] [expr {$size == 4 ? "sky130_fd_sc_hd__clkbuf_8" : "sky130_fd_sc_hd__clkbuf_16"}]
+  } elseif {$slew > 0.24} {
+    dict set slow_nets [get_full_name $net] 1
   }
 }
 
 set setup [tcl::mathfunc::min {*}[lmap corner {ss_100C_1v60 ff_n40C_1v95} {worst_slack -max -scene $corner}]]
 puts "close: setup [format %.3f $setup] ns, [llength $hold_pins] hold endpoints under $hold_margin ns,\
-  [dict size $slow_nets] clock nets over 0.24 ns of slew"
+  [dict size $slow_nets] clock nets over 0.24 ns of slew, [dict size $upsized] leaves to size up"
 
 remove_fillers
 global_route -start_incremental
@@ -50,6 +62,12 @@ foreach pin $hold_pins {
   insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd1_1 -load_pins [get_pins $pin] -buffer_name close_hold_$index \
     -net_name close_hold_$index
   incr index
+}
+dict for {name master} $upsized {
+  set inst [[ord::get_db_block] findInst $name]
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  $inst setDoNotTouch 1
 }
 set index 0
 foreach net [dict keys $slow_nets] {
@@ -138,7 +156,7 @@ set report [file join $reports 9_close_timing.rpt]
 set out [open $report w]
 puts $out [format "closing runtime        %.1f min" [expr {([clock seconds] - $started) / 60.0}]]
 puts $out "hold delay cells       [llength $hold_pins]"
-puts $out "clock buffers          [dict size $slow_nets] for clock pins over 0.24 ns of slew at ss"
+puts $out "clock buffers          [dict size $slow_nets] for clock pins over 0.24 ns of slew at ss, [dict size $upsized] leaves sized up"
 puts $out "router DRC markers     $drc_count"
 puts $out "antenna violations     $antennas"
 foreach line $summary {

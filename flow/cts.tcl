@@ -386,12 +386,66 @@ proc balance {cells label aim} {
   }
 }
 
+# the routing stage's layer adjustments, for the estimates below
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3-met5 0.1
+set_propagated_clock [get_clocks core_clk]
+
+# Leaves by load, on a global route. Each leaf takes the smallest buffer
+# whose output slew at tt stays near 0.115 ns at its load by the kit's
+# tables, 35 ps inside the 150 ps clock-pin limit for the wire beyond and
+# what the estimate misses: clkbuf_4 up to 0.030 pF, clkbuf_8 up to
+# 0.060 pF. A clkbuf_16 takes about twice the internal energy of a clkbuf_8.
+# A leaf within 0.15 ns of the latest sink keeps the clkbuf_16, since a
+# smaller buffer at the same load is up to 0.09 ns slower at ss, and so does
+# a leaf whose registers launch with under 0.2 ns of setup slack. The
+# balance stage sizes the leaves again on the extracted parasitics.
+set leaf_sizes {0.030 sky130_fd_sc_hd__clkbuf_4 0.060 sky130_fd_sc_hd__clkbuf_8}
+set leaf_guard 0.15
+set leaf_launch 0.2
+timed "leaf sizes" {
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+  set leaf_arrivals [dict create]
+  set leaf_launches [dict create]
+  foreach inst $trunk_cells {
+    if {[string match clock_leaf_* [$inst getName]]} {
+      set sinks [tree_sinks $inst]
+      set arrivals [lmap pin $sinks {get_property $pin arrival_max_rise}]
+      dict set leaf_arrivals [$inst getName] [tcl::mathfunc::max {*}$arrivals]
+      set launch 1e9
+      foreach pin $sinks {
+        foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+          set slack [get_property $output slack_max]
+          if {[string is double -strict $slack]} {
+            set launch [expr {min($launch, $slack)}]
+          }
+        }
+      }
+      dict set leaf_launches [$inst getName] $launch
+    }
+  }
+  set tree_latest [tcl::mathfunc::max {*}[dict values $leaf_arrivals]]
+  set resized [dict create]
+  dict for {name high} $leaf_arrivals {
+    if {$high > $tree_latest - $leaf_guard || [dict get $leaf_launches $name] < $leaf_launch} {
+      continue
+    }
+    set inst [$block findInst $name]
+    set load [expr {[sta::Net_capacitance [get_nets [[[$inst findITerm X] getNet] getName]] [sta::cmd_scene] max] * 1e12}]
+    foreach {most master} $leaf_sizes {
+      if {$load <= $most} {
+        $inst swapMaster [$db findMaster $master]
+        dict incr resized $master
+        break
+      }
+    }
+  }
+  puts [format "cts: leaves resized by load %s, latest sink %.3f ns on the global route" $resized $tree_latest]
+}
+
 timed "balance" {
-  # the routing stage's layer adjustments
-  set_global_routing_layer_adjustment met1 0.45
-  set_global_routing_layer_adjustment met2 0.35
-  set_global_routing_layer_adjustment met3-met5 0.1
-  set_propagated_clock [get_clocks core_clk]
   # The branches of the port registers come last and stay 0.55 ns under the
   # latest, near the early end of the port-register limit of 0.5 ns about
   # their mean, which the output budgets need.
