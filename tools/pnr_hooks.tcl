@@ -5,7 +5,13 @@
 # load gates that later antenna repair puts on the nets.
 proc repair_after_routing {setup_margin hold_margin route_args} {
   repair_routed_timing -rounds 3 -setup_margin $setup_margin -hold_margin $hold_margin \
-    -design_args {-slew_margin 15} -route_args $route_args
+    -design_args {-slew_margin 15} -hold_args {-hold_missed_only} -route_args $route_args
+}
+
+# Hold repaired to a margin at the ends that miss it. Left to itself the
+# repair also pads ends that meet the margin, out of their setup slack.
+proc repair_hold {hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 }
 
 # Setup repair by resizing the cells of failing paths alone, to a margin
