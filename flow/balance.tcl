@@ -167,6 +167,21 @@ proc lane_shift {port} {
   return [expr {$sum / [dict size $margins]}]
 }
 
+# A pin whose net reaches its capture flops with no cell between. A repair
+# cell at the pin hides the delay chain behind it, and such a pin must not
+# set the aim.
+proc lane_bare {port} {
+  global block
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && ![[$inst getMaster] isSequential] \
+        && ![string match sky130_fd_sc_hd__diode_* [[$inst getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Delay cells behind a lane pin, from the pin on
 proc lane_chain {port} {
   global block
@@ -535,7 +550,7 @@ for {set round 1} {$round <= 3} {incr round} {
   set aim 0.0
   foreach port $lane_ports {
     dict set shifts $port [lane_shift $port]
-    if {[llength [lane_chain $port]] == 0} {
+    if {[llength [lane_chain $port]] == 0 && [lane_bare $port]} {
       set aim [expr {max(-0.3, min($aim, [dict get $shifts $port]))}]
     }
   }

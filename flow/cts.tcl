@@ -622,7 +622,7 @@ timed "setup repair" {
 }
 
 timed "hold repair" {
-  repair_timing -hold -hold_margin 0.1
+  repair_hold 0.1
 }
 
 detailed_placement

@@ -57,7 +57,7 @@ timed "global route timing" {
 timed "global route repair" {
   repair_design
   repair_timing -setup -setup_margin 0.05
-  repair_timing -hold -hold_margin 0.12
+  repair_hold 0.12
   detailed_placement
   check_placement
   global_route -start_incremental
