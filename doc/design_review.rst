@@ -346,9 +346,9 @@ the spacing alone; the fixes below apply to both.
        ns of skew), and the smallest delay cell adds 0.22 ns. The plan did not say whether release 1.4 meets the skew.
      - serious
      - The routed balance times the first-level buffer above the port leaf at five sizes and the port leaves at two,
-       in place, and keeps the pair that brings the leaf nearest 0.68 ns under the latest with 0.1 ns of launch slack,
-       in each round and once after the last; the plan states the window, and the skew stays in the pending list
-       until a run reads 0.7 ns or less.
+       with or without a ``clkbuf_1`` or ``clkbuf_2`` in front of that first level, in place, and keeps the choice
+       that brings the leaf nearest 0.68 ns under the latest with 0.1 ns of launch slack, in each round and once after
+       the last; the plan states the window, and the skew stays in the pending list until a run reads 0.7 ns or less.
      - clock report skew at ss; the balance report's port branch lines; sign-off setup on ``trig_out``
    * - 45
      - Leaves are sized on the clock tree stage's global route, whose wire came out 1.5 to 2 times lighter than routed

@@ -334,9 +334,11 @@ The changes for release 1.4, each with the saving expected at the workload:
 - The port registers' leaf. Its place on the trunk holds it near 3.39 ns from the source, 0.02 to 0.05 ns short of
   the window that the skew limit leaves (section Clock trees). In each round, and once after the last, the routed
   balance times the first-level buffer above it at the five ``clkbuf`` sizes and the port leaves as ``clkbuf_16`` and
-  ``clkbuf_8``, in place on the extracted parasitics, and keeps the pair that brings the port leaf's earliest sink
-  nearest 0.68 ns under the latest, provided every register below still launches with 0.1 ns of setup slack and no
-  sink comes within 0.35 ns of the latest. The round's cells in front of the branch's other loads lighten it, so a
+  ``clkbuf_8``, and, where those sizes miss the window by more than 0.02 ns, each again with a ``clkbuf_1`` or
+  ``clkbuf_2`` in front of the first level, in place on the extracted parasitics. It keeps the choice that brings the
+  port leaf's earliest sink nearest 0.68 ns under the latest, provided every register below still launches with 0.1
+  ns of setup slack and no sink comes within 0.35 ns of the latest. Sizes alone left a trial's leaf at 3.367 ns, 0.04
+  ns short of the window, with the next size 0.1 ns past the launch margin. The round's cells in front of the branch's other loads lighten it, so a
   size chosen before them comes out fast (a trial's ``clkbuf_4`` put the leaf at 3.444 ns, 3.374 ns after the round).
   No power is planned from this.
 - Gate copies stay ``sdlclkp_4`` in groups of at most 7 registers within 45 um: 719 of the 1,309 copies drive more
@@ -375,6 +377,14 @@ extractor from the repair stage on, and from the balanced layout to the final on
 the other endpoints at most 62 ps. With 0.12 ns the step pads 46 endpoints of release 1.3's balanced layout, all on
 crossings or already under the func margin; its report gives the endpoints by class (launch and capture tree, pin
 kind).
+
+The shift padding was not what put hold cells on the worst setup paths. Of the 82 hold cells on release 1.3's 100
+worst setup paths at ss, 78 were the router's own, from its hold repair at the clock tree and routing stages, which
+by default also pads endpoints that already meet the margin: 45 sat on lane pin paths whose hold at ff was 1.14 ns
+or more before the routing stage's repair, 14 on readout paths from ``buffer_count`` that met hold. Hold repair in
+the flow now pads only the endpoints under its margin, which in a trial from release 1.3's placement left 7 hold
+cells on 3 of the 100 worst paths. A lane pin with a repair cell beside it no longer counts as a pin without delay
+cells in the balance, where release 1.3's five such pins held the lanes' common aim at its -0.3 ns clamp.
 
 Reset trees
 ~~~~~~~~~~~
@@ -431,6 +441,14 @@ on any such warning in the logs of the last two layout stages, and prints the wo
 stage: the synchronizers' release into the local stages and into the fclk and apb_clk domains, and the local stages'
 release into their units. That warning comes from the repair's own analysis. No other noise check looks at the
 reset nets.
+
+The core's reset paths keep little room: the port's tree reaches the farthest bypass mux in 9.6 to 10.0 ns of its
+10 ns, and the synchronizer's release reaches the farthest local stages with 0.3 to 1.3 ns to spare, in release
+1.3's layout and the trials of release 1.4. In four trials of release 1.4 the ECO stage's slew and coupling repair put buffers on these
+paths and left them 0.24 to 1.86 ns short, which its sizing could not take back. Since release 1.4 that repair
+leaves alone the nets of every recovery path and every path under a ``set_max_delay`` with less than 1.0 ns of slack
+at ss, unless a net is over its slew or load limit. Their coupling warnings, if any, then stay, and the route check
+fails on them: the reset trees' coupling is open (section Clock power gives the trials).
 
 Units and pipeline
 ------------------

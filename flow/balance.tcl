@@ -405,19 +405,39 @@ if {[llength $resized] > 0} {
 
 # The port registers' leaf is held early by the output budgets, closer to
 # their bound than the smallest delay cell allows. Other sizes of the
-# first-level buffer above it and of the port leaves themselves move it by a
-# few hundredths of a ns: the pair of sizes that brings its earliest sink
-# nearest 0.68 ns under the latest is taken, if every register below still
-# launches with the setup margin and no sink comes within 0.35 ns of the
-# latest. Each pair is timed in place on the extracted parasitics and the
-# sizes put back; the choice is made again in every round and once after
-# the last, as the cells that a round puts in front of the branch's other
-# loads lighten the branch.
+# first-level buffer above it and of the port leaves themselves, with or
+# without a small buffer in front of that first level, move it in steps of a
+# few hundredths of a ns: the choice that brings its earliest sink nearest
+# 0.68 ns under the latest is taken, if every register below still launches
+# with the setup margin and no sink comes within 0.35 ns of the latest. Each
+# choice is timed in place on the extracted parasitics and put back; it is
+# made again in every round and once after the last, as the cells that a
+# round puts in front of the branch's other loads lighten the branch. Sizes
+# alone left the leaf 0.04 ns short of the window or 0.1 ns past the launch
+# margin in a trial.
 set port_sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
   sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
 set port_leaf_sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8}
+set port_fronts {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2}
+
+# A cell put in front of a pin by insert_in_front, taken out again
+proc remove_front {cell} {
+  set input [[$cell findITerm A] getNet]
+  set output [[$cell findITerm X] getNet]
+  set held [$input isDoNotTouch]
+  $input setDoNotTouch 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $cell} {
+      move_pin $iterm $input
+    }
+  }
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $output
+  $input setDoNotTouch $held
+}
+
 proc port_step {} {
-  global spans block latest setup_margin latest_margin port_sizes port_leaf_sizes
+  global spans block latest setup_margin latest_margin port_sizes port_leaf_sizes port_fronts
   set edits {}
   set port_branches [lsort -unique [lmap driver [dict keys $spans] {
     if {[string match clock_port_leaf_* $driver] && [first_level $driver] ne ""} {first_level $driver} else {continue}}]]
@@ -437,48 +457,91 @@ proc port_step {} {
         }
       }
     }
+    # A front cell already put in by an earlier round stays.
+    set fronts [list ""]
+    set above [[[$inst findITerm A] getNet] getITerms]
+    set has_front 0
+    foreach iterm $above {
+      if {[$iterm isOutputSignal] && [string match clock_routed_balance_* [[$iterm getInst] getName]]} {
+        set has_front 1
+      }
+    }
+    if {!$has_front} {
+      set fronts [concat $fronts $port_fronts]
+    }
     set originals [lmap cell [concat [list $inst] $leaves] {[$cell getMaster] getName}]
     set best ""
     set best_gap 1e9
-    foreach size $port_sizes {
-      foreach leaf_size $port_leaf_sizes {
-        swap_held $inst $size
-        foreach leaf $leaves {
-          swap_held $leaf $leaf_size
-        }
-        set arrivals [lmap pin $sinks_below {get_property $pin arrival_max_rise}]
-        set launch 1e9
-        foreach pin $sinks_below {
-          foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
-            set slack [get_property $output slack_max]
-            if {[string is double -strict $slack]} {
-              set launch [expr {min($launch, $slack)}]
+    foreach front $fronts {
+      if {$front ne "" && $best_gap <= 0.02} {
+        continue
+      }
+      set trial ""
+      if {$front ne ""} {
+        set trial [insert_in_front [$inst findITerm A] $front clock_port_trial clock_port_trial_clk]
+      }
+      foreach size $port_sizes {
+        foreach leaf_size $port_leaf_sizes {
+          swap_held $inst $size
+          foreach leaf $leaves {
+            swap_held $leaf $leaf_size
+          }
+          set arrivals [lmap pin $sinks_below {get_property $pin arrival_max_rise}]
+          set launch 1e9
+          foreach pin $sinks_below {
+            foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+              set slack [get_property $output slack_max]
+              if {[string is double -strict $slack]} {
+                set launch [expr {min($launch, $slack)}]
+              }
             }
           }
+          set low [tcl::mathfunc::min {*}$arrivals]
+          set high [tcl::mathfunc::max {*}$arrivals]
+          puts [format "balance: port branch %s as %s, leaves %s, front %s, sinks %.3f to %.3f ns, launch slack %.3f ns" \
+            $branch [string range $size 17 end] [string range $leaf_size 17 end] \
+            [expr {$front eq "" ? "none" : [string range $front 17 end]}] $low $high $launch]
+          set gap [expr {abs($latest - 0.68 - $low)}]
+          if {$launch >= $setup_margin && $high <= $latest - $latest_margin && $gap < $best_gap} {
+            set best [list $front [concat [list $size] [lrepeat [llength $leaves] $leaf_size]]]
+            set best_gap $gap
+          }
         }
-        set low [tcl::mathfunc::min {*}$arrivals]
-        set high [tcl::mathfunc::max {*}$arrivals]
-        puts [format "balance: port branch %s as %s, leaves %s, sinks %.3f to %.3f ns, launch slack %.3f ns" \
-          $branch [string range $size 17 end] [string range $leaf_size 17 end] $low $high $launch]
-        set gap [expr {abs($latest - 0.68 - $low)}]
-        if {$launch >= $setup_margin && $high <= $latest - $latest_margin && $gap < $best_gap} {
-          set best [concat [list $size] [lrepeat [llength $leaves] $leaf_size]]
-          set best_gap $gap
-        }
+      }
+      if {$trial ne ""} {
+        remove_front $trial
       }
     }
     foreach cell [concat [list $inst] $leaves] original $originals {
       swap_held $cell $original
     }
     if {$best ne ""} {
-      foreach cell [concat [list $inst] $leaves] original $originals size $best {
+      lassign $best front sizes
+      foreach cell [concat [list $inst] $leaves] original $originals size $sizes {
         if {$size ne $original} {
-          lappend edits [list $cell $size]
+          lappend edits [list swap $cell $size]
         }
+      }
+      if {$front ne ""} {
+        lappend edits [list front $inst $front]
       }
     }
   }
   return $edits
+}
+
+# A port step edit: a new size, or a cell in front of the first level
+proc port_edit {edit} {
+  global balance_cells
+  lassign $edit kind inst value
+  if {$kind eq "swap"} {
+    swap_held $inst $value
+    $inst setPlacementStatus PLACED
+  } else {
+    set name clock_routed_balance_[llength $balance_cells]
+    insert_in_front [$inst findITerm A] $value $name ${name}_clk
+    lappend balance_cells $name
+  }
 }
 
 
@@ -497,7 +560,7 @@ for {set round 1} {$round <= 3} {incr round} {
   set branch_edits 0
   set handled [dict create]
   set port_edits [port_step]
-  set resized_branches [lmap edit $port_edits {first_level_or_self [lindex $edit 0]}]
+  set resized_branches [lmap edit $port_edits {first_level_or_self [lindex $edit 1]}]
   dict for {branch drivers} $branches {
     if {$branch eq ""} {
       continue
@@ -586,9 +649,7 @@ for {set round 1} {$round <= 3} {incr round} {
     lappend balance_cells $name
   }
   foreach edit $port_edits {
-    lassign $edit inst size
-    swap_held $inst $size
-    $inst setPlacementStatus PLACED
+    port_edit $edit
   }
   foreach edit $lane_edits {
     lassign $edit port action target master_name extra
@@ -628,9 +689,7 @@ lappend summary "port step              [llength $port_edits] clock cells resize
 if {[llength $port_edits] > 0} {
   start_edits
   foreach edit $port_edits {
-    lassign $edit inst size
-    swap_held $inst $size
-    $inst setPlacementStatus PLACED
+    port_edit $edit
   }
   end_edits
   set spans [driver_spans]
