@@ -349,3 +349,53 @@ something is linked in the first column.
      - 0 router, 0 in the deck
      - 73,916 synthesized
      - 2,404 x 2,005
+   * - `release-1.4 <release-1.4.rst>`_, trial 1
+     - working tree on 3fc086d (first leaf sizes and branch balance)
+     - closing stage, clock report, route check, sign-off power
+     - -1.077 (route check, core_clk recovery)
+     - not read
+     - +0.533 at ss, +0.169 at ff
+     - not read
+     - 0 router
+     - 92,680 placed
+     - 2,404 x 2,005
+   * - `release-1.4 <release-1.4.rst>`_, trial 4
+     - working tree on 46da73e
+     - closing stage, clock report, sign-off power
+     - -0.802 (ECO stage, core reset port to a bypass mux)
+     - -5.628
+     - not read
+     - not read
+     - 0 router
+     - 92,680 placed
+     - 2,404 x 2,005
+   * - `release-1.4 <release-1.4.rst>`_, trial 5
+     - working tree on 64a2aff
+     - closing stage, clock report, route check
+     - -0.241 (route check, core reset port to a bypass mux)
+     - not read
+     - +0.520 at ss, +0.110 at ff
+     - not read
+     - 0 router
+     - 92,680 placed
+     - 2,404 x 2,005
+   * - `release-1.4 <release-1.4.rst>`_, trial 6
+     - working tree on b2fbd3d with 8ef799f's balance stage (the release's flow)
+     - closing stage, clock report, route check, lane report
+     - +0.112 (route check, worst of all clocks)
+     - 0
+     - +0.498 at ss, +0.108 at ff
+     - 0 (7,644 congested places)
+     - 0 router
+     - 92,680 placed
+     - 2,404 x 2,005
+   * - `release-1.4 <release-1.4.rst>`_
+     - 1b2acf8
+     - GDS, whole sign-off, hand-off views
+     - +0.112 (sign-off, worst of modes and corners)
+     - 0
+     - +0.107
+     - 0 (7,644 congested places)
+     - 0 router, 0 in the deck
+     - 73,916 synthesized
+     - 2,404 x 2,005
