@@ -10,7 +10,7 @@ the clock power at 53.33 mW against the specification's goal of 58 mW (release 1
 0.659 ns against 0.7 ns (release 1.3: 0.716 ns), so the skew's pending row is gone. ``make signoff`` itself exits
 non-zero because the project's route check fails its coupling rule: the ECO stage's analysis found 124 reset nets at
 risk and left 5. That item stands in ``signoff/pending`` with its cause (section Not run, and what stays open).
-Every other project script passed, and every target that release 1.3 met holds on this layout.
+Every other project script passed, and every other target that release 1.3 met holds on this layout.
 
 .. image:: pictures/final-1b2acf8.png
    :width: 600
@@ -33,8 +33,8 @@ From the report::
     mutants   all: 28 of 30 caught; control: 19 of 20 caught (the same three survivors as release 1.3)
     ir        VPWR 0.52 % (9.35 mV), VGND 0.50 % (9.07 mV), from the 66 met5 strap ends of each rail
     power     220.2 mW at the workload, clock 53.3 mW (an estimate: the SRAMs' figures are the specification's)
-    clocks    clock-pin slew at tt 142.0 ps at worst (release 1.3: 137.9 ps), a pattern unit register behind a
-              gate copy; port registers' spread about their mean at ss 0.294 ns core_clk, 0.195 ns fclk, 0.036 ns
+    clocks    clock-pin slew at tt 142.0 ps at worst (release 1.3: 137.9 ps), at a register of gen_unit[13];
+              port registers' spread about their mean at ss 0.294 ns core_clk, 0.195 ns fclk, 0.036 ns
               apb_clk
     slack     45 of 45 items, both modes at ss, tt and ff; worst setup +0.112 ns, worst hold +0.107 ns
     equiv     passed with scan_en = 0; rtl passed; gatesim 24 of 24; DRC and LVS clean
