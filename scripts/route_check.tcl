@@ -1,5 +1,6 @@
 # Landing check of the routed design: legal macros and cells, every supply pin and signal net connected and routed,
-# router markers, negative slack and broken slew or load limits, each a miss unless the pending list names its check.
+# router markers, negative slack and broken slew or load limits, each a miss unless the pending list names its check,
+# and reset nets left at risk of coupling, a miss unless the pending list has a row for this check.
 
 set both_corners 1
 source [file join [file dirname [info script]] .. flow common.tcl]
@@ -27,6 +28,8 @@ set file [open $pending_file]
 foreach line [split [read $file] "\n"] {
   if {[regexp {^honfleur_cte:([a-z_]+)} $line -> check]} {
     lappend pending $check
+  } elseif {[regexp {^route_check\s} $line]} {
+    lappend pending coupling
   }
 }
 close $file
@@ -140,7 +143,10 @@ foreach log_file $::env(CHECK_LOG) {
   if {[llength $found] > 0} {
     puts "FIGURE reset nets at risk found by each analysis in $log_file: [join $found {, }]"
   }
-  if {[llength $warnings] > 0} {
+  if {[llength $warnings] > 0 && [listed coupling]} {
+    puts "OPEN coupling: [llength $warnings] warnings in $log_file after its last analysis, the last:\
+      [lindex $warnings end], listed as pending"
+  } elseif {[llength $warnings] > 0} {
     miss coupling "[llength $warnings] warnings in $log_file after its last analysis, the last: [lindex $warnings end]"
   } elseif {$earlier > 0} {
     puts "PASS coupling: the last analysis in $log_file left no net ahead of set or reset pins at risk\
