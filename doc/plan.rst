@@ -448,7 +448,8 @@ The core's reset paths keep little room: the port's tree reaches the farthest by
 paths and left them 0.24 to 1.86 ns short, which its sizing could not take back. Since release 1.4 that repair
 leaves alone the nets of every recovery path and every path under a ``set_max_delay`` with less than 1.0 ns of slack
 at ss, unless a net is over its slew or load limit. Their coupling warnings, if any, then stay, and the route check
-fails on them: the reset trees' coupling is open (section Clock power gives the trials).
+fails on them unless the pending list holds a row for it, which it then reports as open: the reset trees' coupling is
+open (the release 1.4 record gives the trials).
 
 Units and pipeline
 ------------------
