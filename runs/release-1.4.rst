@@ -337,5 +337,6 @@ Not run, and what stays open
 - Trials 1, 3, 4 and 5 failed on the reset paths or the skew and were not taken further; trial 2 stopped on an error.
   No trial ran sign-off's whole set; trials 1 and 4 ran its power check alone.
 - The landing check (``make ci``) was not run on 1b2acf8, whose route check fails its coupling rule and so fails
-  the landing check; it was started on a clean clone of bf384f9.
+  the landing check. ``.ci/run`` on a clean clone of bf384f9 passed in 3,734 s, with the route check reporting the
+  coupling rule open.
 - No noise analysis beyond the router's own was run, and no silicon exists.

@@ -57,7 +57,7 @@ unless the row says otherwise.
 | Scan shift through every chain | shift cycles equal the flop count | 8 of 8 chains on the routed netlist (the 168 spare flops are outside the chains) | `make scan-sim`, 1b2acf8 |
 | Control outputs known after each reset | no unknown | passed on the routed netlist (1,304 checks) | `make reset-sim`, 1b2acf8 |
 | Core reset release | on the third core_clk edge after `core_rst_n` rises, every unit on the same edge | as the specification's section Resets states; the bench's exact release-edge check passes | sign-off bench, 1b2acf8 |
-| Lane clear after any reset, from any start, with fclk stopped | as the specification's section Resets states | `clear_torn`, `clear_random` and `clear_stopped` pass; each fails on release 1.1's RTL | sign-off bench (1b2acf8) and CI (a12cf30) |
+| Lane clear after any reset, from any start, with fclk stopped | as the specification's section Resets states | `clear_torn`, `clear_random` and `clear_stopped` pass; each fails on release 1.1's RTL | sign-off bench (1b2acf8) and CI (bf384f9) |
 | RTL coverage and mutants | 90% lines and branches; 85% of 30, 70% of 20 | 96.8% and 96.6%; 28 of 30 and 19 of 20 caught | sign-off coverage and mutants, 1b2acf8 |
 | Spare cells for metal-only changes | about 1% of the placed cells, a group within 150 um of every cell | 1,008 cells in 84 groups, 147.3 um at most | `make spare-report`, 1b2acf8 |
 | Decoupling, VPWR to VGND | no limit | 1,518 pF at ss, 1,547 pF at tt (52,741 decap cells) | `make decap-report`, 1b2acf8 |
