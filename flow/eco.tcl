@@ -120,9 +120,10 @@ repair_antennas_and_route -diode_only $route_args
 # paths to the local reset stages cross the die through some 40 buffers, in
 # 9 to 10 ns of their 10 ns. Buffers that this repair put on them for slew
 # and coupling cost up to 2 ns in trials of release 1.4, after which sizing
-# alone could not bring them back. Their nets are held from the repair
-# while their paths keep under 1.0 ns of slack at ss; nets over a limit are
-# repaired all the same.
+# alone could not bring them back. The nets of every recovery path and of
+# every path under a set_max_delay (the reset ports' and the crossings') are
+# held from the repair while their paths keep under 1.0 ns of slack at ss;
+# nets over a limit are repaired all the same.
 proc hold_reset_paths {} {
   set over {}
   sta::redirect_string_begin
@@ -162,7 +163,7 @@ proc hold_reset_paths {} {
     set_dont_touch $name
     lappend names $name
   }
-  puts "eco: [llength $names] nets of reset paths under 1.0 ns of slack held from slew and coupling repair"
+  puts "eco: [llength $names] nets of recovery and max-delay paths under 1.0 ns of slack held from slew and coupling repair"
   return $names
 }
 
