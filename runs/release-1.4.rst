@@ -233,8 +233,8 @@ parasitics of sign-off's extractor; clock power is sign-off's ``--only power`` c
        the port branch's first level.
      - Skew 0.661 ns at the balance (port leaf 3.445 ns, 0.099 ns of launch slack).
    * - 5c
-     - Trial 5's balanced layout through the ECO stage (at 6 threads), with the nets of reset paths under 1.0 ns of
-       slack held from its slew and coupling repair.
+     - Trial 5's balanced layout through the ECO stage (at 6 threads), with the nets of recovery and set_max_delay
+       paths under 1.0 ns of slack held from its slew and coupling repair.
      - Setup +0.155 ns at ss after the ECO stage; its first repair found 124 nets at risk and left 5.
    * - 6
      - All of the above: the flow of the release commit, from the floorplan.
@@ -326,7 +326,8 @@ Not run, and what stays open
   reset nets at risk of being flipped by switching neighbours (the job's aim was at most 48) and left 5, the worst at
   0.68 of the supply. The ECO stage lifts ``test_mode``'s case analysis for its slew repair, which counts the nets
   behind the test bypass muxes too (27 with it kept, on release 1.3's layout); and since this release the nets of
-  reset paths with under 1.0 ns of slack are held from that repair, which had broken their timing in four trials.
+  recovery and set_max_delay paths (the reset paths and the crossings) with under 1.0 ns of slack are held from that
+  repair, which had broken their timing in four trials.
   A ``test_mode`` tree built at placement, so that its slew no longer needs the case analysis lifted, and local
   stages kept out of the ring block are the next steps; neither was run.
 - The port-register spread figure ``port_skew_ns`` in sign-off's report reads 0.793 ns (release 1.3: 0.678 ns); every

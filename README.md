@@ -17,7 +17,7 @@ stage's analysis found 124 reset nets at risk of being flipped by switching neig
 the pending list with its cause, and since commit bf384f9 the route check reports it as open on that row and passes on
 the release layout. Release 1.4 sizes the core_clk leaves by load, slows whole first-level branches in
 the routed balance, aims the port registers' leaf into the skew window, repairs hold only where it misses, pads
-mode shift at the func margin, and holds the nets of tight reset paths from the ECO stage's slew and coupling repair
+mode shift at the func margin, and holds the nets of tight recovery and set_max_delay paths from the ECO stage's slew and coupling repair
 (plan, section Clock power). The record is [release 1.4](runs/release-1.4.rst), with the clock power by part, the
 trials and the skew tables. Releases 1.3 (commit a12cf30, [record](runs/release-1.3.rst)), 1.2 (commit cc62f49,
 [record](runs/release-1.2.rst)), 1.1 (commit bf4e2a9, [record](runs/release-1.1.rst)) and 1.0 (commit e9d0e37,
@@ -85,7 +85,7 @@ placement plan (rows 38 to 43) and of the clock power plan (rows 44 to 50); the 
 region picture (`make region-picture`), reports.
 
 Open: the reset nets' coupling, in the pending list: the ECO stage lifts `test_mode`'s case analysis for its slew
-repair, so its analysis counts the nets behind the test bypass muxes (124 found, 5 left), and the nets of reset paths
+repair, so its analysis counts the nets behind the test bypass muxes (124 found, 5 left), and the nets of recovery and set_max_delay paths
 with under 1.0 ns of slack are held from that repair, which broke their timing in four trials; the reset coupling check
 rests on the router's own analysis, and no other noise analysis was run; the crossings into the fclk flops miss hold in
 shift by up to 0.48 ns before their padding, as the test clock path was not retuned to the new tree; the placement
