@@ -328,6 +328,32 @@ proc split_even {items count} {
     [split_even [lrange $sorted $cut end] [expr {$count - $first}]]]
 }
 
+# Items {x y payload} cut into groups of at most most items within span um:
+# as many groups as the count needs, each cut across the longer side in
+# proportion, and groups that still span too far cut in two again.
+proc split_groups {items most {span 1e9}} {
+  return [split_by_span [split_even $items [expr {([llength $items] + $most - 1) / $most}]] $span]
+}
+
+proc split_by_span {groups span} {
+  set result {}
+  foreach group $groups {
+    if {[llength $group] > 1 && [box_side $group] > $span} {
+      set result [concat $result [split_by_span [split_even $group 2] $span]]
+    } else {
+      lappend result $group
+    }
+  }
+  return $result
+}
+
+proc box_side {items} {
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+}
+
 # Input pins that a net reaches through the buffers that repair put on it;
 # the pins are disconnected, and the buffers and their nets removed. Returns
 # the pins and the count of buffers removed.

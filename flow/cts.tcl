@@ -56,32 +56,6 @@ foreach iterm $free_sinks {
   }
 }
 
-# Items {x y payload} cut into groups of at most most items within span um:
-# as many groups as the count needs, each cut across the longer side in
-# proportion, and groups that still span too far cut in two again.
-proc split_groups {items most {span 1e9}} {
-  return [split_by_span [split_even $items [expr {([llength $items] + $most - 1) / $most}]] $span]
-}
-
-proc split_by_span {groups span} {
-  set result {}
-  foreach group $groups {
-    if {[llength $group] > 1 && [box_side $group] > $span} {
-      set result [concat $result [split_by_span [split_even $group 2] $span]]
-    } else {
-      lappend result $group
-    }
-  }
-  return $result
-}
-
-proc box_side {items} {
-  set xs [lmap item $items {lindex $item 0}]
-  set ys [lmap item $items {lindex $item 1}]
-  return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
-}
-
 proc centroid {items} {
   set sx 0.0
   set sy 0.0
