@@ -10,11 +10,7 @@ PNR_SETTINGS = $(shell $(PNR_TOOL) --version) threads=$(PNR_THREADS)
 # The warning that switching neighbours could flip a net ahead of set or reset pins, which the route check
 # fails on, and the excerpt of release 1.0's ECO log that shows it
 PNR_COUPLING_WARNING := RSZ-9971
-# the repair's analysis of those nets, with the count that it found
-PNR_COUPLING_ANALYSIS := RSZ-9970
 PNR_COUPLING_EXCERPT := tools/logs/eco-coupling-release-1.0.txt
-# an analysis and the warning after it, from a release 1.3 trial's ECO log
-PNR_COUPLING_LAST_EXCERPT := tools/logs/eco-coupling-release-1.3-trial.txt
 
 # $(call pnr_run,SCRIPT,LOG): run a layout script with the flow's settings
 pnr_run = @echo 'layout: $(1) > $(2)' && mkdir -p $(dir $(2)) && \
