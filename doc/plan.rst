@@ -408,8 +408,9 @@ synchronizer's output and set on the next core_clk edge after that output rises,
   local stage. No unit is released before or after another.
 - Timing: the synchronizer's release reaches 58 clear pins (with the bypass muxes, 116 pins), and each local stage
   reaches only its unit's pins, at most 614 (the register file). Both are recovery checks of an ordinary core_clk
-  path, with no exception, and neither has to cross the die with thousands of loads in one cycle. The reset port
-  reaches only the two synchronizer flops in functional mode, as before, and keeps its bound of one core_clk period.
+  path, with no exception, and neither has to cross the die with thousands of loads in one cycle. The reset port's
+  paths end at the two synchronizer flops and at the bypass muxes' port inputs in functional mode, and keep their
+  bound of one core_clk period.
 - Test mode: every local stage passes the synchronizer's output, which is then the port itself, straight through, so
   scan sees the reset from the pin in shift and capture. The local stage flops are scan flops in the chains like any
   other. Leaving test mode, they hold shifted values, so the specification asks for a core reset before normal
@@ -418,38 +419,108 @@ synchronizer's output and set on the next core_clk edge after that output rises,
 The fclk and apb_clk synchronizers still drive their domains directly: in release 1.2 they reached 197 and 35
 reset pins.
 
-Each reset net is then driven through a tree of buffers built by location after the first global placement:
-``buf_8`` leaves with up to 16 reset pins each, a ``buf_16`` level of six, ``buf_16`` levels of four, and pairs at the
-top. In the core domain there is one tree from the synchronizer to the local stages and one from each local stage to
-its unit, and the core reset port has a tree of its own to the synchronizer and, for test mode, to every local
-stage's bypass mux. Left to placement's repair, that port net became a chain of about 30 buffers, 8.8 ns against the
-port's 10 ns bound. A long reset net that runs beside switching wires can be pulled far enough to clear registers, and the
-router's repair warned of exactly that on up to seven core reset nets in release 1.0 (the worst by 0.71 of the
-supply). A glitch on the synchronizer's tree would now clear some local stages and not others, and hold those units
-in reset for a cycle while the rest run on, so that tree needs the cure most. We cure it on the trees themselves.
-Every net above the leaves gets twice the default spacing, and every net above the first level keeps to met4 and
-met5. The synchronizer's tree to the local stages and the port's tree spread over the die, so all their nets are
-treated so. These nets, and the leaf and first-level nets whose pins spread over more than 400 um, are left to
-routed repair, which buffers a net that switching neighbours could flip. The long leaf and first-level nets of the
-local stages' trees stay on the router's layers: held to met4 and met5 as well, they took the tracks along the north
-edge from the other nets, and global routing overflowed there. Every tree is kept as built until routing, since placement's repair, which sees
-only estimated wires, would chain the long nets for slew (a local stage's tree became 12.7 ns long in the first trial
-of release 1.3); routed repair then buffers only where the routed wires need it. Other leaf and first-level nets stay
-as built throughout. Each synchronizer and local stage drives its
-test bypass mux beside it, and the tree's root buffer sits at the mux, so those nets are short. The route check fails
-on any such warning in the logs of the last two layout stages, and prints the worst recovery slack of each reset
-stage: the synchronizers' release into the local stages and into the fclk and apb_clk domains, and the local stages'
-release into their units. That warning comes from the repair's own analysis. No other noise check looks at the
-reset nets.
+Each reset net is driven through a tree of buffers built by location after the first global placement. In the core
+domain there is one tree from the synchronizer to the local stages and one from each local stage to its unit. The core
+reset port has a tree of its own to the synchronizer and, for test mode, to every local stage's bypass mux, and
+``test_mode`` has one to every bypass mux and clock mux. In release 1.4 these trees were clusters of six, four and two
+long nets without repeaters, and the upper nets were left to routed repair, which chained them for slew: the port
+then reached the farthest bypass mux in 9.7 ns of its 10 ns, and any buffer that the repair later put on these paths
+for coupling broke them. Since release 1.5 the trees are sized from the cells and the die, like the core_clk trunk,
+and kept as built to the end of the flow.
 
-The core's reset paths keep little room: the port's tree reaches the farthest bypass mux in 9.6 to 10.0 ns of its
-10 ns, and the synchronizer's release reaches the farthest local stages with 0.3 to 1.3 ns to spare, in release
-1.3's layout and the trials of release 1.4. In four trials of release 1.4 the ECO stage's slew and coupling repair put buffers on these
-paths and left them 0.24 to 1.86 ns short, which its sizing could not take back. Since release 1.4 that repair
-leaves alone the nets of every recovery path and every path under a ``set_max_delay`` with less than 1.0 ns of slack
-at ss, unless a net is over its slew or load limit. Their coupling warnings, if any, then stay, and the route check
-fails on them unless the pending list holds a row for it, which it then reports as open: the reset trees' coupling is
-open (the release 1.4 record gives the trials).
+The sizes come from the slow corner's tables and the upper layers' wires. At ss a ``buf_16`` with a 0.22 ns input
+slew drives 0.05 pF in 0.28 ns and 0.23 pF in 0.47 ns, with output slews of 0.11 and 0.37 ns; a ``buf_8`` takes 0.30
+and 0.61 ns. On met4 a wire has 0.16 ohm and, at twice the spacing, about 0.15 fF a micron, and on met5 0.02 ohm, so
+wire resistance adds under 0.05 ns to a 2 mm net and the load sets each stage's delay. The die is 2.42 by 2.03 mm and
+the reset ports sit at the northeast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cell
+     - Loads
+     - Span
+     - Load at ss
+     - Delay at ss
+   * - leaf
+     - ``buf_8``
+     - up to 16 clear, select or mux pins
+     - 300 um
+     - about 0.1 pF
+     - 0.4 ns
+   * - pairs, in a tree that spreads over more than 1 mm
+     - ``buf_16``
+     - two buffers
+     - half the span of the level above
+     - 0.06 to 0.2 pF
+     - 0.3 to 0.45 ns
+   * - sixes, then fours, then pairs, in a local tree
+     - ``buf_16``
+     - up to six buffers
+     - within the unit
+     - 0.1 to 0.2 pF
+     - 0.35 to 0.45 ns
+   * - root beside the driver, where the tree's top lies over 200 um away
+     - ``buf_16``
+     - the tree's top buffer
+     - up to 2 mm
+     - 0.3 pF
+     - 0.55 ns
+
+A die-wide tree thus has a leaf, five or six levels of pairs and a root, about 2.6 ns at ss, and no net longer than
+about 2 mm, so no repeater is needed between levels. Against the bounds that hold the core's reset paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Bound at ss
+     - Expected
+   * - ``core_rst_n`` to the synchronizer and to every bypass mux (mode func)
+     - 10 ns (``set_max_delay``)
+     - about 3 ns (port buffer, root, pairs, leaf)
+   * - ``core_rst_n`` through the bypass muxes and the local trees to every clear pin (mode shift)
+     - 20 ns
+     - about 6 ns (3 ns, the mux, and a local tree of up to 2.5 ns)
+   * - synchronizer release to the local stages
+     - the core_clk period, less recovery and skew
+     - about 3.5 ns (clock to output, the mux, 2.6 ns of tree)
+   * - local stage release to its unit
+     - the core_clk period, less recovery and skew
+     - 2 to 3.5 ns
+
+Every die-wide path keeps over half of its bound, so a repair buffer, should one be needed, cannot break it, and the
+flow needs no exception for these nets. The route check prints each stage's recovery slack, and the reset report
+(``make reset-report``) prints each tree's latest sink and worst slew and the port's paths in both modes.
+
+A long reset net that runs beside switching wires can be pulled far enough to clear registers. A glitch on the
+synchronizer's tree would clear some local stages and not others, and hold those units in reset for a cycle while the
+rest run on, and one on the port's tree or on ``test_mode`` in scan capture resets flops under test. We cure that on
+the trees themselves with strong drivers, short nets and space. Every net of a tree that spreads over the die keeps
+to met4 and met5 and gets twice the default spacing: the port's tree, the synchronizer's tree to the local stages,
+``test_mode``'s tree and the local trees of units that spread over more than 1 mm (the register file, capture and
+readout). In the other local trees, nets above the leaves get the spacing and nets above the first level also keep
+to met4 and met5. Their leaf nets stay on the router's layers, since on met4 and met5 they took the tracks along the
+north edge from the other nets.
+
+``test_mode`` and ``scan_en`` are constant in both modes, so the timer gives their nets no slew and placement's repair
+leaves them as they are. Global placement had chained them through pairs of inverters. Both now get a tree at
+placement from their port buffer, built as above after those inverters are taken out. ``test_mode`` reaches 63 select
+pins and is treated as a reset tree. ``scan_en`` reaches 18,855 scan enables and clock gate enables and carries no
+timed path, so it takes the local trees' clusters and stays free for repair. Their slew and load are judged with the
+case analysis lifted, in each ECO round, in the closing stage and in the route check, as sign-off judges them.
+
+The router's repair of slew and load also analyses every net ahead of set or reset pins for switching neighbours,
+buffers those at risk and warns of those that it must leave, such as a held tree net. It is the only such analysis
+that the flow has, and it runs only inside that repair. The ECO stage calls it in a round that misses a limit, so the
+closing stage ends with it. Each round lifts ``test_mode``'s and ``scan_en``'s case analysis, runs the repair, and if
+the repair changed anything routes the change, fills and searches for holes, and runs again. It stops when one
+analysis changes nothing, so the last analysis is of the layout that is handed off, and the closing stage's log
+gives every analysis's counts on one line. The route check fails unless that log has an analysis and the last one
+found nothing, changed nothing and left nothing at risk. The ECO stage still keeps its slew repair off the nets of
+recovery and ``set_max_delay`` paths with under 1.0 ns of slack, which since the trees are held are those of the
+clock crossings.
 
 Units and pipeline
 ------------------
