@@ -321,23 +321,28 @@ test-spare-report: $(CLOCK_DESIGN) flow/spares.tcl tests/cases/spare_faults.tcl
 	  grep -q "^FAIL $$item:" $(FLOW)/logs/spare_report_faults.log || { echo "spare report did not fail on $$item"; exit 1; }; done
 	@echo "spare report fails on one fault of each kind as it should"
 
-# routed design: legal, connected, routed, no router marker or negative slack unless pending
+# routed design: legal, connected, routed, no router marker or negative slack unless pending, and the closing stage's
+# last coupling analysis clean
 route-check: $(CLOCK_DESIGN) $(FINAL_SPEF)
 	@$(call pnr_report,scripts/route_check.tcl,CHECK_DATABASE=$(CLOCK_DESIGN) CHECK_DRC_REPORT=$(FLOW)/reports/9_close_drc.rpt \
-	  CHECK_PENDING=signoff/pending CHECK_LOG="$(FLOW)/logs/8_eco.log $(FLOW)/logs/9_close.log" CHECK_COUPLING_PATTERN=$(PNR_COUPLING_WARNING) \
-	  CHECK_COUPLING_ANALYSIS=$(PNR_COUPLING_ANALYSIS),$(FLOW)/logs/route_check.log)
+	  CHECK_PENDING=signoff/pending CHECK_LOG=$(FLOW)/logs/9_close.log CHECK_COUPLING_PATTERN=$(PNR_COUPLING_WARNING),$(FLOW)/logs/route_check.log)
 
-# The route check must fail on a router report with a marker when no pending row lists routing, on the coupling
-# warning in the ECO log of release 1.0, and on a warning that no later analysis follows.
+# The route check must fail on a router report with a marker when no pending row lists routing, on a closing log
+# without a coupling analysis, on one whose last analysis left nets at risk, and on a repair's warning after the last
+# analysis (release 1.0's, put behind a clean analysis line).
+ROUTE_CHECK_WARNED := $(FLOW)/route_check_warned.log
 test-route-check: $(CLOCK_DESIGN) $(FINAL_SPEF)
+	@cat tests/cases/close_clean_analysis.log $(PNR_COUPLING_EXCERPT) > $(ROUTE_CHECK_WARNED)
 	@( $(call pnr_report,scripts/route_check.tcl,CHECK_DATABASE=$(CLOCK_DESIGN) CHECK_DRC_REPORT=tests/cases/router_marker.rpt \
-	  CHECK_PENDING=/dev/null CHECK_LOG="$(PNR_COUPLING_EXCERPT) $(PNR_COUPLING_LAST_EXCERPT)" CHECK_COUPLING_PATTERN=$(PNR_COUPLING_WARNING) \
-	  CHECK_COUPLING_ANALYSIS=$(PNR_COUPLING_ANALYSIS),$(FLOW)/logs/route_check_marker.log) ) > /dev/null; \
+	  CHECK_PENDING=/dev/null CHECK_LOG="tests/cases/close_no_analysis.log tests/cases/close_left_at_risk.log $(ROUTE_CHECK_WARNED)" \
+	  CHECK_COUPLING_PATTERN=$(PNR_COUPLING_WARNING),$(FLOW)/logs/route_check_marker.log) ) > /dev/null; \
 	  status=$$?; if [ $$status -ne 1 ]; then echo "route check ended with $$status, not 1"; exit 1; fi
 	@grep -q '^FAIL routing: 1 router markers' $(FLOW)/logs/route_check_marker.log
-	@grep -q '^FAIL coupling: 1 warnings in $(PNR_COUPLING_EXCERPT)' $(FLOW)/logs/route_check_marker.log
-	@grep -q '^FAIL coupling: 1 warnings in $(PNR_COUPLING_LAST_EXCERPT) after its last analysis' $(FLOW)/logs/route_check_marker.log
-	@echo "route check fails on tests/cases/router_marker.rpt, on release 1.0's coupling warning and on a warning after the last analysis as it should"
+	@grep -q '^FAIL coupling: no analysis .* in tests/cases/close_no_analysis.log' $(FLOW)/logs/route_check_marker.log
+	@grep -q '^FAIL coupling: the last analysis left 2 nets at risk in tests/cases/close_left_at_risk.log' \
+	  $(FLOW)/logs/route_check_marker.log
+	@grep -q '^FAIL coupling: 1 warnings after the last analysis.* in $(ROUTE_CHECK_WARNED)' $(FLOW)/logs/route_check_marker.log
+	@echo "route check fails on tests/cases/router_marker.rpt, on a closing log without an analysis, on one that left nets at risk and on a warning after the last analysis as it should"
 
 # clock network power by part, from sign-off's per-instance power table of a whole run or of --only power
 SIGNOFF_RUN ?= $(BUILD)/signoff/honfleur_cte

@@ -98,8 +98,8 @@ check_placement
 # (0.198 um2 against 0.2), closed by a net's own wire and via. A GDS of the
 # layout is searched for them, and every net whose wire spans a hole is routed
 # again, until none is left or three rounds have passed.
-proc find_holes {round} {
-  set stem [file join $::results 9_close_holes_$round]
+proc find_holes {name} {
+  set stem [file join $::results 9_close_holes_$name]
   write_def $stem.def
   exec $::env(PYTHON_EXE) [file join $::flow_dir gds.py] $stem.def $stem.gds >@ stdout 2>@ stderr
   exec $::env(PYTHON_EXE) [file join $::flow_dir holes.py] $stem.gds $stem.txt >@ stdout 2>@ stderr
@@ -119,35 +119,76 @@ proc find_holes {round} {
   return $holes
 }
 
-for {set round 1} {1} {incr round} {
-  set holes [find_holes $round]
-  puts "close: round $round, [llength $holes] holes under the least area"
-  if {[llength $holes] == 0} {
-    break
-  }
-  if {$round > 3} {
-    error "close: [llength $holes] holes left after three rounds: [lindex $holes 0]"
-  }
-  set nets {}
-  foreach hole $holes {
-    lassign $hole layer x0 y0 x1 y1
-    foreach net [[ord::get_db_block] getNets] {
-      if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
-        continue
-      }
-      set box [[$net getWire] getBBox]
-      if {[$box xMin] <= [um $x1] && [um $x0] <= [$box xMax] && [$box yMin] <= [um $y1] && [um $y0] <= [$box yMax]} {
-        dict set nets [$net getName] $net
+proc mend_holes {stem} {
+  for {set round 1} {1} {incr round} {
+    set holes [find_holes ${stem}_$round]
+    puts "close: $stem round $round, [llength $holes] holes under the least area"
+    if {[llength $holes] == 0} {
+      return
+    }
+    if {$round > 3} {
+      error "close: [llength $holes] holes left after three rounds: [lindex $holes 0]"
+    }
+    set nets {}
+    foreach hole $holes {
+      lassign $hole layer x0 y0 x1 y1
+      foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+          continue
+        }
+        set box [[$net getWire] getBBox]
+        if {[$box xMin] <= [um $x1] && [um $x0] <= [$box xMax] && [$box yMin] <= [um $y1] && [um $y0] <= [$box yMax]} {
+          dict set nets [$net getName] $net
+        }
       }
     }
+    puts "close: [dict size $nets] nets routed again"
+    global_route -start_incremental
+    dict for {name net} $nets {
+      odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    detailed_route {*}$::route_args
   }
-  puts "close: [dict size $nets] nets routed again"
+}
+mend_holes holes
+
+# The nets ahead of set and reset pins are analysed for switching neighbours
+# by the slew and load repair, which buffers those at risk. Sign-off and the
+# route check read the limits with test_mode's and scan_en's case analysis
+# lifted, and the tester's reset reaches the bypass muxes in test mode, so
+# the analysis runs in that scope. Its buffers are routed, filled and
+# searched for holes, and the analysis runs again, until one changes nothing
+# and leaves nothing at risk: the last analysis is then of the layout that is
+# handed off. The route check reads these lines.
+set analyses {}
+for {set round 1} {$round <= 4} {incr round} {
+  extract_corners 9_close_analysis_$round
+  remove_fillers
   global_route -start_incremental
-  dict for {name net} $nets {
-    odb::dbWire_destroy [$net getWire]
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  set counts [repair_design_counted -slew_margin 10 -cap_margin 10]
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  set line "analysis $round, both modes: [coupling_text $counts],\
+    [dict get $counts inserted] buffers inserted, [dict get $counts resized] cells resized"
+  puts "close: coupling $line"
+  lappend analyses $line
+  set changed [expr {[dict get $counts inserted] + [dict get $counts resized] > 0}]
+  if {$changed} {
+    detailed_placement
+    check_placement
   }
   global_route -end_incremental
-  detailed_route {*}$route_args
+  if {$changed} {
+    detailed_route {*}$route_args
+    repair_antennas_and_route -diode_only $route_args
+  }
+  puts "close: [fill_rows] decap cells beside tie cells and and2_0 replaced by fill"
+  check_placement
+  if {!$changed} {
+    break
+  }
+  mend_holes analysis_$round
 }
 
 lassign [route_checks 9_close] drc_count antennas
@@ -159,6 +200,9 @@ puts $out "hold delay cells       [llength $hold_pins]"
 puts $out "clock buffers          [dict size $slow_nets] for clock pins over 0.24 ns of slew at ss, [dict size $upsized] leaves sized up"
 puts $out "router DRC markers     $drc_count"
 puts $out "antenna violations     $antennas"
+foreach line $analyses {
+  puts $out "coupling               $line"
+}
 foreach line $summary {
   puts $out $line
 }

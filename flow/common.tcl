@@ -183,6 +183,16 @@ proc extract_corners {stem} {
   file delete $def
 }
 
+# Counts of a coupling analysis as the logs and the route check give them
+proc coupling_text {counts} {
+  set text "[dict get $counts found] nets found at risk, [dict get $counts left] left at risk"
+  if {[dict get $counts left] > 0} {
+    lassign [dict get $counts worst] net share
+    append text " (worst $net, $share of the supply)"
+  }
+  return $text
+}
+
 # Free row space takes decap cells, and fill cells only what no decap cell
 # fits. A decap cell that abuts the tie cell or the smallest and2 breaks the
 # npc spacing rule there, as other cells do, so plain fill cells take its
@@ -352,6 +362,16 @@ proc box_side {items} {
   set ys [lmap item $items {lindex $item 1}]
   return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+}
+
+proc centroid {items} {
+  set sx 0.0
+  set sy 0.0
+  foreach item $items {
+    set sx [expr {$sx + [lindex $item 0]}]
+    set sy [expr {$sy + [lindex $item 1]}]
+  }
+  return [list [expr {$sx / [llength $items]}] [expr {$sy / [llength $items]}]]
 }
 
 # Input pins that a net reaches through the buffers that repair put on it;

@@ -56,16 +56,6 @@ foreach iterm $free_sinks {
   }
 }
 
-proc centroid {items} {
-  set sx 0.0
-  set sy 0.0
-  foreach item $items {
-    set sx [expr {$sx + [lindex $item 0]}]
-    set sy [expr {$sy + [lindex $item 1]}]
-  }
-  return [list [expr {$sx / [llength $items]}] [expr {$sy / [llength $items]}]]
-}
-
 set trunk_cells {}
 proc clock_buffer {name master_name x y} {
   set master [[ord::get_db] findMaster $master_name]

@@ -109,13 +109,6 @@ detailed_route {*}$route_args
 # repair may choose otherwise slow their nets past the slew limit.
 repair_antennas_and_route -diode_only $route_args
 
-# Diodes load nets that repair left near the slew limit, and slew repair can
-# slow a path, so slew, load, setup and antennas are checked on extracted
-# parasitics after the last antenna pass, and repaired and routed again until
-# no pin comes within 10% of a limit, setup keeps 0.1 ns and no antenna is
-# left. Sign-off's extraction read the slew of such a net 4% higher than the
-# flow's, and repair judges new nets on estimates, so it aims 20% under the
-# limit.
 # The reset ports' paths to the bypass muxes and the core synchronizer's
 # paths to the local reset stages cross the die through some 40 buffers, in
 # 9 to 10 ns of their 10 ns. Buffers that this repair put on them for slew
@@ -167,6 +160,13 @@ proc hold_reset_paths {} {
   return $names
 }
 
+# Diodes load nets that repair left near the slew limit, and slew repair can
+# slow a path, so slew, load, setup and antennas are checked on extracted
+# parasitics after the last antenna pass, and repaired and routed again until
+# no pin comes within 10% of a limit, setup keeps 0.1 ns and no antenna is
+# left. Sign-off's extraction read the slew of such a net 4% higher than the
+# flow's, and repair judges new nets on estimates, so it aims 20% under the
+# limit.
 set closing_rounds {}
 set antenna_report [file join $reports 8_eco_antenna.rpt]
 set antenna_buffers 0
@@ -191,7 +191,9 @@ for {set round 1} {$round <= 4} {incr round} {
   global_route -start_incremental
   if {!$limits_met} {
     set held [hold_reset_paths]
-    repair_design -slew_margin 20 -cap_margin 10
+    set counts [repair_design_counted -slew_margin 20 -cap_margin 10]
+    lappend closing_rounds "round $round coupling analysis, both modes: [coupling_text $counts]"
+    puts "eco: [lindex $closing_rounds end]"
     foreach net $held {
       unset_dont_touch $net
     }

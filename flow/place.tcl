@@ -173,6 +173,14 @@ timed "reset trees" {
   set line [build_reset_tree [port_reset_net core_rst_n] core_rst_n_tree core_rst_n]
   puts "place: $line"
   puts $out $line
+  # test_mode selects every bypass mux, so a glitch on it resets registers
+  # too, and scan_en reaches every flop. Their case analysis leaves them to
+  # no repair before the ECO stage.
+  foreach {port kind} {test_mode reset scan_en enable} {
+    set line [build_reset_tree [port_reset_net $port] ${port}_tree $port $kind]
+    puts "place: $line"
+    puts $out $line
+  }
   close $out
 }
 

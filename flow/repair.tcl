@@ -36,9 +36,6 @@ extract_corners 7_antenna
 # Setup is repaired 0.15 ns and hold 0.12 ns past zero, as sign-off's own
 # extraction found up to 0.18 ns less setup slack at ss and 0.09 ns less hold
 # slack at ff than the flow did.
-# The upper reset tree nets, kept as built until now, are left to it too.
-source [file join [file dirname [info script]] reset_tree.tcl]
-puts "repair: [free_reset_nets] reset tree nets left to repair"
 repair_after_routing 0.15 0.12 {-bottom_routing_layer met1 -top_routing_layer met5}
 
 # Antennas of the nets that timing repair rerouted, by diodes alone, as load

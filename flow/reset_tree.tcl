@@ -1,19 +1,20 @@
-# Buffer trees on the reset synchronizers and the core's local reset stages, after the first global placement
+# Buffer trees on the reset synchronizers, the core's local reset stages, the core reset port and the test controls
 
-# Left alone, placement and repair buffer each reset net for slew as one
-# long chain, which costs the core reset several ns of recovery at ss. We
-# build the tree by location instead: clusters of 16 sinks on a buf_8 each,
-# then clusters of six buffers on a buf_16, fours above them, and pairs at
-# the top, whose buffers lie far apart. Wider clusters gave longer trees,
-# since each level's wire then sets its delay at ss, and sixes above the
-# second level left 2 ns of slew on the die-wide nets.
-set reset_tree_fanouts {16 6 4}
+# Left alone, placement and repair buffer each of these nets as a long chain,
+# which cost the core reset port up to 9.7 ns of its 10 ns at ss in release
+# 1.4. We build each tree by location instead. Leaves take up to 16 pins
+# within 300 um on a buf_8. Above them a buf_16 takes six leaves, then four
+# buffers, and pairs at the top. A tree whose pins spread over more than
+# 1 mm takes pairs from the first level up, so that no net of it drives more
+# than two far loads. A root more than 200 um from the driver gets a buf_16
+# of its own beside the driver, which then drives one net to the tree's top.
+set reset_tree_leaf_fanout 16
+set reset_tree_leaf_span 300
+set reset_tree_fanouts {6 4}
+set reset_tree_spread_side 1000
+set reset_tree_root_reach 200
 set reset_tree_leaf_master sky130_fd_sc_hd__buf_8
 set reset_tree_trunk_master sky130_fd_sc_hd__buf_16
-set reset_tree_top_fanout 2
-# The core synchronizer's tree reaches the local reset stages all over the
-# die, and the core reset port's tree their test bypass muxes.
-set reset_tree_spread {u_core_reset_tree core_rst_n_tree}
 
 # Net that carries a synchronizer's reset to its domain: the output of the
 # test bypass mux behind its last stage, or that stage's own output
@@ -50,128 +51,156 @@ proc port_reset_net {port} {
   return [[$buffer findITerm X] getNet]
 }
 
-# One level of the tree: a buffer for each group, placed on the member
-# nearest to the group's centre so that it lands among placed cells and not
-# on a macro, driving the group's pins. Returns the new buffers' inputs as
-# points for the level above.
-proc reset_tree_level {points fanout master_name prefix} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $master_name]
-  set groups [expr {([llength $points] + $fanout - 1) / $fanout}]
-  set inputs {}
-  set index 0
-  foreach group [split_even $points $groups] {
-    set centre_x 0.0
-    set centre_y 0.0
-    foreach point $group {
-      set centre_x [expr {$centre_x + [lindex $point 0] / [llength $group]}]
-      set centre_y [expr {$centre_y + [lindex $point 1] / [llength $group]}]
-    }
-    set nearest [lindex [lsort -real -index 3 [lmap point $group {
-      lassign $point x y
-      list $x $y {} [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-    }]] 0]
-    lassign $nearest x y
-
-    set name ${prefix}_$index
-    set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block ${name}_out]
-    [$buffer findITerm X] connect $net
-    foreach point $group {
-      set pin [lindex $point 2]
-      if {[$pin getNet] ne "NULL"} {
-        $pin disconnect
+# Input pins that a net reaches through buffers and inverter pairs, which
+# placement put on it; the pins are disconnected, and the buffers and
+# inverters and their nets removed. Returns the pins and the count of cells
+# removed. A pin behind an odd number of inverters stops the flow.
+proc tree_loads {net} {
+  set loads {}
+  set cells {}
+  set frontier [list [list $net 0]]
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach item $frontier {
+      lassign $item net inverted
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {__(buf|bufbuf)_} $master]} {
+          lappend cells $inst
+          lappend next [list [[$inst findITerm X] getNet] $inverted]
+        } elseif {[regexp {__inv_} $master]} {
+          lappend cells $inst
+          lappend next [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
+        } elseif {$inverted} {
+          error "[$inst getName]/[[$iterm getMTerm] getName] takes [$net getName] inverted"
+        } else {
+          lappend loads $iterm
+        }
       }
-      $pin connect $net
     }
-    $buffer setLocation [um [expr {$x - [to_um [$master getWidth]] / 2}]] [um $y]
-    $buffer setPlacementStatus PLACED
-    lappend inputs [list $x $y [$buffer findITerm A]]
-    incr index
+    set frontier $next
   }
-  return $inputs
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  foreach inst $cells {
+    set output [[$inst findITerm [expr {[regexp {__inv_} [[$inst getMaster] getName]] ? "Y" : "X"}]] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  return [list $loads [llength $cells]]
 }
 
-# Tree on one reset net, with buffers named from stem, and one line of the
-# report: sinks, the placement buffers that it replaces, and its buffers by
-# level from the root
-proc build_reset_tree {net stem label} {
-  lassign [take_loads $net] loads removed
+# A buffer for a group, placed on the member nearest to the group's centre so
+# that it lands among placed cells and not on a macro, driving the group's
+# pins. Returns the buffer's input as a point for the level above.
+proc tree_buffer {group master_name name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  lassign [centroid $group] centre_x centre_y
+  set nearest [lindex [lsort -real -index 3 [lmap point $group {
+    lassign $point x y
+    list $x $y {} [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+  }]] 0]
+  lassign $nearest x y
+
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_out]
+  [$buffer findITerm X] connect $net
+  foreach point $group {
+    set pin [lindex $point 2]
+    if {[$pin getNet] ne "NULL"} {
+      $pin disconnect
+    }
+    $pin connect $net
+  }
+  $buffer setLocation [um [expr {$x - [to_um [$master getWidth]] / 2}]] [um $y]
+  $buffer setPlacementStatus PLACED
+  return [list $x $y [$buffer findITerm A]]
+}
+
+# Tree on one net, with buffers named stem_LEVEL_INDEX from the leaves up,
+# and one line of the report: sinks, the placement cells that it replaces,
+# and its buffers by level from the root. A reset tree, test_mode's
+# included, is kept as built to the end of the flow, as repair would chain it
+# on estimates. The scan enable's tree carries no timed path and is left to
+# repair, and it takes the wider clusters throughout.
+proc build_reset_tree {net stem label {kind reset}} {
+  lassign [tree_loads $net] loads removed
   set points [lmap iterm $loads {concat [pin_place $iterm] [list $iterm]}]
   set sinks [llength $points]
+  set held [expr {$kind eq "reset"}]
+  set spread [expr {$held && [box_side $points] > $::reset_tree_spread_side}]
 
-  set widths {}
+  set index 0
+  set points [lmap group [split_groups $points $::reset_tree_leaf_fanout $::reset_tree_leaf_span] {
+    tree_buffer $group $::reset_tree_leaf_master ${stem}_0_[incr index]
+  }]
+  set widths [list [llength $points]]
   set level 0
-  set master $::reset_tree_leaf_master
-  set fanouts $::reset_tree_fanouts
-  while {$level == 0 || [llength $points] > 1} {
-    set fanout [lindex $fanouts [expr {min($level, [llength $fanouts] - 1)}]]
-    if {$level > 0 && [llength $points] <= $fanout} {
-      set fanout $::reset_tree_top_fanout
-    }
-    set points [reset_tree_level $points $fanout $master ${stem}_$level]
-    set widths [linsert $widths 0 [llength $points]]
-    set master $::reset_tree_trunk_master
+  while {[llength $points] > 1} {
     incr level
+    set fanout [lindex $::reset_tree_fanouts [expr {min($level - 1, [llength $::reset_tree_fanouts] - 1)}]]
+    if {$spread || [llength $points] <= $fanout} {
+      set fanout 2
+    }
+    set index 0
+    set points [lmap group [split_groups $points $fanout] {
+      tree_buffer $group $::reset_tree_trunk_master ${stem}_${level}_[incr index]
+    }]
+    set widths [linsert $widths 0 [llength $points]]
   }
-  # The root sits beside the bypass mux or port buffer, which drives it alone.
-  set root [lindex $points 0 2]
-  $root connect $net
+
+  set driver ""
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      [$root getInst] setLocation {*}[[$iterm getInst] getLocation]
+      set driver [$iterm getInst]
     }
   }
+  if {$driver eq ""} {
+    error "reset tree $stem: net [$net getName] has no driver"
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  lassign [lindex $points 0] top_x top_y
+  set top [lindex $points 0 2]
+  if {abs($top_x - [to_um $driver_x]) + abs($top_y - [to_um $driver_y]) > $::reset_tree_root_reach} {
+    incr level
+    set point [list [to_um $driver_x] [to_um $driver_y] $top]
+    set top [lindex [tree_buffer [list $point] $::reset_tree_trunk_master ${stem}_${level}_1] 2]
+    set widths [linsert $widths 0 1]
+  }
+  [$top getInst] setLocation $driver_x $driver_y
+  $top connect $net
 
-  # Repair would resize, remove or chain the tree on the placement's
-  # estimates, so it is kept as built until routing. The nets above the first
-  # level run up to 2 mm, and switching neighbours could pull them far enough
-  # to reset registers. Those nets, and every net of a tree that spreads over
-  # the die, keep to the thick upper layers and get twice the spacing, and
-  # first-level nets get the spacing too. Routed repair may then buffer them,
-  # and the leaf and first-level nets whose pins spread over more than 400 um
-  # (free_reset_nets). Those stay on the default layers: on met4 and met5
-  # they took the tracks along the north edge from the other nets.
+  # Every net of a tree that spreads over the die, and each net above the
+  # second level, keeps to met4 and met5, and those and the first level's nets
+  # get twice the spacing. The leaf nets of the local trees stay on the
+  # default layers: on met4 and met5 they took the tracks along the north edge
+  # from other nets.
   set pattern "^${stem}_(\[0-9\]+)_\[0-9\]+\$"
-  set_dont_touch [$net getName]
+  if {$held} {
+    set_dont_touch [$net getName]
+  }
   foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp $pattern [$inst getName] -> level]} {
       continue
     }
     set tree_net [[$inst findITerm X] getNet]
-    set_dont_touch [$inst getName]
-    set_dont_touch [$tree_net getName]
-    if {$level >= 2 || $stem in $::reset_tree_spread} {
+    if {$held} {
+      set_dont_touch [$inst getName]
+      set_dont_touch [$tree_net getName]
+    }
+    if {$level >= 2 || $spread} {
       keep_net_layers met4-met5 [list [$tree_net getName]]
     }
-    if {$level >= 1 || $stem in $::reset_tree_spread} {
+    if {$held && ($level >= 1 || $spread)} {
       assign_ndr -ndr reset_tree -net [$tree_net getName]
     }
   }
-  return [format "%-30s %6d sinks, %4d placement buffers removed, tree buffers from the root: %s" $label \
+  return [format "%-30s %6d sinks, %4d placement cells removed, tree buffers from the root: %s" $label \
     $sinks $removed [join $widths " "]]
-}
-
-# A tree net above the first level, any net of a tree that spreads over the
-# die, or one whose pins spread over more than 400 um
-proc upper_reset_net {net level} {
-  set box [$net getTermBBox]
-  regexp {^(.*)_[0-9]+_[0-9]+_out$} [$net getName] -> stem
-  return [expr {$level >= 2 || $stem in $::reset_tree_spread || [to_um [$box dx]] + [to_um [$box dy]] > 400}]
-}
-
-# The upper reset tree nets left to routed repair, which buffers a net that
-# switching neighbours could flip. Returns how many.
-proc free_reset_nets {} {
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[regexp {(^|_)(u_[a-z]+_reset|u_reset(_[a-z]+)?|core_rst_n)_tree_([0-9]+)_[0-9]+_out$} [$net getName] -> - - - \
-      level] && \
-      [$net isDoNotTouch] && \
-      [upper_reset_net $net $level]} {
-      unset_dont_touch [$net getName]
-      incr count
-    }
-  }
-  return $count
 }

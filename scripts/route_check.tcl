@@ -1,6 +1,7 @@
 # Landing check of the routed design: legal macros and cells, every supply pin and signal net connected and routed,
 # router markers, negative slack and broken slew or load limits, each a miss unless the pending list names its check,
-# and reset nets left at risk of coupling, a miss unless the pending list has a row for this check.
+# and nets ahead of set or reset pins left at risk of coupling by the closing stage's last analysis, a miss unless the
+# pending list has a row for this check.
 
 set both_corners 1
 source [file join [file dirname [info script]] .. flow common.tcl]
@@ -107,54 +108,63 @@ if {![file readable $drc_report]} {
   }
 }
 
-# Reset nets at risk from switching neighbours, in the last two stages' logs.
-# Each repair of the limits analyses the reset nets (the analysis pattern),
-# buffers those at risk, and warns of any that it left at risk (the warning
-# pattern); both patterns come from the layout tool's make include. The
-# closing rounds repeat that repair on the rerouted design, so a warning
-# fails only if no later analysis in the same log followed it. A log without
-# an analysis fails on any warning. Each analysis's count is a figure.
+# Nets ahead of set or reset pins at risk from switching neighbours, in the
+# closing stage's log. That stage ends with rounds of the repair's analysis,
+# each logged on one line, until one changes nothing; the last must find
+# nothing and leave nothing at risk. A log without such a line fails, since
+# the analysis prints nothing when it finds nothing. A warning of the
+# repair (the warning pattern, from the layout tool's make include) after
+# the last line fails too. Each analysis's counts are a figure.
 set pattern $::env(CHECK_COUPLING_PATTERN)
-set analysis_pattern $::env(CHECK_COUPLING_ANALYSIS)
+set analysis_format {^close: coupling analysis (\d+), both modes: (\d+) nets found at risk, (\d+) left at risk( \(worst \S+, [0-9.]+ of the supply\))?, (\d+) buffers inserted, (\d+) cells resized$}
 foreach log_file $::env(CHECK_LOG) {
-  if {$pattern eq "" || $analysis_pattern eq "" || ![file readable $log_file]} {
-    miss coupling "no warning or analysis pattern, or log $log_file cannot be read"
+  if {$pattern eq "" || ![file readable $log_file]} {
+    miss coupling "no warning pattern, or log $log_file cannot be read"
     continue
   }
   set file [open $log_file]
   set lines [split [read $file] "\n"]
   close $file
-  set found {}
+  set analyses {}
+  set last ""
   set warnings {}
-  set earlier 0
   foreach line $lines {
-    if {[string match "*$analysis_pattern*" $line]} {
-      if {![regexp {Found (\d+) net} $line -> count]} {
+    if {[string match "close: coupling *" $line]} {
+      if {![regexp $analysis_format $line -> round found left - inserted resized]} {
         miss coupling "unparsed analysis line in $log_file: $line"
         continue
       }
-      lappend found $count
-      set earlier [expr {$earlier + [llength $warnings]}]
+      lappend analyses [string range $line 16 end]
+      set last [list $found $left $inserted $resized $line]
       set warnings {}
     } elseif {[string match "*$pattern*" $line]} {
       lappend warnings $line
     }
   }
-  if {[llength $found] > 0} {
-    puts "FIGURE reset nets at risk found by each analysis in $log_file: [join $found {, }]"
+  if {[llength $analyses] == 0} {
+    miss coupling "no analysis of the nets ahead of set or reset pins in $log_file"
+    continue
   }
-  if {[llength $warnings] > 0 && [listed coupling]} {
-    puts "OPEN coupling: [llength $warnings] warnings in $log_file after its last analysis, the last:\
-      [lindex $warnings end], listed as pending"
-  } elseif {[llength $warnings] > 0} {
-    miss coupling "[llength $warnings] warnings in $log_file after its last analysis, the last: [lindex $warnings end]"
-  } elseif {$earlier > 0} {
-    puts "PASS coupling: the last analysis in $log_file left no net ahead of set or reset pins at risk\
-      ($earlier warnings of earlier analyses, each followed by another)"
-  } elseif {[llength $found] > 0} {
-    puts "PASS coupling: no net ahead of set or reset pins left at risk in $log_file"
+  foreach text $analyses {
+    puts "FIGURE coupling in $log_file: $text"
+  }
+  lassign $last found left inserted resized line
+  set faults {}
+  if {$left > 0} {
+    lappend faults "the last analysis left $left nets at risk"
+  }
+  if {$found + $inserted + $resized > 0} {
+    lappend faults "the last analysis found $found nets at risk and changed the layout ($inserted buffers, $resized cells resized)"
+  }
+  if {[llength $warnings] > 0} {
+    lappend faults "[llength $warnings] warnings after the last analysis, the last: [lindex $warnings end]"
+  }
+  if {[llength $faults] == 0} {
+    puts "PASS coupling: the last analysis in $log_file found no net at risk and changed nothing"
+  } elseif {[listed coupling]} {
+    puts "OPEN coupling: [join $faults {; }] in $log_file, listed as pending"
   } else {
-    puts "PASS coupling: no analysis of the reset nets and no warning in $log_file"
+    miss coupling "[join $faults {; }] in $log_file"
   }
 }
 
