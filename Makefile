@@ -417,15 +417,26 @@ signoff: gds
 
 # Landing checks: the function checks on the sources, the flow at full size through detailed routing with its own
 # checks and the hand-off views, the constraints and taps on the placed design, the netlist simulations, and
-# equivalence of the routed netlist to the RTL, by the equivalence tool and by sign-off's equiv and rtl checks.
+# equivalence of the routed netlist to the RTL, by the equivalence tool and by sign-off's equiv and rtl checks. Each
+# step's run time is added to the step table, which the target prints at its end.
+CI_TIMES := $(BUILD)/ci_steps.txt
+ci_step = /usr/bin/time -f '%e s  $(1)' -a -o $(CI_TIMES)
 ci: tools-present
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-function
-	$(MAKE) sim-verilator-clear_torn sim-clear-random
-	$(MAKE) route-check test-route-check check-floorplan test-check-floorplan lane-report test-clock-report test-lane-report
-	$(MAKE) decap-report test-decap-report test-decap-table spare-report test-spare-report test-clock-power
-	$(MAKE) handoff test-handoff
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/4_place.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-early
-	$(MAKE) scan-sim reset-sim NETSIM_LAYOUT=$(FLOW)/9_close.odb
-	$(MAKE) test-scan-sim test-reset-sim
-	$(MAKE) equiv EQUIV_NETLIST=$(ROUTED_NETLIST)
-	signoff run $(SIGNOFF_CONFIG) --only equiv,rtl -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-equiv
+	@mkdir -p $(BUILD) && rm -f $(CI_TIMES)
+	$(call ci_step,sign-off lock design bench coverage mutants) signoff run $(SIGNOFF_CONFIG) \
+	  --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-function
+	$(call ci_step,lane clear simulations) $(MAKE) sim-verilator-clear_torn sim-clear-random
+	$(call ci_step,layout flow to the closing stage) $(MAKE) $(FLOW)/9_close.odb
+	$(call ci_step,route floorplan lane and clock checks) $(MAKE) route-check test-route-check check-floorplan \
+	  test-check-floorplan lane-report test-clock-report test-lane-report
+	$(call ci_step,decap spare and clock power checks) $(MAKE) decap-report test-decap-report test-decap-table \
+	  spare-report test-spare-report test-clock-power
+	$(call ci_step,hand-off views) $(MAKE) handoff test-handoff
+	$(call ci_step,early sign-off) signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/4_place.def -j $(SIGNOFF_CORES) \
+	  --out $(BUILD)/signoff/ci-early
+	$(call ci_step,scan and reset simulations) $(MAKE) scan-sim reset-sim NETSIM_LAYOUT=$(FLOW)/9_close.odb
+	$(call ci_step,scan and reset simulation tests) $(MAKE) test-scan-sim test-reset-sim
+	$(call ci_step,equivalence tool) $(MAKE) equiv EQUIV_NETLIST=$(ROUTED_NETLIST)
+	$(call ci_step,sign-off equiv rtl) signoff run $(SIGNOFF_CONFIG) --only equiv,rtl -j $(SIGNOFF_CORES) \
+	  --out $(BUILD)/signoff/ci-equiv
+	@echo "landing check steps:" && cat $(CI_TIMES)
