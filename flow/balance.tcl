@@ -61,13 +61,7 @@ proc driver_spans {} {
         continue
       }
       set arrival [get_property $pin arrival_max_rise]
-      set launch 1e9
-      foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
-        set slack [get_property $output slack_max]
-        if {[string is double -strict $slack]} {
-          set launch [expr {min($launch, $slack)}]
-        }
-      }
+      set launch [launch_slack [list $pin]]
       set name [$inst getName]
       if {![dict exists $spans $name]} {
         dict set spans $name [list $arrival $arrival $launch]
@@ -487,15 +481,7 @@ proc port_step {} {
             swap_held $leaf $leaf_size
           }
           set arrivals [lmap pin $sinks_below {get_property $pin arrival_max_rise}]
-          set launch 1e9
-          foreach pin $sinks_below {
-            foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
-              set slack [get_property $output slack_max]
-              if {[string is double -strict $slack]} {
-                set launch [expr {min($launch, $slack)}]
-              }
-            }
-          }
+          set launch [launch_slack $sinks_below]
           set low [tcl::mathfunc::min {*}$arrivals]
           set high [tcl::mathfunc::max {*}$arrivals]
           puts [format "balance: port branch %s as %s, leaves %s, front %s, sinks %.3f to %.3f ns, launch slack %.3f ns" \

@@ -107,6 +107,20 @@ proc corner_timing {} {
   return $lines
 }
 
+# Worst launch slack of the pins' cells
+proc launch_slack {pins} {
+  set launch 1e9
+  foreach pin $pins {
+    foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+      set slack [get_property $output slack_max]
+      if {[string is double -strict $slack]} {
+        set launch [expr {min($launch, $slack)}]
+      }
+    }
+  }
+  return $launch
+}
+
 # Load pins of a path from its endpoint back to the first cell after its
 # startpoint
 proc path_load_pins {path} {

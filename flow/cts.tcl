@@ -378,16 +378,7 @@ timed "leaf sizes" {
       set sinks [tree_sinks $inst]
       set arrivals [lmap pin $sinks {get_property $pin arrival_max_rise}]
       dict set leaf_arrivals [$inst getName] [tcl::mathfunc::max {*}$arrivals]
-      set launch 1e9
-      foreach pin $sinks {
-        foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
-          set slack [get_property $output slack_max]
-          if {[string is double -strict $slack]} {
-            set launch [expr {min($launch, $slack)}]
-          }
-        }
-      }
-      dict set leaf_launches [$inst getName] $launch
+      dict set leaf_launches [$inst getName] [launch_slack $sinks]
     }
   }
   set tree_latest [tcl::mathfunc::max {*}[dict values $leaf_arrivals]]
