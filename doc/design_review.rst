@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work against the requirements, by working concrete cases through it. A second
 set of cases was found later by reading the plan and the requirements, and a third (rows 20 to 28) by a review of
-the plan's clock, reset and spare-cell sections for release 1.1, made with only the requirements and the plan. Rows 29 to 31 come from the same kind of review of the lane clear handshake as changed for release 1.2. Rows 32 to 37 come from the same kind of review of the core reset release through local reset stages, before its RTL was written for release 1.3. Rows 38 to 43 come from a review of the placement plan of the logic (floorplan, section Placement regions) and its scripts, made with the requirements, the plan and the floorplan only, after the plan's trials on release 1.2's netlist and before release 1.3's layout. Rows 44 to 50 come from a review of the plan's clock power changes for release 1.4 (plan, section Clock power) and the scripts that carry them, made with the requirements, the specification, the plan and this table only, after the plan was written and before its trials were judged. Every case below held for the plan as it then
+the plan's clock, reset and spare-cell sections for release 1.1, made with only the requirements and the plan. Rows 29 to 31 come from the same kind of review of the lane clear handshake as changed for release 1.2. Rows 32 to 37 come from the same kind of review of the core reset release through local reset stages, before its RTL was written for release 1.3. Rows 38 to 43 come from a review of the placement plan of the logic (floorplan, section Placement regions) and its scripts, made with the requirements, the plan and the floorplan only, after the plan's trials on release 1.2's netlist and before release 1.3's layout. Rows 44 to 50 come from a review of the plan's clock power changes for release 1.4 (plan, section Clock power) and the scripts that carry them, made with the requirements, the specification, the plan and this table only, after the plan was written and before its trials were judged. Rows 51 to 57 come from the same kind of review of the reset tree changes for release 1.5 (plan, section Reset trees), with the constraints and the reset tree, ECO, closing and route check scripts, made while the first trial ran and without its results. Every case below held for the plan as it then
 stood; the fix is in the specification (Honfleur-CTE interface) and the plan (Honfleur-CTE plan). The last column names the
 bench run (``+test=NAME``) or layout run that shows the fix. The state of each test is in the README.
 
@@ -399,3 +399,61 @@ the spacing alone; the fixes below apply to both.
      - minor
      - One bound, 3.44 ns from the source with the balance's margin, and the skew window stated once.
      - plan text
+   * - 51
+     - The closing stage's new analysis is the flow's last change: once the trees meet the limits, the ECO stage's
+       first round exits without a repair, so the closing stage's first round is the first coupling repair on the
+       routed layout (release 1.4's found 124 nets and inserted 250 buffers), with no held nets, no setup or hold
+       repair after it, and no error if its fourth round still changes the layout.
+     - serious
+     - The ECO stage runs the repair in its first round whatever the limits, so its setup repair follows. The closing
+       rounds hold the ECO stage's nets, repair setup after a change, and stop the flow with an error if a fourth
+       round still changes the layout.
+     - the ECO and closing logs' coupling lines; route check slack and coupling on the release layout
+   * - 52
+     - A held tree can end over a limit or at risk with no stage allowed to repair it: the core synchronizer, never
+       moved at placement, sat 2.8 mm of root net from its loads' far side (about 0.95 ns of slew at ss), and release
+       1.4's logs named the net from a bypass mux (a ``mux2_1``) to its root at 1.00 of the supply.
+     - moderate
+     - The synchronizers move to the centre of their loads like the local stages, the bypass muxes are ``mux2_4``,
+       the root gets repeaters every 1 mm, and the placement report gives each tree's longest net. A held net over a
+       limit or at risk fails the route check's limits or coupling rule; no stage stops on it earlier.
+     - placement reset tree report; route check limits and coupling
+   * - 53
+     - Each buffer sat on one member of its group, so pairs joined across the die: a 2.76 mm pair net of about
+       0.54 pF, sinks 470 um from the driver reached through 6.4 mm and six buffers, and single-member groups got
+       pass-through buffers. The plan's 0.15 fF a micron left out met5's measured 0.22 to 0.25.
+     - moderate
+     - Buffers at the centre of their loads, off the macros; a group of one passes up; a repeater halfway to each
+       member of a group that spans over 1 mm; the plan's table redone with met5's capacitance.
+     - placement reset tree report (longest net); reset report on the release layout
+   * - 54
+     - The ECO stage's held set passed ``{path delay}`` as a list of groups, which the timer split into two unknown
+       groups and then returned paths of every group: release 1.4's 2,116 held nets were near-critical nets of every
+       clock, not the crossings.
+     - moderate
+     - Each group is passed by name, the stage stops when a group does not exist, and the log gives the held count by
+       group.
+     - the ECO and closing logs' held lines
+   * - 55
+     - With release 1.4's pending row in place, every coupling fault prints OPEN and passes, including a last
+       analysis that changed the layout, and no test case had such a last line.
+     - moderate
+     - The pending row goes with release 1.5. A last analysis that changed the layout fails whatever the pending
+       list says, and a test case has that line.
+     - ``make test-route-check``
+   * - 56
+     - The analysis's found count includes nets into the SRAMs, which it may find and not buffer, while the loop's
+       stop test counted only inserted and resized cells, not the buffers that it puts behind tie cells; a clean last
+       round could fail the check with a message about reset nets.
+     - moderate
+     - The loop stops when a round leaves the instances and their cells unchanged, and the check passes on exactly
+       that with no net left at risk; the found count is a figure.
+     - the closing log's coupling lines; ``make test-route-check``
+   * - 57
+     - Text: the synchronizer's release reaches 58 clear pins, not 116; the clear passes three trees and two bypass
+       muxes, not two trees; only ``core_rst_n`` enters at the northeast corner. The review also held that the
+       bypass muxes' port inputs are not timed in mode func; the timer ends the port's paths there as internal path
+       endpoints under the 10 ns bound (0.265 ns of slack on release 1.4's layout), so that row of the plan stands.
+     - minor
+     - Plan and specification corrected.
+     - plan and specification text

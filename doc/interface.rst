@@ -799,8 +799,8 @@ reset is released on the third rising core_clk edge after ``core_rst_n`` rises, 
 so close to an edge that the synchronizer's first stage resolves one cycle late; core registers first change state
 on the edge after that. The timestamp is 0 until then and counts every core_clk edge from it: it reads 1 after the
 fourth rising edge from the rise of ``core_rst_n`` (the fifth when the synchronizer resolves late). The clear is
-asynchronous: it needs no clock edge, and passes the synchronizer, a local reset stage and the buffers that they
-drive, so it takes effect some ns after the fall of ``core_rst_n``, and a transfer on a core_clk edge that comes before
+asynchronous: it needs no clock edge, and passes the port's buffers, the synchronizer, a local reset stage and the
+buffers that they drive, so it takes effect some ns after the fall of ``core_rst_n``, and a transfer on a core_clk edge that comes before
 it may still complete. That delay is not timed or bounded. A ``core_rst_n`` pulse shorter than the minimum
 but at least one core_clk period long still clears every core register and is followed by the whole release; the
 minimum stands for the handshakes with the other domains. A core reset needs only core_clk running, and apb_clk for

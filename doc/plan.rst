@@ -402,11 +402,12 @@ the APB bridge's core side and the register file: 3 x ``LEVELS`` + 25 stages, 58
 synchronizer's output and set on the next core_clk edge after that output rises, followed by the test bypass mux.
 
 - Assertion: ``core_rst_n`` clears the synchronizer, whose output clears every local stage at once, without a clock,
-  and each local stage clears its unit. The clear passes two trees and two flops' clear-to-output delays.
+  and each local stage clears its unit. The clear passes three trees (the port's, the synchronizer's and the local
+  stage's), two bypass muxes and two flops' clear-to-output delays.
 - Release: the synchronizer's last stage rises on the second core_clk edge after ``core_rst_n`` rises, every local
   stage on the third, and every core register leaves reset on that same third edge, since every unit sits behind one
   local stage. No unit is released before or after another.
-- Timing: the synchronizer's release reaches 58 clear pins (with the bypass muxes, 116 pins), and each local stage
+- Timing: the synchronizer's release reaches 58 clear pins, and each local stage
   reaches only its unit's pins, at most 614 (the register file). Both are recovery checks of an ordinary core_clk
   path, with no exception, and neither has to cross the die with thousands of loads in one cycle. The reset port's
   paths end at the two synchronizer flops and at the bypass muxes' port inputs in functional mode, and keep their
@@ -430,9 +431,11 @@ and kept as built to the end of the flow.
 
 The sizes come from the slow corner's tables and the upper layers' wires. At ss a ``buf_16`` with a 0.22 ns input
 slew drives 0.05 pF in 0.28 ns and 0.23 pF in 0.47 ns, with output slews of 0.11 and 0.37 ns; a ``buf_8`` takes 0.30
-and 0.61 ns. On met4 a wire has 0.16 ohm and, at twice the spacing, about 0.15 fF a micron, and on met5 0.02 ohm, so
-wire resistance adds under 0.05 ns to a 2 mm net and the load sets each stage's delay. The die is 2.42 by 2.03 mm and
-the reset ports sit at the northeast corner.
+and 0.61 ns. A met4 wire has 0.16 ohm a micron and a met5 wire 0.02; the clock trunk's extraction gives met5 about
+0.22 to 0.25 fF a micron, which we take for every upper tree net. Wire resistance then adds under 0.05 ns to a 1 mm
+net, and the load sets each stage's delay: a ``buf_16`` driving 1 mm and two buffers (about 0.27 pF) takes about
+0.5 ns with a slew of about 0.45 ns, well inside the 1.0 ns limit. The die is 2.42 by 2.03 mm, and ``core_rst_n``
+enters at the northeast corner.
 
 .. list-table::
    :header-rows: 1
@@ -440,36 +443,38 @@ the reset ports sit at the northeast corner.
    * - Level
      - Cell
      - Loads
-     - Span
+     - Longest net
      - Load at ss
      - Delay at ss
    * - leaf
      - ``buf_8``
-     - up to 16 clear, select or mux pins
-     - 300 um
+     - up to 16 clear, select or mux pins within 300 um
+     - about 600 um
      - about 0.1 pF
      - 0.4 ns
-   * - pairs, in a tree that spreads over more than 1 mm
+   * - pairs, in a tree whose pins spread over more than 1 mm
      - ``buf_16``
-     - two buffers
-     - half the span of the level above
-     - 0.06 to 0.2 pF
-     - 0.3 to 0.45 ns
-   * - sixes, then fours, then pairs, in a local tree
+     - two buffers, or a repeater halfway to each where they lie over 1 mm apart
+     - about 1 mm
+     - up to 0.3 pF
+     - 0.3 to 0.55 ns
+   * - sixes, then fours, then pairs, in the other local trees
      - ``buf_16``
      - up to six buffers
-     - within the unit
+     - within the unit, under 1 mm
      - 0.1 to 0.2 pF
      - 0.35 to 0.45 ns
-   * - root beside the driver, where the tree's top lies over 200 um away
-     - ``buf_16``
-     - the tree's top buffer
-     - up to 2 mm
-     - 0.3 pF
-     - 0.55 ns
+   * - root, where the tree's top lies over 200 um from the driver
+     - ``buf_16`` beside the driver, and a repeater every 1 mm or less
+     - one buffer
+     - 1 mm
+     - 0.25 pF
+     - 0.5 ns
 
-A die-wide tree thus has a leaf, five or six levels of pairs and a root, about 2.6 ns at ss, and no net longer than
-about 2 mm, so no repeater is needed between levels. Against the bounds that hold the core's reset paths:
+Each buffer sits at the centre of its loads, moved off any macro and its halo, so a parent's net reaches both of its
+children about equally. A tree that spans the die has a leaf, five or six levels of pairs with a few repeaters and a
+root with two repeaters, about 3.5 to 4 ns at ss, and no net much over 1 mm. Against the bounds that hold the core's
+reset paths:
 
 .. list-table::
    :header-rows: 1
@@ -477,50 +482,60 @@ about 2 mm, so no repeater is needed between levels. Against the bounds that hol
    * - Path
      - Bound at ss
      - Expected
-   * - ``core_rst_n`` to the synchronizer and to every bypass mux (mode func)
+   * - ``core_rst_n`` to the synchronizer, and to every bypass mux's port input, where its paths end in mode func
      - 10 ns (``set_max_delay``)
-     - about 3 ns (port buffer, root, pairs, leaf)
+     - about 4 ns (port buffer, root and repeaters, pairs, leaf)
    * - ``core_rst_n`` through the bypass muxes and the local trees to every clear pin (mode shift)
      - 20 ns
-     - about 6 ns (3 ns, the mux, and a local tree of up to 2.5 ns)
+     - about 7 ns (4 ns, the mux, and a local tree of up to 3 ns)
    * - synchronizer release to the local stages
      - the core_clk period, less recovery and skew
-     - about 3.5 ns (clock to output, the mux, 2.6 ns of tree)
+     - about 4.5 ns (clock to output, the mux, 3.5 to 4 ns of tree)
    * - local stage release to its unit
      - the core_clk period, less recovery and skew
-     - 2 to 3.5 ns
+     - 2 to 4 ns
 
-Every die-wide path keeps over half of its bound, so a repair buffer, should one be needed, cannot break it, and the
-flow needs no exception for these nets. The route check prints each stage's recovery slack, and the reset report
-(``make reset-report``) prints each tree's latest sink and worst slew and the port's paths in both modes.
+Every die-wide path keeps about half of its bound or more, so a repair buffer, should one be needed, cannot break it,
+and the flow needs no exception for these nets. The synchronizers, like the local stages, move to the centre of the
+pins that they drive before their trees are built, so the core synchronizer sits near the middle of the die and its
+tree's root is short. Each bypass mux drives its tree's root beside it, and is a ``mux2_4``. The route check prints
+each stage's recovery slack, and the reset report (``make reset-report``) prints each tree's latest sink, worst slew
+and longest net and the port's paths in both modes.
 
 A long reset net that runs beside switching wires can be pulled far enough to clear registers. A glitch on the
 synchronizer's tree would clear some local stages and not others, and hold those units in reset for a cycle while the
 rest run on, and one on the port's tree or on ``test_mode`` in scan capture resets flops under test. We cure that on
-the trees themselves with strong drivers, short nets and space. Every net of a tree that spreads over the die keeps
-to met4 and met5 and gets twice the default spacing: the port's tree, the synchronizer's tree to the local stages,
-``test_mode``'s tree and the local trees of units that spread over more than 1 mm (the register file, capture and
-readout). In the other local trees, nets above the leaves get the spacing and nets above the first level also keep
-to met4 and met5. Their leaf nets stay on the router's layers, since on met4 and met5 they took the tracks along the
-north edge from the other nets.
+the trees themselves with strong drivers, short nets and space. In a tree that spreads over the die (the port's, the
+synchronizer's, ``test_mode``'s, and the local trees of units whose registers spread over more than 1 mm, such as the
+register file, capture, readout and the sequencer) every net above the leaves keeps to met4 and met5, and every net
+gets twice the default spacing. In the other local trees, nets above the leaves get the spacing and nets above the
+first level also keep to met4 and met5. Leaf nets stay on the router's layers: held to met4 and met5 with their many
+pins, they took the tracks along the north edge from the other nets, and in the first trial of release 1.5 detailed
+routing took over 18 minutes instead of one. Where global routing runs short of room it drops the spacing of some
+nets and says so; the routing log counts them.
 
 ``test_mode`` and ``scan_en`` are constant in both modes, so the timer gives their nets no slew and placement's repair
-leaves them as they are. Global placement had chained them through pairs of inverters. Both now get a tree at
-placement from their port buffer, built as above after those inverters are taken out. ``test_mode`` reaches 63 select
-pins and is treated as a reset tree. ``scan_en`` reaches 18,855 scan enables and clock gate enables and carries no
-timed path, so it takes the local trees' clusters and stays free for repair. Their slew and load are judged with the
-case analysis lifted, in each ECO round, in the closing stage and in the route check, as sign-off judges them.
+leaves them as they are; global placement had chained them through pairs of inverters. Both now get a tree at
+placement from their port buffer, built as above after those buffers and inverters are taken out. ``test_mode``
+reaches 63 select pins and is treated as a reset tree. ``scan_en`` reaches 18,855 scan enables and clock gate enables
+and carries no timed path, so it takes the local trees' clusters, gets neither spacing nor repeaters, and stays free
+for repair. Their slew and load are judged with the case analysis lifted, in each ECO round, in the closing stage and
+in the route check, as sign-off judges them.
 
-The router's repair of slew and load also analyses every net ahead of set or reset pins for switching neighbours,
-buffers those at risk and warns of those that it must leave, such as a held tree net. It is the only such analysis
-that the flow has, and it runs only inside that repair. The ECO stage calls it in a round that misses a limit, so the
-closing stage ends with it. Each round lifts ``test_mode``'s and ``scan_en``'s case analysis, runs the repair, and if
-the repair changed anything routes the change, fills and searches for holes, and runs again. It stops when one
-analysis changes nothing, so the last analysis is of the layout that is handed off, and the closing stage's log
-gives every analysis's counts on one line. The route check fails unless that log has an analysis and the last one
-found nothing, changed nothing and left nothing at risk. The ECO stage still keeps its slew repair off the nets of
-recovery and ``set_max_delay`` paths with under 1.0 ns of slack, which since the trees are held are those of the
-clock crossings.
+The router's repair of slew and load also analyses every net ahead of set or reset pins, and every net into a macro,
+for switching neighbours. It buffers those at risk that it may touch and warns of those ahead of set or reset pins
+that it must leave, such as a held tree net. It is the only such analysis that the flow has, it runs only inside that
+repair, and it prints nothing when it finds nothing. The ECO stage runs it in its first round whatever the limits,
+with the case analysis of ``test_mode`` and ``scan_en`` lifted, so that its setup repair and rerouting follow
+whatever it buffers. The closing stage ends with the same analysis as a confirmation. Each round lifts the case
+analysis, holds the nets of recovery and ``set_max_delay`` paths with under 1.0 ns of slack at ss, and runs the
+repair. A round that changed the layout gets setup repair, routing, fill and the search for holes, and the analysis
+runs again, and the stage stops with an error if a fourth round still changes the layout. So the last analysis is of
+the layout that is handed off, and the closing stage's log gives each analysis's counts on one line. The route check
+fails unless that log has an analysis and the last one left nothing at risk and the layout unchanged; nets into the
+SRAMs that it found at risk but could not buffer are a figure. The held nets of the ECO and closing stages are since
+release 1.5 those of the asynchronous and path delay groups only, by name; release 1.4's list of groups was split at
+the space and held near-critical nets of every group.
 
 Units and pipeline
 ------------------
