@@ -157,23 +157,33 @@ mend_holes holes
 # by the slew and load repair, which buffers those at risk. Sign-off and the
 # route check read the limits with test_mode's and scan_en's case analysis
 # lifted, and the tester's reset reaches the bypass muxes in test mode, so
-# the analysis runs in that scope. Its buffers are routed, filled and
-# searched for holes, and the analysis runs again, until one changes nothing
-# and leaves nothing at risk: the last analysis is then of the layout that is
-# handed off. The route check reads these lines.
+# the analysis runs in that scope, with the ECO stage's held nets. The ECO
+# stage has run it already, so this is a confirmation: a round that changes
+# the layout gets setup repair, routing, fill and the search for holes, and
+# the analysis runs again, until one changes nothing. The last analysis is
+# then of the layout that is handed off; the route check reads these lines.
 set analyses {}
-for {set round 1} {$round <= 4} {incr round} {
+for {set round 1} {1} {incr round} {
   extract_corners 9_close_analysis_$round
+  set setup [tcl::mathfunc::min {*}[lmap corner {ss_100C_1v60 ff_n40C_1v95} {worst_slack -max -scene $corner}]]
   remove_fillers
   global_route -start_incremental
+  set before [layout_signature]
   unset_case_analysis [get_ports {test_mode scan_en}]
+  set held [hold_timed_paths close]
   set counts [repair_design_counted -slew_margin 10 -cap_margin 10]
+  foreach net $held {
+    unset_dont_touch $net
+  }
   set_case_analysis 0 [get_ports {test_mode scan_en}]
-  set line "analysis $round, both modes: [coupling_text $counts],\
-    [dict get $counts inserted] buffers inserted, [dict get $counts resized] cells resized"
+  set changed [expr {[layout_signature] ne $before}]
+  if {$changed && $setup < $setup_margin} {
+    repair_setup_in_place [expr {$setup_margin + 0.05}]
+  }
+  set line "analysis $round, both modes: [coupling_text $counts], [dict get $counts inserted] buffers inserted,\
+    [dict get $counts resized] cells resized, layout [expr {$changed ? "changed" : "unchanged"}]"
   puts "close: coupling $line"
   lappend analyses $line
-  set changed [expr {[dict get $counts inserted] + [dict get $counts resized] > 0}]
   if {$changed} {
     detailed_placement
     check_placement
@@ -187,6 +197,9 @@ for {set round 1} {$round <= 4} {incr round} {
   check_placement
   if {!$changed} {
     break
+  }
+  if {$round == 4} {
+    error "close: the fourth coupling analysis still changed the layout"
   }
   mend_holes analysis_$round
 }

@@ -197,6 +197,66 @@ proc extract_corners {stem} {
   file delete $def
 }
 
+# Nets of recovery paths and of set_max_delay paths (the reset ports' and the
+# clock crossings') with under 1.0 ns of slack at ss are held from the slew
+# and coupling repair of the ECO and closing stages, unless a net is over its
+# slew or load limit. Buffers that this repair put on the reset paths cost up
+# to 2 ns in trials of release 1.4, which sizing could not take back. The
+# held nets are set free by the caller after the repair.
+proc hold_timed_paths {stage} {
+  set over {}
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  foreach line [split [sta::redirect_string_end] \n] {
+    if {[string match *VIOLATED* $line]} {
+      set pin [get_pins -quiet [lindex $line 0]]
+      if {$pin ne ""} {
+        dict set over [get_full_name [get_nets -of_objects $pin]] 1
+      }
+    }
+  }
+  set held {}
+  set counts {}
+  foreach group [list asynchronous {path delay}] {
+    if {[lsearch -exact [sta::path_group_names] $group] < 0} {
+      error "$stage: no path group '$group' to hold"
+    }
+    set count 0
+    foreach path [find_timing_paths -path_delay max -path_group [list $group] -slack_max 1.0 -group_path_count 1000 \
+        -endpoint_path_count 1 -scenes ss_100C_1v60] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} {
+          set net [get_nets -quiet -of_objects [get_ports [get_full_name $pin]]]
+        } else {
+          set net [get_nets -quiet -of_objects $pin]
+        }
+        if {$net eq "" || [dict exists $held [get_full_name $net]] || [dict exists $over [get_full_name $net]]} {
+          continue
+        }
+        set odb_net [[ord::get_db_block] findNet [get_full_name $net]]
+        if {$odb_net eq "NULL" || [$odb_net isDoNotTouch]} {
+          continue
+        }
+        dict set held [get_full_name $net] 1
+        incr count
+      }
+    }
+    lappend counts "$count of group $group"
+  }
+  foreach name [dict keys $held] {
+    set_dont_touch $name
+  }
+  puts "$stage: [dict size $held] nets of recovery and max-delay paths under 1.0 ns of slack held from slew and coupling\
+    repair: [join $counts {, }]"
+  return [dict keys $held]
+}
+
+# Instances and their cells, to tell whether a repair changed the layout
+proc layout_signature {} {
+  return [join [lmap inst [[ord::get_db_block] getInsts] {list [$inst getName] [[$inst getMaster] getName]}] \n]
+}
+
 # Counts of a coupling analysis as the logs and the route check give them
 proc coupling_text {counts} {
   set text "[dict get $counts found] nets found at risk, [dict get $counts left] left at risk"

@@ -109,62 +109,12 @@ detailed_route {*}$route_args
 # repair may choose otherwise slow their nets past the slew limit.
 repair_antennas_and_route -diode_only $route_args
 
-# The reset ports' paths to the bypass muxes and the core synchronizer's
-# paths to the local reset stages cross the die through some 40 buffers, in
-# 9 to 10 ns of their 10 ns. Buffers that this repair put on them for slew
-# and coupling cost up to 2 ns in trials of release 1.4, after which sizing
-# alone could not bring them back. The nets of every recovery path and of
-# every path under a set_max_delay (the reset ports' and the crossings') are
-# held from the repair while their paths keep under 1.0 ns of slack at ss;
-# nets over a limit are repaired all the same.
-proc hold_reset_paths {} {
-  set over {}
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators
-  foreach line [split [sta::redirect_string_end] \n] {
-    if {[string match *VIOLATED* $line]} {
-      set pin [get_pins -quiet [lindex $line 0]]
-      if {$pin ne ""} {
-        dict set over [get_full_name [get_nets -of_objects $pin]] 1
-      }
-    }
-  }
-  set held {}
-  foreach group {asynchronous {path delay}} {
-    foreach path [find_timing_paths -path_delay max -path_group $group -slack_max 1.0 -group_path_count 1000 \
-        -endpoint_path_count 1 -scenes ss_100C_1v60] {
-      foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin is_port]} {
-          set net [get_nets -quiet -of_objects [get_ports [get_full_name $pin]]]
-        } else {
-          set net [get_nets -quiet -of_objects $pin]
-        }
-        if {$net eq "" || [dict exists $held [get_full_name $net]] || [dict exists $over [get_full_name $net]]} {
-          continue
-        }
-        set odb_net [[ord::get_db_block] findNet [get_full_name $net]]
-        if {$odb_net eq "NULL" || [$odb_net isDoNotTouch]} {
-          continue
-        }
-        dict set held [get_full_name $net] 1
-      }
-    }
-  }
-  set names {}
-  foreach name [dict keys $held] {
-    set_dont_touch $name
-    lappend names $name
-  }
-  puts "eco: [llength $names] nets of recovery and max-delay paths under 1.0 ns of slack held from slew and coupling repair"
-  return $names
-}
-
 # Diodes load nets that repair left near the slew limit, and slew repair can
 # slow a path, so slew, load, setup and antennas are checked on extracted
 # parasitics after the last antenna pass, and repaired and routed again until
 # no pin comes within 10% of a limit, setup keeps 0.1 ns and no antenna is
-# left. Sign-off's extraction read the slew of such a net 4% higher than the
+# left. The first round repairs in any case, for its analysis of the nets
+# ahead of set and reset pins, so that setup repair follows what it buffers. Sign-off's extraction read the slew of such a net 4% higher than the
 # flow's, and repair judges new nets on estimates, so it aims 20% under the
 # limit.
 set closing_rounds {}
@@ -184,13 +134,13 @@ for {set round 1} {$round <= 4} {incr round} {
     $round [sta::max_slew_violation_count] $slew_slack $load_misses $setup $antennas]
   puts "eco: [lindex $closing_rounds end]"
   set limits_met [expr {$slew_slack >= 0.1 * [sta::max_slew_check_limit] && $load_misses == 0}]
-  if {($limits_met && $setup >= 0.1 && $antennas == 0) || $round == 4} {
+  if {($limits_met && $setup >= 0.1 && $antennas == 0 && $round > 1) || $round == 4} {
     set_case_analysis 0 [get_ports {test_mode scan_en}]
     break
   }
   global_route -start_incremental
-  if {!$limits_met} {
-    set held [hold_reset_paths]
+  if {!$limits_met || $round == 1} {
+    set held [hold_timed_paths eco]
     set counts [repair_design_counted -slew_margin 20 -cap_margin 10]
     lappend closing_rounds "round $round coupling analysis, both modes: [coupling_text $counts]"
     puts "eco: [lindex $closing_rounds end]"

@@ -117,8 +117,10 @@ foreach held $held_pins {
 # room, or anywhere for units without a region: the register bank's stage
 # stood 720 um east of its registers, and the long top of its tree was at risk
 # of coupling. Each stage and its bypass mux move to the middle of the reset
-# pins that they drive; legalization settles them there.
-foreach inst $stages {
+# pins that they drive, and so does each synchronizer with its first stage;
+# legalization settles them there. The muxes drive the trees' roots, and take
+# four times the drive so that their short nets hold against neighbours.
+foreach inst [concat $synchronizers $stages] {
   set net [reset_net $inst]
   set sum_x 0.0
   set sum_y 0.0
@@ -137,9 +139,14 @@ foreach inst $stages {
   set x [expr {round($sum_x / $count)}]
   set y [expr {round($sum_y / $count)}]
   set cells [list $inst]
+  if {[lsearch -exact $synchronizers $inst] >= 0} {
+    lappend cells [[ord::get_db_block] findInst [regsub {stage2} [$inst getName] stage1]]
+  }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getInst] ne $inst} {
-      lappend cells [$iterm getInst]
+      set mux [$iterm getInst]
+      $mux swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__mux2_4]
+      lappend cells $mux
     }
   }
   foreach cell $cells {

@@ -6,12 +6,14 @@
 # within 300 um on a buf_8. Above them a buf_16 takes six leaves, then four
 # buffers, and pairs at the top. A tree whose pins spread over more than
 # 1 mm takes pairs from the first level up, so that no net of it drives more
-# than two far loads. A root more than 200 um from the driver gets a buf_16
-# of its own beside the driver, which then drives one net to the tree's top.
+# than two far loads. Buffers sit at their loads' centre, off the macros. A
+# root more than 200 um from the driver gets a buf_16 of its own beside the
+# driver, and repeaters every 1 mm or less on its way to the tree's top.
 set reset_tree_leaf_fanout 16
 set reset_tree_leaf_span 300
 set reset_tree_fanouts {6 4}
 set reset_tree_spread_side 1000
+set reset_tree_repeat_span 1000
 set reset_tree_root_reach 200
 set reset_tree_leaf_master sky130_fd_sc_hd__buf_8
 set reset_tree_trunk_master sky130_fd_sc_hd__buf_16
@@ -95,18 +97,39 @@ proc tree_loads {net} {
   return [list $loads [llength $cells]]
 }
 
-# A buffer for a group, placed on the member nearest to the group's centre so
-# that it lands among placed cells and not on a macro, driving the group's
-# pins. Returns the buffer's input as a point for the level above.
+# Macro outlines with their halos, in um
+proc macro_boxes {halo} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[to_um [$box xMin]] - $halo}] [expr {[to_um [$box yMin]] - $halo}] \
+        [expr {[to_um [$box xMax]] + $halo}] [expr {[to_um [$box yMax]] + $halo}]]
+    }
+  }
+  return $boxes
+}
+
+# A point moved out of any macro and its halo, to the nearest edge
+proc off_macros {x y} {
+  foreach box $::reset_tree_macros {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set moves [list [list [expr {$x0 - 2}] $y [expr {$x - $x0}]] [list [expr {$x1 + 2}] $y [expr {$x1 - $x}]] \
+        [list $x [expr {$y0 - 2}] [expr {$y - $y0}]] [list $x [expr {$y1 + 2}] [expr {$y1 - $y}]]]
+      lassign [lindex [lsort -real -index 2 $moves] 0] x y
+    }
+  }
+  return [list $x $y]
+}
+
+# A buffer for a group, placed at the group's centre or, where that lies on a
+# macro, beside it, and driving the group's pins. Returns the buffer's input
+# as a point for the level above.
 proc tree_buffer {group master_name name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
-  lassign [centroid $group] centre_x centre_y
-  set nearest [lindex [lsort -real -index 3 [lmap point $group {
-    lassign $point x y
-    list $x $y {} [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-  }]] 0]
-  lassign $nearest x y
+  lassign [off_macros {*}[centroid $group]] x y
 
   set buffer [odb::dbInst_create $block $master $name]
   set net [odb::dbNet_create $block ${name}_out]
@@ -130,6 +153,7 @@ proc tree_buffer {group master_name name} {
 # on estimates. The scan enable's tree carries no timed path and is left to
 # repair, and it takes the wider clusters throughout.
 proc build_reset_tree {net stem label {kind reset}} {
+  set ::reset_tree_macros [macro_boxes 10.0]
   lassign [tree_loads $net] loads removed
   set points [lmap iterm $loads {concat [pin_place $iterm] [list $iterm]}]
   set sinks [llength $points]
@@ -148,11 +172,27 @@ proc build_reset_tree {net stem label {kind reset}} {
     if {$spread || [llength $points] <= $fanout} {
       set fanout 2
     }
+    # A group of one, left by an odd count, passes up without a buffer. A
+    # group that spans more than 1 mm takes a repeater halfway to each member,
+    # so that no net of the tree runs much over 1 mm.
     set index 0
     set points [lmap group [split_groups $points $fanout] {
-      tree_buffer $group $::reset_tree_trunk_master ${stem}_${level}_[incr index]
+      if {[llength $group] == 1} {
+        lindex $group 0
+      } else {
+        if {[box_side $group] > $::reset_tree_repeat_span} {
+          lassign [centroid $group] centre_x centre_y
+          set group [lmap point $group {
+            lassign $point x y
+            set halfway [list [expr {($x + $centre_x) / 2}] [expr {($y + $centre_y) / 2}] [lindex $point 2]]
+            lassign [tree_buffer [list $halfway] $::reset_tree_trunk_master ${stem}_${level}_[incr index]] x y pin
+            list $x $y $pin
+          }]
+        }
+        tree_buffer $group $::reset_tree_trunk_master ${stem}_${level}_[incr index]
+      }
     }]
-    set widths [linsert $widths 0 [llength $points]]
+    set widths [linsert $widths 0 $index]
   }
 
   set driver ""
@@ -167,40 +207,52 @@ proc build_reset_tree {net stem label {kind reset}} {
   lassign [$driver getLocation] driver_x driver_y
   lassign [lindex $points 0] top_x top_y
   set top [lindex $points 0 2]
-  if {abs($top_x - [to_um $driver_x]) + abs($top_y - [to_um $driver_y]) > $::reset_tree_root_reach} {
+  set distance [expr {abs($top_x - [to_um $driver_x]) + abs($top_y - [to_um $driver_y])}]
+  if {$distance > $::reset_tree_root_reach} {
+    # repeaters evenly on the way from the driver to the top, then the root
+    set hops [expr {int(ceil($distance / $::reset_tree_repeat_span))}]
     incr level
-    set point [list [to_um $driver_x] [to_um $driver_y] $top]
-    set top [lindex [tree_buffer [list $point] $::reset_tree_trunk_master ${stem}_${level}_1] 2]
-    set widths [linsert $widths 0 1]
+    set index 0
+    for {set hop [expr {$hops - 1}]} {$hop >= 0} {incr hop -1} {
+      set share [expr {double($hop) / $hops}]
+      set point [list [expr {[to_um $driver_x] + $share * ($top_x - [to_um $driver_x])}] \
+        [expr {[to_um $driver_y] + $share * ($top_y - [to_um $driver_y])}] $top]
+      set top [lindex [tree_buffer [list $point] $::reset_tree_trunk_master ${stem}_${level}_[incr index]] 2]
+    }
+    set widths [linsert $widths 0 $index]
   }
   [$top getInst] setLocation $driver_x $driver_y
   $top connect $net
 
-  # Every net of a tree that spreads over the die, and each net above the
-  # second level, keeps to met4 and met5, and those and the first level's nets
-  # get twice the spacing. The leaf nets of the local trees stay on the
-  # default layers: on met4 and met5 they took the tracks along the north edge
-  # from other nets.
+  # Every net above the leaves of a tree that spreads over the die, and each
+  # net above the second level of the others, keeps to met4 and met5. Those
+  # nets, the first level's and the leaves of a spread tree get twice the
+  # spacing. Leaf nets stay on the default layers, since on met4 and met5
+  # their many pins took the tracks along the north edge from other nets and
+  # slowed detailed routing tenfold in the first trial of release 1.5.
   set pattern "^${stem}_(\[0-9\]+)_\[0-9\]+\$"
   if {$held} {
     set_dont_touch [$net getName]
   }
+  set longest 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp $pattern [$inst getName] -> level]} {
       continue
     }
     set tree_net [[$inst findITerm X] getNet]
+    set box [$tree_net getTermBBox]
+    set longest [expr {max($longest, [to_um [$box dx]] + [to_um [$box dy]])}]
     if {$held} {
       set_dont_touch [$inst getName]
       set_dont_touch [$tree_net getName]
     }
-    if {$level >= 2 || $spread} {
+    if {$level >= 2 || ($spread && $level >= 1)} {
       keep_net_layers met4-met5 [list [$tree_net getName]]
     }
     if {$held && ($level >= 1 || $spread)} {
       assign_ndr -ndr reset_tree -net [$tree_net getName]
     }
   }
-  return [format "%-30s %6d sinks, %4d placement cells removed, tree buffers from the root: %s" $label \
-    $sinks $removed [join $widths " "]]
+  return [format "%-30s %6d sinks, %4d placement cells removed, longest net %4.0f um, tree buffers from the root: %s" \
+    $label $sinks $removed $longest [join $widths " "]]
 }

@@ -110,13 +110,15 @@ if {![file readable $drc_report]} {
 
 # Nets ahead of set or reset pins at risk from switching neighbours, in the
 # closing stage's log. That stage ends with rounds of the repair's analysis,
-# each logged on one line, until one changes nothing; the last must find
-# nothing and leave nothing at risk. A log without such a line fails, since
-# the analysis prints nothing when it finds nothing. A warning of the
-# repair (the warning pattern, from the layout tool's make include) after
-# the last line fails too. Each analysis's counts are a figure.
+# each logged on one line, until one leaves the layout unchanged; the last
+# must leave it so, with no net at risk. Nets that it finds at risk but
+# cannot buffer, such as those into the SRAMs, are a figure only. A log
+# without such a line fails, since the analysis prints nothing when it finds
+# nothing. A warning of the repair (the warning pattern, from the layout
+# tool's make include) after the last line fails too. No pending row covers a
+# last analysis that changed the layout, which is a fault of the flow.
 set pattern $::env(CHECK_COUPLING_PATTERN)
-set analysis_format {^close: coupling analysis (\d+), both modes: (\d+) nets found at risk, (\d+) left at risk( \(worst \S+, [0-9.]+ of the supply\))?, (\d+) buffers inserted, (\d+) cells resized$}
+set analysis_format {^close: coupling analysis (\d+), both modes: (\d+) nets found at risk, (\d+) left at risk( \(worst \S+, [0-9.]+ of the supply\))?, (\d+) buffers inserted, (\d+) cells resized, layout (changed|unchanged)$}
 foreach log_file $::env(CHECK_LOG) {
   if {$pattern eq "" || ![file readable $log_file]} {
     miss coupling "no warning pattern, or log $log_file cannot be read"
@@ -130,12 +132,12 @@ foreach log_file $::env(CHECK_LOG) {
   set warnings {}
   foreach line $lines {
     if {[string match "close: coupling *" $line]} {
-      if {![regexp $analysis_format $line -> round found left - inserted resized]} {
+      if {![regexp $analysis_format $line -> round found left - inserted resized layout]} {
         miss coupling "unparsed analysis line in $log_file: $line"
         continue
       }
       lappend analyses [string range $line 16 end]
-      set last [list $found $left $inserted $resized $line]
+      set last [list $left $layout]
       set warnings {}
     } elseif {[string match "*$pattern*" $line]} {
       lappend warnings $line
@@ -148,19 +150,20 @@ foreach log_file $::env(CHECK_LOG) {
   foreach text $analyses {
     puts "FIGURE coupling in $log_file: $text"
   }
-  lassign $last found left inserted resized line
+  lassign $last left layout
+  if {$layout eq "changed"} {
+    miss coupling "the last analysis in $log_file changed the layout"
+    continue
+  }
   set faults {}
   if {$left > 0} {
     lappend faults "the last analysis left $left nets at risk"
-  }
-  if {$found + $inserted + $resized > 0} {
-    lappend faults "the last analysis found $found nets at risk and changed the layout ($inserted buffers, $resized cells resized)"
   }
   if {[llength $warnings] > 0} {
     lappend faults "[llength $warnings] warnings after the last analysis, the last: [lindex $warnings end]"
   }
   if {[llength $faults] == 0} {
-    puts "PASS coupling: the last analysis in $log_file found no net at risk and changed nothing"
+    puts "PASS coupling: the last analysis in $log_file left no net at risk and the layout unchanged"
   } elseif {[listed coupling]} {
     puts "OPEN coupling: [join $faults {; }] in $log_file, listed as pending"
   } else {
