@@ -452,7 +452,7 @@ enters at the northeast corner.
      - about 600 um
      - about 0.1 pF
      - 0.4 ns
-   * - pairs, in a tree whose pins spread over more than 1 mm
+   * - pairs, in the trees from the core reset port, the core synchronizer and ``test_mode``
      - ``buf_16``
      - two buffers, or a repeater halfway to each where they lie over 1 mm apart
      - about 1 mm
@@ -505,14 +505,16 @@ and longest net and the port's paths in both modes.
 A long reset net that runs beside switching wires can be pulled far enough to clear registers. A glitch on the
 synchronizer's tree would clear some local stages and not others, and hold those units in reset for a cycle while the
 rest run on, and one on the port's tree or on ``test_mode`` in scan capture resets flops under test. We cure that on
-the trees themselves with strong drivers, short nets and space. In a tree that spreads over the die (the port's, the
-synchronizer's, ``test_mode``'s, and the local trees of units whose registers spread over more than 1 mm, such as the
-register file, capture, readout and the sequencer) every net above the leaves keeps to met4 and met5, and every net
-gets twice the default spacing. In the other local trees, nets above the leaves get the spacing and nets above the
-first level also keep to met4 and met5. Leaf nets stay on the router's layers: held to met4 and met5 with their many
-pins, they took the tracks along the north edge from the other nets, and in the first trial of release 1.5 detailed
-routing took over 18 minutes instead of one. Where global routing runs short of room it drops the spacing of some
-nets and says so; the routing log counts them.
+the trees themselves with strong drivers, short nets and space. The three trees that cross the die from the core
+reset port, the core synchronizer and ``test_mode`` take pairs from the first level up, so that no net of them drives
+more than two far loads, and every net of theirs above the leaves keeps to met4 and met5. The local trees take sixes,
+fours and pairs, with a repeater on any group that spans more than 1 mm, and their nets above the first level keep to
+met4 and met5. Those upper nets, about 70 mm of them, get twice the default spacing. Leaf and first-level nets stay on
+the router's layers with the default spacing. Held to met4 and met5 with their many pins, they took the tracks along
+the north edge from the other nets, and the spacing on them cost more than it gave: in the second and third trials of
+release 1.5, with about 130 to 150 mm of nets at twice the spacing, detailed routing stood at thousands of faults
+after ten minutes, and the same layout without the spacing routed clean in 1.3 minutes. Where global routing runs
+short of room it drops the spacing of some nets and says so; the routing log counts them.
 
 ``test_mode`` and ``scan_en`` are constant in both modes, so the timer gives their nets no slew and placement's repair
 leaves them as they are; global placement had chained them through pairs of inverters. Both now get a tree at

@@ -4,16 +4,18 @@
 # which cost the core reset port up to 9.7 ns of its 10 ns at ss in release
 # 1.4. We build each tree by location instead. Leaves take up to 16 pins
 # within 300 um on a buf_8. Above them a buf_16 takes six leaves, then four
-# buffers, and pairs at the top. A tree whose pins spread over more than
-# 1 mm takes pairs from the first level up, so that no net of it drives more
-# than two far loads. Buffers sit at their loads' centre, off the macros. A
-# root more than 200 um from the driver gets a buf_16 of its own beside the
-# driver, and repeaters every 1 mm or less on its way to the tree's top.
+# buffers, and pairs at the top. The trees that cross the die from the core
+# reset port, the core synchronizer and test_mode take pairs from the first
+# level up, so that no net of them drives more than two far loads. Buffers
+# sit at their loads' centre, off the macros, and a group that spans more
+# than 1 mm takes repeaters. A root more than 200 um from the driver gets a
+# buf_16 of its own beside the driver, and repeaters every 1 mm or less on
+# its way to the tree's top.
 set reset_tree_leaf_fanout 16
 set reset_tree_leaf_span 300
 set reset_tree_fanouts {6 4}
-set reset_tree_spread_side 1000
 set reset_tree_repeat_span 1000
+set reset_tree_shielded {core_rst_n_tree u_core_reset_tree test_mode_tree}
 set reset_tree_root_reach 200
 set reset_tree_leaf_master sky130_fd_sc_hd__buf_8
 set reset_tree_trunk_master sky130_fd_sc_hd__buf_16
@@ -158,7 +160,7 @@ proc build_reset_tree {net stem label {kind reset}} {
   set points [lmap iterm $loads {concat [pin_place $iterm] [list $iterm]}]
   set sinks [llength $points]
   set held [expr {$kind eq "reset"}]
-  set spread [expr {$held && [box_side $points] > $::reset_tree_spread_side}]
+  set shielded [expr {$stem in $::reset_tree_shielded}]
 
   set index 0
   set points [lmap group [split_groups $points $::reset_tree_leaf_fanout $::reset_tree_leaf_span] {
@@ -169,7 +171,7 @@ proc build_reset_tree {net stem label {kind reset}} {
   while {[llength $points] > 1} {
     incr level
     set fanout [lindex $::reset_tree_fanouts [expr {min($level - 1, [llength $::reset_tree_fanouts] - 1)}]]
-    if {$spread || [llength $points] <= $fanout} {
+    if {$shielded || [llength $points] <= $fanout} {
       set fanout 2
     }
     # A group of one, left by an odd count, passes up without a buffer. A
@@ -224,12 +226,14 @@ proc build_reset_tree {net stem label {kind reset}} {
   [$top getInst] setLocation $driver_x $driver_y
   $top connect $net
 
-  # Every net above the leaves of a tree that spreads over the die, and each
-  # net above the second level of the others, keeps to met4 and met5. Those
-  # nets, the first level's and the leaves of a spread tree get twice the
-  # spacing. Leaf nets stay on the default layers, since on met4 and met5
-  # their many pins took the tracks along the north edge from other nets and
-  # slowed detailed routing tenfold in the first trial of release 1.5.
+  # The trees that cross the die from the ports and the core synchronizer
+  # keep every net above the leaves on met4 and met5, the others every net
+  # above the first level, and those nets get twice the spacing. Leaf and
+  # first-level nets stay on the default layers with the default spacing:
+  # their many pins took the tracks along the north edge from other nets on
+  # met4 and met5, and twice the spacing on them held detailed routing at
+  # thousands of faults for over ten minutes in the second and third trials
+  # of release 1.5, against 1.3 minutes without it.
   set pattern "^${stem}_(\[0-9\]+)_\[0-9\]+\$"
   if {$held} {
     set_dont_touch [$net getName]
@@ -246,11 +250,11 @@ proc build_reset_tree {net stem label {kind reset}} {
       set_dont_touch [$inst getName]
       set_dont_touch [$tree_net getName]
     }
-    if {$level >= 2 || ($spread && $level >= 1)} {
+    if {$level >= 2 || ($shielded && $level >= 1)} {
       keep_net_layers met4-met5 [list [$tree_net getName]]
-    }
-    if {$held && ($level >= 1 || $spread)} {
-      assign_ndr -ndr reset_tree -net [$tree_net getName]
+      if {$held} {
+        assign_ndr -ndr reset_tree -net [$tree_net getName]
+      }
     }
   }
   return [format "%-30s %6d sinks, %4d placement cells removed, longest net %4.0f um, tree buffers from the root: %s" \
