@@ -427,7 +427,8 @@ reset port has a tree of its own to the synchronizer and, for test mode, to ever
 long nets without repeaters, and the upper nets were left to routed repair, which chained them for slew: the port
 then reached the farthest bypass mux in 9.7 ns of its 10 ns, and any buffer that the repair later put on these paths
 for coupling broke them. Since release 1.5 the trees are sized from the cells and the die, like the core_clk trunk,
-and kept as built to the end of the flow.
+kept as built until the ECO stage, and then left to the routed repair, which may buffer a net that switching
+neighbours could flip.
 
 The sizes come from the slow corner's tables and the upper layers' wires. At ss a ``buf_16`` with a 0.22 ns input
 slew drives 0.05 pF in 0.28 ns and 0.23 pF in 0.47 ns, with output slews of 0.11 and 0.37 ns; a ``buf_8`` takes 0.30
@@ -495,10 +496,14 @@ reset paths:
      - the core_clk period, less recovery and skew
      - 2 to 4 ns
 
-Every die-wide path keeps about half of its bound or more, so a repair buffer, should one be needed, cannot break it,
-and the flow needs no exception for these nets. The synchronizers, like the local stages, move to the centre of the
-pins that they drive before their trees are built, so the core synchronizer sits near the middle of the die and its
-tree's root is short. Each bypass mux drives its tree's root beside it, and is a ``mux2_4``. The route check prints
+Every die-wide path keeps about half of its bound or more, so a repair buffer cannot break it, and the flow needs no
+exception for these nets. Until the ECO stage the trees are held from every repair, since placement's and the clock
+tree stage's repairs see only estimated wires and would chain them. The synchronizers, like the local stages, move
+to the centre of the pins that they drive before their trees are built, so the core synchronizer sits near the middle
+of the die and its tree's root is short. A stage whose pins centre on the packet ring, which is readout's, goes north
+to the strip above the ring block instead, and the die-wide trees keep their buffers out of that block, since the
+banks leave only met5 over it and the upper trees' spacing was dropped there first. Each bypass mux drives its
+tree's root beside it, and is a ``mux2_4``. The route check prints
 each stage's recovery slack, and the reset report (``make reset-report``) prints each tree's latest sink, worst slew
 and longest net and the port's paths in both modes.
 
@@ -520,16 +525,18 @@ short of room it drops the spacing of some nets and says so; the routing log cou
 leaves them as they are; global placement had chained them through pairs of inverters. Both now get a tree at
 placement from their port buffer, built as above after those buffers and inverters are taken out. ``test_mode``
 reaches 63 select pins and is treated as a reset tree. ``scan_en`` reaches 18,855 scan enables and clock gate enables
-and carries no timed path, so it takes the local trees' clusters, gets neither spacing nor repeaters, and stays free
-for repair. Their slew and load are judged with the case analysis lifted, in each ECO round, in the closing stage and
+and carries no timed path, so it takes the local trees' clusters and gets neither spacing nor repeaters. Its buffers
+are held like the others, since placement's setup repair removed four in five of them from the constant net, but its
+nets stay free, as the clock tree stage hangs the gate copies' enables on them. Their slew and load are judged with the case analysis lifted, in each ECO round, in the closing stage and
 in the route check, as sign-off judges them.
 
 The router's repair of slew and load also analyses every net ahead of set or reset pins, and every net into a macro,
 for switching neighbours. It buffers those at risk that it may touch and warns of those ahead of set or reset pins
-that it must leave, such as a held tree net. It is the only such analysis that the flow has, it runs only inside that
-repair, and it prints nothing when it finds nothing. The ECO stage runs it in its first round whatever the limits,
-with the case analysis of ``test_mode`` and ``scan_en`` lifted, so that its setup repair and rerouting follow
-whatever it buffers. The closing stage ends with the same analysis as a confirmation. Each round lifts the case
+that it must leave, such as a held net. It is the only such analysis that the flow has, it runs only inside that
+repair, and it prints nothing when it finds nothing. The ECO stage sets the trees free and runs it in its first round
+whatever the limits, with the case analysis of ``test_mode`` and ``scan_en`` lifted, so that its setup repair and
+rerouting follow whatever it buffers. Held as built to the end, the trees of the fifth trial left 25 nets at risk,
+the worst at 0.74 of the supply, most of them nets whose spacing global routing had dropped. The closing stage ends with the same analysis as a confirmation. Each round lifts the case
 analysis, holds the nets of recovery and ``set_max_delay`` paths with under 1.0 ns of slack at ss, and runs the
 repair. A round that changed the layout gets setup repair, routing, fill and the search for holes, and the analysis
 runs again, and the stage stops with an error if a fourth round still changes the layout. So the last analysis is of

@@ -252,6 +252,25 @@ proc hold_timed_paths {stage} {
   return [dict keys $held]
 }
 
+# The reset, test control and scan enable trees, held as built since
+# placement, are set free for routed repair, which may then buffer a tree
+# net that switching neighbours could flip. Their paths keep about half of
+# their bounds, so a buffer cannot break them. Returns how many nets.
+proc release_trees {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {_tree_[0-9]+_[0-9]+$} [$inst getName]] && [$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      set net [[$inst findITerm X] getNet]
+      $net setDoNotTouch 0
+      set input [[$inst findITerm A] getNet]
+      $input setDoNotTouch 0
+      incr count
+    }
+  }
+  return $count
+}
+
 # Instances and their cells, to tell whether a repair changed the layout
 proc layout_signature {} {
   return [join [lmap inst [[ord::get_db_block] getInsts] {list [$inst getName] [[$inst getMaster] getName]}] \n]

@@ -113,10 +113,12 @@ repair_antennas_and_route -diode_only $route_args
 # slow a path, so slew, load, setup and antennas are checked on extracted
 # parasitics after the last antenna pass, and repaired and routed again until
 # no pin comes within 10% of a limit, setup keeps 0.1 ns and no antenna is
-# left. The first round repairs in any case, for its analysis of the nets
-# ahead of set and reset pins, so that setup repair follows what it buffers. Sign-off's extraction read the slew of such a net 4% higher than the
+# left. Sign-off's extraction read the slew of such a net 4% higher than the
 # flow's, and repair judges new nets on estimates, so it aims 20% under the
-# limit.
+# limit. The first round repairs in any case, for its analysis of the nets
+# ahead of set and reset pins, with the trees set free, so that the setup
+# repair follows whatever it buffers.
+puts "eco: [release_trees] reset and test control tree buffers set free for repair"
 set closing_rounds {}
 set antenna_report [file join $reports 8_eco_antenna.rpt]
 set antenna_buffers 0

@@ -118,8 +118,13 @@ foreach held $held_pins {
 # stood 720 um east of its registers, and the long top of its tree was at risk
 # of coupling. Each stage and its bypass mux move to the middle of the reset
 # pins that they drive, and so does each synchronizer with its first stage;
-# legalization settles them there. The muxes drive the trees' roots, and take
-# four times the drive so that their short nets hold against neighbours.
+# legalization settles them there. A stage whose pins centre on the packet
+# ring, such as readout's, goes north to the strip above the ring block, so
+# that the die-wide trees need not cross the banks to reach it. The muxes drive
+# the trees' roots, and take four times the drive so that their short nets
+# hold against neighbours.
+set ::reset_tree_macros [macro_boxes 10.0]
+set ring_box [lindex [macro_boxes 10.0 1] end]
 foreach inst [concat $synchronizers $stages] {
   set net [reset_net $inst]
   set sum_x 0.0
@@ -136,8 +141,15 @@ foreach inst [concat $synchronizers $stages] {
   if {$count == 0} {
     error "local reset stage [$inst getName] drives no reset pin"
   }
-  set x [expr {round($sum_x / $count)}]
-  set y [expr {round($sum_y / $count)}]
+  set x [to_um [expr {$sum_x / $count}]]
+  set y [to_um [expr {$sum_y / $count}]]
+  lassign $ring_box ring_x0 ring_y0 ring_x1 ring_y1
+  if {$x > $ring_x0 && $x < $ring_x1 && $y > $ring_y0 && $y < $ring_y1} {
+    set y [expr {$ring_y1 + 2}]
+  }
+  lassign [off_macros $x $y] x y
+  set x [um $x]
+  set y [um $y]
   set cells [list $inst]
   if {[lsearch -exact $synchronizers $inst] >= 0} {
     lappend cells [[ord::get_db_block] findInst [regsub {stage2} [$inst getName] stage1]]

@@ -99,22 +99,41 @@ proc tree_loads {net} {
   return [list $loads [llength $cells]]
 }
 
-# Macro outlines with their halos, in um
-proc macro_boxes {halo} {
+# Macro outlines with their halos, in um. With ring 1, the packet ring's
+# eight banks count as one block with the channels between them.
+proc macro_boxes {halo {ring 0}} {
   set boxes {}
+  set ring_box {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      lappend boxes [list [expr {[to_um [$box xMin]] - $halo}] [expr {[to_um [$box yMin]] - $halo}] \
-        [expr {[to_um [$box xMax]] + $halo}] [expr {[to_um [$box yMax]] + $halo}]]
+    if {![[$inst getMaster] isBlock]} {
+      continue
     }
+    set box [$inst getBBox]
+    set outline [list [expr {[to_um [$box xMin]] - $halo}] [expr {[to_um [$box yMin]] - $halo}] \
+      [expr {[to_um [$box xMax]] + $halo}] [expr {[to_um [$box yMax]] + $halo}]]
+    if {$ring && [string match *32x512* [[$inst getMaster] getName]]} {
+      if {$ring_box eq ""} {
+        set ring_box $outline
+      }
+      lassign $ring_box x0 y0 x1 y1
+      lassign $outline u0 v0 u1 v1
+      set ring_box [list [expr {min($x0, $u0)}] [expr {min($y0, $v0)}] [expr {max($x1, $u1)}] [expr {max($y1, $v1)}]]
+    } else {
+      lappend boxes $outline
+    }
+  }
+  if {$ring_box ne ""} {
+    lappend boxes $ring_box
   }
   return $boxes
 }
 
 # A point moved out of any macro and its halo, to the nearest edge
-proc off_macros {x y} {
-  foreach box $::reset_tree_macros {
+proc off_macros {x y {boxes ""}} {
+  if {$boxes eq ""} {
+    set boxes $::reset_tree_macros
+  }
+  foreach box $boxes {
     lassign $box x0 y0 x1 y1
     if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
       set moves [list [list [expr {$x0 - 2}] $y [expr {$x - $x0}]] [list [expr {$x1 + 2}] $y [expr {$x1 - $x}]] \
@@ -150,17 +169,19 @@ proc tree_buffer {group master_name name} {
 
 # Tree on one net, with buffers named stem_LEVEL_INDEX from the leaves up,
 # and one line of the report: sinks, the placement cells that it replaces,
-# and its buffers by level from the root. A reset tree, test_mode's
-# included, is kept as built to the end of the flow, as repair would chain it
-# on estimates. The scan enable's tree carries no timed path and is left to
-# repair, and it takes the wider clusters throughout.
+# and its buffers by level from the root. Every tree is kept as built to the
+# ECO stage: repair would chain a reset tree on estimates, and the setup
+# repair took out four in five of the scan enable's buffers, whose net it
+# holds constant. The scan enable's nets stay free, as the clock tree stage
+# hangs the gate copies' enables on them, and get no extra spacing. The
+# die-wide trees keep their buffers out of the packet ring's block, whose
+# banks leave only met5 over them.
 proc build_reset_tree {net stem label {kind reset}} {
-  set ::reset_tree_macros [macro_boxes 10.0]
+  set shielded [expr {$stem in $::reset_tree_shielded}]
+  set ::reset_tree_macros [macro_boxes 10.0 $shielded]
   lassign [tree_loads $net] loads removed
   set points [lmap iterm $loads {concat [pin_place $iterm] [list $iterm]}]
   set sinks [llength $points]
-  set held [expr {$kind eq "reset"}]
-  set shielded [expr {$stem in $::reset_tree_shielded}]
 
   set index 0
   set points [lmap group [split_groups $points $::reset_tree_leaf_fanout $::reset_tree_leaf_span] {
@@ -235,7 +256,7 @@ proc build_reset_tree {net stem label {kind reset}} {
   # thousands of faults for over ten minutes in the second and third trials
   # of release 1.5, against 1.3 minutes without it.
   set pattern "^${stem}_(\[0-9\]+)_\[0-9\]+\$"
-  if {$held} {
+  if {$kind eq "reset"} {
     set_dont_touch [$net getName]
   }
   set longest 0.0
@@ -246,13 +267,13 @@ proc build_reset_tree {net stem label {kind reset}} {
     set tree_net [[$inst findITerm X] getNet]
     set box [$tree_net getTermBBox]
     set longest [expr {max($longest, [to_um [$box dx]] + [to_um [$box dy]])}]
-    if {$held} {
-      set_dont_touch [$inst getName]
+    set_dont_touch [$inst getName]
+    if {$kind eq "reset"} {
       set_dont_touch [$tree_net getName]
     }
     if {$level >= 2 || ($shielded && $level >= 1)} {
       keep_net_layers met4-met5 [list [$tree_net getName]]
-      if {$held} {
+      if {$kind eq "reset"} {
         assign_ndr -ndr reset_tree -net [$tree_net getName]
       }
     }
