@@ -29,4 +29,4 @@ pnr_script = $(PNR_ENV) $(2) $(PNR_TOOL) -no_splash -threads 1 -exit $(1) > $(3)
 # $(call pnr_report,SCRIPT,SETTINGS,LOG): a report script on a saved design, its exit status kept
 pnr_report = mkdir -p $(dir $(3)) && \
   $(PNR_ENV) $(2) $(PNR_TOOL) -no_splash -threads $(PNR_THREADS) -exit $(1) > $(3) 2>&1; \
-  status=$$?; sed -n '/^\(\(clock\|lane\|route\|decap\|spare\) report\|skew table\) on/,$$p' $(3) | grep -v '^\[' ; exit $$status
+  status=$$?; sed -n '/^\(\(clock\|lane\|route\|decap\|spare\|reset\|shift padding\) report\|skew table\) on/,$$p' $(3) | grep -v '^\[' ; exit $$status
