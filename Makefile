@@ -11,8 +11,8 @@ FLOW := $(BUILD)/flow
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
-.PHONY: region-picture signoff ci route-check test-route-check all floorplan pdn scan place check-floorplan test-check-floorplan picture FORCE
-.PHONY: cts route repair balance eco close gds skew-table clock-report test-clock-report lane-report test-lane-report route-picture
+.PHONY: region-picture signoff ci route-check reset-report test-route-check all floorplan pdn scan place check-floorplan test-check-floorplan picture FORCE
+.PHONY: cts route repair balance eco close gds skew-table shift-padding clock-report test-clock-report lane-report test-lane-report route-picture
 .PHONY: clock-power test-clock-power handoff test-handoff final-picture routed-picture decap-table test-decap-table decap-report test-decap-report spare-report test-spare-report
 
 .DEFAULT_GOAL := all
@@ -254,6 +254,11 @@ skew-table: $(CLOCK_DESIGN) $(FINAL_SPEF)
 	  SKEW_TABLE=$(FLOW)/reports/skew_table.txt,$(FLOW)/logs/skew_table.log) > /dev/null
 	@sed -n '/^[0-9]* early leaves/,/^early sinks/p' $(FLOW)/reports/skew_table.txt
 
+# delay cells that pad hold in mode shift, by class, with the hold and setup slack that the padded endpoints keep
+shift-padding: $(CLOCK_DESIGN) $(FINAL_SPEF) $(FLOW)/reports/7_shift_hold.txt $(FLOW)/reports/7_shift_hold_classes.txt
+	@$(call pnr_report,scripts/shift_padding.tcl,CHECK_DATABASE=$(CLOCK_DESIGN) SPEF="$(FINAL_SPEF)" \
+	  SHIFT_HOLD_LIST=$(FLOW)/reports/7_shift_hold.txt SHIFT_HOLD_CLASSES=$(FLOW)/reports/7_shift_hold_classes.txt,$(FLOW)/logs/shift_padding.log)
+
 # $(call lane_report,DESIGN,PARASITICS,REPORT,SETTINGS): one session a corner, each adding its section to REPORT, with
 # the parasitics PARASITICS_CORNER.spef of the flow, or estimated when PARASITICS is empty; the worse exit status
 LANE_CORNERS := ss_100C_1v60 ff_n40C_1v95
@@ -327,22 +332,29 @@ route-check: $(CLOCK_DESIGN) $(FINAL_SPEF)
 	@$(call pnr_report,scripts/route_check.tcl,CHECK_DATABASE=$(CLOCK_DESIGN) CHECK_DRC_REPORT=$(FLOW)/reports/9_close_drc.rpt \
 	  CHECK_PENDING=signoff/pending CHECK_LOG=$(FLOW)/logs/9_close.log CHECK_COUPLING_PATTERN=$(PNR_COUPLING_WARNING),$(FLOW)/logs/route_check.log)
 
+# reset and test control trees, and the reset paths of both modes, on the final layout at ss
+reset-report: $(CLOCK_DESIGN) $(FINAL_SPEF)
+	@$(call pnr_report,scripts/reset_report.tcl,CHECK_DATABASE=$(CLOCK_DESIGN),$(FLOW)/logs/reset_report.log)
+
 # The route check must fail on a router report with a marker when no pending row lists routing, on a closing log
-# without a coupling analysis, on one whose last analysis left nets at risk, and on a repair's warning after the last
-# analysis (release 1.0's, put behind a clean analysis line).
+# without a coupling analysis, on one whose last analysis left nets at risk, on one whose last analysis changed the
+# layout, and on a repair's warning after the last analysis (release 1.0's, put behind a clean analysis line).
 ROUTE_CHECK_WARNED := $(FLOW)/route_check_warned.log
 test-route-check: $(CLOCK_DESIGN) $(FINAL_SPEF)
 	@cat tests/cases/close_clean_analysis.log $(PNR_COUPLING_EXCERPT) > $(ROUTE_CHECK_WARNED)
 	@( $(call pnr_report,scripts/route_check.tcl,CHECK_DATABASE=$(CLOCK_DESIGN) CHECK_DRC_REPORT=tests/cases/router_marker.rpt \
-	  CHECK_PENDING=/dev/null CHECK_LOG="tests/cases/close_no_analysis.log tests/cases/close_left_at_risk.log $(ROUTE_CHECK_WARNED)" \
+	  CHECK_PENDING=/dev/null CHECK_LOG="tests/cases/close_no_analysis.log tests/cases/close_left_at_risk.log \
+	  tests/cases/close_changed_layout.log $(ROUTE_CHECK_WARNED)" \
 	  CHECK_COUPLING_PATTERN=$(PNR_COUPLING_WARNING),$(FLOW)/logs/route_check_marker.log) ) > /dev/null; \
 	  status=$$?; if [ $$status -ne 1 ]; then echo "route check ended with $$status, not 1"; exit 1; fi
 	@grep -q '^FAIL routing: 1 router markers' $(FLOW)/logs/route_check_marker.log
 	@grep -q '^FAIL coupling: no analysis .* in tests/cases/close_no_analysis.log' $(FLOW)/logs/route_check_marker.log
 	@grep -q '^FAIL coupling: the last analysis left 2 nets at risk in tests/cases/close_left_at_risk.log' \
 	  $(FLOW)/logs/route_check_marker.log
+	@grep -q '^FAIL coupling: the last analysis in tests/cases/close_changed_layout.log changed the layout' \
+	  $(FLOW)/logs/route_check_marker.log
 	@grep -q '^FAIL coupling: 1 warnings after the last analysis.* in $(ROUTE_CHECK_WARNED)' $(FLOW)/logs/route_check_marker.log
-	@echo "route check fails on tests/cases/router_marker.rpt, on a closing log without an analysis, on one that left nets at risk and on a warning after the last analysis as it should"
+	@echo "route check fails on tests/cases/router_marker.rpt, on a closing log without an analysis, on one that left nets at risk, on one that changed the layout and on a warning after the last analysis as it should"
 
 # clock network power by part, from sign-off's per-instance power table of a whole run or of --only power
 SIGNOFF_RUN ?= $(BUILD)/signoff/honfleur_cte
@@ -418,15 +430,21 @@ signoff: gds
 # Landing checks: the function checks on the sources, the flow at full size through detailed routing with its own
 # checks and the hand-off views, the constraints and taps on the placed design, the netlist simulations, and
 # equivalence of the routed netlist to the RTL, by the equivalence tool and by sign-off's equiv and rtl checks. Each
-# step's run time is added to the step table, which the target prints at its end.
+# step's run time is added to the step table, which the target prints at its end; the first three steps overlap.
 CI_TIMES := $(BUILD)/ci_steps.txt
 ci_step = /usr/bin/time -f '%e s  $(1)' -a -o $(CI_TIMES)
+# The function checks on the sources need no layout, so they run beside the lane clear simulations and the layout
+# flow, on the six cores that the flow's eight threads leave.
+CI_FUNCTION_CORES := 6
 ci: tools-present
 	@mkdir -p $(BUILD) && rm -f $(CI_TIMES)
 	$(call ci_step,sign-off lock design bench coverage mutants) signoff run $(SIGNOFF_CONFIG) \
-	  --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-function
-	$(call ci_step,lane clear simulations) $(MAKE) sim-verilator-clear_torn sim-clear-random
-	$(call ci_step,layout flow to the closing stage) $(MAKE) $(FLOW)/9_close.odb
+	  --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_CORES) --out $(BUILD)/signoff/ci-function \
+	  > $(BUILD)/ci_function.log 2>&1 & function=$$!; \
+	  { $(call ci_step,lane clear simulations) $(MAKE) sim-verilator-clear_torn sim-clear-random && \
+	    $(call ci_step,layout flow to the closing stage) $(MAKE) $(FLOW)/9_close.odb; }; layout=$$?; \
+	  wait $$function; function=$$?; cat $(BUILD)/ci_function.log; \
+	  [ $$layout -eq 0 ] && [ $$function -eq 0 ]
 	$(call ci_step,route floorplan lane and clock checks) $(MAKE) route-check test-route-check check-floorplan \
 	  test-check-floorplan lane-report test-clock-report test-lane-report
 	$(call ci_step,decap spare and clock power checks) $(MAKE) decap-report test-decap-report test-decap-table \
