@@ -422,7 +422,8 @@ ROUTED_NETLIST := $(BUILD)/netsim/9_close/honfleur_cte.v
 signoff: gds
 	@status=0; \
 	  $(MAKE) -k handoff || status=1; \
-	  $(MAKE) -k check-floorplan clock-report lane-report route-check decap-report spare-report || status=1; \
+	  $(MAKE) -k check-floorplan clock-report lane-report route-check reset-report shift-padding decap-report spare-report \
+	    || status=1; \
 	  $(MAKE) -k scan-sim reset-sim NETSIM_LAYOUT=$(FLOW)/9_close.odb || status=1; \
 	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	  exit $$status
@@ -446,7 +447,7 @@ ci: tools-present
 	  wait $$function; function=$$?; cat $(BUILD)/ci_function.log; \
 	  [ $$layout -eq 0 ] && [ $$function -eq 0 ]
 	$(call ci_step,route floorplan lane and clock checks) $(MAKE) route-check test-route-check check-floorplan \
-	  test-check-floorplan lane-report test-clock-report test-lane-report
+	  test-check-floorplan lane-report test-clock-report test-lane-report reset-report shift-padding
 	$(call ci_step,decap spare and clock power checks) $(MAKE) decap-report test-decap-report test-decap-table \
 	  spare-report test-spare-report test-clock-power
 	$(call ci_step,hand-off views) $(MAKE) handoff test-handoff
