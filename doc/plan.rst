@@ -538,7 +538,9 @@ whatever the limits, with the case analysis of ``test_mode`` and ``scan_en`` lif
 rerouting follow whatever it buffers. Held as built to the end, the trees of the fifth trial left 25 nets at risk,
 the worst at 0.74 of the supply, most of them nets whose spacing global routing had dropped. The closing stage ends with the same analysis as a confirmation. Each round lifts the case
 analysis, holds the nets of recovery and ``set_max_delay`` paths with under 1.0 ns of slack at ss, and runs the
-repair. A round that changed the layout gets setup repair, routing, fill and the search for holes, and the analysis
+repair. Those paths are timed with the case analysis in place, as sign-off's mode func times them: lifted, the port's
+paths through the bypass muxes and the local trees come under func's 10 ns bound, which holds nothing there, and a
+trial held 314 of their nets, which the analysis then left at risk. A round that changed the layout gets setup repair, routing, fill and the search for holes, and the analysis
 runs again, and the stage stops with an error if a fourth round still changes the layout. So the last analysis is of
 the layout that is handed off, and the closing stage's log gives each analysis's counts on one line. The route check
 fails unless that log has an analysis and the last one left nothing at risk and the layout unchanged; nets into the

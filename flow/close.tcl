@@ -157,7 +157,8 @@ mend_holes holes
 # by the slew and load repair, which buffers those at risk. Sign-off and the
 # route check read the limits with test_mode's and scan_en's case analysis
 # lifted, and the tester's reset reaches the bypass muxes in test mode, so
-# the analysis runs in that scope, with the ECO stage's held nets. The ECO
+# the analysis runs in that scope, with the ECO stage's held nets, which are
+# timed with the case analysis in place, as in the ECO stage. The ECO
 # stage has run it already, so this is a confirmation: a round that changes
 # the layout gets setup repair, routing, fill and the search for holes, and
 # the analysis runs again, until one changes nothing. The last analysis is
@@ -169,8 +170,8 @@ for {set round 1} {1} {incr round} {
   remove_fillers
   global_route -start_incremental
   set before [layout_signature]
-  unset_case_analysis [get_ports {test_mode scan_en}]
   set held [hold_timed_paths close]
+  unset_case_analysis [get_ports {test_mode scan_en}]
   set counts [repair_design_counted -slew_margin 10 -cap_margin 10]
   foreach net $held {
     unset_dont_touch $net

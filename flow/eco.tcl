@@ -126,6 +126,11 @@ for {set round 1} {$round <= 4} {incr round} {
   extract_corners 8_eco
   set setup [tcl::mathfunc::min {*}[lmap corner {ss_100C_1v60 ff_n40C_1v95} {worst_slack -max -scene $corner}]]
   set antennas [check_antennas -report_file $antenna_report]
+  # The held paths are timed with test_mode and scan_en at 0, as sign-off's
+  # mode func times them. Lifted, the reset ports' paths through the bypass
+  # muxes and the local trees come under func's 10 ns bound, which holds
+  # nothing there, and 314 of their nets were held in a trial.
+  set held [hold_timed_paths eco]
   # Both modes hold test_mode and scan_en constant, so the timer gives their
   # nets no slew, while sign-off checks those too. Their case analysis is
   # lifted for the limits and their repair.
@@ -138,17 +143,19 @@ for {set round 1} {$round <= 4} {incr round} {
   set limits_met [expr {$slew_slack >= 0.1 * [sta::max_slew_check_limit] && $load_misses == 0}]
   if {($limits_met && $setup >= 0.1 && $antennas == 0 && $round > 1) || $round == 4} {
     set_case_analysis 0 [get_ports {test_mode scan_en}]
+    foreach net $held {
+      unset_dont_touch $net
+    }
     break
   }
   global_route -start_incremental
   if {!$limits_met || $round == 1} {
-    set held [hold_timed_paths eco]
     set counts [repair_design_counted -slew_margin 20 -cap_margin 10]
     lappend closing_rounds "round $round coupling analysis, both modes: [coupling_text $counts]"
     puts "eco: [lindex $closing_rounds end]"
-    foreach net $held {
-      unset_dont_touch $net
-    }
+  }
+  foreach net $held {
+    unset_dont_touch $net
   }
   set_case_analysis 0 [get_ports {test_mode scan_en}]
   if {$setup < 0.1} {
