@@ -427,8 +427,9 @@ reset port has a tree of its own to the synchronizer and, for test mode, to ever
 long nets without repeaters, and the upper nets were left to routed repair, which chained them for slew: the port
 then reached the farthest bypass mux in 9.7 ns of its 10 ns, and any buffer that the repair later put on these paths
 for coupling broke them. Since release 1.5 the trees are sized from the cells and the die, like the core_clk trunk,
-kept as built until the ECO stage, and then left to the routed repair, which may buffer a net that switching
-neighbours could flip.
+kept as built until the ECO stage, whose routed repair may then buffer a tree net that switching neighbours could
+flip. The tree buffers themselves stay as built to the end: set free in a trial, they were sized down as far as
+``buf_1`` and chained for slew, and readout's local stage kept 0.47 ns of its 5.8 ns of recovery slack.
 
 The sizes come from the slow corner's tables and the upper layers' wires. At ss a ``buf_16`` with a 0.22 ns input
 slew drives 0.05 pF in 0.28 ns and 0.23 pF in 0.47 ns, with output slews of 0.11 and 0.37 ns; a ``buf_8`` takes 0.30
@@ -533,7 +534,7 @@ in the route check, as sign-off judges them.
 The router's repair of slew and load also analyses every net ahead of set or reset pins, and every net into a macro,
 for switching neighbours. It buffers those at risk that it may touch and warns of those ahead of set or reset pins
 that it must leave, such as a held net. It is the only such analysis that the flow has, it runs only inside that
-repair, and it prints nothing when it finds nothing. The ECO stage sets the trees free and runs it in its first round
+repair, and it prints nothing when it finds nothing. The ECO stage sets the trees' nets free and runs it in its first round
 whatever the limits, with the case analysis of ``test_mode`` and ``scan_en`` lifted, so that its setup repair and
 rerouting follow whatever it buffers. Held as built to the end, the trees of the fifth trial left 25 nets at risk,
 the worst at 0.74 of the supply, most of them nets whose spacing global routing had dropped. The closing stage ends with the same analysis as a confirmation. Each round lifts the case

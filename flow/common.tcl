@@ -252,20 +252,24 @@ proc hold_timed_paths {stage} {
   return [dict keys $held]
 }
 
-# The reset, test control and scan enable trees, held as built since
-# placement, are set free for routed repair, which may then buffer a tree
-# net that switching neighbours could flip. Their paths keep about half of
-# their bounds, so a buffer cannot break them. Returns how many nets.
+# The nets of the reset, test control and scan enable trees, held as built
+# since placement, are set free for routed repair, which may then buffer a
+# tree net that switching neighbours could flip. Their paths keep about half
+# of their bounds, so a buffer cannot break them. The tree buffers stay held:
+# set free in a trial, they were sized down to buf_1 and chained for slew,
+# and readout's local stage kept 0.47 ns of recovery slack of the 5.8 ns
+# that it had. Returns how many nets.
 proc release_trees {} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp {_tree_[0-9]+_[0-9]+$} [$inst getName]] && [$inst isDoNotTouch]} {
-      $inst setDoNotTouch 0
-      set net [[$inst findITerm X] getNet]
-      $net setDoNotTouch 0
-      set input [[$inst findITerm A] getNet]
-      $input setDoNotTouch 0
-      incr count
+      foreach pin {A X} {
+        set net [[$inst findITerm $pin] getNet]
+        if {[$net isDoNotTouch]} {
+          $net setDoNotTouch 0
+          incr count
+        }
+      }
     }
   }
   return $count

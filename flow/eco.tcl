@@ -118,7 +118,7 @@ repair_antennas_and_route -diode_only $route_args
 # limit. The first round repairs in any case, for its analysis of the nets
 # ahead of set and reset pins, with the trees set free, so that the setup
 # repair follows whatever it buffers.
-puts "eco: [release_trees] reset and test control tree buffers set free for repair"
+puts "eco: [release_trees] reset and test control tree nets set free for repair"
 set closing_rounds {}
 set antenna_report [file join $reports 8_eco_antenna.rpt]
 set antenna_buffers 0
