@@ -456,9 +456,9 @@ enters at the northeast corner.
      - 0.4 ns
    * - pairs, in the trees from the core reset port, the core synchronizer and ``test_mode``
      - ``buf_16``
-     - two buffers, or a repeater halfway to each where they lie over 1 mm apart
-     - about 1 mm
-     - up to 0.3 pF
+     - two buffers, or a repeater halfway to each where they lie over 600 um apart
+     - about 600 um
+     - up to 0.2 pF
      - 0.3 to 0.55 ns
    * - sixes, then fours, then pairs, in the other local trees
      - ``buf_16``
@@ -467,15 +467,16 @@ enters at the northeast corner.
      - 0.1 to 0.2 pF
      - 0.35 to 0.45 ns
    * - root, where the tree's top lies over 200 um from the driver
-     - ``buf_16`` beside the driver, and a repeater every 1 mm or less
+     - ``buf_16`` beside the driver, and a repeater every 1 mm or less (600 um in the die-wide trees)
      - one buffer
-     - 1 mm
-     - 0.25 pF
-     - 0.5 ns
+     - 600 um to 1 mm
+     - 0.15 to 0.25 pF
+     - 0.4 to 0.5 ns
 
 Each buffer sits at the centre of its loads, moved off any macro and its halo, so a parent's net reaches both of its
 children about equally. A tree that spans the die has a leaf, five or six levels of pairs with a few repeaters and a
-root with two repeaters, about 3.5 to 4 ns at ss, and no net much over 1 mm. Against the bounds that hold the core's
+root with up to three repeaters, about 4 to 5 ns at ss, and no net much over 600 um. The repeaters came every 1 mm
+until the sixth trial, whose routed analysis left the 1 mm root segments at risk at 0.66 of the supply. Against the bounds that hold the core's
 reset paths:
 
 .. list-table::

@@ -10,11 +10,14 @@
 # sit at their loads' centre, off the macros, and a group that spans more
 # than 1 mm takes repeaters. A root more than 200 um from the driver gets a
 # buf_16 of its own beside the driver, and repeaters every 1 mm or less on
-# its way to the tree's top.
+# its way to the tree's top. In the die-wide trees the repeaters come every
+# 600 um: the routed analysis of the sixth trial left their 1 mm root
+# segments at risk, at 0.66 of the supply.
 set reset_tree_leaf_fanout 16
 set reset_tree_leaf_span 300
 set reset_tree_fanouts {6 4}
 set reset_tree_repeat_span 1000
+set reset_tree_shielded_span 600
 set reset_tree_shielded {core_rst_n_tree u_core_reset_tree test_mode_tree}
 set reset_tree_root_reach 200
 set reset_tree_leaf_master sky130_fd_sc_hd__buf_8
@@ -178,6 +181,7 @@ proc tree_buffer {group master_name name} {
 # banks leave only met5 over them.
 proc build_reset_tree {net stem label {kind reset}} {
   set shielded [expr {$stem in $::reset_tree_shielded}]
+  set span [expr {$shielded ? $::reset_tree_shielded_span : $::reset_tree_repeat_span}]
   set ::reset_tree_macros [macro_boxes 10.0 $shielded]
   lassign [tree_loads $net] loads removed
   set points [lmap iterm $loads {concat [pin_place $iterm] [list $iterm]}]
@@ -196,14 +200,14 @@ proc build_reset_tree {net stem label {kind reset}} {
       set fanout 2
     }
     # A group of one, left by an odd count, passes up without a buffer. A
-    # group that spans more than 1 mm takes a repeater halfway to each member,
-    # so that no net of the tree runs much over 1 mm.
+    # group that spans more than the repeater span takes a repeater halfway to
+    # each member, so that no net of the tree runs much longer.
     set index 0
     set points [lmap group [split_groups $points $fanout] {
       if {[llength $group] == 1} {
         lindex $group 0
       } else {
-        if {[box_side $group] > $::reset_tree_repeat_span} {
+        if {[box_side $group] > $span} {
           lassign [centroid $group] centre_x centre_y
           set group [lmap point $group {
             lassign $point x y
@@ -233,7 +237,7 @@ proc build_reset_tree {net stem label {kind reset}} {
   set distance [expr {abs($top_x - [to_um $driver_x]) + abs($top_y - [to_um $driver_y])}]
   if {$distance > $::reset_tree_root_reach} {
     # repeaters evenly on the way from the driver to the top, then the root
-    set hops [expr {int(ceil($distance / $::reset_tree_repeat_span))}]
+    set hops [expr {int(ceil($distance / $span))}]
     incr level
     set index 0
     for {set hop [expr {$hops - 1}]} {$hop >= 0} {incr hop -1} {
