@@ -26,6 +26,10 @@ foreach line [corner_timing] {
   lappend summary "before the ECO         $line"
 }
 
+# The trees' nets are set free first: a hold miss at a clear pin takes its
+# delay cell on a leaf net.
+puts "eco: [release_trees] reset and test control tree nets set free for repair"
+
 # What the repair left: hold slack under the 0.12 ns margin that sign-off's
 # extraction needs at ff, and setup misses not on port paths, whose clock
 # insertion no cell change can take back. Each hold miss gets its delay cell
@@ -116,9 +120,8 @@ repair_antennas_and_route -diode_only $route_args
 # left. Sign-off's extraction read the slew of such a net 4% higher than the
 # flow's, and repair judges new nets on estimates, so it aims 20% under the
 # limit. The first round repairs in any case, for its analysis of the nets
-# ahead of set and reset pins, with the trees set free, so that the setup
+# ahead of set and reset pins, with the trees' nets free, so that the setup
 # repair follows whatever it buffers.
-puts "eco: [release_trees] reset and test control tree nets set free for repair"
 set closing_rounds {}
 set antenna_report [file join $reports 8_eco_antenna.rpt]
 set antenna_buffers 0

@@ -399,3 +399,43 @@ something is linked in the first column.
      - 0 router, 0 in the deck
      - 73,916 synthesized
      - 2,404 x 2,005
+   * - `release-1.5 <release-1.5.rst>`_, trial 1
+     - working tree on 1deaad2
+     - detailed routing, stopped after 18 minutes at 45 to 280 faults
+     - +0.127 / +0.492 / +5.017 (placement)
+     - 0 (placement)
+     - not read
+     - 0 (8,000 congested places)
+     - not reached
+     - 92,373 placed
+     - 2,404 x 2,005
+   * - `release-1.5 <release-1.5.rst>`_, trials 2 to 4
+     - working trees on 62e1035 and 7aa2e7e
+     - detailed routing, each stopped after 9 to 17 minutes at 50 to 1,742 faults
+     - +0.103 / +0.676 / +5.949 (trial 2, placement)
+     - 0 (placement)
+     - not read
+     - 0 (7,387 congested places, trial 2)
+     - not reached
+     - 92,613 placed (trial 2)
+     - 2,404 x 2,005
+   * - `release-1.5 <release-1.5.rst>`_, trial 5
+     - working tree on 7aa2e7e
+     - closing stage, route check
+     - +0.110 (route check, worst of all clocks)
+     - 0
+     - +0.481 at ss, +0.064 at ff
+     - 0 (8,402 congested places)
+     - 0 router
+     - not read
+     - 2,404 x 2,005
+   * - `release-1.5 <release-1.5.rst>`_, trial 6
+     - working tree on b51b8e1, ECO and closing stages of 25ad7ef
+     - closing stage, route check
+     - +0.148 (route check, worst of all clocks)
+     - 0
+     - +0.509 at ss, +0.058 at ff
+     - not read
+     - 0 router
+     - not read
+     - 2,404 x 2,005
