@@ -351,7 +351,7 @@ test-route-check: $(CLOCK_DESIGN) $(FINAL_SPEF)
 	@grep -q '^FAIL coupling: no analysis .* in tests/cases/close_no_analysis.log' $(FLOW)/logs/route_check_marker.log
 	@grep -q '^FAIL coupling: the last analysis left 2 nets at risk in tests/cases/close_left_at_risk.log' \
 	  $(FLOW)/logs/route_check_marker.log
-	@grep -q '^FAIL coupling: the last analysis in tests/cases/close_changed_layout.log changed the layout' \
+	@grep -q '^FAIL coupling: the last analysis changed the layout in tests/cases/close_changed_layout.log' \
 	  $(FLOW)/logs/route_check_marker.log
 	@grep -q '^FAIL coupling: 1 warnings after the last analysis.* in $(ROUTE_CHECK_WARNED)' $(FLOW)/logs/route_check_marker.log
 	@echo "route check fails on tests/cases/router_marker.rpt, on a closing log without an analysis, on one that left nets at risk, on one that changed the layout and on a warning after the last analysis as it should"

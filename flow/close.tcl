@@ -158,11 +158,13 @@ mend_holes holes
 # route check read the limits with test_mode's and scan_en's case analysis
 # lifted, and the tester's reset reaches the bypass muxes in test mode, so
 # the analysis runs in that scope, with the ECO stage's held nets, which are
-# timed with the case analysis in place, as in the ECO stage. The ECO
-# stage has run it already, so this is a confirmation: a round that changes
-# the layout gets setup repair, routing, fill and the search for holes, and
-# the analysis runs again, until one changes nothing. The last analysis is
-# then of the layout that is handed off; the route check reads these lines.
+# timed with the case analysis in place, as in the ECO stage. The ECO stage
+# has run it already, so this is a confirmation: a round that changes the
+# layout gets setup repair, routing, fill and the search for holes, and the
+# analysis runs again, until one changes nothing or four have run. The route
+# check reads these lines and fails unless the last one left nothing at risk
+# and changed nothing. In the first release run of 1.5 the fourth still
+# changed the layout (by one buffer and one resized cell).
 set analyses {}
 for {set round 1} {1} {incr round} {
   extract_corners 9_close_analysis_$round
@@ -199,10 +201,10 @@ for {set round 1} {1} {incr round} {
   if {!$changed} {
     break
   }
-  if {$round == 4} {
-    error "close: the fourth coupling analysis still changed the layout"
-  }
   mend_holes analysis_$round
+  if {$round == 4} {
+    break
+  }
 }
 
 lassign [route_checks 9_close] drc_count antennas

@@ -115,8 +115,7 @@ if {![file readable $drc_report]} {
 # cannot buffer, such as those into the SRAMs, are a figure only. A log
 # without such a line fails, since the analysis prints nothing when it finds
 # nothing. A warning of the repair (the warning pattern, from the layout
-# tool's make include) after the last line fails too. No pending row covers a
-# last analysis that changed the layout, which is a fault of the flow.
+# tool's make include) after the last line fails too.
 set pattern $::env(CHECK_COUPLING_PATTERN)
 set analysis_format {^close: coupling analysis (\d+), both modes: (\d+) nets found at risk, (\d+) left at risk( \(worst \S+, [0-9.]+ of the supply\))?, (\d+) buffers inserted, (\d+) cells resized, layout (changed|unchanged)$}
 foreach log_file $::env(CHECK_LOG) {
@@ -151,11 +150,10 @@ foreach log_file $::env(CHECK_LOG) {
     puts "FIGURE coupling in $log_file: $text"
   }
   lassign $last left layout
-  if {$layout eq "changed"} {
-    miss coupling "the last analysis in $log_file changed the layout"
-    continue
-  }
   set faults {}
+  if {$layout eq "changed"} {
+    lappend faults "the last analysis changed the layout"
+  }
   if {$left > 0} {
     lappend faults "the last analysis left $left nets at risk"
   }
