@@ -406,8 +406,9 @@ the spacing alone; the fixes below apply to both.
        repair after it, and no error if its fourth round still changes the layout.
      - serious
      - The ECO stage runs the repair in its first round whatever the limits, so its setup repair follows. The closing
-       rounds hold the ECO stage's nets, repair setup after a change, and stop the flow with an error if a fourth
-       round still changes the layout.
+       rounds hold the ECO stage's nets and repair setup after a change. A fourth round that still changed the
+       layout first stopped the flow with an error, which stopped release 1.5's run; since commit d3b1ec8 the stage
+       ends there and the route check fails on it (pending in release 1.5).
      - the ECO and closing logs' coupling lines; route check slack and coupling on the release layout
    * - 52
      - A held tree can end over a limit or at risk with no stage allowed to repair it: the core synchronizer, never
@@ -438,8 +439,8 @@ the spacing alone; the fixes below apply to both.
      - With release 1.4's pending row in place, every coupling fault prints OPEN and passes, including a last
        analysis that changed the layout, and no test case had such a last line.
      - moderate
-     - The pending row goes with release 1.5. A last analysis that changed the layout fails whatever the pending
-       list says, and a test case has that line.
+     - Release 1.4's row went; a last analysis that changed the layout fails the check, and a test case has that
+       line. Release 1.5's run ended on such an analysis, which its own pending row now holds.
      - ``make test-route-check``
    * - 56
      - The analysis's found count includes nets into the SRAMs, which it may find and not buffer, while the loop's

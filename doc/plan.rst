@@ -535,20 +535,22 @@ in the route check, as sign-off judges them.
 The router's repair of slew and load also analyses every net ahead of set or reset pins, and every net into a macro,
 for switching neighbours. It buffers those at risk that it may touch and warns of those ahead of set or reset pins
 that it must leave, such as a held net. It is the only such analysis that the flow has, it runs only inside that
-repair, and it prints nothing when it finds nothing. The ECO stage sets the trees' nets free and runs it in its first round
-whatever the limits, with the case analysis of ``test_mode`` and ``scan_en`` lifted, so that its setup repair and
-rerouting follow whatever it buffers. Held as built to the end, the trees of the fifth trial left 25 nets at risk,
-the worst at 0.74 of the supply, most of them nets whose spacing global routing had dropped. The closing stage ends with the same analysis as a confirmation. Each round lifts the case
-analysis, holds the nets of recovery and ``set_max_delay`` paths with under 1.0 ns of slack at ss, and runs the
-repair. Those paths are timed with the case analysis in place, as sign-off's mode func times them: lifted, the port's
-paths through the bypass muxes and the local trees come under func's 10 ns bound, which holds nothing there, and a
-trial held 314 of their nets, which the analysis then left at risk. A round that changed the layout gets setup repair, routing, fill and the search for holes, and the analysis
-runs again, and the stage stops with an error if a fourth round still changes the layout. So the last analysis is of
-the layout that is handed off, and the closing stage's log gives each analysis's counts on one line. The route check
-fails unless that log has an analysis and the last one left nothing at risk and the layout unchanged; nets into the
-SRAMs that it found at risk but could not buffer are a figure. The held nets of the ECO and closing stages are since
-release 1.5 those of the asynchronous and path delay groups only, by name; release 1.4's list of groups was split at
-the space and held near-critical nets of every group.
+repair, and it prints nothing when it finds nothing. The ECO stage sets the trees' nets free and runs it in its first
+round whatever the limits, with the case analysis of ``test_mode`` and ``scan_en`` lifted, so that its setup repair
+and rerouting follow whatever it buffers. Held as built to the end, the trees of the fifth trial left 25 nets at risk,
+the worst at 0.74 of the supply, most of them nets whose spacing global routing had dropped. The closing stage ends
+with the same analysis as a confirmation. Each round lifts the case analysis, holds the nets of recovery and
+``set_max_delay`` paths with under 1.0 ns of slack at ss, and runs the repair. Those paths are timed with the case
+analysis in place, as sign-off's mode func times them: lifted, the port's paths through the bypass muxes and the local
+trees come under func's 10 ns bound, which holds nothing there, and a trial held 314 of their nets, which the analysis
+then left at risk. A round that changed the layout gets setup repair, routing, fill and the search for holes, and the
+analysis runs again, up to four rounds. When one changes nothing, the last analysis is of the layout that is handed
+off, and the closing stage's log gives each analysis's counts on one line. In release 1.5's run the rounds did not
+settle: they buffered or resized 60, 7, 2 and 2 cells, one buffer and one resized cell in each of the last two, while
+leaving no net at risk, so that rule is open. The route check fails unless that log has an analysis and the last one left nothing at risk and
+the layout unchanged; nets into the SRAMs that it found at risk but could not buffer are a figure. The held nets of
+the ECO and closing stages are since release 1.5 those of the asynchronous and path delay groups only, by name;
+release 1.4's list of groups was split at the space and held near-critical nets of every group.
 
 Units and pipeline
 ------------------
