@@ -288,8 +288,10 @@ proc check_pins {} {
 # Next stops of a scan path from a net: scan inputs of flops, lockup
 # latches and scan_out ports, through buffers and inverters (repair puts
 # pairs of them on long nets). Each stop comes with the count of inversions.
+# Placement's setup repair left 13 of them between two capture registers in
+# release 1.5's run, so the guard against a loop allows 40.
 proc scan_stops {net depth inversions} {
-  if {$net eq "NULL" || $depth > 12} {
+  if {$net eq "NULL" || $depth > 40} {
     return {}
   }
   set stops {}

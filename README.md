@@ -9,21 +9,20 @@ with 11 SRAM macros, timed at 100 MHz at ss, 1.60 V, 100 C with 5% OCV.
 
 ![Release 1.4: the routed layout, met3 to met5, SRAM outlines in white, the core_clk trunk in yellow](runs/pictures/final-1b2acf8.png)
 
-**State: release 1.4, commit 1b2acf8, SIGNOFF PASS with one project check open.** A whole sign-off run from a clean
-checkout of that commit gave SIGNOFF PASS (29 checks passed) at `honfleur_cte`, with the clock power at the workload
-at 53.3 mW against the specification's goal of 58 mW (release 1.3: 65.4 mW) and the core_clk skew at 0.659 ns against
-0.7 ns (release 1.3: 0.716 ns). Every project script passed but the route check, whose coupling rule failed: the ECO
-stage's analysis found 124 reset nets at risk of being flipped by switching neighbours and left 5. That item stands in
-the pending list with its cause, and since commit bf384f9 the route check reports it as open on that row and passes on
-the release layout. Release 1.4 sizes the core_clk leaves by load, slows whole first-level branches in
-the routed balance, aims the port registers' leaf into the skew window, repairs hold only where it misses, pads
-mode shift at the func margin, and holds the nets of tight recovery and set_max_delay paths from the ECO stage's slew and coupling repair
-(plan, section Clock power). The record is [release 1.4](runs/release-1.4.rst), with the clock power by part, the
-trials and the skew tables. Releases 1.3 (commit a12cf30, [record](runs/release-1.3.rst)), 1.2 (commit cc62f49,
-[record](runs/release-1.2.rst)), 1.1 (commit bf4e2a9, [record](runs/release-1.1.rst)) and 1.0 (commit e9d0e37,
-[record](runs/release-1.0.rst)) are rebuilt from clean checkouts of their commits with `make signoff`; their layouts
-have 0.716, 0.997, 0.965 and 0.852 ns of skew, read with sign-off's extractor. The outline has been frozen since RTL
-freeze (e6fe3af).
+**State: release 1.4, commit 1b2acf8, SIGNOFF PASS with one project check open; release 1.5 not signed off.** A
+whole sign-off run from a clean checkout of 1b2acf8 gave SIGNOFF PASS (29 checks passed) at `honfleur_cte`, with the
+clock power at the workload at 53.3 mW against the specification's goal of 58 mW and the core_clk skew at 0.659 ns
+against 0.7 ns. Its route check failed the coupling rule (124 nets ahead of reset pins found at risk, 5 left).
+Release 1.5 (plan, section Reset trees) rebuilds the reset and test control trees and ends the closing stage with the
+router's coupling analysis; its run on commit 7ef9d82 stopped in the closing stage before sign-off, and no whole
+sign-off run has been made on its layout. On the landing checks' run of commit d3b1ec8 the layout meets every flow
+and project check but the coupling rule, which is open in the pending list: the closing stage's analyses left no net
+at risk (release 1.4: 5), but its fourth still buffered one net and resized one cell. The records are
+[release 1.5](runs/release-1.5.rst) (trees, analyses, trials and the landing checks' times) and
+[release 1.4](runs/release-1.4.rst). Releases 1.3 (commit a12cf30, [record](runs/release-1.3.rst)), 1.2 (commit
+cc62f49, [record](runs/release-1.2.rst)), 1.1 (commit bf4e2a9, [record](runs/release-1.1.rst)) and 1.0 (commit e9d0e37,
+[record](runs/release-1.0.rst)) are rebuilt from clean checkouts of their commits with `make signoff`. The outline has
+been frozen since RTL freeze (e6fe3af).
 
 ## Targets
 
@@ -74,27 +73,28 @@ unless the row says otherwise.
 Closed: specification (`doc/interface.rst`), plan (`doc/plan.rst`), floorplan (`doc/floorplan.rst`), review table
 (`doc/design_review.rst`) and integration notes (`doc/integration.rst`); every RTL unit at full size, with the core
 reset released through local reset stages (release 1.3); the self-checking bench; synthesis, floorplan, power grid,
-scan swap and stitching, spare cells, placement with its regions, reset trees, the hand-built core_clk tree with leaves
-sized by load and clock gate copies, fclk and apb_clk trees, routing, repair, the routed balance by branch with the
-port registers' step, the ECO and closing stages on the parasitics of sign-off's extractor, decap fill, the GDS and the
-hand-off views; the clock power goal and the core_clk skew (release 1.4); the project's own checks (floorplan and
-scan targets, routed design with the reset coupling warnings and the recovery of every reset stage, clock report,
-lane report, spare and decap reports, clock power split, scan shift and reset netlist simulations, hand-off read-back),
-each seen to fail on a bad input; the lane clear handshake of review row 21 (release 1.2); the reviews of the
-placement plan (rows 38 to 43) and of the clock power plan (rows 44 to 50); the skew table (`make skew-table`) and the
-region picture (`make region-picture`), reports.
+scan swap and stitching, spare cells, placement with its regions, the reset, `test_mode` and `scan_en` trees built by
+location at placement (release 1.5), the hand-built core_clk tree with leaves sized by load and clock gate copies,
+fclk and apb_clk trees, routing, repair, the routed balance by branch with the port registers' step, the ECO and
+closing stages on the parasitics of sign-off's extractor with the router's coupling analysis in both modes' scope,
+decap fill, the GDS and the hand-off views; the clock power goal and the core_clk skew (release 1.4); the project's
+own checks (floorplan and scan targets, routed design with the last coupling analysis and the recovery of every reset
+stage, clock report, lane report, spare and decap reports, clock power split, scan shift and reset netlist
+simulations, hand-off read-back), each seen to fail on a bad input; the reset report (`make reset-report`) and the
+shift padding report (`make shift-padding`), which fail when they cannot run; the reviews of the placement plan (rows
+38 to 43), the clock power plan (rows 44 to 50) and the reset tree plan (rows 51 to 57); the skew table and the region
+picture, reports.
 
-Open: the reset nets' coupling, in the pending list: the ECO stage lifts `test_mode`'s case analysis for its slew
-repair, so its analysis counts the nets behind the test bypass muxes (124 found, 5 left), and the nets of recovery and set_max_delay paths
-with under 1.0 ns of slack are held from that repair, which broke their timing in four trials; the reset coupling check
-rests on the router's own analysis, and no other noise analysis was run; the crossings into the fclk flops miss hold in
-shift by up to 0.48 ns before their padding, as the test clock path was not retuned to the new tree; the placement
-regions' occupancy has no limit, and the second placement pass moves a third of the west interval checkers out of
-their box; the interval checkers' buses run along the north band (379 nets against 563 tracks at the ring's west
-edge; review row 38); the trunk's layer range, which held when set in every stage but cost 0.4 ns of insertion, so
-the trunk keeps the router's layers; two surviving mutants that no test within the specification reaches and one
-control mutant; whether the specification's skew includes OCV (review table, rows 14 and 20); `clear_torn` reaches
-inside the design and so runs on the RTL in CI only. The [release record](runs/release-1.4.rst) lists the others.
+Open: release 1.5 is not signed off, since no whole sign-off run was made on its layout; the reset nets' coupling, in
+the pending list: the closing stage's four analyses left no net at risk, but each still changed the layout, the last
+two by one buffer and one resized cell; the reset coupling check rests on the router's own analysis, and no other
+noise analysis was run; global routing drops the spacing of about 170 upper tree nets where room runs short; the
+crossings into the fclk flops miss hold in shift before their padding, which stays (plan, section Clock power); the
+placement regions' occupancy has no limit, and the second placement pass moves a third of the west interval checkers
+out of their box; the interval checkers' buses run along the north band (review row 38); the trunk's layer range; two
+surviving mutants that no test within the specification reaches and one control mutant; whether the specification's
+skew includes OCV (review table, rows 14 and 20); `clear_torn` reaches inside the design and so runs on the RTL in CI
+only. The release records list the others.
 
 ## Building and checking
 
@@ -105,6 +105,8 @@ make signoff    # the whole sign-off on a rebuilt design (SIGNOFF_FLAGS=--record
 make clock-power # the clock network's power by part, from a sign-off run's power table (SIGNOFF_RUN=its folder)
 make handoff    # the hand-off views and the lane report, read back
 make skew-table # the early and late core_clk leaves and what holds each
+make reset-report # the reset and test control trees, the reset ports' paths in both modes, recovery
+make shift-padding # the shift hold padding by class, with the setup room left under the crossings' bound
 make region-picture # the final layout with each cell coloured by its placement region or group
 ```
 
