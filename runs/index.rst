@@ -439,3 +439,23 @@ something is linked in the first column.
      - 0 router
      - not read
      - 2,404 x 2,005
+   * - `release-1.5 <release-1.5.rst>`_, release run
+     - 7ef9d82, clean clone
+     - closing stage, stopped by its own error after the fourth coupling analysis
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 router
+     - 93,015 placed
+     - 2,404 x 2,005
+   * - `release-1.5 <release-1.5.rst>`_, landing checks
+     - d3b1ec8, clean clone
+     - closing stage, route check, reports, hand-off views, netlist simulations, equivalence
+     - +0.135 / +0.427 / +4.885 (placement); +0.102 (route check, worst of all clocks)
+     - 0
+     - +0.466 at ss, +0.079 at ff
+     - 0 (9,325 congested places)
+     - 0 router
+     - 93,015 placed
+     - 2,404 x 2,005
