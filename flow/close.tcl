@@ -163,8 +163,9 @@ mend_holes holes
 # layout gets setup repair, routing, fill and the search for holes, and the
 # analysis runs again, until one changes nothing or four have run. The route
 # check reads these lines and fails unless the last one left nothing at risk
-# and changed nothing. In the first release run of 1.5 the fourth still
-# changed the layout (by one buffer and one resized cell).
+# and changed nothing. The repair keeps no margin here, as the route check
+# and sign-off keep none: at the ECO stage's 10%, release 1.5's run added a
+# buffer and resized a cell in each of its last two rounds, for slew.
 set analyses {}
 for {set round 1} {1} {incr round} {
   extract_corners 9_close_analysis_$round
@@ -174,7 +175,7 @@ for {set round 1} {1} {incr round} {
   set before [layout_signature]
   set held [hold_timed_paths close]
   unset_case_analysis [get_ports {test_mode scan_en}]
-  set counts [repair_design_counted -slew_margin 10 -cap_margin 10]
+  set counts [repair_design_counted]
   foreach net $held {
     unset_dont_touch $net
   }
