@@ -545,9 +545,10 @@ analysis in place, as sign-off's mode func times them: lifted, the port's paths 
 trees come under func's 10 ns bound, which holds nothing there, and a trial held 314 of their nets, which the analysis
 then left at risk. A round that changed the layout gets setup repair, routing, fill and the search for holes, and the
 analysis runs again, up to four rounds. When one changes nothing, the last analysis is of the layout that is handed
-off, and the closing stage's log gives each analysis's counts on one line. In release 1.5's run the rounds did not
-settle: they buffered or resized 60, 7, 2 and 2 cells, one buffer and one resized cell in each of the last two, while
-leaving no net at risk, so that rule is open. The route check fails unless that log has an analysis and the last one left nothing at risk and
+off, and the closing stage's log gives each analysis's counts on one line. The repair here keeps no slew margin, as the route
+check and sign-off keep none: in release 1.5's run, at the ECO stage's 10%, the rounds buffered or resized 60, 7, 2
+and 2 cells and never settled. With no margin (commit b5c4fd3) the third round changed nothing and left one net at risk,
+``test_mode_tree_3_3_out`` at 0.62 of the supply, so that rule is open. The route check fails unless that log has an analysis and the last one left nothing at risk and
 the layout unchanged; nets into the SRAMs that it found at risk but could not buffer are a figure. The held nets of
 the ECO and closing stages are since release 1.5 those of the asynchronous and path delay groups only, by name;
 release 1.4's list of groups was split at the space and held near-critical nets of every group.

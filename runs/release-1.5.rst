@@ -4,7 +4,7 @@ Release 1.5: reset trees and coupling
 Release 1.5 rebuilds the reset and test control trees so that the router's repair can buffer their nets for coupling
 without breaking a path, and ends the closing stage with that repair's analysis (plan, section Reset trees). RTL,
 bench, outline, placement plan and the core_clk tree are release 1.4's. It is not released: release 1.4 (commit
-1b2acf8) stays the signed-off design. The release run on a clean clone of commit 7ef9d82 stopped in the closing stage,
+1b2acf8) stays the signed-off design, and the coupling rule stays open (section Closing repair without a margin). The release run on a clean clone of commit 7ef9d82 stopped in the closing stage,
 whose fourth analysis still changed the layout by one buffer and one resized cell; the flow then stopped with an
 error, so ``make signoff`` never reached the sign-off command. From commit d3b1ec8 the closing stage ends after the
 fourth round instead and the route check lists that fault, which stands in ``signoff/pending``. No whole sign-off
@@ -176,6 +176,31 @@ ask of the landing checks stays: the function sign-off with coverage and mutants
 detailed routing with its route check, the equivalence tool on the routed netlist, the early sign-off and the
 floorplan and scan check. What keeps it over 30 minutes is the flow, and in it the closing stage's rounds.
 
+Closing repair without a margin
+-------------------------------
+
+A what-if on the landing checks' final layout ran the closing repair twice: at the 10% slew margin it resized one
+slew buffer (``buf_1`` to ``buf_2``) and added another, as each of the last two rounds had done; right after, with no
+margin, it changed nothing and left nothing at risk. The route check and sign-off keep no margin, so since commit
+b5c4fd3 the closing rounds keep none either. That flow's ECO and closing stages were run on the landing checks'
+balanced layout of d3b1ec8 (the stages before are the same code), with the final extraction, the route check and the
+reset report after them; the whole flow, the other reports and sign-off were not run on it.
+
+::
+
+    ECO stage      round 1: 90 found, 4 left (u_core_reset_tree_4_6_out, 0.65); round 2: limits met, no repair
+    closing stage  analysis 1: 50 found, 0 left, 37 buffers, 22 resized, layout changed
+                   analysis 2: 19 found, 0 left, 4 buffers, 2 resized, layout changed
+                   analysis 3: 14 found, 1 left (test_mode_tree_3_3_out, 0.62 of the supply), layout unchanged
+    route check    OPEN coupling (1 net left, pending); slack ss setup +0.102, hold +0.468, ff setup +1.269,
+                   hold +0.079 ns; 0 pins over the slew limit (worst slack 0.207 ns); 3 hold cells on the 100 worst
+                   setup paths; recovery: core synchronizer +1.670 ns, worst local stage +1.960 ns
+    reset report   core_rst_n to the farthest bypass mux 6.955 ns (func); to the clear pins 14.043 ns (shift);
+                   test_mode to the selects 5.841 ns
+
+So the last analysis is now of the final layout. It leaves one net at risk, a pair net of ``test_mode``'s tree that
+the repair neither buffered nor could leave safe; why is not known.
+
 Coupling analyses
 -----------------
 
@@ -302,8 +327,9 @@ Not run, and what stays open
 
 - Release 1.5 is not signed off: no whole sign-off run was made on its layout, so it has no sign-off figure. Release
   1.4 stays current.
-- The coupling rule (pending): no net is left at risk, but the closing stage's rounds do not settle, so the last
-  analysis is not of the final layout.
+- The coupling rule (pending): with the closing repair at no margin (b5c4fd3), the last analysis is of the final
+  layout and leaves one net at risk (``test_mode_tree_3_3_out``, 0.62 of the supply); that flow was run from the
+  ECO stage only.
 - core_clk skew 0.706 ns against 0.7 ns in the clock report (pending), with release 1.4's clock tree scripts on the
   new placement; not looked into.
 - The die-wide trees keep about 30% of their bounds after the ECO stage's buffering, not half.

@@ -18,7 +18,9 @@ router's coupling analysis; its run on commit 7ef9d82 stopped in the closing sta
 sign-off run has been made on its layout. On the landing checks' build of commit d3b1ec8 the layout meets every flow
 and project check but two, both in the pending list: the coupling rule, since the closing stage's analyses left no
 net at risk (release 1.4: 5) but its fourth still buffered one net and resized one cell, and the clock report's
-core_clk skew, 0.706 ns against 0.7 ns. The records are
+core_clk skew, 0.706 ns against 0.7 ns. Since commit b5c4fd3 the closing repair keeps no slew margin; its ECO and
+closing stages, run on that build's balanced layout, ended on an analysis of the final layout that changed nothing and
+left one net at risk (0.62 of the supply), with every other route check passing. The records are
 [release 1.5](runs/release-1.5.rst) (trees, analyses, trials and the landing checks' times) and
 [release 1.4](runs/release-1.4.rst). Releases 1.3 (commit a12cf30, [record](runs/release-1.3.rst)), 1.2 (commit
 cc62f49, [record](runs/release-1.2.rst)), 1.1 (commit bf4e2a9, [record](runs/release-1.1.rst)) and 1.0 (commit e9d0e37,
@@ -61,7 +63,7 @@ unless the row says otherwise.
 | RTL coverage and mutants | 90% lines and branches; 85% of 30, 70% of 20 | 96.8% and 96.6%; 28 of 30 and 19 of 20 caught | sign-off coverage and mutants, 1b2acf8 |
 | Spare cells for metal-only changes | about 1% of the placed cells, a group within 150 um of every cell | 1,008 cells in 84 groups, 147.3 um at most | `make spare-report`, 1b2acf8 |
 | Decoupling, VPWR to VGND | no limit | 1,518 pF at ss, 1,547 pF at tt (52,741 decap cells) | `make decap-report`, 1b2acf8 |
-| Reset nets that switching neighbours could flip | none left by the last analysis, which leaves the layout unchanged | **missed** (pending): release 1.4's one analysis found 124 and left 5; on release 1.5's layout the ECO stage's first found 90 and left 4, and the closing stage's four left none but each still changed the layout (1 buffer and 1 resized cell in the last) | route check, 1b2acf8 and d3b1ec8 (landing checks) |
+| Reset nets that switching neighbours could flip | none left by the last analysis, which leaves the layout unchanged | **missed** (pending): release 1.4's one analysis found 124 and left 5; on release 1.5's layout the ECO stage's first found 90 and left 4, and the closing stage's four left none but each still changed the layout (1 buffer and 1 resized cell in the last); since b5c4fd3 the last analysis leaves the layout unchanged and 1 net at risk (`test_mode_tree_3_3_out`, 0.62 of the supply) | route check, 1b2acf8, d3b1ec8 (landing checks) and b5c4fd3 (ECO and closing stages on d3b1ec8's balanced layout) |
 | Core reset port to the farthest bypass mux, mode func | 10 ns | 9.735 ns (release 1.4); 6.941 ns on release 1.5's layout, 4.865 ns with the trees held as built (trial 5) | `make reset-report`, 1b2acf8 and d3b1ec8 |
 | Recovery of the core reset at ss | not negative | +1.145 ns into the local stages; +2.211 ns at worst from a local stage into its unit (release 1.5's layout: +1.723 and +2.047 ns) | route check, 1b2acf8 and d3b1ec8 |
 | Placement regions | the arrangement holds for another netlist and seed | occupancy after placement 84 to 88% for the north band and the pattern units, 66 to 77% for the west interval checkers, on both netlists and two seeds (release 1.3's placement, which release 1.4 keeps) | [placement regions](runs/placement-regions.rst) |
@@ -88,8 +90,9 @@ shift padding report (`make shift-padding`), which fail when they cannot run; th
 picture, reports.
 
 Open: release 1.5 is not signed off, since no whole sign-off run was made on its layout; the reset nets' coupling, in
-the pending list: the closing stage's four analyses left no net at risk, but each still changed the layout, the last
-two by one buffer and one resized cell; the reset coupling check rests on the router's own analysis, and no other
+the pending list: the closing stage's last analysis leaves one net at risk (since b5c4fd3; before it, the four
+analyses left none but each still changed the layout); the core_clk skew of 0.706 ns on the new layout, in the
+pending list; the new layout's 9,325 congested places after global routing, over release 1.2's 8,899; the reset coupling check rests on the router's own analysis, and no other
 noise analysis was run; global routing drops the spacing of about 170 upper tree nets where room runs short; the
 crossings into the fclk flops miss hold in shift before their padding, which stays (plan, section Clock power); the
 placement regions' occupancy has no limit, and the second placement pass moves a third of the west interval checkers
