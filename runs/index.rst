@@ -459,3 +459,13 @@ something is linked in the first column.
      - 0 router
      - 93,015 placed
      - 2,404 x 2,005
+   * - `release-1.5 <release-1.5.rst>`_, closing repair at no margin
+     - b5c4fd3, ECO and closing stages on the landing checks' balanced layout of d3b1ec8
+     - closing stage, route check, reset report
+     - +0.102 (route check, worst of all clocks)
+     - 0
+     - +0.468 at ss, +0.079 at ff
+     - not read
+     - 0 router
+     - 93,015 placed
+     - 2,404 x 2,005
