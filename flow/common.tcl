@@ -275,6 +275,28 @@ proc release_trees {} {
   return $count
 }
 
+# Endpoint kinds by cell family: scan data, functional data, SRAM inputs and
+# the few other pins with a hold check, for the shift hold step and the shift
+# padding report
+set pin_kinds {
+  flop {D D SCD SCD SCE other RESET_B other SET_B other}
+  latch {D other}
+  gate {GATE other SCE other}
+}
+proc pin_kind {pin} {
+  set master [get_property [get_property $pin instance] ref_name]
+  set name [get_property $pin lib_pin_name]
+  if {[regexp {^sky130_sram_} $master]} {
+    return SRAM
+  }
+  foreach {family pattern} {flop {^sky130_fd_sc_hd__s?df} latch {^sky130_fd_sc_hd__dlx} gate {^sky130_fd_sc_hd__sdlclkp}} {
+    if {[regexp $pattern $master] && [dict exists $::pin_kinds $family $name]} {
+      return [dict get $::pin_kinds $family $name]
+    }
+  }
+  error "[get_full_name $pin] ($master) is of no known pin kind"
+}
+
 # Instances and their cells, to tell whether a repair changed the layout
 proc layout_signature {} {
   return [join [lmap inst [[ord::get_db_block] getInsts] {list [$inst getName] [[$inst getMaster] getName]}] \n]

@@ -132,7 +132,7 @@ for {set round 1} {$round <= 4} {incr round} {
   # The held paths are timed with test_mode and scan_en at 0, as sign-off's
   # mode func times them. Lifted, the reset ports' paths through the bypass
   # muxes and the local trees come under func's 10 ns bound, which holds
-  # nothing there, and 314 of their nets were held in a trial.
+  # nothing there, and a trial's closing stage held 314 of their nets.
   set held [hold_timed_paths eco]
   # Both modes hold test_mode and scan_en constant, so the timer gives their
   # nets no slew, while sign-off checks those too. Their case analysis is

@@ -132,11 +132,8 @@ proc macro_boxes {halo {ring 0}} {
 }
 
 # A point moved out of any macro and its halo, to the nearest edge
-proc off_macros {x y {boxes ""}} {
-  if {$boxes eq ""} {
-    set boxes $::reset_tree_macros
-  }
-  foreach box $boxes {
+proc off_macros {x y} {
+  foreach box $::reset_tree_macros {
     lassign $box x0 y0 x1 y1
     if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
       set moves [list [list [expr {$x0 - 2}] $y [expr {$x - $x0}]] [list [expr {$x1 + 2}] $y [expr {$x1 - $x}]] \

@@ -161,34 +161,16 @@ proc tree {cell_name} {
   return [dict get $::trees [dict keys $clocks]]
 }
 
-# Pin kinds as the shift hold step names them
-set pin_kinds {
-  flop {D D SCD SCD SCE other RESET_B other SET_B other}
-  latch {D other}
-  gate {GATE other SCE other}
-}
-proc pin_kind {pin} {
-  set master [get_property [get_property $pin instance] ref_name]
-  set name [get_property $pin lib_pin_name]
-  if {[regexp {^sky130_sram_} $master]} {
-    return SRAM
-  }
-  set families {flop {^sky130_fd_sc_hd__s?df} latch {^sky130_fd_sc_hd__dlx} gate {^sky130_fd_sc_hd__sdlclkp}}
-  foreach {family pattern} $families {
-    if {[regexp $pattern $master] && [dict exists $::pin_kinds $family $name]} {
-      return [dict get $::pin_kinds $family $name]
-    }
-  }
-  stop "[get_full_name $pin] ($master) is of no known pin kind"
-}
-
 # classes, with the crossings' setup under their 10 ns bound
 set classes {}
 dict for {endpoint slack} $before {
   set pin [get_pins $endpoint]
   set launch [tree [dict get $starts $endpoint]]
   set capture [tree [get_full_name [get_property $pin instance]]]
-  set class [list $launch $capture [pin_kind $pin]]
+  if {[catch {pin_kind $pin} kind]} {
+    stop $kind
+  }
+  set class [list $launch $capture $kind]
   dict lappend classes $class $endpoint
   if {$launch ni {core fclk apb_clk} || $launch eq $capture} {
     continue
