@@ -338,13 +338,14 @@ reset-report: $(CLOCK_DESIGN) $(FINAL_SPEF)
 
 # The route check must fail on a router report with a marker when no pending row lists routing, on a closing log
 # without a coupling analysis, on one whose last analysis left nets at risk, on one whose last analysis changed the
-# layout, and on a repair's warning after the last analysis (release 1.0's, put behind a clean analysis line).
+# layout, on a repair's warning after the last analysis (release 1.0's, put behind a clean analysis line), and on
+# mode shift's setup and hold at both corners under clock uncertainty beyond the shift period.
 ROUTE_CHECK_WARNED := $(FLOW)/route_check_warned.log
 test-route-check: $(CLOCK_DESIGN) $(FINAL_SPEF)
 	@cat tests/cases/close_clean_analysis.log $(PNR_COUPLING_EXCERPT) > $(ROUTE_CHECK_WARNED)
 	@( $(call pnr_report,scripts/route_check.tcl,CHECK_DATABASE=$(CLOCK_DESIGN) CHECK_DRC_REPORT=tests/cases/router_marker.rpt \
 	  CHECK_PENDING=/dev/null CHECK_LOG="tests/cases/close_no_analysis.log tests/cases/close_left_at_risk.log \
-	  tests/cases/close_changed_layout.log $(ROUTE_CHECK_WARNED)" \
+	  tests/cases/close_changed_layout.log $(ROUTE_CHECK_WARNED)" SDC_SHIFT=tests/cases/shift_tight.sdc \
 	  CHECK_COUPLING_PATTERN=$(PNR_COUPLING_WARNING),$(FLOW)/logs/route_check_marker.log) ) > /dev/null; \
 	  status=$$?; if [ $$status -ne 1 ]; then echo "route check ended with $$status, not 1"; exit 1; fi
 	@grep -q '^FAIL routing: 1 router markers' $(FLOW)/logs/route_check_marker.log
@@ -354,7 +355,10 @@ test-route-check: $(CLOCK_DESIGN) $(FINAL_SPEF)
 	@grep -q '^FAIL coupling: the last analysis changed the layout in tests/cases/close_changed_layout.log' \
 	  $(FLOW)/logs/route_check_marker.log
 	@grep -q '^FAIL coupling: 1 warnings after the last analysis.* in $(ROUTE_CHECK_WARNED)' $(FLOW)/logs/route_check_marker.log
-	@echo "route check fails on tests/cases/router_marker.rpt, on a closing log without an analysis, on one that left nets at risk, on one that changed the layout and on a warning after the last analysis as it should"
+	@for item in "ss_100C_1v60 setup" "ss_100C_1v60 hold" "ff_n40C_1v95 setup" "ff_n40C_1v95 hold"; do \
+	  grep -q "^FAIL slack: mode shift, $$item worst slack -" $(FLOW)/logs/route_check_marker.log || \
+	  { echo "route check did not fail on mode shift's $$item"; exit 1; }; done
+	@echo "route check fails on tests/cases/router_marker.rpt, on a closing log without an analysis, on one that left nets at risk, on one that changed the layout, on a warning after the last analysis and on mode shift's slack under tests/cases/shift_tight.sdc as it should"
 
 # clock network power by part, from sign-off's per-instance power table of a whole run or of --only power
 SIGNOFF_RUN ?= $(BUILD)/signoff/honfleur_cte

@@ -1,7 +1,7 @@
 # Landing check of the routed design: legal macros and cells, every supply pin and signal net connected and routed,
-# router markers, negative slack and broken slew or load limits, each a miss unless the pending list names its check,
-# and nets ahead of set or reset pins left at risk of coupling by the closing stage's last analysis, a miss unless the
-# pending list has a row for this check.
+# router markers, negative slack in both modes and broken slew or load limits, each a miss unless the pending list
+# names its check, and nets ahead of set or reset pins left at risk of coupling by the closing stage's last analysis,
+# a miss unless the pending list has a row for this check.
 
 set both_corners 1
 source [file join [file dirname [info script]] .. flow common.tcl]
@@ -180,19 +180,22 @@ foreach corner {ss_100C_1v60 ff_n40C_1v95} {
   }
   read_spef -corner $corner $spef
 }
-foreach corner {ss_100C_1v60 ff_n40C_1v95} {
-  foreach {kind delay} {setup max hold min} {
-    set slack [worst_slack -$delay -scene $corner]
-    set text [format "%s %s worst slack %.3f ns" $corner $kind $slack]
-    if {$slack >= 0.0} {
-      puts "PASS slack: $text"
-    } elseif {[listed slack]} {
-      puts "OPEN slack: $text, listed as pending"
-    } else {
-      miss slack $text
+proc judge_slack {mode} {
+  foreach corner {ss_100C_1v60 ff_n40C_1v95} {
+    foreach {kind delay} {setup max hold min} {
+      set slack [worst_slack -$delay -scene $corner]
+      set text [format "mode %s, %s %s worst slack %.3f ns" $mode $corner $kind $slack]
+      if {$slack >= 0.0} {
+        puts "PASS slack: $text"
+      } elseif {[listed slack]} {
+        puts "OPEN slack: $text, listed as pending"
+      } else {
+        miss slack $text
+      }
     }
   }
 }
+judge_slack func
 
 # Hold delay cells on the 100 worst setup paths at ss, a figure only. Lane
 # delay chains are part of the lane capture timing and not counted.
@@ -274,6 +277,18 @@ if {$slews + $loads == 0} {
   puts "OPEN limits: $text, listed as pending"
 } else {
   miss limits $text
+}
+
+# mode shift, which replaces func and keeps the parasitics; scan shift
+# corrupts the chains on a hold miss whatever the shift clock
+set_mode shift
+read_sdc $::env(SDC_SHIFT)
+set clocks [get_clocks *]
+if {[llength $clocks] != 1 || [get_full_name $clocks] ne "core_clk"} {
+  miss slack "mode shift has the clocks '[lmap clock $clocks {get_full_name $clock}]', not core_clk alone"
+} else {
+  puts [format "mode shift: core_clk period %.1f ns" [get_property $clocks period]]
+  judge_slack shift
 }
 
 puts "$misses misses"
