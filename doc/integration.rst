@@ -130,7 +130,7 @@ Clocks
      - Drives
    * - ``fclk``
      - west, among the lane pins
-     - 93.75 MHz, both edges
+     - up to 93.75 MHz, both edges
      - 0.25 / 0.05 ns
      - lane capture and the write side of the lane buffers
    * - ``core_clk``
@@ -213,9 +213,9 @@ apb_clk cycles) with all three clocks running. In the core domain the synchroniz
 stage for each unit, so core registers leave reset together on the third core_clk edge after ``core_rst_n`` rises
 (one cycle later than before release 1.3). ``test_mode`` may change only while every reset is asserted. The APB side
 sees the core domain in reset until 50 to 110 ns after ``core_rst_n`` rises, and an access in that window ends with ``apb_pslverr``. ``STATUS.lanes_ready`` falls within 50 ns
-of a reset of either side and reads 1 once the lanes take bursts again, at most 200 ns after the last reset ends or
-after fclk starts again; with fclk stopped it stays 0. What a reset of one domain alone does to the others is in the
-specification, section Resets.
+of a reset of either side and reads 1 once the lanes take bursts again, at most eight fclk cycles plus ten core cycles
+(185 ns at 93.75 MHz) after the last reset ends or after fclk starts again; with fclk stopped it stays 0. What a reset
+of one domain alone does to the others is in the specification, section Resets.
 
 The reset nets inside run up to 2 mm. The router's repair checks every net ahead of set or reset pins for switching
 neighbours that could pull it far enough to clear registers, and the flow cures what it finds by spacing, upper

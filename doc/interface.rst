@@ -22,7 +22,7 @@ All ports are single-bit or packed vectors. Clocks are mutually asynchronous.
      - in
      - 1
      -
-     - Forwarded lane clock, 93.75 MHz, both edges carry data
+     - Forwarded lane clock, up to 93.75 MHz (750 Mbps per lane), both edges carry data
    * - ``fclk_rst_n``
      - in
      - 1
@@ -142,9 +142,13 @@ whole byte and before the flag falls are ignored.
 
 The packet bytes are distributed over the lanes in turn, byte k on lane k mod 4. One burst carries one packet. The
 lane bursts of one packet overlap in time; a group burst is the time from the first lane's flag rising until all four
-flags are low again. The last bits of the lanes' sync bytes of one packet arrive within four fclk cycles of each
-other (lane skew), whatever their flags and leaders. At least two fclk cycles with all four flags low separate two
-group bursts.
+flags are low again. The fclk edges that sample the last bits of the lanes' sync bytes of one packet lie within eight
+edges of each other, and within 70 ns less half an fclk cycle (lane skew), whatever their flags and leaders. At least
+two fclk cycles with all four flags low separate two group bursts.
+
+``fclk`` may stop between group bursts, as a non-continuous D-PHY clock does. It must first run for four cycles with
+all four flags low after the group burst, or the last bytes and the end of that packet wait until fclk runs again.
+After those four cycles it needs no further cycles before the next group burst.
 
 A lane that has not found the sync byte by the end of its burst contributes no bytes, and the packet gets
 ``lane_error``. A lane whose flag does not rise during a group burst is silent for that packet. A lane whose flag
@@ -434,7 +438,9 @@ Timestamp
 
 The timestamp is a 48-bit count of core_clk cycles since the core domain reset ended. A packet's timestamp is the
 count in the cycle in which its header word leaves the packet checker, the same cycle for every use (index,
-interval checkers).
+interval checkers). It exceeds the count at the fclk edge that samples the last nibble of the header word at the lane
+pins by 5 + floor(2.5 F) to 6 + ceil(3 F), where F is the fclk period in core cycles, which is 7 to 10 with fclk at
+93.75 MHz.
 
 Trigger sequencer
 -----------------
@@ -471,7 +477,9 @@ A sequence on two consecutive payload words is therefore caught: a unit of level
 action 1 makes level 1 current for word k+1.
 
 The trigger latency, from the fclk edge that samples the last nibble of the matching word at the lane pins to the
-core_clk edge that raises ``trig_out``, is at most 18 core cycles. For a header unit the matching word is the header
+core_clk edge that raises ``trig_out``, is at most three fclk cycles plus ten core cycles. A last word of fewer than
+four bytes also waits for the end of the lanes that carry none of its bytes, which can add up to the lane skew. With
+fclk at 93.75 MHz the latency is therefore at most 18 core cycles. For a header unit the matching word is the header
 word.
 
 Interval checkers
@@ -837,9 +845,10 @@ reset, and no byte that the lanes never delivered, then reaches byte merge. The 
   until fclk runs again and the handshake completes. An acknowledge that the lane side sent before the clear started
   is never taken as its answer.
 
-With all clocks running, ``STATUS.lanes_ready`` rises at most 200 ns after the last reset ends or after fclk starts
-again. The lane side leaves the clear at most 50 ns later, and each lane takes part from the next group burst that
-starts with all four flags low after that.
+With all clocks running, ``STATUS.lanes_ready`` rises at most eight fclk cycles plus ten core cycles after the last
+reset ends or after fclk starts again, which is 185 ns with fclk at 93.75 MHz. The lane side leaves the clear at most
+four fclk cycles later, and each lane takes part from the next group burst that starts with all four flags low after
+that.
 
 APB timing
 ~~~~~~~~~~
