@@ -391,8 +391,8 @@ F8 05 DF FF 00 00 01 give the CRC 0x00F0.
 Packet checks
 -------------
 
-Every group burst gives exactly one packet record, including bursts in which no lane found its sync byte. Its
-status byte is:
+Every group burst in which the lanes take part (subsection Lane clear) gives exactly one packet record, including
+bursts in which no lane found its sync byte. Its status byte is:
 
 .. list-table::
    :header-rows: 1
@@ -408,17 +408,19 @@ status byte is:
      - the header was uncorrectable; no length, CRC or pattern check uses it
    * - 2
      - ``crc_error``
-     - a long packet with a usable header arrived whole, and its CRC differs
+     - a long packet with a usable header and no ``lane_error`` arrived with exactly WC+6 bytes, and its CRC differs
    * - 3
      - ``length_error``
      - the packet had a usable header and the burst delivered more or fewer bytes than 4 (short packet) or WC+6 (long packet)
    * - 4
      - ``lane_error``
      - the lanes did not deliver one consistent packet: a lane was silent, found no sync byte, lost bytes to a full
-       buffer, ended early or late against the other lanes, or its lane domain was reset during the packet
+       buffer, ended early or late against the other lanes, or its lane domain was reset during the packet, or the
+       lanes delivered fewer than four bytes in all
    * - 5
      - ``truncated``
-     - the record holds fewer bytes than the packet because of ``CAP_TRUNC`` (set by capture)
+     - the packet had more bytes than the limit of the stored byte count (section Capture), even when overflow cut
+       the record shorter first (set by capture)
    * - 6
      - ``overflow``
      - the record was cut short because the ring space was held by a record under readout (set by capture)
@@ -431,7 +433,9 @@ together, in order, while the lanes agreed. ``crc_error`` and ``length_error`` a
 ``ecc_error``.
 
 The header that pattern units, interval checkers and the index use is the corrected header: DI and WC after
-correction in bits 23 to 0, and the received ECC byte in bits 31 to 24. A record with no bytes has the header 0.
+correction in bits 23 to 0, and the received ECC byte in bits 31 to 24. An uncorrectable header is kept as received,
+so its record carries the received header. A packet with no bytes has no usable header, and its record has the
+header 0.
 
 Timestamp
 ---------
