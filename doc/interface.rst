@@ -502,11 +502,12 @@ start (0x02) as both gives the line period.
 Capture
 -------
 
-Capture stores selected packets as records in a 4,096-word ring, with an entry for each in a 256-entry index.
+Capture stores selected packets as records in a 4,096-word ring, with an entry for each in a 256-entry index. The
+first record after a core reset starts at ring address 0.
 
 A packet is selected when ``(DI ^ CAP_FILTER.value) & CAP_FILTER.mask`` is 0 for its corrected DI and its header is
-usable, or when its header is uncorrectable and ``CAP_FILTER.store_ecc_errors`` is 1, or when it has no bytes and
-``CAP_FILTER.store_lane_errors`` is 1.
+usable, or when its header is uncorrectable and ``CAP_FILTER.store_ecc_errors`` is 1, or when it has no bytes, and
+so no usable header, and ``CAP_FILTER.store_lane_errors`` is 1.
 
 Capture has four states, read in ``STATUS.capture_state``:
 
@@ -536,8 +537,12 @@ Capture has four states, read in ``STATUS.capture_state``:
 
 Clearing ``CTRL.capture_enable`` in Pre or Post also returns capture to Idle. A selected packet is stored when capture
 is in Pre or Post from its header word to its last word. A packet in progress when capture leaves Pre or Post for
-Done or Idle is discarded, and its ring words are free again; records retired to make room for it stay retired. A
-packet whose last word reaches capture in the cycle of the trigger event counts as a pre-trigger packet.
+Done or Idle is discarded, and its ring words are free again; records retired to make room for it stay retired.
+
+Capture sees a trigger event in the cycle in which ``trig_out`` rises, three core cycles after the matching word
+reaches capture. A packet whose last word reaches capture at least one fclk cycle plus two core cycles before that
+cycle counts as a pre-trigger packet, and one whose last word reaches capture in that cycle or later does not. In
+between, either can happen.
 
 A record is one word of length and status, then the packet's bytes as received, from the header on, four to a word:
 
@@ -570,18 +575,20 @@ The index entry of a record has three words:
    * - 2
      - corrected header
 
-The ring and the index are circular. Records are live from the time that they are stored until they are read out or
-retired. Capture keeps the live records whole: before it writes a ring word that belongs to the oldest live record,
-or a new entry when 256 are live, it retires the oldest record, which is then never read out (``RETIRED_COUNT``).
-If the oldest record is being read out, capture does not retire it: a packet being stored is cut where it would
-overwrite that record (status bit ``overflow``), and a packet that cannot get its first two ring words or an index
-entry is dropped (``DROPPED_COUNT``). Records are therefore always read out with their own data.
+The ring and the index are circular. Records are live from the time that they are stored until readout has read them
+from the ring (section Readout) or capture retires them. Capture keeps the live records whole: before it writes a ring
+word that belongs to the oldest live record, or a new entry when 256 are live, it retires the oldest record, which is
+then never read out (``RETIRED_COUNT``). If the oldest record is being read out, capture does not retire it: a packet
+being stored is cut where it would overwrite that record (status bit ``overflow``), and a packet that cannot get its
+first two ring words or an index entry is dropped (``DROPPED_COUNT``). Records are therefore always read out with
+their own data.
 
 Readout
 -------
 
-When ``CTRL.readout_enable`` is 1, readout sends each live record, oldest first, as one AXI4-Stream frame, and the
-record then stops being live. A frame is:
+When ``CTRL.readout_enable`` is 1, readout claims the oldest live record, but only once the frame before it has left
+the port, and sends it as one AXI4-Stream frame. The record stops being live when readout has read its last ring
+word, which is no later than the cycle in which the last beat of its frame first appears at the port. A frame is:
 
 .. list-table::
    :header-rows: 1
@@ -673,19 +680,19 @@ register uses completes with ``apb_pslverr`` and has no effect. RW fields reset 
    * - 0x030
      - ``CRC_ERR_COUNT``
      - RO, clear
-     - records with ``crc_error``
+     - packet records with ``crc_error``
    * - 0x034
      - ``ECC_ERR_COUNT``
      - RO, clear
-     - records with ``ecc_error``
+     - packet records with ``ecc_error``
    * - 0x038
      - ``ECC_FIX_COUNT``
      - RO, clear
-     - records with ``ecc_corrected``
+     - packet records with ``ecc_corrected``
    * - 0x03C
      - ``LANE_ERR_COUNT``
      - RO, clear
-     - records with ``lane_error`` or ``length_error``
+     - packet records with ``lane_error`` or ``length_error``
    * - 0x040
      - ``TS_LO``
      - RO
@@ -770,6 +777,10 @@ Requests that meet
        place, so exactly one of the two happens
    * - Ring or index wraps
      - addresses wrap modulo 4,096 words and 256 entries; live records keep their data
+   * - ``CAP_FILTER`` or ``CAP_TRUNC`` written while a packet is being stored
+     - the values in force when the packet's header word reaches capture apply to the whole packet
+   * - ``CAP_POST`` written in Post
+     - the count of packets to go was taken at the trigger event, and the new value applies from the next one
    * - Trigger event while readout sends a frame
      - independent: the trigger changes only the capture state
    * - Two pattern units of the current level fire on one word
