@@ -208,14 +208,15 @@ Resets
 
 Each domain has its own active-low reset (``fclk_rst_n``, ``core_rst_n``, ``apb_rst_n``). A reset asserts
 asynchronously and is released through a two-flop synchronizer in its domain, so the chip's reset controller can
-assert and release the three in any order and at any time. Each reset must be held low for at least 400 ns (20
-apb_clk cycles) with all three clocks running. In the core domain the synchronizer is followed by one local reset
-stage for each unit, so core registers leave reset together on the third core_clk edge after ``core_rst_n`` rises
-(one cycle later than before release 1.3). ``test_mode`` may change only while every reset is asserted. The APB side
-sees the core domain in reset until 50 to 110 ns after ``core_rst_n`` rises, and an access in that window ends with ``apb_pslverr``. ``STATUS.lanes_ready`` falls within 50 ns
-of a reset of either side and reads 1 once the lanes take bursts again, at most eight fclk cycles plus ten core cycles
-(185 ns at 93.75 MHz) after the last reset ends or after fclk starts again; with fclk stopped it stays 0. What a reset
-of one domain alone does to the others is in the specification, section Resets.
+assert and release the three in any order and at any time. Each reset must be held low for at least 400 ns (20 apb_clk
+cycles) with all three clocks running, except that fclk may stop during a core reset. In the core domain the
+synchronizer is followed by one local reset stage for each unit, so core registers leave reset together on the third
+core_clk edge after ``core_rst_n`` rises (one cycle later than before release 1.3). ``test_mode`` may change only
+while every reset is asserted. The APB side sees the core domain in reset until 50 to 110 ns after ``core_rst_n``
+rises, and an access in that window ends with ``apb_pslverr``. ``STATUS.lanes_ready`` falls within 50 ns of a reset of
+either side and reads 1 once the lanes take bursts again, at most eight fclk cycles plus ten core cycles (185 ns at
+93.75 MHz) after the last reset ends or after fclk starts again; with fclk stopped it stays 0. What a reset of one
+domain alone does to the others is in the specification, section Resets.
 
 The reset nets inside run up to 2 mm. The router's repair checks every net ahead of set or reset pins for switching
 neighbours that could pull it far enough to clear registers, and the flow cures what it finds by spacing, upper

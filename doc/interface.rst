@@ -793,9 +793,10 @@ Resets
 
 Each domain has its own reset. A reset asserts asynchronously and is released through a synchronizer in its domain.
 Every reset must be held low for at least 400 ns (20 apb_clk cycles) with all three clocks running, which covers
-the synchronizers and the handshakes between domains. Shorter pulses are outside the specification. The lane clear
-needs no length of its own, since it runs its handshake after the reset ends. While a domain is in reset, its ports
-accept no transfer.
+the synchronizers and the handshakes between domains. During a core reset fclk may be stopped, and the lane clear then
+waits as the subsection Lane clear describes, but apb_clk must run, since an APB access that waits for the core when
+apb_clk stops never completes. Shorter pulses are outside the specification. The lane clear needs no length of its
+own, since it runs its handshake after the reset ends. While a domain is in reset, its ports accept no transfer.
 
 .. list-table::
    :header-rows: 1
@@ -826,8 +827,7 @@ asynchronous: it needs no clock edge, and passes the port's buffers, the synchro
 buffers that they drive, so it takes effect some ns after the fall of ``core_rst_n``, and a transfer on a core_clk edge that comes before
 it may still complete. That delay is not timed or bounded. A ``core_rst_n`` pulse shorter than the minimum
 but at least one core_clk period long still clears every core register and is followed by the whole release; the
-minimum stands for the handshakes with the other domains. A core reset needs only core_clk running, and apb_clk for
-the ``apb_pslverr`` answers below; with fclk stopped the lane clear waits as the subsection Lane clear describes.
+minimum stands for the handshakes with the other domains.
 
 An APB access in flight when ``core_rst_n`` asserts ends with ``apb_pslverr``, unless the core had already answered
 it; either way, a write that it made is undone by the reset. The APB side sees the core domain in reset until its
@@ -836,6 +836,9 @@ state changes on the fourth rising core_clk edge after ``core_rst_n`` rises (the
 late) and reaches the APB side on the second apb_clk edge after that (the third when the APB side's synchronizer
 resolves late): between 50 and 110 ns after the rise. An access that starts within 50 ns of the rise always ends with
 ``apb_pslverr``.
+
+The APB side leaves reset on the second rising apb_clk edge after ``apb_rst_n`` rises, or on the third when its
+synchronizer resolves late, and serves an access from the edge after that.
 
 ``test_mode`` changes only while all three resets are asserted. Scan shift leaves arbitrary values in every flop,
 the reset stages included, so normal operation after test mode starts with every reset asserted for the minimum
