@@ -536,13 +536,14 @@ Capture has four states, read in ``STATUS.capture_state``:
      - ``CTRL.capture_enable`` cleared: to Idle
 
 Clearing ``CTRL.capture_enable`` in Pre or Post also returns capture to Idle. A selected packet is stored when capture
-is in Pre or Post from its header word to its last word. A packet in progress when capture leaves Pre or Post for
-Done or Idle is discarded, and its ring words are free again; records retired to make room for it stay retired.
+is in Pre or Post from its header word to its end, which reaches capture one core cycle to one fclk cycle plus two
+core cycles after its last word. A packet in progress when capture leaves Pre or Post for Done or Idle is discarded,
+and its ring words are free again; records retired to make room for it stay retired.
 
 Capture sees a trigger event in the cycle in which ``trig_out`` rises, three core cycles after the matching word
-reaches capture. A packet whose last word reaches capture at least one fclk cycle plus two core cycles before that
-cycle counts as a pre-trigger packet, and one whose last word reaches capture in that cycle or later does not. In
-between, either can happen.
+reaches capture. A packet whose end reaches capture by that cycle counts as a pre-trigger packet. So a packet whose
+last word reaches capture at least one fclk cycle plus two core cycles before that cycle is a pre-trigger packet,
+one whose last word reaches capture in that cycle or later is not, and either can happen in between.
 
 A record is one word of length and status, then the packet's bytes as received, from the header on, four to a word:
 
