@@ -288,7 +288,7 @@ the spacing alone; the fixes below apply to both.
      - The minimum reset length asks for all three clocks running, which puts a core reset with fclk stopped outside
        the specification although the design handles it; the plan's 58 stages hold only for 11 levels.
      - minor
-     - The specification says that a core reset needs only core_clk (and apb_clk for the error answers); the plan
+     - The specification says that fclk may stop during a core reset and that apb_clk must run through it; the plan
        gives the count as 3 x ``LEVELS`` + 25.
      - ``clear_stopped``
    * - 38
