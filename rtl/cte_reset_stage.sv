@@ -16,6 +16,12 @@ module cte_reset_stage (
     end
   end
 
-  assign rst_out_n = test_mode ? rst_n : stage;
+  // A kit cell, so that synthesis never folds the bypass into gates that glitch or take the reset inverted.
+  sky130_fd_sc_hd__mux2_2 u_bypass (
+    .A0 (stage),
+    .A1 (rst_n),
+    .S  (test_mode),
+    .X  (rst_out_n)
+  );
 
 endmodule
