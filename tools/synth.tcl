@@ -50,7 +50,7 @@ set_clock_gating -off
 read_rtl -top honfleur_cte [lsort [glob rtl/*.sv]]
 link_design
 
-# The RTL instantiates the clock gates and clock muxes as kit cells; they stay as written.
+# The RTL instantiates the clock gates, clock muxes and reset bypass muxes as kit cells; they stay as written.
 set placed [get_cells -hierarchical * -filter "ref_name == sky130_fd_sc_hd__sdlclkp_4 || ref_name == sky130_fd_sc_hd__mux2_2"]
 if {![llength $placed]} {
   puts stderr "no instantiated clock gate or clock mux found"
