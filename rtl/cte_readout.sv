@@ -1,7 +1,8 @@
 // Readout. Each live record is claimed from capture and sent as one frame: three index words, ring word 0 and the
 // data words. Every beat goes through the same three-stage read pipeline into an eight-entry buffer in front of
 // the output register, and a beat starts only when the buffer has room for it, so any tready pattern is safe.
-// Ring word 0 is read once ahead of its beat, because its byte count sets the length of the frame.
+// Ring word 0 is read once ahead of its beat, because its byte count sets the length of the frame. The next record
+// is claimed only once the frame before it has left the port, so that clearing the enable stops after that frame.
 module cte_readout (
   input  logic         clk,
   input  logic         rst_n,
@@ -47,6 +48,8 @@ module cte_readout (
   } step_t;
 
   logic [1:0]  phase;
+  logic        held;
+  logic        port_empty;
   logic [1:0]  header_step;
   logic [1:0]  index_arrival;
   logic [95:0] index_words;
@@ -68,6 +71,7 @@ module cte_readout (
   step_t       issue;
 
   assign room           = reserved < 4'(BUFFER_DEPTH);
+  assign port_empty     = reserved == 4'd0 && !axis_tvalid;
   assign last_word      = bytes_left <= 14'd4;
   assign body_done      = phase == PHASE_BODY && word_0_ready && (bytes_left == 14'd0 || (room && last_word));
   assign record_address = index_words[43:32];
@@ -101,6 +105,7 @@ module cte_readout (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase         <= PHASE_IDLE;
+      held          <= 1'b0;
       header_step   <= '0;
       claim_request <= 1'b0;
       index_rd_en   <= 1'b0;
@@ -114,9 +119,13 @@ module cte_readout (
       case (phase)
         PHASE_IDLE: begin
           if (claim_grant) begin
-            phase         <= PHASE_INDEX;
-            index_rd_en   <= 1'b1;
+            held          <= 1'b1;
             index_rd_addr <= claim_index;
+          end
+          if (held && enable) begin
+            phase       <= PHASE_INDEX;
+            held        <= 1'b0;
+            index_rd_en <= 1'b1;
           end
         end
         PHASE_INDEX: begin
@@ -141,8 +150,8 @@ module cte_readout (
         end
       endcase
 
-      // A grant that comes after enable falls still has its frame sent.
-      claim_request <= enable && ((phase == PHASE_IDLE && !claim_grant) || body_done);
+      // A grant that comes after enable falls is held, and its frame waits until readout is enabled again.
+      claim_request <= enable && phase == PHASE_IDLE && !claim_grant && !held && port_empty;
     end
   end
 
