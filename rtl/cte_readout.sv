@@ -2,7 +2,9 @@
 // data words. Every beat goes through the same three-stage read pipeline into an eight-entry buffer in front of
 // the output register, and a beat starts only when the buffer has room for it, so any tready pattern is safe.
 // Ring word 0 is read once ahead of its beat, because its byte count sets the length of the frame. The next record
-// is claimed only once the frame before it has left the port, so that clearing the enable stops after that frame.
+// is claimed and fetched while a frame waits at the port, but its first beat goes out only if readout is still
+// enabled; otherwise its beats are dropped and the record, still claimed, is fetched again once readout is enabled.
+// A record is consumed only once its last ring word has been read and its first beat has gone out.
 module cte_readout (
   input  logic         clk,
   input  logic         rst_n,
@@ -49,7 +51,11 @@ module cte_readout (
 
   logic [1:0]  phase;
   logic        held;
-  logic        port_empty;
+  logic        abort;
+  logic        final_read;
+  logic        final_done;
+  logic        started;
+  logic        commit;
   logic [1:0]  header_step;
   logic [1:0]  index_arrival;
   logic [95:0] index_words;
@@ -71,7 +77,6 @@ module cte_readout (
   step_t       issue;
 
   assign room           = reserved < 4'(BUFFER_DEPTH);
-  assign port_empty     = reserved == 4'd0 && !axis_tvalid;
   assign last_word      = bytes_left <= 14'd4;
   assign body_done      = phase == PHASE_BODY && word_0_ready && (bytes_left == 14'd0 || (room && last_word));
   assign record_address = index_words[43:32];
@@ -112,6 +117,12 @@ module cte_readout (
       index_rd_addr <= '0;
       index_arrival <= '0;
       index_words   <= '0;
+    end else if (abort) begin
+      phase         <= PHASE_IDLE;
+      held          <= 1'b1;
+      claim_request <= 1'b0;
+      index_rd_en   <= 1'b0;
+      index_arrival <= '0;
     end else begin
       index_rd_en   <= 1'b0;
       index_arrival <= {index_arrival[0], index_rd_en};
@@ -119,10 +130,10 @@ module cte_readout (
       case (phase)
         PHASE_IDLE: begin
           if (claim_grant) begin
-            held          <= 1'b1;
+            phase         <= PHASE_INDEX;
+            index_rd_en   <= 1'b1;
             index_rd_addr <= claim_index;
-          end
-          if (held && enable) begin
+          end else if (held && enable) begin
             phase       <= PHASE_INDEX;
             held        <= 1'b0;
             index_rd_en <= 1'b1;
@@ -150,8 +161,7 @@ module cte_readout (
         end
       endcase
 
-      // A grant that comes after enable falls is held, and its frame waits until readout is enabled again.
-      claim_request <= enable && phase == PHASE_IDLE && !claim_grant && !held && port_empty;
+      claim_request <= enable && !held && ((phase == PHASE_IDLE && !claim_grant) || body_done);
     end
   end
 
@@ -186,6 +196,10 @@ module cte_readout (
       stage_1 <= '0;
       stage_2 <= '0;
       stage_3 <= '0;
+    end else if (abort) begin
+      stage_1 <= '0;
+      stage_2 <= '0;
+      stage_3 <= '0;
     end else begin
       stage_1 <= issue;
       stage_2 <= stage_1;
@@ -199,7 +213,6 @@ module cte_readout (
       word_0       <= '0;
       word_0_ready <= 1'b0;
       bytes_left   <= '0;
-      consume      <= 1'b0;
     end else begin
       if (stage_3.read_word_0) begin
         word_0       <= ring_word;
@@ -211,7 +224,29 @@ module cte_readout (
         bytes_left <= last_word ? 14'd0 : bytes_left - 14'd4;
       end
 
-      consume <= stage_3.read_final || (stage_3.read_word_0 && ring_word[13:0] == 14'd0);
+      if (abort) begin
+        word_0_ready <= 1'b0;
+      end
+    end
+  end
+
+  // consume once the last ring word is read and the first beat has gone out
+  assign final_read = stage_3.read_final || (stage_3.read_word_0 && ring_word[13:0] == 14'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      final_done <= 1'b0;
+      started    <= 1'b0;
+      consume    <= 1'b0;
+    end else begin
+      consume <= (final_read || final_done) && (commit || started);
+      if (abort || ((final_read || final_done) && (commit || started))) begin
+        final_done <= 1'b0;
+        started    <= 1'b0;
+      end else begin
+        final_done <= final_done || final_read;
+        started    <= started || commit;
+      end
     end
   end
 
@@ -220,6 +255,7 @@ module cte_readout (
   logic [31:0] beat_data;
   logic [3:0]  beat_keep;
   logic        beat_last;
+  logic        beat_first;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -227,9 +263,11 @@ module cte_readout (
       beat_data  <= '0;
       beat_keep  <= '0;
       beat_last  <= 1'b0;
+      beat_first <= 1'b0;
     end else begin
-      beat_valid <= stage_3.beat;
+      beat_valid <= stage_3.beat && !abort;
       beat_keep  <= stage_3.keep;
+      beat_first <= stage_3.source == SOURCE_INDEX_0;
       case (stage_3.source)
         SOURCE_INDEX_0: beat_data <= index_words[31:0];
         SOURCE_INDEX_1: beat_data <= index_words[63:32];
@@ -246,17 +284,22 @@ module cte_readout (
   end
 
   // buffer
-  logic [36:0] buffer_entry [BUFFER_DEPTH];
+  logic [37:0] buffer_entry [BUFFER_DEPTH];
   logic [2:0]  buffer_write;
   logic [2:0]  buffer_read;
   logic [3:0]  buffer_count;
+  logic        head_first;
   logic        pop;
 
-  assign pop = buffer_count != 4'd0 && (!axis_tvalid || axis_tready);
+  // A frame's first beat leaves for the port only while readout is enabled.
+  assign head_first = buffer_count != 4'd0 && buffer_entry[buffer_read][37];
+  assign pop = buffer_count != 4'd0 && (!axis_tvalid || axis_tready) && !(head_first && !enable);
+  assign abort = head_first && !enable && (!axis_tvalid || axis_tready);
+  assign commit = pop && head_first;
 
   always_ff @(posedge clk) begin
     if (beat_valid) begin
-      buffer_entry[buffer_write] <= {beat_last, beat_keep, beat_data};
+      buffer_entry[buffer_write] <= {beat_first, beat_last, beat_keep, beat_data};
     end
   end
 
@@ -264,6 +307,11 @@ module cte_readout (
   // entry whatever tready does.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      buffer_write <= '0;
+      buffer_read  <= '0;
+      buffer_count <= '0;
+      reserved     <= '0;
+    end else if (abort) begin
       buffer_write <= '0;
       buffer_read  <= '0;
       buffer_count <= '0;
@@ -285,7 +333,7 @@ module cte_readout (
       axis_tlast  <= 1'b0;
     end else if (pop) begin
       axis_tvalid <= 1'b1;
-      {axis_tlast, axis_tkeep, axis_tdata} <= buffer_entry[buffer_read];
+      {axis_tlast, axis_tkeep, axis_tdata} <= buffer_entry[buffer_read][36:0];
     end else if (axis_tready) begin
       axis_tvalid <= 1'b0;
     end
