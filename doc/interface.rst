@@ -576,8 +576,8 @@ The index entry of a record has three words:
    * - 2
      - corrected header
 
-The ring and the index are circular. Records are live from the time that they are stored until readout has read them
-from the ring (section Readout) or capture retires them. Capture keeps the live records whole: before it writes a ring
+The ring and the index are circular. Records are live from the time that they are stored until readout has sent
+them (section Readout) or capture retires them. Capture keeps the live records whole: before it writes a ring
 word that belongs to the oldest live record, or a new entry when 256 are live, it retires the oldest record, which is
 then never read out (``RETIRED_COUNT``). If the oldest record is being read out, capture does not retire it: a packet
 being stored is cut where it would overwrite that record (status bit ``overflow``), and a packet that cannot get its
@@ -587,9 +587,10 @@ their own data.
 Readout
 -------
 
-When ``CTRL.readout_enable`` is 1, readout claims the oldest live record, but only once the frame before it has left
-the port, and sends it as one AXI4-Stream frame. The record stops being live when readout has read its last ring
-word, which is no later than the cycle in which the last beat of its frame first appears at the port. A frame is:
+When ``CTRL.readout_enable`` is 1, readout sends each live record, oldest first, as one AXI4-Stream frame. A frame
+starts at the port only while ``CTRL.readout_enable`` is 1, and the records not yet sent stay live. The record stops
+being live once readout has read its last ring word and the first beat of its frame has appeared at the port. A
+frame is:
 
 .. list-table::
    :header-rows: 1

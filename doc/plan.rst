@@ -629,10 +629,20 @@ always stops at the end of the same packet on all lanes.
 Lane buffers
 ~~~~~~~~~~~~
 
-Each buffer has 16 entries of 10 bits in flops on fclk, 5-bit Gray pointers synchronized both ways, and the read
-side's head entry and fill level on core_clk. The write side keeps the last free entry for an end marker: a data
+Each buffer has 16 entries of 10 bits in flops on fclk, and the read side's head entry and fill level on core_clk.
+The write pointer crosses to core_clk as a 5-bit Gray count, and the read side takes an entry only once that count
+shows it written. The read position crosses back as a 4-bit Gray count of pairs of entries, so the write side sees
+the buffer at most one entry fuller than it is. The write side keeps the last free entry for an end marker: a data
 entry that finds one or no entry free is dropped and sets the lost-bytes bit of the next end marker; an end marker
 that finds the buffer full waits in a pending flop, and data entries are dropped while it waits.
+
+A drain discards in one core cycle every entry that the synchronized write pointer shows written, up to and
+including the first end marker among them, which the read side finds from those entries' marker bits. Until it has
+reached a marker it discards again in each cycle. The position sent back to the write side then steps one pair a
+cycle until it has caught up, faster than a lane writes. A drain popping one entry a cycle would not do: the lanes
+write one byte an fclk cycle (0.94 of a core cycle) through the 8-cycle wait and the drain, so a backlog of 8 to 12
+entries would fall by one entry in about 16 core cycles, and two or three failed packets in a row at the least gaps
+left the next good packet's bytes to a nearly full buffer, losing some of them and delaying its trigger.
 
 Byte merge
 ~~~~~~~~~~
@@ -641,8 +651,9 @@ In idle, the merge unit starts a packet when any lane shows an entry and then wa
 lanes. If all four heads are first bytes, it runs; anything else (a marker, a timeout) drains. Running, it pops all
 four lanes together whenever all have an entry. Four data bytes make a full word. Data bytes on lanes 0 to k-1 with
 end markers on lanes k to 3 make a last word of k bytes, after which all four heads must be end markers. Four end
-markers end the packet with an end beat. Any other combination, a buffer at or above 12 entries, or the clear drains:
-each lane is popped up to and including its end marker, and the packet ends with ``lane_error``. The output is a beat
+markers end the packet with an end beat. Any other combination or a buffer at or above 12 entries drains: every lane
+buffer discards its entries up to and including its end marker, as above, and the packet ends with ``lane_error`` once
+all four have done so. The lane clear empties the buffers and ends a packet in progress with ``lane_error`` at once. The output is a beat
 stream ``{valid, data, keep, first, last, lane_error}``: the header word has ``first``, and every packet ends with a
 separate end beat with ``last`` and no bytes. A packet whose lanes never agreed is a single beat with ``first`` and
 ``last``.
@@ -696,8 +707,12 @@ Capture reserves ring word 0 of a record at the header, writes the packet's word
 writes word 0 (byte count and status) and the three index words in the same cycle. A discarded packet restores the
 write pointer. Capture keeps the start address of every live record in a table of 256 12-bit flops, so it always
 knows the length of the oldest record and can retire one record in any cycle. The oldest live record can be claimed
-by readout: readout asks, capture grants in a cycle in which it retires nothing, and a claimed record is never
-retired until readout consumes it. Readout reads the three index words, then ring word 0 and the record's words, and
+by readout: readout asks while the frame before is still being fetched, capture grants in a cycle in which it
+retires nothing, and a claimed record is never retired until readout consumes it. Readout fetches the claimed record
+into its buffer behind the frame at the port, and lets the first beat of the new frame out only while it is enabled.
+If the enable has fallen, it drops the fetched beats and keeps the claim, and fetches the record again once enabled.
+A record is consumed only once its last ring word has been read and its first beat has gone out, so a dropped fetch
+loses nothing. Readout keeps its rate this way, and clearing the enable stops it after the frame in progress. Readout reads the three index words, then ring word 0 and the record's words, and
 streams them through a skid buffer; each ring bank's port 1 output is registered beside the bank before the 8-to-1
 select.
 
