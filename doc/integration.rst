@@ -5,11 +5,13 @@ Honfleur-CTE goes into the chip as one hard block, ``honfleur_cte``, on one supp
 domains. The D-PHY front end delivers the four lanes and their forwarded clock at the west edge, the host bridge
 drains the ring over AXI4-Stream at the east edge, ``trig_out`` leaves at the east edge for the cross-trigger matrix,
 and the registers and test ports are on the north edge. The specification (Honfleur-CTE interface) gives the behaviour
-at the ports and registers. Release 1.2 (commit cc62f49) passed the sign-off command, but its core_clk skew misses the
-specification's limit, so it is not signed off; that and the other open items are listed at the end.
+at the ports and registers. The hand-off views come from release 1.4 (commit 1b2acf8), the latest release that is
+signed off: a whole sign-off run from a clean checkout gave SIGNOFF PASS. Its open items are listed at the end.
+Later commits change the RTL (byte merge drains and the readout stop, in the specification's sections Packet checks
+and Readout) and have no signed-off layout yet, so views built from them are not for the chip.
 
 Measured figures come from named runs and are collected in the last table. They are those of the whole sign-off run
-of release 1.2, whose layout the hand-off views, the clock report and the lane report were taken from.
+of release 1.4 and of the project's scripts on its layout, from which the hand-off views were taken.
 
 Views
 -----
@@ -211,7 +213,7 @@ asynchronously and is released through a two-flop synchronizer in its domain, so
 assert and release the three in any order and at any time. Each reset must be held low for at least 400 ns (20 apb_clk
 cycles) with all three clocks running, except that fclk may stop during a core reset. In the core domain the
 synchronizer is followed by one local reset stage for each unit, so core registers leave reset together on the third
-core_clk edge after ``core_rst_n`` rises (one cycle later than before release 1.3). ``test_mode`` may change only
+core_clk edge after ``core_rst_n`` rises. ``test_mode`` may change only
 while every reset is asserted. The APB side sees the core domain in reset until 50 to 110 ns after ``core_rst_n``
 rises, and an access in that window ends with ``apb_pslverr``. ``STATUS.lanes_ready`` falls within 50 ns of a reset of
 either side and reads 1 once the lanes take bursts again, at most eight fclk cycles plus ten core cycles (185 ns at
@@ -220,8 +222,9 @@ domain alone does to the others is in the specification, section Resets.
 
 The reset nets inside run up to 2 mm. The router's repair checks every net ahead of set or reset pins for switching
 neighbours that could pull it far enough to clear registers, and the flow cures what it finds by spacing, upper
-layers and buffers, as the plan says. The route check fails on any such warning in the logs of the last two layout
-stages, and release 1.2 has none. That check rests on the repair's own analysis of each net. No other noise analysis
+layers and buffers, as the plan says. On release 1.4 that analysis found 124 such nets and left 5 at risk (the worst
+at 0.68 of the supply), so the route check's coupling rule fails there and stands in the pending list. That check
+rests on the repair's own analysis of each net. No other noise analysis
 has been run: crosstalk delay and glitches on signal nets are not analysed by any check here, and sign-off's timing
 counts coupling capacitance as if to ground. A chip noise check should include the block's netlist and parasitics.
 
@@ -256,27 +259,8 @@ held and the functional outputs masked during shift.
 
 There are eight chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched in layout. The RTL ties ``scan_out`` to 0,
 so a chip-level scan simulation needs ``honfleur_cte.v``. A pattern takes as many shift cycles as its chain has
-flops. The lengths below are those of release 1.0, whose scan shift simulation passed on all eight chains.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Chain
-     - Flops
-     - Falling-edge flops at its head
-     - Lockup latches
-   * - 0
-     - 2,342
-     - 16
-     - 1
-   * - 1 to 6
-     - 2,343 each
-     - 0
-     - 0
-   * - 7
-     - 2,343
-     - 0
-     - 1
+flops. In release 1.4 the chains hold 2,350 or 2,351 flops each, and its scan shift simulation passed on all eight
+chains on the routed netlist.
 
 Spare cells and decoupling
 --------------------------
@@ -327,16 +311,16 @@ other cells are not in that figure.
 Open items
 ----------
 
-The core_clk skew at ss is 0.997 ns over all sinks against the specification's 0.7 ns (in sign-off's pending list),
-with the parasitics of sign-off's extractor; insertion from the pin is 3.898 ns. Every setup and hold check passes in
-both modes at all three corners, so the skew costs the chip nothing at the ports beyond what the models state. The
-coupling check of the reset nets rests on the router's own analysis, as the Resets section says, and the paths
-through the SRAMs rest on their typical-only views.
+Release 1.4 meets every target of the specification that sign-off and the project's scripts measure, with the
+core_clk skew at 0.659 ns against 0.7 ns and insertion at 3.831 ns from the pin. The route check's coupling rule is
+open, as the Resets section says. The paths through the SRAMs rest on their typical-only views, and the crossings
+into the fclk flops rely on hold padding in mode shift (the specification's test clock reaches them through the test
+clock muxes).
 
 Figures
 -------
 
-Clock and lane figures are from ``make clock-report`` and ``make lane-report`` on the final layout of release 1.2,
+Clock and lane figures are from ``make clock-report`` and ``make lane-report`` on the final layout of release 1.4,
 with the parasitics of sign-off's extractor (ss late arrivals with the late derate, ff early arrivals with the early
 derate). Insertion counts from the clock pin, without the driving cell that the constraints put outside it. Power and
 drop are from that run's sign-off report, at the workload, tt_025C_1v80 and 1.8 V.
@@ -348,44 +332,46 @@ drop are from that run's sign-off report, at the workload, tt_025C_1v80 and 1.8 
      - Value
      - Run
    * - ``core_clk`` insertion, ss
-     - 3.898 ns from the pin to the latest of 17,881 sinks (4.173 ns with the driving cell), skew 0.997 ns;
-       3.31 to 3.59 ns at the ``trig_out`` and ``axis_*`` registers, with the driving cell
-     - clock report, cc62f49
+     - 3.831 ns from the pin (3.445 to 4.104 ns with the driving cell), skew 0.659 ns; 3.45 ns at the ``trig_out``
+       and ``axis_tlast`` registers and 3.69 ns at the other port registers, with the driving cell
+     - clock report, 1b2acf8
    * - ``core_clk`` insertion, ff
-     - 1.290 ns from the pin (1.071 to 1.397 ns with the driving cell), 1.11 to 1.20 ns at the port registers
-     - clock report, cc62f49
-   * - ``fclk`` insertion, ss and ff
-     - 2.421 and 0.785 ns from the pin over 974 sinks (2.420 to 2.584 and 0.785 to 0.842 ns with the driving cell)
-     - clock report, cc62f49
-   * - ``apb_clk`` insertion, ss and ff
-     - 1.797 and 0.574 ns from the pin over 85 sinks
-     - clock report, cc62f49
+     - 1.140 to 1.368 ns with the driving cell
+     - clock report, 1b2acf8
+   * - ``fclk`` insertion, ss
+     - 2.532 ns from the pin (2.729 ns with the driving cell)
+     - clock report, 1b2acf8
+   * - ``apb_clk`` insertion, ss
+     - 2.593 ns with the driving cell
+     - clock report, 1b2acf8
    * - lane margins at the pins, ss
-     - setup at least 0.540 ns, hold at least 0.727 ns
-     - lane report, cc62f49
-   * - capture spread, ss
-     - 0.442 ns within a lane (lane 3), 0.483 ns across lanes
-     - lane report, cc62f49
+     - setup at least 0.780 ns, hold at least 0.520 ns
+     - lane report, 1b2acf8
+   * - capture spread
+     - 0.395 ns within a lane (lane 0) and 0.422 ns across lanes at ss, 0.165 and 0.165 ns at ff
+     - lane report, 1b2acf8
+   * - worst slack, both modes, ss, tt and ff
+     - setup +0.112 ns, hold +0.107 ns
+     - sign-off slack, 1b2acf8
    * - decoupling, ``VPWR`` to ``VGND``
-     - 1,370 pF at ss, 1,396 pF at tt, in 49,660 decap cells (452,005 um2)
-     - decap report, cc62f49
+     - 1,518 pF at ss, 1,547 pF at tt, in 52,741 decap cells
+     - decap report, 1b2acf8
    * - spare cells
-     - 84 groups, 1,008 cells, 9,564 um2, every placed cell within 147.3 um of a group
-     - spare report, cc62f49
+     - 84 groups, every placed cell within 147.3 um of a group
+     - spare report, 1b2acf8
    * - power at the workload
-     - 237.9 mW, an estimate, of which macros 106.4 mW (the specification's figures and the SRAMs' typical view),
-       clock 71.2 mW and leakage 0.2 mW
-     - sign-off power, cc62f49
+     - 220.2 mW, an estimate (the SRAMs' power is the specification's figure and their view typical only), of
+       which clock 53.3 mW
+     - sign-off power, 1b2acf8
    * - current per rail
-     - about 132 mA, an estimate (power over 1.8 V); measured on ee0882a, about half of it came in at each of the
-       west and east strap ends, at most 4.0 mA at one ``VPWR`` end and 5.9 mA at one ``VGND`` end
-     - sign-off power, cc62f49; sign-off ir, ee0882a
+     - about 122 mA, an estimate (power over 1.8 V)
+     - sign-off power, 1b2acf8
    * - static drop, ``VPWR``
-     - 11.1 mV, 0.61%, an estimate
-     - sign-off ir, cc62f49
+     - 9.35 mV, 0.52%, an estimate
+     - sign-off ir, 1b2acf8
    * - static drop, ``VGND``
-     - 11.0 mV, 0.61%, an estimate
-     - sign-off ir, cc62f49
+     - 9.07 mV, 0.50%, an estimate
+     - sign-off ir, 1b2acf8
    * - share of the 2% limit
-     - the block takes 11.1 of 36 mV, which leaves 1.4% (24.9 mV) to the chip up to the strap ends
-     - sign-off ir, cc62f49
+     - the block takes 9.35 of 36 mV, which leaves 1.48% (26.65 mV) to the chip up to the strap ends
+     - sign-off ir, 1b2acf8

@@ -76,7 +76,7 @@ reason = "Levels of the four-phase APB handshake and the core's reset state, eac
 [[crossing]]
 scheme = "qualified"
 from = ["gen_lane*.u_fifo.storage*"]
-reason = "Lane buffer entries are written one fclk edge before the Gray write pointer moves past them, and the core side loads an entry only once the synchronized write pointer shows it written."
+reason = "A lane buffer entry is written on the fclk edge that moves the Gray write pointer past it. The core side reads an entry only once the two-flop synchronizer of the write pointer shows it written, two core_clk edges after the first synchronizer stage sees the pointer, by which time the entry has been stable for two core_clk periods."
 
 [[crossing]]
 scheme = "qualified"
