@@ -1,7 +1,8 @@
 // Byte merge: takes one entry from each of the four lane buffers together and builds 32-bit words with byte enables.
 // A packet starts when any lane shows an entry and runs only if all four heads are first bytes within 8 cycles.
-// On any disagreement between the lanes, a buffer at the high-water level or the clear, every lane is drained up to
-// and including its end marker, and the packet ends with lane_error. Every packet ends with an end beat.
+// On any disagreement between the lanes or a buffer at the high-water level, every lane buffer discards its entries
+// up to and including its end marker from the cycle of the decision on, and the packet ends with lane_error once
+// all four have, or at once on the lane clear. Every packet ends with an end beat.
 module cte_deskew_merge (
   input  logic        clk,
   input  logic        rst_n,
@@ -10,6 +11,8 @@ module cte_deskew_merge (
   input  logic [39:0] lane_entry,
   input  logic [19:0] lane_level,
   output logic [3:0]  lane_pop,
+  output logic        lane_drain,
+  input  logic [3:0]  lane_drained,
   output logic        out_valid,
   output logic [31:0] out_data,
   output logic [3:0]  out_keep,
@@ -33,8 +36,6 @@ module cte_deskew_merge (
   logic [2:0]  wait_count;
   logic        waiting;
   logic        header_sent;
-  logic [3:0]  drained;
-  logic [3:0]  drained_next;
 
   logic [3:0]  marker;
   logic [3:0]  flag;
@@ -90,7 +91,6 @@ module cte_deskew_merge (
   // next beat, pops and state
   always_comb begin
     state_next = state;
-    drained_next = drained;
     lane_pop = 4'b0000;
     beat = 1'b0;
     keep = 4'b0000;
@@ -158,28 +158,18 @@ module cte_deskew_merge (
       end
 
       DRAIN: begin
-        if (clear) begin
+        if (clear || lane_drained == 4'b1111) begin
           state_next = IDLE;
-          drained_next = 4'b0000;
           beat = 1'b1;
           first = !header_sent;
           last = 1'b1;
           lane_error = 1'b1;
-        end else begin
-          lane_pop = lane_valid & ~drained;
-          drained_next = drained | (lane_pop & marker);
-          if (drained_next == 4'b1111) begin
-            state_next = IDLE;
-            drained_next = 4'b0000;
-            beat = 1'b1;
-            first = !header_sent;
-            last = 1'b1;
-            lane_error = 1'b1;
-          end
         end
       end
     endcase
   end
+
+  assign lane_drain = state_next == DRAIN;
 
   // state
   always_ff @(posedge clk or negedge rst_n) begin
@@ -188,10 +178,8 @@ module cte_deskew_merge (
       waiting <= 1'b0;
       wait_count <= 3'd0;
       header_sent <= 1'b0;
-      drained <= 4'b0000;
     end else begin
       state <= state_next;
-      drained <= drained_next;
 
       if (start_wait) begin
         waiting <= 1'b1;

@@ -158,6 +158,8 @@ module honfleur_cte #(
   logic [3:0]  lane_wr_en;
   logic [39:0] lane_wr_entry;
   logic [3:0]  lane_pop;
+  logic        lane_drain;
+  logic [3:0]  lane_drained;
   logic [3:0]  lane_valid;
   logic [39:0] lane_entry;
   logic [19:0] lane_level;
@@ -198,6 +200,8 @@ module honfleur_cte #(
       .rd_rst_n      (lanes_rst_n),
       .rd_clear      (lane_rd_clear),
       .rd_pop        (lane_pop[lane]),
+      .rd_drain      (lane_drain),
+      .rd_drained    (lane_drained[lane]),
       .rd_valid      (lane_valid[lane]),
       .rd_entry      (lane_entry[10*lane+9:10*lane]),
       .rd_level      (lane_level[5*lane+4:5*lane]),
@@ -221,6 +225,8 @@ module honfleur_cte #(
     .lane_entry     (lane_entry),
     .lane_level     (lane_level),
     .lane_pop       (lane_pop),
+    .lane_drain     (lane_drain),
+    .lane_drained   (lane_drained),
     .out_valid      (merge_valid),
     .out_data       (merge_data),
     .out_keep       (merge_keep),
