@@ -73,7 +73,7 @@
       "+test=packets",
       "+test=sequencer",
       "+test=capture",
-      "+test=clear_random,lanes +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=clear_random,lanes,lane_failures +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=resets,clear_stopped",
       "+test=registers",
       "+test=levels",

@@ -1503,6 +1503,237 @@ module honfleur_cte_tb;
     reg_expect(REG_STATUS, 32'h0001_1000, "lane faults: STATUS");
   endtask
 
+  // lane geometry and queueing for the cases below
+
+  // edge index, from the start of the group burst, of the last bit of a lane's sync byte
+  function automatic int sync_edge(cte_packet packet, int lane);
+    return 2 * packet.skew[lane] + (packet.leader[lane] + 7) / 4;
+  endfunction
+
+  // The sync bytes' last bits come within four fclk cycles, the active lanes' bursts overlap, and the earliest of them
+  // starts the group burst, so that the gap queued after the packet before is the gap at the pins.
+  function automatic void join_lanes(cte_packet packet);
+    int order [$];
+    int reach = 0;
+    int earliest = 1000;
+    forever begin
+      int first_edge = 1000;
+      int last_edge = -1;
+      int late = 0;
+      for (int l = 0; l < 4; l++) begin
+        if (packet.silent[l])
+          continue;
+        if (sync_edge(packet, l) < first_edge)
+          first_edge = sync_edge(packet, l);
+        if (sync_edge(packet, l) > last_edge) begin
+          last_edge = sync_edge(packet, l);
+          late = l;
+        end
+      end
+      if (last_edge - first_edge <= 8)
+        break;
+      if (packet.leader[late] > 0)
+        packet.leader[late]--;
+      else
+        packet.skew[late]--;
+    end
+    for (int l = 0; l < 4; l++)
+      if (!packet.silent[l])
+        order.push_back(l);
+    order.sort() with (packet.skew[item]);
+    foreach (order[i]) begin
+      int l = order[i];
+      int last;
+      if (i > 0 && packet.skew[l] > reach)
+        packet.skew[l] = reach;
+      last = packet.skew[l] + (packet.leader[l] + 8 + 8 * packet.lane_bytes(l) + 7) / 8;
+      if (last > reach)
+        reach = last;
+      if (packet.skew[l] < earliest)
+        earliest = packet.skew[l];
+    end
+    for (int l = 0; l < 4; l++)
+      packet.skew[l] = packet.silent[l] ? 0 : packet.skew[l] - earliest;
+  endfunction
+
+  function automatic void random_geometry(cte_packet packet);
+    for (int l = 0; l < 4; l++) begin
+      packet.skew[l] = random.range(0, 4);
+      packet.leader[l] = random.range(0, 16);
+    end
+    join_lanes(packet);
+  endfunction
+
+  function automatic void idle_cycles(int count, ref lane_cycle_t cycles [$]);
+    for (int n = 0; n < count; n++) begin
+      lane_cycle_t entry;
+      entry.hs = 4'h0;
+      entry.chunk = random.next();
+      entry.packet = -1;
+      entry.cycle = 0;
+      cycles.push_back(entry);
+    end
+  endfunction
+
+  // The model takes the packet and its lane cycles go on the list. A lane set in spoiled gets a 1 bit in its leader
+  // and so never finds its sync byte, which the model takes as a lane without a valid sync byte.
+  function automatic void queue_packet(cte_packet packet, bit [3:0] spoiled, ref lane_cycle_t cycles [$]);
+    int first = cycles.size();
+    build_lanes(packet, random, cycles);
+    for (int l = 0; l < 4; l++) begin
+      if (spoiled[l]) begin
+        int position = random.range(0, packet.leader[l] - 1);
+        cycles[first + packet.lane_start[l] + position / 8].chunk[8 * l + position % 8] = 1'b1;
+        packet.bad_sync[l] = 1;
+      end
+    end
+    model.add_packet(packet);
+  endfunction
+
+  // a packet of 4 to 60 bytes with silent lanes, damaged sync bytes or a 1 bit in one lane's leader
+  function automatic void queue_failed_packet(ref lane_cycle_t cycles [$]);
+    cte_packet packet;
+    bit [3:0] spoiled = 4'h0;
+    if (random.chance(20))
+      packet = short_packet(8'(random.range(0, 15)), 16'(random.next()));
+    else
+      packet = long_packet(8'h2A, random.range(0, 54));
+    case (random.range(0, 2))
+      0: packet.silent = 4'(random.range(1, 14));
+      1: packet.bad_sync = 4'(random.range(1, 15));
+      default: spoiled[random.range(0, 3)] = 1'b1;
+    endcase
+    random_geometry(packet);
+    for (int l = 0; l < 4; l++) begin
+      if (spoiled[l] && packet.leader[l] == 0) begin
+        spoiled[l] = 1'b0;
+        packet.bad_sync[l] = 1'b1;
+      end
+    end
+    queue_packet(packet, spoiled, cycles);
+  endfunction
+
+  // time t within the core_clk period that starts at the reference edge
+  function automatic real clock_phase(real t, real reference);
+    real offset = t - reference;
+    return offset - core_period * $floor(offset / core_period);
+  endfunction
+
+  // distance of two phases around the core_clk period
+  function automatic real phase_distance(real first, real second);
+    real distance = first > second ? first - second : second - first;
+    return core_period - distance < distance ? core_period - distance : distance;
+  endfunction
+
+  // The lanes must be idle. Idle cycles go ahead of the list, so that its cycle mark is sampled on a rising lane
+  // clock edge as near as the two clocks allow to phase_ns after a core_clk rising edge.
+  task automatic queue_at_phase(lane_cycle_t cycles [$], int mark, real phase_ns, output real reached);
+    lane_cycle_t prefix [$];
+    real reference;
+    real first_time;
+    real best_distance = 2.0 * core_period;
+    int best = 0;
+    reached = 0.0;
+    if (lane_queue.size() != 0)
+      fail("lane cycles queued at a phase while the lanes were busy");
+    @(posedge core_clk);
+    reference = $realtime;
+
+    // the driver takes its next cycle for the edge after this one
+    @(posedge lane_clock);
+    first_time = $realtime + lane_period;
+    for (int idle = 0; idle < 16; idle++) begin
+      real phase = clock_phase(first_time + (idle + mark) * lane_period, reference);
+      real distance = phase_distance(phase, phase_ns);
+      if (distance < best_distance) begin
+        best_distance = distance;
+        best = idle;
+        reached = phase;
+      end
+    end
+    #0.1;
+    idle_cycles(best, prefix);
+    foreach (prefix[i])
+      lane_queue.push_back(prefix[i]);
+    foreach (cycles[i])
+      lane_queue.push_back(cycles[i]);
+  endtask
+
+  // packets whose lanes fail to sync, at the least gaps, each run followed by good packets
+
+  task automatic test_lane_failures();
+    int runs = 500;
+    start_run();
+    capture_setup(18'h3_0000, 0, 0, 3'b110);
+
+    // Lane 0 silent, then a damaged sync byte on lane 2, then a good packet whose sync bytes end within three edges.
+    // The case runs at each of the 15 phases that the lane clock takes against core_clk, first with all lanes
+    // starting together, then with some lanes of the failed packets one or two fclk cycles late.
+    for (int round = 0; round < 30; round++) begin
+      lane_cycle_t cycles [$];
+      cte_packet packets [3];
+      bit late = round >= 15;
+      real phase;
+      string name;
+      wait_lanes_idle();
+      clear_counters();
+
+      // after a short record the ring addresses move, so each round learns them again
+      sb_resync = errors != 0;
+      packets[0] = long_packet(8'h2A, 40);
+      packets[0].silent = 4'b0001;
+      packets[0].leader = '{0, 11, 1, 6};
+      packets[1] = long_packet(8'h2A, 36);
+      packets[1].bad_sync = 4'b0100;
+      packets[1].leader = '{12, 5, 3, 3};
+      packets[2] = long_packet(8'h2B, 11);
+      packets[2].leader = '{7, 3, 0, 7};
+      if (late) begin
+        packets[0].skew = '{0, 0, 2, 2};
+        packets[1].skew = '{0, 1, 2, 1};
+      end
+      foreach (packets[i])
+        queue_packet(packets[i], 4'h0, cycles);
+      queue_at_phase(cycles, 0, (round % 15) * core_period / 15.0, phase);
+      name = $sformatf("three packets%s, lanes starting %0.2f ns after a core_clk edge", late ? " with skew" : "",
+                       phase);
+      settle(name);
+      if (!packet_timestamp.exists(packets[2].id))
+        fail($sformatf("%s: packet %0d (DI 0x2B, WC 11) after the two failed packets was not read out whole", name,
+                       packets[2].id));
+      check_counters(name);
+    end
+
+    // random runs of one to three failed packets and one to three good ones
+    clear_counters();
+    sb_resync = errors != 0;
+    for (int run = 0; run < runs; run++) begin
+      lane_cycle_t cycles [$];
+      int failures = random.range(1, 3);
+      int goods = random.range(1, 3);
+      for (int n = 0; n < failures; n++)
+        queue_failed_packet(cycles);
+      for (int n = 0; n < goods; n++) begin
+        cte_packet packet;
+        if (random.chance(20))
+          packet = short_packet(8'h02, 16'(random.next()));
+        else
+          packet = long_packet(8'h2B, random.range(0, 54));
+        random_geometry(packet);
+        if (n == goods - 1)
+          packet.gap = random.range(2, 24);
+        queue_packet(packet, 4'h0, cycles);
+      end
+      foreach (cycles[i])
+        lane_queue.push_back(cycles[i]);
+    end
+    settle("random runs of failed packets");
+    check_counters("random runs of failed packets");
+    if (sb_skipped != 0)
+      fail($sformatf("random runs of failed packets: %0d records skipped", sb_skipped));
+    note($sformatf("%0d random runs of failed packets, %0d packets in all", runs, model.history.size()));
+  endtask
+
   // resets
 
   // every record from before is optional: its packet met the reset
@@ -2683,6 +2914,7 @@ module honfleur_cte_tb;
       "clear_torn": test_clear_torn();
       "clear_random": test_clear_random();
       "clear_stopped": test_clear_stopped();
+      "lane_failures": test_lane_failures();
       default: fail($sformatf("no test named %s", name));
     endcase
   endtask
