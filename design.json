@@ -71,7 +71,7 @@
     "plusargs": [
       "+test=workload",
       "+test=packets",
-      "+test=sequencer",
+      "+test=sequencer,failure_latency",
       "+test=capture",
       "+test=clear_random,lanes,lane_failures +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=resets,clear_stopped",

@@ -622,6 +622,13 @@ module honfleur_cte_tb;
     end
   end
 
+  // core_clk edges that raised trig_out
+  real trigger_rises [$];
+
+  always @(posedge core_clk)
+    if (core_rst_n && trig_out === 1'b1)
+      trigger_rises.push_back($realtime - core_period);
+
   // traffic tasks
   function automatic cte_packet new_packet();
     cte_packet packet = new(packet_id);
@@ -1732,6 +1739,90 @@ module honfleur_cte_tb;
     if (sb_skipped != 0)
       fail($sformatf("random runs of failed packets: %0d records skipped", sb_skipped));
     note($sformatf("%0d random runs of failed packets, %0d packets in all", runs, model.history.size()));
+  endtask
+
+  // trigger latency and timestamp of a good packet, alone and after two failed packets, at five phases
+
+  task automatic test_failure_latency();
+    cte_packet template;
+    start_run();
+    capture_setup(18'h3_0000, 0, 16'hFFFF, 3'b110);
+
+    // the last merged word holds byte 16 alone, on lane 0
+    template = long_packet(8'h2B, 11);
+    template.evaluate();
+    program_unit(0, 32'h2B, 32'hFF, template.word(4), 32'hFFFF_FFFF, pu_config(3, 1, 0, 1, 0), 1);
+    scenario_go();
+
+    for (int round = 0; round < 5; round++) begin
+      real latency [2];
+      longint offset [2];
+      real phase [2];
+      bit measured [2];
+      real allowed;
+      string seen;
+      for (int failed = 0; failed < 2; failed++) begin
+        lane_cycle_t cycles [$];
+        cte_packet packet;
+        int rises;
+        int mark;
+        string name;
+        measured[failed] = 0;
+        wait_lanes_idle();
+
+        // after a short record the ring addresses move, so each case learns them again
+        sb_resync = errors != 0;
+        if (failed) begin
+          packet = long_packet(8'h2A, 34);
+          packet.leader = '{4, 11, 8, 8};
+          queue_packet(packet, 4'b0010, cycles);
+          packet = long_packet(8'h2A, 34);
+          packet.leader = '{5, 4, 5, 10};
+          queue_packet(packet, 4'b0010, cycles);
+        end
+        mark = cycles.size();
+
+        // lane 0 leads lanes 1 to 3 by four fclk cycles
+        packet = new_packet();
+        packet.bytes = template.bytes;
+        packet.skew = '{0, 4, 4, 4};
+        queue_packet(packet, 4'h0, cycles);
+        rises = trigger_rises.size();
+        queue_at_phase(cycles, mark, failed ? phase[0] : round * core_period / 5.0, phase[failed]);
+        name = failed ? "good packet after two failed packets" : "good packet alone";
+        name = $sformatf("%s, lanes starting %0.2f ns after a core_clk edge", name, phase[failed]);
+        settle(name);
+        if (trigger_rises.size() != rises + 1 || !packet_timestamp.exists(packet.id)) begin
+          fail($sformatf("%s: %0d trigger pulses and %0s record, expected one of each", name,
+                         trigger_rises.size() - rises, packet_timestamp.exists(packet.id) ? "a" : "no"));
+          continue;
+        end
+        latency[failed] = (trigger_rises[trigger_rises.size() - 1] - word_time(packet, 4)) / core_period;
+        offset[failed] = longint'(packet_timestamp[packet.id]) - longint'(timestamp_at(word_time(packet, 0)));
+        measured[failed] = 1;
+        note($sformatf("%s: trigger latency %0.2f core cycles, timestamp %0d cycles after the header word", name,
+                       latency[failed], offset[failed]));
+        if (latency[failed] > real'(TRIGGER_LATENCY_CYCLES))
+          fail($sformatf("%s: trigger latency %0.2f core cycles, above %0d", name, latency[failed],
+                         TRIGGER_LATENCY_CYCLES));
+      end
+      if (!measured[0] || !measured[1])
+        continue;
+
+      // The failed packets may cost the good packet no core cycle. Its lanes start at the phase of the case alone to
+      // within the drift of the two clocks, but an entry written close to a core_clk edge may be taken one edge later
+      // through the lane buffer's synchronizer. The latency may therefore differ by one core cycle plus the phase
+      // difference, and the timestamp by one cycle.
+      allowed = 1.0 + phase_distance(phase[0], phase[1]) / core_period;
+      seen = $sformatf("lanes starting %0.2f ns after a core_clk edge, after two failed packets", phase[1]);
+      if (latency[1] - latency[0] > allowed || latency[0] - latency[1] > allowed)
+        fail($sformatf("%s: trigger latency %0.2f core cycles against %0.2f alone, more than %0.2f apart", seen,
+                       latency[1], latency[0], allowed));
+      if (offset[1] - offset[0] > 1 || offset[0] - offset[1] > 1)
+        fail($sformatf("%s: timestamp %0d cycles after the header word against %0d alone", seen, offset[1],
+                       offset[0]));
+    end
+    check_counters("failure latency");
   endtask
 
   // resets
@@ -2915,6 +3006,7 @@ module honfleur_cte_tb;
       "clear_random": test_clear_random();
       "clear_stopped": test_clear_stopped();
       "lane_failures": test_lane_failures();
+      "failure_latency": test_failure_latency();
       default: fail($sformatf("no test named %s", name));
     endcase
   endtask
