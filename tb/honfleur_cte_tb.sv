@@ -340,6 +340,10 @@ module honfleur_cte_tb;
   int ready_mode = 0;
   int ready_percent = 100;
 
+  // mode 3 lets beats through until beats_accepted reaches ready_limit
+  int ready_limit = 0;
+  int beats_accepted = 0;
+
   initial begin : ready_driver
     cte_random ready_random;
     int stall;
@@ -361,10 +365,15 @@ module honfleur_cte_tb;
               stall = ready_random.range(50, 600);
           end
         end
+        3: axis_tready = beats_accepted < ready_limit;
         default: axis_tready = 0;
       endcase
     end
   end
+
+  always @(posedge core_clk)
+    if (core_rst_n && axis_tvalid === 1'b1 && axis_tready === 1'b1)
+      beats_accepted++;
 
   // scoreboard of readout frames against the model's records
   bit [31:0] frame_data [$];
@@ -1825,6 +1834,61 @@ module honfleur_cte_tb;
     check_counters("failure latency");
   endtask
 
+  // readout_enable cleared while frame 0 waits at the port, after 0 to 3 of its beats
+
+  task automatic test_readout_stop();
+    start_run();
+    capture_setup(18'h3_0000, 0, 0, 3'b010);
+    for (int accepted = 0; accepted < 4; accepted++) begin
+      string name = $sformatf("readout_enable cleared after %0d beats of frame 0", accepted);
+      int frames_before;
+      int guard = 0;
+
+      // eight records of 4 bytes, frames of five beats
+      ready_limit = beats_accepted;
+      ready_mode = 3;
+      for (int n = 0; n < 8; n++)
+        send_checked(short_packet(8'h02, 16'(n)));
+      wait_lanes_idle();
+      reg_expect(REG_CAP_LEVEL, {3'b000, 13'd16, 7'd0, 9'd8}, {name, ": CAP_LEVEL with eight records stored"});
+
+      // frame 0 waits at the port
+      frames_before = frames_seen;
+      reg_write(REG_CTRL, 32'h6);
+      while (axis_tvalid !== 1'b1 && guard < 1000) begin
+        @(posedge core_clk);
+        guard++;
+      end
+      if (axis_tvalid !== 1'b1)
+        fail({name, ": frame 0 never appeared"});
+      ready_limit = beats_accepted + accepted;
+      guard = 0;
+      while (beats_accepted < ready_limit && guard < 1000) begin
+        @(posedge core_clk);
+        guard++;
+      end
+      reg_write(REG_CTRL, 32'h2);
+      if (axis_tvalid !== 1'b1 || frame_data.size() != accepted || frames_seen != frames_before)
+        fail($sformatf("%s: frame 0 did not wait through the write (%0d frames, %0d beats taken)", name,
+                       frames_seen - frames_before, frame_data.size()));
+
+      // frame 0 alone, then the other seven once readout is enabled again
+      ready_mode = 0;
+      wait_readout(5000);
+      if (frames_seen - frames_before != 1)
+        fail($sformatf("%s: %0d frames sent after the write, expected frame 0 alone", name,
+                       frames_seen - frames_before));
+      reg_expect(REG_CAP_LEVEL, {3'b000, 13'd14, 7'd0, 9'd7}, {name, ": CAP_LEVEL with seven records left"});
+      reg_write(REG_CTRL, 32'h6);
+      settle(name);
+      if (frames_seen - frames_before != 8)
+        fail($sformatf("%s: %0d frames in all, expected 8", name, frames_seen - frames_before));
+      reg_expect(REG_CAP_LEVEL, 0, {name, ": CAP_LEVEL after readout"});
+      reg_write(REG_CTRL, 32'h2);
+    end
+    check_counters("readout stop");
+  endtask
+
   // resets
 
   // every record from before is optional: its packet met the reset
@@ -3007,6 +3071,7 @@ module honfleur_cte_tb;
       "clear_stopped": test_clear_stopped();
       "lane_failures": test_lane_failures();
       "failure_latency": test_failure_latency();
+      "readout_stop": test_readout_stop();
       default: fail($sformatf("no test named %s", name));
     endcase
   endtask
