@@ -30,6 +30,7 @@ module cte_capture (
   output logic        claim_grant,
   output logic [7:0]  claim_index,
   input  logic        consume,
+  input  logic        unclaim,
   output logic [1:0]  state,
   output logic [8:0]  live_records,
   output logic [12:0] live_words,
@@ -62,6 +63,7 @@ module cte_capture (
   logic        post_count_zero;
   logic        request_seen;
   logic        consume_seen;
+  logic        unclaim_seen;
 
   logic        data_id_match;
   logic        selected;
@@ -101,6 +103,7 @@ module cte_capture (
       post_count_zero <= 1'b0;
       request_seen    <= 1'b0;
       consume_seen    <= 1'b0;
+      unclaim_seen    <= 1'b0;
     end else begin
       beat_valid      <= pkt_valid;
       beat_first      <= pkt_first;
@@ -120,6 +123,7 @@ module cte_capture (
       post_count_zero <= post_count == 16'd0;
       request_seen    <= claim_request;
       consume_seen    <= consume;
+      unclaim_seen    <= unclaim;
     end
   end
 
@@ -475,7 +479,7 @@ module cte_capture (
       claim_grant <= 1'b0;
       claim_index <= '0;
     end else begin
-      claimed     <= grant || (claimed && !consume_hit);
+      claimed     <= grant || (claimed && !consume_hit && !unclaim_seen);
       claim_grant <= grant;
       if (grant) begin
         claim_index <= oldest;

@@ -3,8 +3,8 @@
 // the output register, and a beat starts only when the buffer has room for it, so any tready pattern is safe.
 // Ring word 0 is read once ahead of its beat, because its byte count sets the length of the frame. The next record
 // is claimed and fetched while a frame waits at the port, but its first beat goes out only if readout is still
-// enabled; otherwise its beats are dropped and the record, still claimed, is fetched again once readout is enabled.
-// A record is consumed only once its last ring word has been read and its first beat has gone out.
+// enabled; otherwise its beats are dropped and its claim is given back, so that capture may retire it again.
+// A record is consumed only once its last ring word has been read and its first beat has appeared at the port.
 module cte_readout (
   input  logic         clk,
   input  logic         rst_n,
@@ -13,6 +13,7 @@ module cte_readout (
   input  logic         claim_grant,
   input  logic [7:0]   claim_index,
   output logic         consume,
+  output logic         unclaim,
   output logic         index_rd_en,
   output logic [7:0]   index_rd_addr,
   input  logic [95:0]  index_rd_data,
@@ -50,7 +51,6 @@ module cte_readout (
   } step_t;
 
   logic [1:0]  phase;
-  logic        held;
   logic        abort;
   logic        final_read;
   logic        final_done;
@@ -110,7 +110,6 @@ module cte_readout (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase         <= PHASE_IDLE;
-      held          <= 1'b0;
       header_step   <= '0;
       claim_request <= 1'b0;
       index_rd_en   <= 1'b0;
@@ -119,7 +118,6 @@ module cte_readout (
       index_words   <= '0;
     end else if (abort) begin
       phase         <= PHASE_IDLE;
-      held          <= 1'b1;
       claim_request <= 1'b0;
       index_rd_en   <= 1'b0;
       index_arrival <= '0;
@@ -133,10 +131,6 @@ module cte_readout (
             phase         <= PHASE_INDEX;
             index_rd_en   <= 1'b1;
             index_rd_addr <= claim_index;
-          end else if (held && enable) begin
-            phase       <= PHASE_INDEX;
-            held        <= 1'b0;
-            index_rd_en <= 1'b1;
           end
         end
         PHASE_INDEX: begin
@@ -161,7 +155,7 @@ module cte_readout (
         end
       endcase
 
-      claim_request <= enable && !held && ((phase == PHASE_IDLE && !claim_grant) || body_done);
+      claim_request <= enable && ((phase == PHASE_IDLE && !claim_grant) || body_done);
     end
   end
 
@@ -230,7 +224,7 @@ module cte_readout (
     end
   end
 
-  // consume once the last ring word is read and the first beat has gone out
+  // consume once the last ring word is read and the first beat has appeared at the port
   assign final_read = stage_3.read_final || (stage_3.read_word_0 && ring_word[13:0] == 14'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -238,8 +232,10 @@ module cte_readout (
       final_done <= 1'b0;
       started    <= 1'b0;
       consume    <= 1'b0;
+      unclaim    <= 1'b0;
     end else begin
       consume <= (final_read || final_done) && (commit || started);
+      unclaim <= abort;
       if (abort || ((final_read || final_done) && (commit || started))) begin
         final_done <= 1'b0;
         started    <= 1'b0;

@@ -434,6 +434,7 @@ module honfleur_cte #(
   logic         claim_grant;
   logic [7:0]   claim_index;
   logic         consume;
+  logic         unclaim;
   logic [1:0]   capture_state;
   logic [8:0]   live_records;
   logic [12:0]  live_words;
@@ -468,6 +469,7 @@ module honfleur_cte #(
     .claim_grant      (claim_grant),
     .claim_index      (claim_index),
     .consume          (consume),
+    .unclaim          (unclaim),
     .state            (capture_state),
     .live_records     (live_records),
     .live_words       (live_words),
@@ -508,6 +510,7 @@ module honfleur_cte #(
     .claim_grant   (claim_grant),
     .claim_index   (claim_index),
     .consume       (consume),
+    .unclaim       (unclaim),
     .index_rd_en   (index_rd_en),
     .index_rd_addr (index_rd_addr),
     .index_rd_data (index_rd_data),
