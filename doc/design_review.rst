@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work against the requirements, by working concrete cases through it. A second
 set of cases was found later by reading the plan and the requirements, and a third (rows 20 to 28) by a review of
-the plan's clock, reset and spare-cell sections for release 1.1, made with only the requirements and the plan. Rows 29 to 31 come from the same kind of review of the lane clear handshake as changed for release 1.2. Rows 32 to 37 come from the same kind of review of the core reset release through local reset stages, before its RTL was written for release 1.3. Rows 38 to 43 come from a review of the placement plan of the logic (floorplan, section Placement regions) and its scripts, made with the requirements, the plan and the floorplan only, after the plan's trials on release 1.2's netlist and before release 1.3's layout. Rows 44 to 50 come from a review of the plan's clock power changes for release 1.4 (plan, section Clock power) and the scripts that carry them, made with the requirements, the specification, the plan and this table only, after the plan was written and before its trials were judged. Rows 51 to 57 come from the same kind of review of the reset tree changes for release 1.5 (plan, section Reset trees), with the constraints and the reset tree, ECO, closing and route check scripts, made while the first trial ran and without its results. Every case below held for the plan as it then
+the plan's clock, reset and spare-cell sections for release 1.1, made with only the requirements and the plan. Rows 29 to 31 come from the same kind of review of the lane clear handshake as changed for release 1.2. Rows 32 to 37 come from the same kind of review of the core reset release through local reset stages, before its RTL was written for release 1.3. Rows 38 to 43 come from a review of the placement plan of the logic (floorplan, section Placement regions) and its scripts, made with the requirements, the plan and the floorplan only, after the plan's trials on release 1.2's netlist and before release 1.3's layout. Rows 44 to 50 come from a review of the plan's clock power changes for release 1.4 (plan, section Clock power) and the scripts that carry them, made with the requirements, the specification, the plan and this table only, after the plan was written and before its trials were judged. Rows 51 to 57 come from the same kind of review of the reset tree changes for release 1.5 (plan, section Reset trees), with the constraints and the reset tree, ECO, closing and route check scripts, made while the first trial ran and without its results. Rows 58 to 62 come from a review of the byte merge drain and the readout claim as changed after release 1.5 (plan, sections Lane buffers, Byte merge, and Capture and readout), made with the requirements, the plan and the specification only, after the RTL of both was written and before the layout. Every case below held for the plan as it then
 stood; the fix is in the specification (Honfleur-CTE interface) and the plan (Honfleur-CTE plan). The last column names the
 bench run (``+test=NAME``) or layout run that shows the fix. The state of each test is in the README.
 
@@ -458,3 +458,37 @@ the spacing alone; the fixes below apply to both.
      - minor
      - Plan and specification corrected.
      - plan and specification text
+   * - 58
+     - Readout kept its claim on a record whose fetched beats it dropped when the enable fell, so capture could
+       never retire that record: with capture in Pre and readout off, the ring fills up to it, later packets are cut
+       or dropped, and Post never ends.
+     - serious
+     - A dropped fetch gives the claim back, capture may retire the record again, and readout claims the oldest
+       live record once enabled.
+     - ``readout_stop`` (records stay live); the wrap in Pre with readout off after a dropped fetch has no test
+   * - 59
+     - The two conditions of consume (last ring word read, first beat at the port) must come from the same fetch, or
+       a record read in a dropped fetch is consumed by the first beat of its next fetch while capture overwrites it.
+     - moderate
+     - Both conditions are cleared when a fetch is dropped, and the reads in flight are discarded with it.
+     - ``readout_stop``
+   * - 60
+     - Where the enable is checked was open: checked too early, a first beat could reach the port while disabled or
+       be withdrawn with ``axis_tvalid`` high.
+     - moderate
+     - The enable is checked when the first beat enters the output register, so ``axis_tvalid`` never rises for a
+       frame of a disabled readout and never falls before its handshake.
+     - ``readout_stop``
+   * - 61
+     - The plan said a record is consumed once its first beat has gone out, the specification once it has appeared at
+       the port; built as the handshake, ``CAP_LEVEL`` would lag the specification under a low ``axis_tready``.
+     - minor
+     - Both say "appeared at the port", which is the output register's load.
+     - plan and specification text
+   * - 62
+     - The plan said the write side sees a lane buffer at most one entry fuller than it is, which does not hold
+       while the returned read count catches up after a drain; the clear's reset of a drain's state was not stated.
+     - minor
+     - Plan corrected. No byte is lost to the lag: the largest view at a drain leaves two entries free, and the next
+       burst's first entry comes at least three fclk cycles after the last marker.
+     - ``lane_failures``

@@ -631,14 +631,15 @@ Lane buffers
 
 Each buffer has 16 entries of 10 bits in flops on fclk, and the read side's head entry and fill level on core_clk.
 The write pointer crosses to core_clk as a 5-bit Gray count, and the read side takes an entry only once that count
-shows it written. The read position crosses back as a 4-bit Gray count of pairs of entries, so the write side sees
-the buffer at most one entry fuller than it is. The write side keeps the last free entry for an end marker: a data
+shows it written. The read position crosses back as a 4-bit Gray count of pairs of entries that steps once a core
+cycle, so the write side sees the buffer one entry fuller than it is while the lane runs, and after a drain fuller by
+the entries discarded until the count has caught up. The write side keeps the last free entry for an end marker: a data
 entry that finds one or no entry free is dropped and sets the lost-bytes bit of the next end marker; an end marker
 that finds the buffer full waits in a pending flop, and data entries are dropped while it waits.
 
 A drain discards in one core cycle every entry that the synchronized write pointer shows written, up to and
 including the first end marker among them, which the read side finds from those entries' marker bits. Until it has
-reached a marker it discards again in each cycle. The position sent back to the write side then steps one pair a
+reached a marker it discards again in each cycle, and the lane clear resets that state with the pointers. The position sent back to the write side then steps one pair a
 cycle until it has caught up, faster than a lane writes. A drain popping one entry a cycle would not do: the lanes
 write one byte an fclk cycle (0.94 of a core cycle) through the 8-cycle wait and the drain, so a backlog of 8 to 12
 entries would fall by one entry in about 16 core cycles, and two or three failed packets in a row at the least gaps
@@ -709,10 +710,12 @@ write pointer. Capture keeps the start address of every live record in a table o
 knows the length of the oldest record and can retire one record in any cycle. The oldest live record can be claimed
 by readout: readout asks while the frame before is still being fetched, capture grants in a cycle in which it
 retires nothing, and a claimed record is never retired until readout consumes it. Readout fetches the claimed record
-into its buffer behind the frame at the port, and lets the first beat of the new frame out only while it is enabled.
-If the enable has fallen, it drops the fetched beats and keeps the claim, and fetches the record again once enabled.
-A record is consumed only once its last ring word has been read and its first beat has gone out, so a dropped fetch
-loses nothing. Readout keeps its rate this way, and clearing the enable stops it after the frame in progress. Readout reads the three index words, then ring word 0 and the record's words, and
+into its buffer behind the frame at the port, and lets the first beat of the new frame into its output register, and
+so onto the port, only while it is enabled. If the enable has fallen, it drops the fetched beats and the reads in
+flight and gives the claim back, so that capture may retire the record again, and claims the oldest live record once
+enabled. A record is consumed only once its last ring word has been read and its first beat has appeared at the port,
+both in the fetch that sends it, so a dropped fetch loses nothing. Readout keeps its rate this way, and clearing the
+enable stops it after the frame in progress. Readout reads the three index words, then ring word 0 and the record's words, and
 streams them through a skid buffer; each ring bank's port 1 output is registered beside the bank before the 8-to-1
 select.
 
