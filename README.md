@@ -9,23 +9,23 @@ with 11 SRAM macros, timed at 100 MHz at ss, 1.60 V, 100 C with 5% OCV.
 
 ![Release 1.4: the routed layout, met3 to met5, SRAM outlines in white, the core_clk trunk in yellow](runs/pictures/final-1b2acf8.png)
 
-**State: release 1.4, commit 1b2acf8, SIGNOFF PASS with one project check open; release 1.5 not signed off.** A
-whole sign-off run from a clean checkout of 1b2acf8 gave SIGNOFF PASS (29 checks passed) at `honfleur_cte`, with the
-clock power at the workload at 53.3 mW against the specification's goal of 58 mW and the core_clk skew at 0.659 ns
-against 0.7 ns. Its route check failed the coupling rule (124 nets ahead of reset pins found at risk, 5 left).
-Release 1.5 (plan, section Reset trees) rebuilds the reset and test control trees and ends the closing stage with the
-router's coupling analysis; its run on commit 7ef9d82 stopped in the closing stage before sign-off, and no whole
-sign-off run has been made on its layout. On the landing checks' build of commit d3b1ec8 the layout meets every flow
-and project check but two, both in the pending list: the coupling rule, since the closing stage's analyses left no
-net at risk (release 1.4: 5) but its fourth still buffered one net and resized one cell, and the clock report's
-core_clk skew, 0.706 ns against 0.7 ns. Since commit b5c4fd3 the closing repair keeps no slew margin; its ECO and
-closing stages, run on that build's balanced layout, ended on an analysis of the final layout that changed nothing and
-left one net at risk (0.62 of the supply), with every other route check passing. The records are
-[release 1.5](runs/release-1.5.rst) (trees, analyses, trials and the landing checks' times) and
-[release 1.4](runs/release-1.4.rst). Releases 1.3 (commit a12cf30, [record](runs/release-1.3.rst)), 1.2 (commit
-cc62f49, [record](runs/release-1.2.rst)), 1.1 (commit bf4e2a9, [record](runs/release-1.1.rst)) and 1.0 (commit e9d0e37,
-[record](runs/release-1.0.rst)) are rebuilt from clean checkouts of their commits with `make signoff`. The outline has
-been frozen since RTL freeze (e6fe3af).
+**State: release 1.4, commit 1b2acf8, is the signed-off design, with one project check open; the RTL of later
+commits has no signed-off layout.** A whole sign-off run from a clean checkout of 1b2acf8 gave SIGNOFF PASS (29
+checks passed) at `honfleur_cte`, with the clock power at the workload at 53.3 mW against the specification's goal of
+58 mW and the core_clk skew at 0.659 ns against 0.7 ns. Its route check failed the coupling rule (124 nets ahead of
+reset pins found at risk, 5 left). The hand-off views for the chip are that release's.
+
+Since then, byte merge drains a lane buffer's backlog in one cycle, so failed packets no longer cost the packets after
+them bytes or trigger latency, and readout stops after the frame in progress when its enable is cleared
+(specification, sections Packet checks and Readout). The route check judges setup and hold in mode shift as well as
+func. The specification gives figures for lane rates below 750 Mbps and states the outcomes that it had left open.
+The record is [release 1.6 attempt](runs/release-1.6.rst): no whole sign-off run was made on the new RTL's layout, so
+release 1.6 is not made. Release 1.5's reset trees and closing stage (record [release 1.5](runs/release-1.5.rst)) were
+never signed off either; its layout missed the core_clk skew by 6 ps and the coupling rule by one net. Releases 1.3
+(commit a12cf30, [record](runs/release-1.3.rst)), 1.2 (commit cc62f49, [record](runs/release-1.2.rst)), 1.1 (commit
+bf4e2a9, [record](runs/release-1.1.rst)) and 1.0 (commit e9d0e37, [record](runs/release-1.0.rst)) are rebuilt from
+clean checkouts of their commits with `make signoff`, as is [release 1.4](runs/release-1.4.rst). The outline has been
+frozen since RTL freeze (e6fe3af). No ECO or metal-change script stands apart from the flow.
 
 ## Targets
 
@@ -36,6 +36,9 @@ unless the row says otherwise.
 |---|---|---|---|
 | Throughput through CRC and capture | 100% of the offered words | 100% | sign-off bench, workload run, 1b2acf8 |
 | Trigger latency, lane pins to `trig_out` | at most 18 core cycles | 12 | sign-off bench, workload run, 1b2acf8 |
+| Good packets after packets whose lanes fail, at the least gaps | whole, status 0 | 2,092 frames checked, none lost; the three-packet case whole at every clock phase tried (fails on 9094fb2: 12 of 17 bytes, status 0x18) | bench, `lane_failures` run in Verilator, 570ef32 |
+| Trigger latency after two such packets | at most 18 core cycles, as without them | 15.15 to 15.92 cycles, within 0.02 cycles of the same packet alone, same timestamp delay (9094fb2: 18.16) | bench, `failure_latency` run in Verilator, 570ef32 |
+| Readout enable cleared during a frame | that frame alone, the other records live | passes after 0 to 3 beats accepted (9094fb2: two more frames each time) | bench, `readout_stop` run in Verilator, 570ef32 |
 | Placed cells | about 90,000 | 92,680 after placement (73,916 synthesized, by sign-off's count) | placement report, 1b2acf8 |
 | Sequencer levels | 7 to 18 | 11 (bench also run at 7 and 18 in release 1.0; the placement regions hold up to 12 in the frozen core) | [sizing](runs/levels-sizing.rst), 9327559; floorplan, section Placement regions |
 | Die area (goal at RTL freeze) | at most 4,920,000 um2 | 4,912,399 um2 (2,424.2 x 2,026.4 um, frozen) | sign-off goals, 1b2acf8 |
@@ -74,7 +77,9 @@ unless the row says otherwise.
 
 ## Closed and open
 
-Closed: specification (`doc/interface.rst`), plan (`doc/plan.rst`), floorplan (`doc/floorplan.rst`), review table
+Closed: the byte merge drains and the readout stop (RTL after release 1.5, with bench runs that fail on the RTL
+before them); the route check's judgement of mode shift at ss and ff, with a failing-input test; the specification's
+figures for lane rates below 750 Mbps and the outcomes it had left open; specification (`doc/interface.rst`), plan (`doc/plan.rst`), floorplan (`doc/floorplan.rst`), review table
 (`doc/design_review.rst`) and integration notes (`doc/integration.rst`); every RTL unit at full size, with the core
 reset released through local reset stages (release 1.3); the self-checking bench; synthesis, floorplan, power grid,
 scan swap and stitching, spare cells, placement with its regions, the reset, `test_mode` and `scan_en` trees built by
@@ -86,10 +91,12 @@ own checks (floorplan and scan targets, routed design with the last coupling ana
 stage, clock report, lane report, spare and decap reports, clock power split, scan shift and reset netlist
 simulations, hand-off read-back), each seen to fail on a bad input; the reset report (`make reset-report`) and the
 shift padding report (`make shift-padding`), which fail when they cannot run; the reviews of the placement plan (rows
-38 to 43), the clock power plan (rows 44 to 50) and the reset tree plan (rows 51 to 57); the skew table and the region
+38 to 43), the clock power plan (rows 44 to 50), the reset tree plan (rows 51 to 57) and the drain and readout changes (rows 58 to 62); the skew table and the region
 picture, reports.
 
-Open: release 1.5 is not signed off, since no whole sign-off run was made on its layout; the reset nets' coupling, in
+Open: no whole sign-off run on the new RTL's layout, so release 1.6 is not made and the hand-off views stay
+release 1.4's; the ring wrapping in Pre with readout off after a dropped fetch has no test (review row 58); the bench
+drives lane skews beyond the specification's eight fclk edges; release 1.5 is not signed off either; the reset nets' coupling, in
 the pending list: the closing stage's last analysis leaves one net at risk (since b5c4fd3; before it, the four
 analyses left none but each still changed the layout); the core_clk skew of 0.706 ns on the new layout, in the
 pending list; the new layout's 9,325 congested places after global routing, over release 1.2's 8,899; the reset coupling check rests on the router's own analysis, and no other
