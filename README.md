@@ -70,7 +70,7 @@ unless the row says otherwise.
 | Core reset port to the farthest bypass mux, mode func | 10 ns | 9.735 ns (release 1.4); 6.941 ns on release 1.5's layout, 4.865 ns with the trees held as built (trial 5) | `make reset-report`, 1b2acf8 and d3b1ec8 |
 | Recovery of the core reset at ss | not negative | +1.145 ns into the local stages; +2.211 ns at worst from a local stage into its unit (release 1.5's layout: +1.723 and +2.047 ns) | route check, 1b2acf8 and d3b1ec8 |
 | Placement regions | the arrangement holds for another netlist and seed | occupancy after placement 84 to 88% for the north band and the pattern units, 66 to 77% for the west interval checkers, on both netlists and two seeds (release 1.3's placement, which release 1.4 keeps) | [placement regions](runs/placement-regions.rst) |
-| Global routing | no overflow, no more congested places than release 1.2 (8,899) | no overflow, 7,644 (release 1.3: 8,805); detailed routing 1.1 min. Release 1.5's layout: no overflow, **9,325**, detailed routing 1.8 min | routing stage, 1b2acf8 and d3b1ec8 |
+| Global routing | no overflow, no more congested places than release 1.2 (8,899) | no overflow, 7,644 (release 1.3: 8,805); detailed routing 1.1 min. Release 1.5's layout: no overflow, **9,325**, detailed routing 1.8 min. The new RTL's layout (landing checks of 4c12055): no overflow, **12,391**, detailed routing 28.6 min | routing stage, 1b2acf8 and d3b1ec8 |
 | Layout flow time | about release 1.2's (16 min) | 24.8 min from the floorplan to the closing stage (release 1.3: 23.1 min), 5.2 of them in the closing stage with its search for holes and 4.8 in the balance. Release 1.5's flow: 45.4 min, 21.6 of them in the closing stage's four coupling rounds (beside the landing checks' function sign-off) | stage logs, 1b2acf8 and d3b1ec8 |
 | Flow timing against sign-off | within about 20 ps | worst setup at ss +0.112 against +0.112 ns, worst hold at ff +0.108 against +0.107 ns | [release 1.4](runs/release-1.4.rst), 1b2acf8 |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, lane report | written and read back: ports, pins against the GDS, constraints on netlist and parasitics, models within 10 ps of the netlist's timing (worst 7.0 ps) | `make signoff` and `make handoff`, 1b2acf8 |
@@ -98,8 +98,9 @@ Open: no whole sign-off run on the new RTL's layout, so release 1.6 is not made 
 release 1.4's; the ring wrapping in Pre with readout off after a dropped fetch has no test (review row 58); the bench
 drives lane skews beyond the specification's eight fclk edges; release 1.5 is not signed off either; the reset nets' coupling, in
 the pending list: the closing stage's last analysis leaves one net at risk (since b5c4fd3; before it, the four
-analyses left none but each still changed the layout); the core_clk skew of 0.706 ns on the new layout, in the
-pending list; the new layout's 9,325 congested places after global routing, over release 1.2's 8,899; the reset coupling check rests on the router's own analysis, and no other
+analyses left none but each still changed the layout); the core_clk skew of 0.706 ns on release 1.5's layout, in the
+pending list; global routing's congested places, 9,325 on release 1.5's layout and 12,391 on the new RTL's, over
+release 1.2's 8,899, with detailed routing at 28.6 minutes on the new RTL's; the reset coupling check rests on the router's own analysis, and no other
 noise analysis was run; global routing drops the spacing of about 170 upper tree nets where room runs short; the
 crossings into the fclk flops miss hold in shift before their padding, which stays (plan, section Clock power); the
 placement regions' occupancy has no limit, and the second placement pass moves a third of the west interval checkers
