@@ -118,7 +118,7 @@ What was not run
 
 - A whole sign-off run (``make signoff``) on the new RTL, and so ``make handoff``, sign-off's power, IR drop,
   clock-pin slew, port skew, DRC and LVS on its layout.
-- The bench in the simulator (Poppy) on the final RTL; the new runs are in the simulation include for it.
+- The bench in the simulator on the final RTL; the new runs are in the simulation include for it.
 - A test of the ring wrapping in Pre with readout off after a dropped fetch (review row 58).
 - A later version of the lane buffer from the same work, which holds the read position in fewer registers and was
   run through the whole bench in Verilator and the simulator on its own branch, was not taken, since it had not been
