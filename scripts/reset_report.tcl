@@ -424,12 +424,14 @@ set core_stages $stages
 if {[dict exists $synchronizers core]} {
   set core_stages [linsert $stages 0 [dict get $synchronizers core]]
 }
+# The local stages' bypass muxes take the synchronizer's output, so in this
+# mode only the synchronizer's own mux has the port on its A1 pin.
 set bypass_pins {}
 foreach cell $core_stages {
-  if {[dict exists $muxes [get_full_name $cell]]} {
-    lappend bypass_pins [get_pins -of_objects [dict get $muxes [get_full_name $cell]] -filter "name == A1"]
-  } else {
+  if {![dict exists $muxes [get_full_name $cell]]} {
     miss func "no bypass mux behind [get_full_name $cell]"
+  } elseif {$cell eq [lindex $core_stages 0] && [dict exists $synchronizers core]} {
+    lappend bypass_pins [get_pins -of_objects [dict get $muxes [get_full_name $cell]] -filter "name == A1"]
   }
 }
 set ends [find_timing_paths -from [get_ports core_rst_n] -to $bypass_pins -path_delay max -group_path_count 10000 \
