@@ -471,10 +471,10 @@ something is linked in the first column.
      - 2,404 x 2,005
    * - `release-1.6 attempt <release-1.6.rst>`_, byte merge drains and readout stop
      - 4c12055 (design of 570ef32), landing checks on a clean clone
-     - closing stage, second analysis (the session ended there)
-     - +0.164 (ECO stage's last round, worst of all clocks)
+     - closing stage, route check, reset report
+     - +0.164 (route check, worst of all clocks; shift +4.675)
      - 0
-     - not read
+     - +0.534 at ss, +0.118 at ff (shift +0.332, +0.047)
      - 0 (12,391 congested places)
      - 0 router
      - 94,737 placed

@@ -107,9 +107,23 @@ coupling analyses found 99 nets at risk and left 5 (worst 0.71 of the supply), t
 slew and load limits with setup at +0.164 ns. The closing stage's first analysis found 13 and left none, and changed
 the layout by 6 buffers and 4 resized cells.
 
-The session ended while the closing stage ran its second analysis, so the route check (both modes), the clock,
-lane and reset reports, the hand-off views, the early sign-off, the netlist simulations and the equivalence runs of
-these landing checks were not seen, and this layout has no figure for them here. The function sign-off of the same
+The closing stage's second analysis found 9 nets at risk, left none and changed nothing, so the coupling rule passes
+on this layout (release 1.5's layout left one net). The route check on it::
+
+    PASS placement, supplies, nets (99691 routed), routing (no router marker)
+    PASS coupling: the last analysis left no net at risk and the layout unchanged
+    PASS slack: mode func, ss setup +0.164 ns, ss hold +0.534 ns, ff setup +1.298 ns, ff hold +0.118 ns
+    FIGURE hold cells on the 100 worst setup paths at ss: 6, on 5 paths
+    PASS limits: 0 pins over the slew limit (worst slack 0.185 ns of 1.0), 0 nets over the load limit
+    PASS slack: mode shift, ss setup +4.675 ns, ss hold +0.332 ns, ff setup +8.487 ns, ff hold +0.047 ns
+
+The reset report then failed: it asked for paths in mode func from ``core_rst_n`` to all 59 bypass muxes' A1 pins,
+and with the bypass muxes as kit cells each local stage's mux takes the synchronizer's output, so only the
+synchronizer's own mux has the port there. The report now asks that of the synchronizer's mux alone (commit
+3159b7b); run again on the same layout it passed (port to that pin at 1.917 ns, slack +8.083 ns). The shift padding,
+decap, spare and clock power checks then passed on the same build by hand, in the landing checks' order. The
+session ended before the hand-off views, the early sign-off, the netlist simulations, the equivalence runs and the
+clock report were seen on this layout; the pending rows keep release 1.5's figures for the skew. The function sign-off of the same
 run passed: bench 17 of 17 entries, coverage, and mutants with the two survivors below, with ``FIGURE throughput_pct
 100`` and ``FIGURE trigger_latency_cycles 12``.
 
