@@ -20,7 +20,9 @@ them bytes or trigger latency, and readout stops after the frame in progress whe
 (specification, sections Packet checks and Readout). The route check judges setup and hold in mode shift as well as
 func. The specification gives figures for lane rates below 750 Mbps and states the outcomes that it had left open.
 The record is [release 1.6 attempt](runs/release-1.6.rst): no whole sign-off run was made on the new RTL's layout, so
-release 1.6 is not made. Release 1.5's reset trees and closing stage (record [release 1.5](runs/release-1.5.rst)) were
+release 1.6 is not made. On the landing checks' build of commit 4c12055 that layout passes the route check in both
+modes (setup +0.164 ns, hold +0.118 ns in func; hold +0.047 ns in shift at ff) and its coupling rule, whose last
+analysis left no net at risk; its clock report was not run. Release 1.5's reset trees and closing stage (record [release 1.5](runs/release-1.5.rst)) were
 never signed off either; its layout missed the core_clk skew by 6 ps and the coupling rule by one net. Releases 1.3
 (commit a12cf30, [record](runs/release-1.3.rst)), 1.2 (commit cc62f49, [record](runs/release-1.2.rst)), 1.1 (commit
 bf4e2a9, [record](runs/release-1.1.rst)) and 1.0 (commit e9d0e37, [record](runs/release-1.0.rst)) are rebuilt from
