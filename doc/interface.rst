@@ -576,13 +576,20 @@ The index entry of a record has three words:
    * - 2
      - corrected header
 
-The ring and the index are circular. Records are live from the time that they are stored until readout has sent
-them (section Readout) or capture retires them. Capture keeps the live records whole: before it writes a ring
+The ring and the index are circular. Records are live from the time that they are stored until readout is done
+with them (section Readout) or capture retires them. Capture keeps the live records whole: before it writes a ring
 word that belongs to the oldest live record, or a new entry when 256 are live, it retires the oldest record, which is
 then never read out (``RETIRED_COUNT``). If the oldest record is being read out, capture does not retire it: a packet
 being stored is cut where it would overwrite that record (status bit ``overflow``), and a packet that cannot get its
 first two ring words or an index entry is dropped (``DROPPED_COUNT``). Records are therefore always read out with
 their own data.
+
+Readout takes a record before its frame starts, and the record is being read out from then until it stops being
+live (section Readout). While ``CTRL.readout_enable`` is 1, readout takes the oldest live record once the one
+before it stops being live, even while that one's frame still waits at the port. Once ``CTRL.readout_enable`` is 0,
+a record whose frame has not started stops being read out by the fifth core_clk edge after the register changes
+(the third, if readout took it before the change). Its frame does not start until ``CTRL.readout_enable`` is 1
+again, and until then capture retires it like any other oldest live record.
 
 Readout
 -------

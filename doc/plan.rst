@@ -711,13 +711,16 @@ knows the length of the oldest record and can retire one record in any cycle. Th
 by readout: readout asks while the frame before is still being fetched, capture grants in a cycle in which it
 retires nothing, and a claimed record is never retired until readout consumes it. Readout fetches the claimed record
 into its buffer behind the frame at the port, and lets the first beat of the new frame into its output register, and
-so onto the port, only while it is enabled. If the enable has fallen, it drops the fetched beats and the reads in
-flight and gives the claim back, so that capture may retire the record again, and claims the oldest live record once
-enabled. A record is consumed only once its last ring word has been read and its first beat has appeared at the port,
-both in the fetch that sends it, so a dropped fetch loses nothing. Readout keeps its rate this way, and clearing the
-enable stops it after the frame in progress. Readout reads the three index words, then ring word 0 and the record's words, and
-streams them through a skid buffer; each ring bank's port 1 output is registered beside the bank before the 8-to-1
-select.
+so onto the port, only while it is enabled. As soon as the enable is low, even while the frame before still waits at
+the port, it gives back a claim whose first beat has not reached the output register, so that capture may retire the
+record again, and claims the oldest live record once enabled. It then drops that record's reads in flight and its
+beats in the buffer, which are those from its first beat on: the claim was granted only after the frame before had
+been consumed, so the beats ahead of it belong to the frame in progress, which is still sent whole. A record is
+consumed only once its last ring word has been read and its first beat has appeared at the port, both in the fetch
+that sends it, so a dropped fetch loses nothing. Readout keeps its rate this way, and clearing the enable stops it
+after the frame in progress. Readout reads the three index words, then ring word 0 and the record's words, and
+streams them through an eight-entry buffer into the output register; each ring bank's port 1 output is registered
+beside the bank before the 8-to-1 select.
 
 Sequencer size
 ~~~~~~~~~~~~~~

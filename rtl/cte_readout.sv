@@ -3,8 +3,9 @@
 // the output register, and a beat starts only when the buffer has room for it, so any tready pattern is safe.
 // Ring word 0 is read once ahead of its beat, because its byte count sets the length of the frame. The next record
 // is claimed and fetched while a frame waits at the port, but its first beat goes out only if readout is still
-// enabled; otherwise its beats are dropped and its claim is given back, so that capture may retire it again.
-// A record is consumed only once its last ring word has been read and its first beat has appeared at the port.
+// enabled. As soon as the enable is low, a claim whose first beat has not gone out is given back and its beats
+// are dropped from the pipeline and the buffer, so that capture may retire that record again. A record is
+// consumed only once its last ring word has been read and its first beat has appeared at the port.
 module cte_readout (
   input  logic         clk,
   input  logic         rst_n,
@@ -51,10 +52,12 @@ module cte_readout (
   } step_t;
 
   logic [1:0]  phase;
-  logic        abort;
+  logic        ahead;
+  logic        cancel;
   logic        final_read;
   logic        final_done;
   logic        started;
+  logic        finished;
   logic        commit;
   logic [1:0]  header_step;
   logic [1:0]  index_arrival;
@@ -116,7 +119,7 @@ module cte_readout (
       index_rd_addr <= '0;
       index_arrival <= '0;
       index_words   <= '0;
-    end else if (abort) begin
+    end else if (cancel) begin
       phase         <= PHASE_IDLE;
       claim_request <= 1'b0;
       index_rd_en   <= 1'b0;
@@ -190,7 +193,7 @@ module cte_readout (
       stage_1 <= '0;
       stage_2 <= '0;
       stage_3 <= '0;
-    end else if (abort) begin
+    end else if (cancel) begin
       stage_1 <= '0;
       stage_2 <= '0;
       stage_3 <= '0;
@@ -218,7 +221,7 @@ module cte_readout (
         bytes_left <= last_word ? 14'd0 : bytes_left - 14'd4;
       end
 
-      if (abort) begin
+      if (cancel) begin
         word_0_ready <= 1'b0;
       end
     end
@@ -226,6 +229,7 @@ module cte_readout (
 
   // consume once the last ring word is read and the first beat has appeared at the port
   assign final_read = stage_3.read_final || (stage_3.read_word_0 && ring_word[13:0] == 14'd0);
+  assign finished   = (final_read || final_done) && (commit || started);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -234,9 +238,9 @@ module cte_readout (
       consume    <= 1'b0;
       unclaim    <= 1'b0;
     end else begin
-      consume <= (final_read || final_done) && (commit || started);
-      unclaim <= abort;
-      if (abort || ((final_read || final_done) && (commit || started))) begin
+      consume <= finished;
+      unclaim <= cancel;
+      if (cancel || finished) begin
         final_done <= 1'b0;
         started    <= 1'b0;
       end else begin
@@ -261,7 +265,7 @@ module cte_readout (
       beat_last  <= 1'b0;
       beat_first <= 1'b0;
     end else begin
-      beat_valid <= stage_3.beat && !abort;
+      beat_valid <= stage_3.beat && !cancel;
       beat_keep  <= stage_3.keep;
       beat_first <= stage_3.source == SOURCE_INDEX_0;
       case (stage_3.source)
@@ -286,15 +290,50 @@ module cte_readout (
   logic [3:0]  buffer_count;
   logic        head_first;
   logic        pop;
+  logic        first_waiting;
+  logic [2:0]  first_position;
+  logic [2:0]  ahead_offset;
+  logic [3:0]  kept;
 
   // A frame's first beat leaves for the port only while readout is enabled.
   assign head_first = buffer_count != 4'd0 && buffer_entry[buffer_read][37];
   assign pop = buffer_count != 4'd0 && (!axis_tvalid || axis_tready) && !(head_first && !enable);
-  assign abort = head_first && !enable && (!axis_tvalid || axis_tready);
   assign commit = pop && head_first;
 
+  // claim held for a frame that has not started at the port
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ahead <= 1'b0;
+    end else begin
+      ahead <= !cancel && (claim_grant || (ahead && !commit));
+    end
+  end
+
+  // A grant can still arrive for a request made just before the enable fell.
+  assign cancel = (ahead || claim_grant) && !enable;
+
+  // A claim is granted only after the frame before it has been consumed, which is after its last beat left the
+  // read pipeline, so on a cancel every beat in the pipeline belongs to the cancelled frame. In the buffer its
+  // beats are those from its first beat on, behind what is left of the frame in progress.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_waiting  <= 1'b0;
+      first_position <= '0;
+    end else if (cancel) begin
+      first_waiting <= 1'b0;
+    end else if (beat_valid && beat_first) begin
+      first_waiting  <= 1'b1;
+      first_position <= buffer_write;
+    end else if (commit) begin
+      first_waiting <= 1'b0;
+    end
+  end
+
+  assign ahead_offset = first_position - buffer_read;
+  assign kept = first_waiting ? {1'b0, ahead_offset} : buffer_count;
+
   always_ff @(posedge clk) begin
-    if (beat_valid) begin
+    if (beat_valid && !cancel) begin
       buffer_entry[buffer_write] <= {beat_first, beat_last, beat_keep, beat_data};
     end
   end
@@ -307,11 +346,13 @@ module cte_readout (
       buffer_read  <= '0;
       buffer_count <= '0;
       reserved     <= '0;
-    end else if (abort) begin
-      buffer_write <= '0;
-      buffer_read  <= '0;
-      buffer_count <= '0;
-      reserved     <= '0;
+    end else if (cancel) begin
+      if (first_waiting) begin
+        buffer_write <= first_position;
+      end
+      buffer_read  <= buffer_read + 3'(pop);
+      buffer_count <= kept - 4'(pop);
+      reserved     <= kept - 4'(pop);
     end else begin
       buffer_write <= buffer_write + 3'(beat_valid);
       buffer_read  <= buffer_read + 3'(pop);
