@@ -87,13 +87,16 @@ if {[info exists ::env(PLACE_SEED)] && $::env(PLACE_SEED) ne ""} {
 }
 # The placer's timing repair may buffer the net between a synchronizer's two
 # stages, which the scan stitching and the crossing checks need as one wire.
+# Every first stage is named stage1, as the scan stitching finds them.
 set synchronizer_nets {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match {u_*_reset.stage1*} [$inst getName]]} {
-    lappend synchronizer_nets [[[$inst findITerm Q] getNet] getName]
+  if {[regexp {\.stage1(\\?\[|\$|$)} [$inst getName]]} {
+    lappend synchronizer_nets [[$inst findITerm Q] getNet]
   }
 }
-set_dont_touch [get_nets $synchronizer_nets]
+foreach net $synchronizer_nets {
+  $net setDoNotTouch 1
+}
 # Global placement runs twice. The first pass holds each group in its region
 # and spreads by wire length alone: with timing on, the placer's own buffers
 # belong to no group, so they went outside every region, into the channels,
@@ -105,7 +108,9 @@ timed "global placement" {
   remove_placement_regions
   global_placement -incremental -timing_driven -density 0.65 {*}$seed_args
   set second_pass [region_occupancy]
-  unset_dont_touch [get_nets $synchronizer_nets]
+  foreach net $synchronizer_nets {
+    $net setDoNotTouch 0
+  }
 }
 
 foreach held $held_pins {
