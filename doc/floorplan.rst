@@ -141,6 +141,13 @@ needed one, and no ``dout1`` net exceeds its capacitance limit. The limit is a p
 placement reads. The placement stage removes it before legalization, because the taps under it would fail the
 legality check.
 
+The channel west of the top index macro gets the same limit. It holds that macro's port 0 control registers, and
+with the lane buffers' drain logic more lane cells spilled into it from the room above the index (639 of them against
+380 on release 1.5's layout). Global routing then found its tightest place there, at 154% to 176% of what detailed
+routing can fill, with 4,400 to 5,900 tracks over 115% across the die. With the limit, on the same netlist, the
+tightest place fell to 132% at the west end of the band, 587 tracks were over 115%, and no gcell edge was short of
+free tracks (release 1.6 record, section Layout).
+
 Two fences hold the lane flops near their pins, each sized so that its flops fill at most half of it. The lane
 capture flops (180) stay within 60 um of the west edge, in a 60 x 196 um box across the lane pins. The lane buffer
 storage (640 flops) stays in a 90 x 374 um box from 60 to 150 um off the west edge. The fences are regions of

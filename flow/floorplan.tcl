@@ -272,6 +272,14 @@ set ring_box [[dict get $ring_banks 0] getBBox]
 create_blockage -region [list [expr {[to_um [$ring_box xMin]] - $halo}] [to_um [$core yMin]] $core_x1 \
   [expr {[to_um [[[dict get $ring_banks 6] getBBox] yMax]] + $halo}]] -max_density $ring_density
 
+# The channel west of the top index macro holds its port 0 control
+# registers. Lane logic from above the index spilled into it, and global
+# routing found its tightest place there, so global placement keeps it to
+# 30% of its area as well.
+set top_index [[dict get $index_words 2] getBBox]
+create_blockage -region [list [to_um [$core xMin]] [expr {[to_um [$top_index yMin]] - $halo}] \
+  [expr {[to_um [$top_index xMin]] - $halo}] [expr {[to_um [$top_index yMax]] + $halo}]] -max_density $ring_density
+
 # pins: lanes and fclk on the west edge above the index, fclk in the middle
 set die [$block getDieArea]
 set die_y1 [to_um [$die yMax]]
