@@ -72,7 +72,7 @@
       "+test=workload",
       "+test=packets",
       "+test=sequencer,failure_latency",
-      "+test=capture,readout_stop",
+      "+test=capture,readout_stop,readout_retire",
       "+test=clear_random,lanes,lane_failures +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=resets,clear_stopped",
       "+test=registers",

@@ -1889,6 +1889,342 @@ module honfleur_cte_tb;
     check_counters("readout stop");
   endtask
 
+  // readout_enable cleared while frame A waits at the port, then long packets that wrap the ring up to record B
+
+  // frames at the port against the records that capture retired
+  bit retire_watch = 0;
+  cte_record retired_records [$];
+  bit [31:0] watch_frame [$];
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      watch_frame.delete();
+    end else if (axis_tvalid === 1'b1 && axis_tready) begin
+      watch_frame.push_back(axis_tdata);
+      if (axis_tlast) begin
+        if (retire_watch && watch_frame.size() >= 4)
+          foreach (retired_records[i])
+            if (int'(watch_frame[1][11:0]) == retired_records[i].address
+                && int'(watch_frame[3][15:0]) == retired_records[i].stored
+                && watch_frame[2] == retired_records[i].header)
+              fail($sformatf("record of packet %0d at ring address 0x%03h reached the port after capture retired it",
+                             retired_records[i].packet.id, retired_records[i].address));
+        watch_frame.delete();
+      end
+    end
+  end
+
+  // beats of frame A accepted one by one at random intervals, up to trickle_target
+  int trickle_target = 0;
+
+  initial begin : trickle_driver
+    cte_random trickle_random;
+    int wait_cycles = 0;
+    trickle_random = new(32'h5EED_0003);
+    forever begin
+      @(posedge core_clk);
+      if (ready_mode == 3 && ready_limit < trickle_target) begin
+        if (wait_cycles == 0) begin
+          ready_limit++;
+          wait_cycles = trickle_random.range(1, 6);
+        end else begin
+          wait_cycles--;
+        end
+      end
+    end
+  end
+
+`ifdef BENCH_RTL_ONLY
+  // core cycles of the claims, index reads and ring reads around the fall of the enable, for the log
+  int probe_cycle = 0;
+  int probe_requests [$];
+  int probe_grants [$];
+  int probe_index_reads [$];
+  int probe_ring_reads [$];
+  int probe_appeared = -1;
+  int probe_fall = -1;
+  bit probe_enable = 0;
+  bit probe_request = 0;
+
+  // frame A is the first to wait for axis_tready
+  always @(posedge core_clk) begin
+    probe_cycle++;
+    if (retire_watch) begin
+      if (!probe_request && dut.claim_request === 1'b1)
+        probe_requests.push_back(probe_cycle);
+      if (dut.claim_grant === 1'b1)
+        probe_grants.push_back(probe_cycle);
+      if (dut.index_rd_en === 1'b1)
+        probe_index_reads.push_back(probe_cycle);
+      if (dut.ring_rd_en !== 8'h00)
+        probe_ring_reads.push_back(probe_cycle);
+      if (probe_appeared < 0 && axis_tvalid === 1'b1 && axis_tready === 1'b0)
+        probe_appeared = probe_cycle;
+      if (probe_enable && dut.cfg_readout_enable === 1'b0)
+        probe_fall = probe_cycle;
+    end
+    probe_enable = dut.cfg_readout_enable === 1'b1;
+    probe_request = dut.claim_request === 1'b1;
+  end
+
+  function automatic void probe_clear();
+    probe_requests.delete();
+    probe_grants.delete();
+    probe_index_reads.delete();
+    probe_ring_reads.delete();
+    probe_appeared = -1;
+    probe_fall = -1;
+  endfunction
+
+  // event n of a list, in core cycles after frame A appeared
+  function automatic string probe_event(const ref int events [$], input int n);
+    if (events.size() <= n)
+      return "none";
+    return $sformatf("%0d", events[n] - probe_appeared);
+  endfunction
+
+  // B's fetch when the enable fell, from the claims and ring reads of the records before it
+  function automatic string probe_stage(int claims_before, int reads_before);
+    string stage;
+    if (probe_fall < 0 || probe_appeared < 0 || probe_appeared > probe_fall)
+      return "enable fell before frame A appeared";
+    if (probe_requests.size() <= claims_before || probe_requests[claims_before] >= probe_fall)
+      stage = "before the claim of B";
+    else if (probe_grants.size() <= claims_before || probe_grants[claims_before] >= probe_fall)
+      stage = "claim of B requested";
+    else if (probe_index_reads.size() <= claims_before || probe_index_reads[claims_before] >= probe_fall)
+      stage = "claim of B granted";
+    else if (probe_ring_reads.size() <= reads_before || probe_ring_reads[reads_before] >= probe_fall)
+      stage = "index of B being read";
+    else
+      stage = "beats of B fetched";
+    return {$sformatf("enable fell %0d core cycles after frame A appeared, %s ", probe_fall - probe_appeared, stage),
+            $sformatf("(claim of B requested at %s and granted at %s, its index read at %s, its first ring read at %s)",
+                      probe_event(probe_requests, claims_before), probe_event(probe_grants, claims_before),
+                      probe_event(probe_index_reads, claims_before),
+                      probe_event(probe_ring_reads, reads_before))};
+  endfunction
+`endif
+
+  // where the delay of the clearing write counts from, and when the enable is set again
+  localparam int RETIRE_FROM_FRAME = 0;
+  localparam int RETIRE_FROM_WRITE = 1;
+  localparam int RETIRE_NEVER = -1;
+  localparam int RETIRE_AFTER_PACKETS = -2;
+
+  // The delay counts core cycles from the first beat of frame A at the port, or from the end of the write that set
+  // the enable, to the start of the write that clears it. From the write, a frame of lead beats may go out ahead of
+  // frame A, which moves the fetch of B later against the two writes, and the enable may even fall before frame A
+  // appears, so that record A stays live. The enable is set again some cycles after it was cleared, before the long
+  // packets, or after them. Frame A may give up some of its beats at random intervals while the enable falls.
+  task automatic retire_case(int start, int delay, int lead, int again, int accepted, real phase_ns);
+    string name;
+    cte_packet packet;
+    lane_cycle_t cycles [$];
+    int frames_before;
+    int first;
+    int retired;
+    int live;
+    int live_words;
+    int guard = 0;
+    int lead_words = lead > 0 ? lead - 3 : 0;
+    real reached = 0.0;
+    bit started = 1;
+    bit [31:0] stored;
+    bit [31:0] dropped;
+    bit [31:0] retired_count;
+    bit [31:0] level;
+    bit ring_as_model;
+    if (start == RETIRE_FROM_WRITE)
+      name = $sformatf("readout_enable cleared by a write %0d cycles after the one that set it, %0d beats ahead",
+                       delay, lead);
+    else
+      name = $sformatf("readout_enable cleared %0d cycles after frame A appeared", delay);
+    if (again >= 0)
+      name = $sformatf("%s, set again %0d cycles later", name, again);
+    if (again == RETIRE_AFTER_PACKETS)
+      name = {name, ", set again after the long packets"};
+    if (accepted > 0)
+      name = $sformatf("%s, %0d beats of frame A taken at random", name, accepted);
+    start_run();
+    retired_records.delete();
+    retire_watch = 1;
+    capture_setup(18'h0_0000, 0, 0, 3'b010);
+
+    // the lead record, then records A and B of two ring words each
+    ready_limit = beats_accepted + lead;
+    trickle_target = 0;
+    ready_mode = 3;
+    if (lead == 5)
+      send_checked(short_packet(8'h02, 16'h00C0));
+    else if (lead > 5)
+      send_checked(long_packet(8'h2B, 4 * (lead - 4) - 6));
+    first = model.records.size();
+    send_checked(short_packet(8'h02, 16'h00A0));
+    send_checked(short_packet(8'h02, 16'h00B0));
+    wait_lanes_idle();
+    reg_expect(REG_CAP_LEVEL, {3'b000, 13'(4 + lead_words), 7'd0, 9'(first + 2)},
+               {name, ": CAP_LEVEL before readout"});
+
+    // frame A waits at the port
+    frames_before = frames_seen;
+`ifdef BENCH_RTL_ONLY
+    probe_clear();
+`endif
+    reg_write(REG_CTRL, 32'h6);
+    if (start == RETIRE_FROM_WRITE) begin
+      wait_core(delay);
+      reg_write(REG_CTRL, 32'h2);
+
+      // the lead frame goes out whole, and frame A has started or never will
+      while (beats_accepted < ready_limit && guard < 1000) begin
+        @(posedge core_clk);
+        guard++;
+      end
+      wait_core(4);
+      started = axis_tvalid === 1'b1;
+      if (frames_seen - frames_before != first)
+        fail($sformatf("%s: %0d frames ahead of frame A, expected %0d", name, frames_seen - frames_before, first));
+    end else begin
+      while (axis_tvalid !== 1'b1 && guard < 1000) begin
+        @(posedge core_clk);
+        guard++;
+      end
+      if (axis_tvalid !== 1'b1) begin
+        fail({name, ": frame A never appeared"});
+        retire_watch = 0;
+        return;
+      end
+      if (accepted > 0)
+        trickle_target = beats_accepted + accepted;
+      wait_core(delay);
+      reg_write(REG_CTRL, 32'h2);
+    end
+    frames_before += first;
+`ifdef BENCH_RTL_ONLY
+    note({name, ": ", probe_stage(first + 1, first > 0 ? lead_words + 2 : 2)});
+`endif
+    if (started && (axis_tvalid !== 1'b1 || frames_seen != frames_before))
+      fail($sformatf("%s: frame A did not wait through the write (%0d frames, %0d beats taken)", name,
+                     frames_seen - frames_before, frame_data.size()));
+    guard = 0;
+    while (beats_accepted < trickle_target && guard < 1000) begin
+      @(posedge core_clk);
+      guard++;
+    end
+
+    // record A is no longer live once its frame has appeared
+    if (started)
+      first++;
+    reg_expect(REG_CAP_LEVEL, {3'b000, 13'(started ? 2 : 4), 7'd0, 9'(started ? 1 : 2)},
+               {name, started ? ": CAP_LEVEL with record B live" : ": CAP_LEVEL with records A and B live"});
+
+    // the enable set again early, or 20 long packets at the full lane rate (about 5,000 ring words) while frame A waits
+    if (again >= 0) begin
+      wait_core(again);
+      reg_write(REG_CTRL, 32'h6);
+    end else begin
+      for (int n = 0; n < 20; n++) begin
+        packet = long_packet(8'h2B, random.range(894, 1094));
+        random_geometry(packet);
+        packet.gap = random.range(2, 12);
+        queue_packet(packet, 4'h0, cycles);
+      end
+      queue_at_phase(cycles, 0, phase_ns, reached);
+      wait_lanes_idle();
+    end
+    if (started && (axis_tvalid !== 1'b1 || frames_seen != frames_before || frame_data.size() != accepted))
+      fail($sformatf("%s: frame A did not keep waiting (%0d frames, %0d beats taken)", name,
+                     frames_seen - frames_before, frame_data.size()));
+    if (!started && !model.readout_enable && (axis_tvalid !== 1'b0 || frames_seen != frames_before))
+      fail($sformatf("%s: a frame started with readout disabled (%0d frames)", name, frames_seen - frames_before));
+
+    // the oldest live record retired first, then the next, and nothing dropped or cut
+    retired = model.retirements(first);
+    live = model.records.size() - first - retired;
+    live_words = 0;
+    for (int i = first + retired; i < model.records.size(); i++)
+      live_words += model.records[i].words;
+    reg_read(REG_STORED_COUNT, stored);
+    reg_read(REG_DROPPED_COUNT, dropped);
+    reg_read(REG_RETIRED_COUNT, retired_count);
+    reg_read(REG_CAP_LEVEL, level);
+    ring_as_model = stored == 32'(model.stored_count) && dropped == 0 && retired_count == 32'(retired);
+
+    // once enabled again, the frame of the oldest live record may have taken it out of the level
+    if (!model.readout_enable)
+      ring_as_model &= level[8:0] == 9'(live) && level[28:16] == 13'(live_words);
+    if (!ring_as_model)
+      fail({$sformatf("%s, lanes from %0.2f ns after a core_clk edge: STORED_COUNT %0d, DROPPED_COUNT %0d, ", name,
+                      reached, stored, dropped),
+            $sformatf("RETIRED_COUNT %0d, CAP_LEVEL %0d records and %0d words; expected %0d stored, none dropped, ",
+                      retired_count, level[8:0], level[28:16], model.stored_count),
+            $sformatf("%0d retired (record %s first), %0d records and %0d words live", retired, started ? "B" : "A",
+                      live, live_words)});
+    for (int i = 0; i < retired; i++) begin
+      retired_records.push_back(model.records[first]);
+      model.records.delete(first);
+    end
+
+    // frame A alone while readout is disabled, or followed by the oldest live record once enabled again
+    if (again == RETIRE_AFTER_PACKETS && ring_as_model) begin
+      reg_write(REG_CTRL, 32'h6);
+      if (started && (axis_tvalid !== 1'b1 || frames_seen != frames_before))
+        fail($sformatf("%s: frame A did not wait through the second write (%0d frames)", name,
+                       frames_seen - frames_before));
+    end
+    ready_mode = 0;
+    wait_readout(20000);
+    if (!model.readout_enable) begin
+      if (frames_seen - frames_before != int'(started))
+        fail($sformatf("%s: %0d frames after axis_tready rose with readout disabled, expected %s", name,
+                       frames_seen - frames_before, started ? "frame A alone" : "none"));
+      if (!ring_as_model) begin
+        note({name, ": the ring differs from the model, so the rest is not read out"});
+        retire_watch = 0;
+        return;
+      end
+      reg_expect(REG_CAP_LEVEL, {3'b000, 13'(live_words), 7'd0, 9'(live)}, {name, ": CAP_LEVEL after frame A"});
+      reg_write(REG_CTRL, 32'h6);
+    end
+
+    // the live records in order, against the model
+    settle(name);
+    if (frames_seen - frames_before != int'(started) + live)
+      fail($sformatf("%s: %0d frames from frame A on, expected %0d", name, frames_seen - frames_before,
+                     int'(started) + live));
+    reg_expect(REG_CAP_LEVEL, 0, {name, ": CAP_LEVEL after readout"});
+    reg_expect(REG_DROPPED_COUNT, 0, {name, ": DROPPED_COUNT"});
+    reg_expect(REG_RETIRED_COUNT, 32'(retired), {name, ": RETIRED_COUNT"});
+    check_counters(name);
+    retire_watch = 0;
+  endtask
+
+  task automatic test_readout_retire();
+    // start, delay, beats ahead of frame A, set again, beats of frame A taken, lane phase in tenths of core_clk
+    int cases [20][6] = '{
+      // 10 to 40 core cycles from frame A to the fall of the enable
+      '{RETIRE_FROM_FRAME, 0, 0, RETIRE_NEVER, 0, 0}, '{RETIRE_FROM_FRAME, 2, 0, RETIRE_NEVER, 0, 6},
+      '{RETIRE_FROM_FRAME, 30, 0, RETIRE_NEVER, 0, 2},
+
+      // back to back, from before frame A appears to the first beats of B, about a cycle apart
+      '{RETIRE_FROM_WRITE, 0, 5, RETIRE_NEVER, 0, 8}, '{RETIRE_FROM_WRITE, 8, 5, RETIRE_NEVER, 0, 0},
+      '{RETIRE_FROM_WRITE, 10, 6, RETIRE_NEVER, 0, 4}, '{RETIRE_FROM_WRITE, 10, 5, RETIRE_NEVER, 0, 7},
+      '{RETIRE_FROM_WRITE, 12, 6, RETIRE_NEVER, 0, 3}, '{RETIRE_FROM_WRITE, 12, 5, RETIRE_NEVER, 0, 9},
+      '{RETIRE_FROM_WRITE, 14, 6, RETIRE_NEVER, 0, 5}, '{RETIRE_FROM_WRITE, 14, 5, RETIRE_NEVER, 0, 2},
+      '{RETIRE_FROM_WRITE, 0, 0, RETIRE_NEVER, 0, 5}, '{RETIRE_FROM_WRITE, 18, 5, RETIRE_NEVER, 0, 1},
+
+      // set again while frame A waits
+      '{RETIRE_FROM_WRITE, 14, 5, 0, 0, 0}, '{RETIRE_FROM_FRAME, 0, 0, 0, 0, 0}, '{RETIRE_FROM_FRAME, 8, 0, 10, 0, 0},
+      '{RETIRE_FROM_WRITE, 12, 5, RETIRE_AFTER_PACKETS, 0, 5}, '{RETIRE_FROM_FRAME, 12, 0, RETIRE_AFTER_PACKETS, 0, 8},
+
+      // frame A taken in part at random while the enable falls
+      '{RETIRE_FROM_FRAME, 0, 0, RETIRE_NEVER, 1, 3}, '{RETIRE_FROM_FRAME, 12, 0, RETIRE_NEVER, 4, 4}
+    };
+    foreach (cases[i])
+      retire_case(cases[i][0], cases[i][1], cases[i][2], cases[i][3], cases[i][4], cases[i][5] * core_period / 10.0);
+  endtask
+
   // resets
 
   // every record from before is optional: its packet met the reset
@@ -3072,6 +3408,7 @@ module honfleur_cte_tb;
       "lane_failures": test_lane_failures();
       "failure_latency": test_failure_latency();
       "readout_stop": test_readout_stop();
+      "readout_retire": test_readout_retire();
       default: fail($sformatf("no test named %s", name));
     endcase
   endtask
