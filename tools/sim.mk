@@ -6,7 +6,7 @@ SIM_DIR := $(BUILD)/sim
 SIM_THREADS ?= 2
 SIM_SEED ?= 1
 SIM_RUNS := workload packets sequencer capture lanes resets registers levels intervals saturation testmode timestamp \
-  clear_torn clear_random clear_stopped lane_failures failure_latency readout_stop
+  clear_torn clear_random clear_stopped lane_failures failure_latency readout_stop readout_retire
 SIM_TOP := honfleur_cte_tb
 
 CELL_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
