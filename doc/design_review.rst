@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work against the requirements, by working concrete cases through it. A second
 set of cases was found later by reading the plan and the requirements, and a third (rows 20 to 28) by a review of
-the plan's clock, reset and spare-cell sections for release 1.1, made with only the requirements and the plan. Rows 29 to 31 come from the same kind of review of the lane clear handshake as changed for release 1.2. Rows 32 to 37 come from the same kind of review of the core reset release through local reset stages, before its RTL was written for release 1.3. Rows 38 to 43 come from a review of the placement plan of the logic (floorplan, section Placement regions) and its scripts, made with the requirements, the plan and the floorplan only, after the plan's trials on release 1.2's netlist and before release 1.3's layout. Rows 44 to 50 come from a review of the plan's clock power changes for release 1.4 (plan, section Clock power) and the scripts that carry them, made with the requirements, the specification, the plan and this table only, after the plan was written and before its trials were judged. Rows 51 to 57 come from the same kind of review of the reset tree changes for release 1.5 (plan, section Reset trees), with the constraints and the reset tree, ECO, closing and route check scripts, made while the first trial ran and without its results. Rows 58 to 62 come from a review of the byte merge drain and the readout claim as changed after release 1.5 (plan, sections Lane buffers, Byte merge, and Capture and readout), made with the requirements, the plan and the specification only, after the RTL of both was written and before the layout. Every case below held for the plan as it then
+the plan's clock, reset and spare-cell sections for release 1.1, made with only the requirements and the plan. Rows 29 to 31 come from the same kind of review of the lane clear handshake as changed for release 1.2. Rows 32 to 37 come from the same kind of review of the core reset release through local reset stages, before its RTL was written for release 1.3. Rows 38 to 43 come from a review of the placement plan of the logic (floorplan, section Placement regions) and its scripts, made with the requirements, the plan and the floorplan only, after the plan's trials on release 1.2's netlist and before release 1.3's layout. Rows 44 to 50 come from a review of the plan's clock power changes for release 1.4 (plan, section Clock power) and the scripts that carry them, made with the requirements, the specification, the plan and this table only, after the plan was written and before its trials were judged. Rows 51 to 57 come from the same kind of review of the reset tree changes for release 1.5 (plan, section Reset trees), with the constraints and the reset tree, ECO, closing and route check scripts, made while the first trial ran and without its results. Rows 58 to 62 come from a review of the byte merge drain and the readout claim as changed after release 1.5 (plan, sections Lane buffers, Byte merge, and Capture and readout), made with the requirements, the plan and the specification only, after the RTL of both was written and before the layout. Rows 63 to 66 come from the same kind of review of the readout's early give-back of a claim when the enable falls (plan, section Capture and readout), made with the requirements, the plan and the specification only, after its RTL was written and before the layout. Every case below held for the plan as it then
 stood; the fix is in the specification (Honfleur-CTE interface) and the plan (Honfleur-CTE plan). The last column names the
 bench run (``+test=NAME``) or layout run that shows the fix. The state of each test is in the README.
 
@@ -465,7 +465,8 @@ the spacing alone; the fixes below apply to both.
      - serious
      - A dropped fetch gives the claim back, capture may retire the record again, and readout claims the oldest
        live record once enabled.
-     - ``readout_stop`` (records stay live); the wrap in Pre with readout off after a dropped fetch has no test
+     - ``readout_stop`` (records stay live); ``readout_retire`` (the ring wraps in Pre with readout off after the
+       claim is given back)
    * - 59
      - The two conditions of consume (last ring word read, first beat at the port) must come from the same fetch, or
        a record read in a dropped fetch is consumed by the first beat of its next fetch while capture overwrites it.
@@ -492,3 +493,35 @@ the spacing alone; the fixes below apply to both.
      - Plan corrected. No byte is lost to the lag: the largest view at a drain leaves two entries free, and the next
        burst's first entry comes at least three fclk cycles after the last marker.
      - ``lane_failures``
+   * - 63
+     - The plan streamed the beats through a skid buffer, whose second register is neither the buffer nor the output
+       register: a new frame's first beat caught there when the enable falls would either go out alone, without
+       ``axis_tlast``, or go out ahead of the next frame.
+     - serious, if built as written
+     - The plan names what is built: an eight-entry buffer and the output register, and a first beat moves only from
+       the buffer's head into the output register, so a give-back drops every beat of the record.
+     - ``readout_retire`` (the enable falls with the record's first beats in the buffer behind the waiting frame,
+       also while that frame goes out beat by beat)
+   * - 64
+     - The specification ended a live record once readout had sent it in one section and once its last word was read
+       and its first beat was at the port in another, so ``CAP_LEVEL`` and the cut of a wrapping packet could be
+       predicted two ways while a frame waits at the port.
+     - moderate
+     - One definition: a record is live until readout is done with it (section Readout), and is being read out from
+       the time readout takes it until then.
+     - specification text; ``readout_stop`` and ``readout_retire`` read ``CAP_LEVEL``
+   * - 65
+     - A record that readout takes from idle, with no frame before it, was not named as being read out, so capture
+       could be expected to retire it between the grant and its first beat at the port.
+     - minor
+     - The specification counts every record that readout has taken as being read out, and gives the give-back's
+       timing for any such record whose frame has not started.
+     - specification text
+   * - 66
+     - "Its frame is not sent" read as never sent, while the section Readout sends every live record once enabled
+       again; a grant after the enable falls was not allowed for.
+     - minor
+     - Reworded: the frame does not start until the enable is 1 again, and until then capture retires the record as
+       usual; the give-back comes by the fifth core_clk edge after the register changes, the third if the record was
+       taken before.
+     - specification text; ``readout_retire`` (enable set again while the frame before waits)
