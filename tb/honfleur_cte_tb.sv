@@ -1919,8 +1919,9 @@ module honfleur_cte_tb;
 
   initial begin : trickle_driver
     cte_random trickle_random;
-    int wait_cycles = 0;
+    int wait_cycles;
     trickle_random = new(32'h5EED_0003);
+    wait_cycles = 0;
     forever begin
       @(posedge core_clk);
       if (ready_mode == 3 && ready_limit < trickle_target) begin
