@@ -1,7 +1,8 @@
 # Landing check of the routed design: legal macros and cells, every supply pin and signal net connected and routed,
 # router markers, negative slack in both modes and broken slew or load limits, each a miss unless the pending list
 # names its check, and nets ahead of set or reset pins left at risk of coupling by the closing stage's last analysis,
-# a miss unless the pending list has a row for this check.
+# a miss unless the pending list has a row for this check. A row of the project's own for this check's slack items
+# leaves them open where its timing and sign-off's part.
 
 set both_corners 1
 source [file join [file dirname [info script]] .. flow common.tcl]
@@ -31,6 +32,8 @@ foreach line [split [read $file] "\n"] {
     lappend pending $check
   } elseif {[regexp {^route_check\s} $line]} {
     lappend pending coupling
+  } elseif {[regexp {^route_check_slack\s} $line]} {
+    lappend pending slack
   }
 }
 close $file
