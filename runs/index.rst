@@ -469,7 +469,7 @@ something is linked in the first column.
      - 0 router
      - 93,015 placed
      - 2,404 x 2,005
-   * - `release-1.6 attempt <release-1.6.rst>`_, byte merge drains and readout stop
+   * - `release-1.6 <release-1.6.rst>`_, landing checks of the RTL before the give-back
      - 4c12055 (design of 570ef32), landing checks on a clean clone
      - closing stage, route check, reset report
      - +0.164 (route check, worst of all clocks; shift +4.675)
@@ -478,4 +478,34 @@ something is linked in the first column.
      - 0 (12,391 congested places)
      - 0 router
      - 94,737 placed
+     - 2,404 x 2,005
+   * - `release-1.6 <release-1.6.rst>`_, first layout of the give-back RTL
+     - 834c2bf, clean clone
+     - routing stage, stopped after the global route's repair
+     - -5.298 at ss after the first global route
+     - -290.2 at the first global route
+     - 0.000
+     - reroute after repair: 7 to 12 gcell edges short of tracks
+     - not run
+     - 95,195 placed
+     - 2,404 x 2,005
+   * - `release-1.6 <release-1.6.rst>`_, trial: index channel at 30% in global placement
+     - 834c2bf's netlist, flow of 4651b3b
+     - global route and its repair
+     - 0.000 at ss after the first global route
+     - 0
+     - -0.005 at ff before repair, 0.000 after
+     - 0 (12,492 congested places, no edge short of tracks)
+     - not run
+     - 94,932 placed
+     - 2,404 x 2,005
+   * - `release-1.6 <release-1.6.rst>`_, release run
+     - f1a15a7 (flow of ad980bb), ``make signoff`` on a clean clone
+     - sign-off
+     - +0.205 (sign-off, worst of both modes and three corners)
+     - 0
+     - +0.114 (sign-off, shift at ff); route check -0.019 at trig_out there, pending
+     - 0 (12,492 congested places)
+     - 0 router; sign-off DRC and LVS clean
+     - 94,932 placed
      - 2,404 x 2,005
