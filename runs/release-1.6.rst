@@ -220,9 +220,9 @@ Four bench runs came with these changes, each seen to fail on the RTL before its
        stored, none dropped, 5 retired (record B first)``
 
 On the release RTL the 18 earlier runs of the simulation include passed in Verilator by hand, and then
-``readout_retire`` (305 frames checked) and ``readout_stop`` on the bench that adds it; the sign-off run's bench is
-below. The simulator was not run on the release RTL. Sign-off takes twelve bench entries, so the
-new runs join existing ones in ``design.json``.
+``readout_retire`` (305 frames checked) and ``readout_stop`` on the bench that adds it; the sign-off run's bench is in
+the report above. In the simulator only ``readout_retire`` ran on the release RTL, not the whole bench. Sign-off takes
+twelve bench entries, so the new runs join existing ones in ``design.json``.
 
 Layout
 ------
@@ -289,9 +289,11 @@ Not run, and what stays open
   balance stages, and a rerun from the clock tree stage with sign-off did not fit in the session.
 - Global routing's congested places (12,492 against 8,899) and the layout flow's time (56.3 minutes against about
   16) stay over the README's targets.
-- The simulator (``make sim-poppy``) was not run on the release RTL; the bench ran in Verilator by hand and in the
-  sign-off run. The early sign-off, the equivalence tool and the landing checks as a whole were not run on this
-  commit by hand; the landing checks run when it lands.
+- The whole bench was not run in the simulator on the release RTL, only ``readout_retire``; the bench ran in
+  Verilator by hand and in the sign-off run. After the run, on the release layout, the equivalence tool proved the
+  routed netlist equivalent to the RTL, the early sign-off passed (4 checks), and every failing-input test of the
+  landing checks failed its bad input as it should. The landing checks as a whole were not run on this commit; they
+  run when it lands.
 - No trial ran sign-off's whole set, and no noise analysis beyond the router's own was run. No silicon exists.
 
 Weaknesses

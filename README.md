@@ -98,7 +98,7 @@ and one control mutant; the placement regions' occupancy has no limit, and on th
 their own checker's cells (the band as a whole 85% of its checkers'); the reset coupling check rests on the router's own
 analysis, and no other noise analysis was run; the crossings into the fclk flops need their hold padding in mode
 shift; whether the specification's skew includes OCV (review table, rows 14 and 20); `clear_torn` reaches inside the
-design and so runs on the RTL in CI only; the simulator was not run on the release RTL. The release records list the
+design and so runs on the RTL in CI only; the whole bench was not run in the simulator on the release RTL. The release records list the
 others.
 
 ## Building and checking
