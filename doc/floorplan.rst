@@ -187,7 +187,7 @@ attempt"). Since then the logic groups below are held in regions during a first 
    * - interval checkers
      - the 16 interval checkers
      - 234,100 um2
-     - regions ``intervals_0`` to ``intervals_10`` (slots of the band along the north edge) and ``intervals_west``
+     - regions ``intervals_0`` to ``intervals_11`` (slots of the band along the north edge) and ``intervals_west``
    * - pattern units
      - the 33 pattern units, the broadcast stage, the sequencer's level logic
      - 383,700 um2 with the broadcast stage and the sequencer
@@ -248,8 +248,9 @@ more than the block is built with. More levels need a larger core, which the out
 groups without a region and for the repair and tree buffers to come. The regions are sized in this order:
 
 1. The band from the lane storage fence to the port register fence, between the ring block's top halo and the core's
-   north edge (2,174 x 120 um). It takes interval checkers from index 0 as long as they fit (11), each in a slot of its
-   own from west to east (``intervals_0`` to ``intervals_10``, about 180 um wide, the last one to the fence). In a
+   north edge (2,174 x 120 um). It takes interval checkers from index 0 as long as they fit (12 on release 1.6's
+   netlist, 11 up to release 1.5), each in a slot of its own from west to east (``intervals_0`` to ``intervals_11``,
+   about 175 um wide, the last one to the fence). In a
    first version the band was one region: each checker spread along it, and with the local reset stage netlist 858
    of the checkers' nets had cells on both sides of the strip's west end, over the top row of banks, where global
    routing counted 658 tracks and overflowed. Checkers of equal size may trade slots in the second placement pass, so
@@ -259,8 +260,8 @@ groups without a region and for the repair and tree buffers to come. The regions
    ring, down as far as the group needs (to 432 um on release 1.2's netlist). The index column is left out, so that no
    pattern cell sits in the index channels with its wires across the index macros (a choice made from the layout; no
    trial compared it on its own).
-3. ``intervals_west``: the other interval checkers (5), west of the pattern region, from the band downwards as far as
-   they need (to 1,608 um). Below them, the lanes, the packet checker and the registers keep the room above the index
+3. ``intervals_west``: the other interval checkers (4 on release 1.6's netlist), west of the pattern region, from the
+   band downwards as far as they need (to 1,676 um). Below them, the lanes, the packet checker and the registers keep the room above the index
    without a region.
 
 The groups without a region each have a fixed anchor (the lane pins and fences, the macros' pins, the east ports) and
