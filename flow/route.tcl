@@ -60,11 +60,8 @@ timed "global route repair" {
   repair_hold 0.12
   detailed_placement
   check_placement
-  # The first route above is the check on congestion. The repair's few hundred
-  # cells may leave a handful of gcell edges a track over, which detailed
-  # routing clears; it must still end with no violation.
   global_route -start_incremental
-  global_route -end_incremental -allow_congestion
+  global_route -end_incremental
   estimate_parasitics -global_routing
   foreach line [corner_timing] {
     lappend summary "after its repair       $line"
