@@ -87,10 +87,10 @@ if {[info exists ::env(PLACE_SEED)] && $::env(PLACE_SEED) ne ""} {
 }
 # The placer's timing repair may buffer the net between a synchronizer's two
 # stages, which the scan stitching and the crossing checks need as one wire.
-# Every first stage is named stage1, as the scan stitching finds them.
+# The scan stitching finds the first stages by name, and so does this.
 set synchronizer_nets {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {\.stage1(\\?\[|\$|$)} [$inst getName]]} {
+  if {[named_first_stage $inst]} {
     lappend synchronizer_nets [[$inst findITerm Q] getNet]
   }
 }

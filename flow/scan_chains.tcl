@@ -66,6 +66,11 @@ proc data_source {net} {
   return none
 }
 
+# register named as a synchronizer wrapper's first stage
+proc named_first_stage {inst} {
+  return [regexp {\.stage1(\\?\[|\$|$)} [$inst getName]]
+}
+
 # First stage of a synchronizer: named stage1 in the synchronizer wrappers,
 # or any register whose data come from a register on another clock tree or
 # from a constant, and whose output feeds only the data pin of a register on
@@ -159,7 +164,7 @@ proc stitch_scan_chains {chain_count report_file} {
     lassign [clock_root $clock_pin] root inverted
     set falling [expr {([[$clock_pin getMTerm] getName] eq "CLK_N") ^ $inverted}]
     lassign [$inst getLocation] x y
-    set sync [expr {[regexp {\.stage1(\\?\[|\$|$)} [$inst getName]] || [synchronizer_first_stage $inst $root]}]
+    set sync [expr {[named_first_stage $inst] || [synchronizer_first_stage $inst $root]}]
     lappend flops [dict create inst $inst x $x y $y root $root falling $falling sync $sync]
   }
   set total [llength $flops]
