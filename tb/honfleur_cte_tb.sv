@@ -2014,11 +2014,11 @@ module honfleur_cte_tb;
   localparam int RETIRE_AFTER_PACKETS = -2;
 
   // The delay counts core cycles from the first beat of frame A at the port, or from the end of the write that set
-  // the enable, to the start of the write that clears it. From the write, a frame of lead beats may go out ahead of
+  // the enable, to the start of the write that clears it. From the write, a frame of earlier beats may go out ahead of
   // frame A, which moves the fetch of B later against the two writes, and the enable may even fall before frame A
   // appears, so that record A stays live. The enable is set again some cycles after it was cleared, before the long
   // packets, or after them. Frame A may give up some of its beats at random intervals while the enable falls.
-  task automatic retire_case(int start, int delay, int lead, int again, int accepted, real phase_ns);
+  task automatic retire_case(int start, int delay, int earlier, int again, int accepted, real phase_ns);
     string name;
     cte_packet packet;
     lane_cycle_t cycles [$];
@@ -2028,7 +2028,7 @@ module honfleur_cte_tb;
     int live;
     int live_words;
     int guard = 0;
-    int lead_words = lead > 0 ? lead - 3 : 0;
+    int earlier_words = earlier > 0 ? earlier - 3 : 0;
     real reached = 0.0;
     bit started = 1;
     bit [31:0] stored;
@@ -2038,7 +2038,7 @@ module honfleur_cte_tb;
     bit ring_as_model;
     if (start == RETIRE_FROM_WRITE)
       name = $sformatf("readout_enable cleared by a write %0d cycles after the one that set it, %0d beats ahead",
-                       delay, lead);
+                       delay, earlier);
     else
       name = $sformatf("readout_enable cleared %0d cycles after frame A appeared", delay);
     if (again >= 0)
@@ -2052,19 +2052,19 @@ module honfleur_cte_tb;
     retire_watch = 1;
     capture_setup(18'h0_0000, 0, 0, 3'b010);
 
-    // the lead record, then records A and B of two ring words each
-    ready_limit = beats_accepted + lead;
+    // the earlier record, then records A and B of two ring words each
+    ready_limit = beats_accepted + earlier;
     trickle_target = 0;
     ready_mode = 3;
-    if (lead == 5)
+    if (earlier == 5)
       send_checked(short_packet(8'h02, 16'h00C0));
-    else if (lead > 5)
-      send_checked(long_packet(8'h2B, 4 * (lead - 4) - 6));
+    else if (earlier > 5)
+      send_checked(long_packet(8'h2B, 4 * (earlier - 4) - 6));
     first = model.records.size();
     send_checked(short_packet(8'h02, 16'h00A0));
     send_checked(short_packet(8'h02, 16'h00B0));
     wait_lanes_idle();
-    reg_expect(REG_CAP_LEVEL, {3'b000, 13'(4 + lead_words), 7'd0, 9'(first + 2)},
+    reg_expect(REG_CAP_LEVEL, {3'b000, 13'(4 + earlier_words), 7'd0, 9'(first + 2)},
                {name, ": CAP_LEVEL before readout"});
 
     // frame A waits at the port
@@ -2077,7 +2077,7 @@ module honfleur_cte_tb;
       wait_core(delay);
       reg_write(REG_CTRL, 32'h2);
 
-      // the lead frame goes out whole, and frame A has started or never will
+      // the earlier frame goes out whole, and frame A has started or never will
       while (beats_accepted < ready_limit && guard < 1000) begin
         @(posedge core_clk);
         guard++;
@@ -2103,7 +2103,7 @@ module honfleur_cte_tb;
     end
     frames_before += first;
 `ifdef BENCH_RTL_ONLY
-    note({name, ": ", probe_stage(first + 1, first > 0 ? lead_words + 2 : 2)});
+    note({name, ": ", probe_stage(first + 1, first > 0 ? earlier_words + 2 : 2)});
 `endif
     if (started && (axis_tvalid !== 1'b1 || frames_seen != frames_before))
       fail($sformatf("%s: frame A did not wait through the write (%0d frames, %0d beats taken)", name,
