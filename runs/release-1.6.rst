@@ -3,18 +3,18 @@ Release 1.6
 
 Release 1.6 is commit f1a15a7. Its RTL adds to release 1.4's the byte merge drains, the readout stop and the
 readout's early give-back of a claim; its flow adds the route check's mode shift, a placement limit in the channel
-west of the top index macro, and two routing and placement guards. The layout flow ran with ``make gds`` on a clean
-clone of ad980bb (57.9 minutes from synthesis to the GDS, 8 threads); the clone then moved to f1a15a7, which changes
-only the bench, the simulation include and the review table, so every stage's inputs were unchanged, and ``make
-signoff SIGNOFF_FLAGS=--record`` ran there: it wrote and read back the hand-off views with the lane report, ran the
-project's scripts and the sign-off command. Sign-off gave SIGNOFF FAIL at ``honfleur_cte``: 27 checks passed and
-electrical failed, on 14 core_clk tree pins over the slew limit. The project's clock report failed on the core_clk
-insertion and skew, and its route check on the same slew limits and on one hold item in mode shift that sign-off's
-slack check passes. Those items now stand in ``signoff/pending``, with the README's global routing and flow time
-targets (section Not run, and what stays open); sign-off was not run again with that list, which now names its one
-failing check. Every other project script passed. Every target that release 1.4 met holds, the trigger latency (12
-cycles) and the throughput (100%) among them, except the core_clk insertion and skew, the slew limits and global
-routing's congested places.
+west of the top index macro, and a placement guard on the synchronizers' nets. The layout flow ran with ``make gds``
+on a clean clone of ad980bb (57.9 minutes from synthesis to the GDS, 8 threads); the clone then moved to f1a15a7,
+which changes only the bench, the simulation include and the review table, so every stage's inputs were unchanged,
+and ``make signoff SIGNOFF_FLAGS=--record`` ran there: it wrote and read back the hand-off views with the lane
+report, ran the project's scripts and the sign-off command. Sign-off gave SIGNOFF FAIL at ``honfleur_cte``: 27
+checks passed and electrical failed, on 14 core_clk tree pins over the slew limit. The project's clock report failed
+on the core_clk insertion and skew, and its route check on the same slew limits and on one hold item in mode shift
+that sign-off's slack check passes. Those items now stand in ``signoff/pending``, with the README's global routing
+and flow time targets (section Not run, and what stays open); sign-off was not run again with that list, which now
+names its one failing check. Every other project script passed. Every target that release 1.4 met holds, the trigger
+latency (12 cycles) and the throughput (100%) among them, except the core_clk insertion and skew, the slew limits
+and global routing's congested places.
 
 .. image:: pictures/final-f1a15a7.png
    :width: 600
@@ -265,10 +265,11 @@ index went down that channel, with its wires back up through the channel's top. 
      - tightest place 132% at the west end of the band, 587 tracks over 115%, no gcell edge short of tracks, band
        cut 427 nets; taken
 
-The release run also lets the reroute after the repair accept a little overflow, as a guard (ad980bb); on the
-release layout the reroute printed no congestion warning. Detailed routing then took 3.7 minutes from 50,042 violations in its first
-pass (landing checks of 4c12055: 128,585 and 28.6 minutes), and the layout flow 57.9 minutes from synthesis to the
-GDS.
+The release run's flow also let the reroute after the repair accept a little overflow (ad980bb). On the release
+layout the reroute had none to accept: run again from its clock tree database without that option, the route and
+its repair passed with the same timing, so the option was taken out again after the release and the routing stage
+stops on any overflow as before. Detailed routing took 3.7 minutes from 50,042 violations in its first pass (landing
+checks of 4c12055: 128,585 and 28.6 minutes), and the layout flow 57.9 minutes from synthesis to the GDS.
 
 Not run, and what stays open
 ----------------------------
@@ -279,14 +280,14 @@ Not run, and what stays open
   balance put on its first-level branch (``clock_routed_balance_193``); every other leaf ends by 3.84 ns.
 - The route check reads hold at ``trig_out`` in mode shift at ff as -0.019 ns, which sign-off's slack check passes
   (45 of 45 items). The shift constraints time the outputs from the mean core_clk arrival, 1.393 ns at ff in the
-  route check's session, and ``trig_out``'s register sits on the early port leaf at 1.114 ns. A pending row of the
+  route check's timing, and ``trig_out``'s register sits on the early port leaf at 1.114 ns. A pending row of the
   route check's own (``route_check_slack``) holds it.
 - Fourteen core_clk pins exceed the 1.0 ns slew limit, worst 1.40 ns: the level-3 trunk nets
   ``clock_trunk_3_8_clk`` and ``clock_trunk_3_7_clk`` carry 3.5 and 3.1 mm of wire (the landing checks' layout of
   4c12055: 1.5 and 2.0 mm) to level-2 buffers from y = 516 to 1,428 um in the ring's row channels, with 0.72 pF and
   1.04 ns of slew on the worst. The clock tree stage groups level-2 buffers under a level-3 driver by location with
   no bound on the group's span. Neither this nor the late leaf was mended: the fix belongs in the clock tree and
-  balance stages, and a rerun from the clock tree stage with sign-off did not fit in the session.
+  balance stages, and a rerun from the clock tree stage with sign-off did not fit in the time left.
 - Global routing's congested places (12,492 against 8,899) and the layout flow's time (56.3 minutes against about
   16) stay over the README's targets.
 - The whole bench was not run in the simulator on the release RTL, only ``readout_retire``; the bench ran in
