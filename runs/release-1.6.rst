@@ -80,9 +80,11 @@ The project's own scripts on the same layout::
     hand-off       every read-back PASS; the timing models within 7.2 ps of the routed netlist's own timing
 
 ``make signoff`` took 77.1 minutes after the flow and exits non-zero, on the clock report, the route check and
-sign-off's electrical check. Two commits follow the release: 5906838 moves an initial value in the bench's
-``readout_retire`` code (no change to what it checks; ``readout_retire`` passed in Verilator by hand on it) and
-4c1bc20 lets the route check read its own pending row; neither changes the layout.
+sign-off's electrical check. Later commits change no layout that was checked: 5906838 and 761e29c touch only the
+bench's ``readout_retire`` code (an initial value, names; the run passed in Verilator by hand on each), 4c1bc20 lets
+the route check read its own pending row, b07b6ef puts the synchronizer name pattern in one procedure (placement
+from the release's scan database gave the same DEF), and eaed906 takes the reroute's overflow option back out
+(section Layout).
 
 Before and after
 ----------------
