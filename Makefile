@@ -11,7 +11,7 @@ FLOW := $(BUILD)/flow
 
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
-.PHONY: region-picture signoff ci route-check reset-report test-route-check all floorplan pdn scan place check-floorplan test-check-floorplan picture FORCE
+.PHONY: region-picture signoff ci route-check reset-report test-route-check test-route-check-items all floorplan pdn scan place check-floorplan test-check-floorplan picture FORCE
 .PHONY: cts route repair balance eco close gds skew-table shift-padding clock-report test-clock-report lane-report test-lane-report route-picture
 .PHONY: clock-power test-clock-power handoff test-handoff final-picture routed-picture decap-table test-decap-table decap-report test-decap-report spare-report test-spare-report
 
@@ -360,6 +360,37 @@ test-route-check: $(CLOCK_DESIGN) $(FINAL_SPEF)
 	  { echo "route check did not fail on mode shift's $$item"; exit 1; }; done
 	@echo "route check fails on tests/cases/router_marker.rpt, on a closing log without an analysis, on one that left nets at risk, on one that changed the layout, on a warning after the last analysis and on mode shift's slack under tests/cases/shift_tight.sdc as it should"
 
+# Under tight limits in both modes and tests/cases/shift_tight.sdc, with tests/cases/route_check_pending, the route
+# check must leave open trig_out's hold at ff in mode shift and fail on that item's other endpoints, fail on a row
+# whose figure is better than its item's slack, slew or load or that names fewer pins, leave open the shift slew items
+# that a row covers, and say of a row with no item or no figure that it opens nothing.
+ROUTE_CHECK_ITEMS := $(FLOW)/logs/route_check_items.log
+test-route-check-items: $(CLOCK_DESIGN) $(FINAL_SPEF)
+	@( $(call pnr_report,scripts/route_check.tcl,CHECK_DATABASE=$(CLOCK_DESIGN) CHECK_DRC_REPORT=/dev/null \
+	  CHECK_PENDING=tests/cases/route_check_pending CHECK_LOG=tests/cases/close_clean_analysis.log \
+	  SDC_FUNC=tests/cases/func_tight_limits.sdc SDC_SHIFT=tests/cases/shift_tight_limits.sdc \
+	  CHECK_COUPLING_PATTERN=$(PNR_COUPLING_WARNING),$(ROUTE_CHECK_ITEMS)) ) > /dev/null; \
+	  status=$$?; if [ $$status -ne 1 ]; then echo "route check ended with $$status, not 1"; exit 1; fi
+	@grep -q '^OPEN slack: mode shift, ff_n40C_1v95 hold at trig_out -[0-9.]* ns, within route_check_slack/shift/ff_n40C_1v95/hold/trig_out ' \
+	  $(ROUTE_CHECK_ITEMS) || { echo "route check did not leave trig_out's hold at ff open"; exit 1; }
+	@grep -q '^FAIL slack: mode shift, ff_n40C_1v95 hold worst slack -[0-9.]* ns; [1-9][0-9]* negative endpoints not listed, 0 beyond their rows, 1 open$$' \
+	  $(ROUTE_CHECK_ITEMS) || { echo "route check did not fail on the other endpoints of hold at ff"; exit 1; }
+	@grep -q '^  trig_out -[0-9.]* ns, beyond route_check_slack/shift/ss_100C_1v60/hold/trig_out (at worst -0.019 ns)$$' \
+	  $(ROUTE_CHECK_ITEMS) || { echo "route check did not fail on trig_out's hold at ss beyond its row"; exit 1; }
+	@grep -q '^FAIL slack: mode shift, ss_100C_1v60 setup worst slack -[0-9.]* ns; [0-9]* negative endpoints not listed, [1-9][0-9]* beyond their rows, 0 open$$' \
+	  $(ROUTE_CHECK_ITEMS) || { echo "route check did not fail on setup at ss beyond its row"; exit 1; }
+	@grep -q '^FAIL limits: slew/func/ss_100C_1v60, [0-9]* pins over the limit, worst [0-9.]* ns, beyond honfleur_cte:electrical:slew/func/ss_100C_1v60 (at worst 9.000 ns on 1 pin)$$' \
+	  $(ROUTE_CHECK_ITEMS) || { echo "route check did not fail on the func slew row that names fewer pins"; exit 1; }
+	@grep -q '^FAIL limits: capacitance/func/ss_100C_1v60, [0-9]* pins over the limit, worst [0-9.]* pF, beyond honfleur_cte:electrical:capacitance/func/\* (at worst 0.001 pF on 100000 pins)$$' \
+	  $(ROUTE_CHECK_ITEMS) || { echo "route check did not fail on the func load row with a better figure"; exit 1; }
+	@grep -q '^OPEN limits: slew/shift/ss_100C_1v60, [0-9]* pins over the limit, worst [0-9.]* ns, within honfleur_cte:electrical:slew/shift/\* ' \
+	  $(ROUTE_CHECK_ITEMS) || { echo "route check did not leave the shift slew item open"; exit 1; }
+	@grep -q '^NOTE pending: route_check_slack names no item, so it opens nothing here$$' $(ROUTE_CHECK_ITEMS) || \
+	  { echo "route check did not say that the row with no item opens nothing"; exit 1; }
+	@grep -q '^NOTE pending: honfleur_cte:slack:hold/shift/ss_100C_1v60 has no figure that this check reads, so it opens nothing here$$' \
+	  $(ROUTE_CHECK_ITEMS) || { echo "route check did not say that the row with no figure opens nothing"; exit 1; }
+	@echo "route check leaves open only the items and figures that tests/cases/route_check_pending lists, and fails beside them as it should"
+
 # clock network power by part, from sign-off's per-instance power table of a whole run or of --only power
 SIGNOFF_RUN ?= $(BUILD)/signoff/honfleur_cte
 clock-power:
@@ -450,8 +481,8 @@ ci: tools-present
 	    $(call ci_step,layout flow to the closing stage) $(MAKE) $(FLOW)/9_close.odb; }; layout=$$?; \
 	  wait $$function; function=$$?; cat $(BUILD)/ci_function.log; \
 	  [ $$layout -eq 0 ] && [ $$function -eq 0 ]
-	$(call ci_step,route floorplan lane and clock checks) $(MAKE) route-check test-route-check check-floorplan \
-	  test-check-floorplan lane-report test-clock-report test-lane-report reset-report shift-padding
+	$(call ci_step,route floorplan lane and clock checks) $(MAKE) route-check test-route-check test-route-check-items \
+	  check-floorplan test-check-floorplan lane-report test-clock-report test-lane-report reset-report shift-padding
 	$(call ci_step,decap spare and clock power checks) $(MAKE) decap-report test-decap-report test-decap-table \
 	  spare-report test-spare-report test-clock-power
 	$(call ci_step,hand-off views) $(MAKE) handoff test-handoff
