@@ -373,17 +373,17 @@ test-route-check-items: $(CLOCK_DESIGN) $(FINAL_SPEF)
 	  status=$$?; if [ $$status -ne 1 ]; then echo "route check ended with $$status, not 1"; exit 1; fi
 	@grep -q '^OPEN slack: mode shift, ff_n40C_1v95 hold at trig_out -[0-9.]* ns, within route_check_slack/shift/ff_n40C_1v95/hold/trig_out ' \
 	  $(ROUTE_CHECK_ITEMS) || { echo "route check did not leave trig_out's hold at ff open"; exit 1; }
-	@grep -q '^FAIL slack: mode shift, ff_n40C_1v95 hold worst slack -[0-9.]* ns; [1-9][0-9]* negative endpoints not listed, 0 beyond their rows, 1 open$$' \
+	@grep -q '^FAIL slack: mode shift, ff_n40C_1v95 hold worst slack -[0-9.]* ns; negative endpoints: [1-9][0-9]* not listed, 0 beyond their rows, 1 open$$' \
 	  $(ROUTE_CHECK_ITEMS) || { echo "route check did not fail on the other endpoints of hold at ff"; exit 1; }
 	@grep -q '^  trig_out -[0-9.]* ns, beyond route_check_slack/shift/ss_100C_1v60/hold/trig_out (at worst -0.019 ns)$$' \
 	  $(ROUTE_CHECK_ITEMS) || { echo "route check did not fail on trig_out's hold at ss beyond its row"; exit 1; }
-	@grep -q '^FAIL slack: mode shift, ss_100C_1v60 setup worst slack -[0-9.]* ns; [0-9]* negative endpoints not listed, [1-9][0-9]* beyond their rows, 0 open$$' \
+	@grep -q '^FAIL slack: mode shift, ss_100C_1v60 setup worst slack -[0-9.]* ns; negative endpoints: [0-9]* not listed, [1-9][0-9]* beyond their rows, [0-9]* open$$' \
 	  $(ROUTE_CHECK_ITEMS) || { echo "route check did not fail on setup at ss beyond its row"; exit 1; }
-	@grep -q '^FAIL limits: slew/func/ss_100C_1v60, [0-9]* pins over the limit, worst [0-9.]* ns, beyond honfleur_cte:electrical:slew/func/ss_100C_1v60 (at worst 9.000 ns on 1 pin)$$' \
+	@grep -q '^FAIL limits: slew/func/ss_100C_1v60 at worst [0-9.]* ns on [0-9]* pins over the limit, beyond honfleur_cte:electrical:slew/func/ss_100C_1v60 (at worst 9.000 ns on 1 pin)$$' \
 	  $(ROUTE_CHECK_ITEMS) || { echo "route check did not fail on the func slew row that names fewer pins"; exit 1; }
-	@grep -q '^FAIL limits: capacitance/func/ss_100C_1v60, [0-9]* pins over the limit, worst [0-9.]* pF, beyond honfleur_cte:electrical:capacitance/func/\* (at worst 0.001 pF on 100000 pins)$$' \
+	@grep -q '^FAIL limits: capacitance/func/ss_100C_1v60 at worst [0-9.]* pF on [0-9]* pins over the limit, beyond honfleur_cte:electrical:capacitance/func/\* (at worst 0.001 pF on 100000 pins)$$' \
 	  $(ROUTE_CHECK_ITEMS) || { echo "route check did not fail on the func load row with a better figure"; exit 1; }
-	@grep -q '^OPEN limits: slew/shift/ss_100C_1v60, [0-9]* pins over the limit, worst [0-9.]* ns, within honfleur_cte:electrical:slew/shift/\* ' \
+	@grep -q '^OPEN limits: slew/shift/ss_100C_1v60 at worst [0-9.]* ns on [0-9]* pins over the limit, within honfleur_cte:electrical:slew/shift/\* ' \
 	  $(ROUTE_CHECK_ITEMS) || { echo "route check did not leave the shift slew item open"; exit 1; }
 	@grep -q '^NOTE pending: route_check_slack names no item, so it opens nothing here$$' $(ROUTE_CHECK_ITEMS) || \
 	  { echo "route check did not say that the row with no item opens nothing"; exit 1; }
