@@ -450,7 +450,9 @@ proc judge_limits {mode} {
         miss limits "$item, $unread lines of the timer's report not read"
       }
       if {[llength $pins] == 0} {
-        puts "PASS limits: $item, no pin over the limit"
+        if {$unread == 0} {
+          puts "PASS limits: $item, no pin over the limit"
+        }
         continue
       }
       set pins [lsort -real -decreasing -index 1 $pins]
