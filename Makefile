@@ -326,8 +326,8 @@ test-spare-report: $(CLOCK_DESIGN) flow/spares.tcl tests/cases/spare_faults.tcl
 	  grep -q "^FAIL $$item:" $(FLOW)/logs/spare_report_faults.log || { echo "spare report did not fail on $$item"; exit 1; }; done
 	@echo "spare report fails on one fault of each kind as it should"
 
-# routed design: legal, connected, routed, no router marker or negative slack unless pending, and the closing stage's
-# last coupling analysis clean
+# routed design: legal, connected and routed, with no router marker, negative slack, or slew or load over the limits
+# beyond what the pending list leaves open, and the closing stage's last coupling analysis clean
 route-check: $(CLOCK_DESIGN) $(FINAL_SPEF)
 	@$(call pnr_report,scripts/route_check.tcl,CHECK_DATABASE=$(CLOCK_DESIGN) CHECK_DRC_REPORT=$(FLOW)/reports/9_close_drc.rpt \
 	  CHECK_PENDING=signoff/pending CHECK_LOG=$(FLOW)/logs/9_close.log CHECK_COUPLING_PATTERN=$(PNR_COUPLING_WARNING),$(FLOW)/logs/route_check.log)

@@ -115,6 +115,10 @@ make shift-padding # the shift hold padding by class, with the setup room left u
 make region-picture # the final layout with each cell coloured by its placement region or group
 ```
 
+The route check (`make route-check`) reads `signoff/pending`. A row leaves open only the negative endpoint or the
+sign-off item that it names, and only as far as the figure that begins its reason. The head of
+`scripts/route_check.tcl` gives the forms of the keys and figures.
+
 `make` needs `PDK_ROOT` (with sky130A), the synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`, OpenROAD and KLayout for pictures and the GDS merge, and the `signoff` command, which is the
 project's sign-off: only its SIGNOFF PASS signs the design off. Build results go to `build/`, and the hand-off views
