@@ -531,6 +531,95 @@ proc port_edit {edit} {
 }
 
 
+# A round's cell comes out again, and the pin that it drives takes no cell
+# in later rounds, if legalization put it more than 20 um from that pin's
+# cell, or if a sink below it now comes later than the latest sink before
+# the round. The tables time a cell beside its pin: in release 1.6 a cell
+# that legalization moved 135 um added 0.67 ns in front of a gate copy of
+# three sinks, which became the latest by 0.2 ns and set the insertion delay
+# and the skew.
+set far_limit 20.0
+set barred [dict create]
+
+# The routed balance cells in front of a driver's clock input, through one
+# another
+proc cells_in_front {inst} {
+  global block
+  set cells {}
+  while {1} {
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    set above ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set above [$iterm getInst]
+      }
+    }
+    if {$above eq "" || ![string match clock_routed_balance_* [$above getName]]} {
+      return $cells
+    }
+    lappend cells [$above getName]
+    set inst $above
+  }
+}
+
+proc take_back {round_cells} {
+  global block spans latest far_limit barred balance_cells summary
+  set taken [dict create]
+  foreach name $round_cells {
+    set cell [$block findInst $name]
+    foreach iterm [[[$cell findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set target [$iterm getInst]
+      }
+    }
+    lassign [$cell getLocation] x y
+    lassign [$target getLocation] target_x target_y
+    set distance [expr {(abs($x - $target_x) + abs($y - $target_y)) / 1000.0}]
+    if {$distance > $far_limit} {
+      dict set taken $name [$target getName]
+      puts [format "balance: %s %.1f um from %s, taken out" $name $distance [$target getName]]
+    }
+  }
+  dict for {driver span} $spans {
+    if {[lindex $span 1] <= $latest} {
+      continue
+    }
+    set inst [$block findInst $driver]
+    set path [cells_in_front $inst]
+    set branch [first_level $driver]
+    if {$branch ne ""} {
+      set path [concat $path [cells_in_front [$block findInst $branch]]]
+    }
+    foreach name $path {
+      if {$name in $round_cells && ![dict exists $taken $name]} {
+        set target [lindex [lmap iterm [[[[$block findInst $name] findITerm X] getNet] getITerms] {
+          if {[$iterm isInputSignal]} {[$iterm getInst] getName} else {continue}}] 0]
+        dict set taken $name $target
+        puts [format "balance: %s in front of %s, whose sinks now end at %.3f ns past the latest %.3f ns, taken out" \
+          $name $target [lindex $span 1] $latest]
+      }
+    }
+  }
+  if {[dict size $taken] == 0} {
+    return
+  }
+  start_edits
+  dict for {name target} $taken {
+    set cell [$block findInst $name]
+    set ::placed [lsearch -all -inline -not -exact $::placed $cell]
+    remove_front $cell
+    set balance_cells [lsearch -all -inline -not -exact $balance_cells $name]
+    dict set barred $target 1
+  }
+  end_edits
+  set spans [driver_spans]
+  lappend summary [spread_line "[dict size $taken] cells taken out" $spans]
+  puts "balance: [lindex $summary end]"
+}
+
 for {set round 1} {$round <= 3} {incr round} {
   set edits {}
   set held 0
@@ -548,7 +637,7 @@ for {set round 1} {$round <= 3} {incr round} {
   set port_edits [port_step]
   set resized_branches [lmap edit $port_edits {first_level_or_self [lindex $edit 1]}]
   dict for {branch drivers} $branches {
-    if {$branch eq ""} {
+    if {$branch eq "" || [dict exists $barred $branch]} {
       continue
     }
     if {$branch in $resized_branches} {
@@ -583,7 +672,7 @@ for {set round 1} {$round <= 3} {incr round} {
     if {[dict exists $handled $driver]} {
       set ahead [dict get $handled $driver]
     }
-    if {$ahead >= 1e9 || $latest - $window - $low - $ahead <= 0} {
+    if {$ahead >= 1e9 || $latest - $window - $low - $ahead <= 0 || [dict exists $barred $driver]} {
       continue
     }
     set master [balance_cell [expr {$low + $ahead}] [expr {$high + $ahead}] [expr {$launch - $ahead}]]
@@ -623,6 +712,7 @@ for {set round 1} {$round <= 3} {incr round} {
 
   # Each cell goes in front of the driver's clock input, beside it; only the
   # new cells move in legalization.
+  set first_cell [llength $balance_cells]
   foreach edit $edits {
     lassign $edit driver master_name
     set inst [$block findInst $driver]
@@ -637,6 +727,7 @@ for {set round 1} {$round <= 3} {incr round} {
   foreach edit $port_edits {
     port_edit $edit
   }
+  set round_cells [lrange $balance_cells $first_cell end]
   foreach edit $lane_edits {
     lassign $edit port action target master_name extra
     if {$action eq "add"} {
@@ -667,12 +758,14 @@ for {set round 1} {$round <= 3} {incr round} {
   set spans [driver_spans]
   lappend summary [spread_line "after round $round" $spans]
   puts "balance: [lindex $summary end]"
+  take_back $round_cells
 }
 
 # The port step once more, after the last round's cells
 set port_edits [port_step]
 lappend summary "port step              [llength $port_edits] clock cells resized after the last round"
 if {[llength $port_edits] > 0} {
+  set first_cell [llength $balance_cells]
   start_edits
   foreach edit $port_edits {
     port_edit $edit
@@ -681,6 +774,7 @@ if {[llength $port_edits] > 0} {
   set spans [driver_spans]
   lappend summary [spread_line "after the port step" $spans]
   puts "balance: [lindex $summary end]"
+  take_back [lrange $balance_cells $first_cell end]
 }
 
 set shifts [lmap port $lane_ports {lane_shift $port}]

@@ -109,6 +109,11 @@ proc clock_loads {net} {
   return [list $loads $removed]
 }
 
+# Load items again at their pins' places after legalization
+proc placed_loads {items} {
+  return [lmap item $items {concat [pin_place [lindex $item 2]] [list [lindex $item 2]]}]
+}
+
 proc sink_items {iterms} {
   return [lmap iterm $iterms {concat [pin_place $iterm] [list $iterm]}]
 }
@@ -223,15 +228,31 @@ timed "planned trunk" {
   # feeds as many roots at the corner as take three loads each. Roots of four
   # drove up to 0.5 pF and took 0.84 ns on the routed fourth tree; roots of
   # two put twelve roots on the port net, whose slew then reached 0.7 ns.
+  #
+  # Each level groups its loads where legalization put them, since a buffer
+  # planned over a macro lands in a channel, and within a span: 300 um at the
+  # second level, 500 at the third and 1,000 above and at the roots. The SRAMs
+  # block met1 to met4, so a net between two of the ring's row channels runs
+  # round through a column channel. Unbounded, two third-level nets grouped
+  # buffers from y = 516 to 1,428 um and were routed with 3.1 and 3.5 mm of
+  # wire, over the slew limit. A bound of 430 um, under the channel pitch,
+  # left 8 of 31 groups with one load and needed a fourth level,
+  # 0.3 ns later on the global route; 500 um costs 0.05 ns there. Up to 24
+  # buffers at the top feed the roots without another level.
+  set level_spans {2 300 3 500}
+  set top_span 1000
   set level 1
-  while {[llength $loads] > 16} {
+  while {[llength $loads] > 24} {
     incr level
     set fanout [expr {$level == 2 ? 4 : 6}]
-    set loads [buffer_level $loads $fanout 1e9 $trunk_cell clock_trunk_$level $pull]
+    set span [expr {[dict exists $level_spans $level] ? [dict get $level_spans $level] : $top_span}]
+    detailed_placement
+    set loads [buffer_level [placed_loads $loads] $fanout $span $trunk_cell clock_trunk_$level $pull]
     puts "cts: trunk level $level, [llength $loads] buffers"
   }
+  detailed_placement
   set index 0
-  foreach group [split_groups $loads 3] {
+  foreach group [split_groups [placed_loads $loads] 3 $top_span] {
     set root [clock_buffer clock_trunk_root_$index $trunk_cell [expr {$root_x - 12 * $index}] $root_y]
     [$root findITerm A] connect $clock_net
     set root_net [[$root findITerm X] getNet]
