@@ -540,6 +540,8 @@ proc port_edit {edit} {
 # and the skew.
 set far_limit 20.0
 set barred [dict create]
+# names stay taken, so new cells never reuse one
+set removed_cells {}
 
 # The routed balance cells in front of a driver's clock input, through one
 # another
@@ -566,7 +568,7 @@ proc cells_in_front {inst} {
 }
 
 proc take_back {round_cells} {
-  global block spans latest far_limit barred balance_cells summary
+  global block spans latest far_limit barred removed_cells summary
   set taken [dict create]
   foreach name $round_cells {
     set cell [$block findInst $name]
@@ -611,7 +613,7 @@ proc take_back {round_cells} {
     set cell [$block findInst $name]
     set ::placed [lsearch -all -inline -not -exact $::placed $cell]
     remove_front $cell
-    set balance_cells [lsearch -all -inline -not -exact $balance_cells $name]
+    lappend removed_cells $name
     dict set barred $target 1
   }
   end_edits
@@ -783,6 +785,7 @@ lappend summary [format "lane pins              shifts from even margins %.3f to
 puts "balance: [lindex $summary end]"
 
 # The cells keep their place through later repair.
+set balance_cells [lmap name $balance_cells {if {$name in $removed_cells} {continue} else {set name}}]
 foreach name $balance_cells {
   set_dont_touch $name
   set_dont_touch ${name}_clk
