@@ -149,13 +149,20 @@ the corner pin:
      - at most 8 leaves and gate copies within 300 um
    * - level 2
      - ``clkbuf_16``, 30% of the way from its loads' centre to the corner
-     - 4 level 1 buffers
+     - at most 4 level 1 buffers within 300 um
    * - level 3
      - ``clkbuf_16``, placed the same way
-     - 6 level 2 buffers, so that 16 or fewer remain
+     - at most 6 level 2 buffers within 500 um, so that 24 or fewer remain
    * - roots
      - ``clkbuf_16`` at the northeast corner, fed by the ``core_clk`` pin
-     - 3 level 3 buffers
+     - at most 3 level 3 buffers within 1,000 um
+
+Each level above the first groups its loads where legalization put them, since a buffer planned over an SRAM lands
+in a channel. The SRAMs block met1 to met4, so a trunk net between two of the ring's row channels runs round through
+a column channel. Without a bound on the groups' span, two level 3 nets of release 1.6 joined buffers from y = 516 to
+1,428 um and were routed with 3.1 and 3.5 mm of wire, and their loads passed the 1.0 ns slew limit at ss. A bound of
+430 um, under the channel pitch of 469 um, left 8 of 31 level 3 groups with a single load and needed a fourth level,
+0.3 ns later at the first level on the tree stage's global route; 500 um costs 0.05 ns there.
 
 The registers of ``trig_out`` and ``axis_*`` sit in a fence at the corner with leaves of their own. The trunk, from
 the roots down to level 1, is routed with a rule of twice the default spacing on met3 to met5, on the layers that the
@@ -191,7 +198,11 @@ output budgets need early). After routed repair, on the extracted parasitics, a 
 front of every leaf and gate copy whose earliest register is more than 0.6 ns before the latest sink, in three
 rounds with routing and extraction in each; since release 1.4 a first-level branch whose leaves and gate copies all
 come early takes one cell in front of its buffer instead (section Clock power). Its cells add 0.22 to 0.95 ns. It never brings a sink within 0.35 ns of
-the latest, and it keeps 0.15 ns of setup slack on the paths that the slowed registers launch. A leaf that it cannot
+the latest, and it keeps 0.1 ns of setup slack on the paths that the slowed registers launch. Those delays hold for
+a cell beside the pin that it drives. After each round's routing, a cell that legalization put more than 20 um from
+that pin comes out again, and so does any cell on the path of a sink that now comes later than the latest sink
+before the rounds; the pin then takes no cell in later rounds. In release 1.6 a cell moved 135 um added 0.67 ns in
+front of a gate copy, whose three sinks became the latest by 0.2 ns and set both the insertion and the skew. A leaf that it cannot
 slow is named in its report, and the clock report fails if the skew is then over the limit. Hold is repaired after
 this step, in the ECO stage, on the balanced layout.
 
