@@ -199,10 +199,11 @@ front of every leaf and gate copy whose earliest register is more than 0.6 ns be
 rounds with routing and extraction in each; since release 1.4 a first-level branch whose leaves and gate copies all
 come early takes one cell in front of its buffer instead (section Clock power). Its cells add 0.22 to 0.95 ns. It never brings a sink within 0.35 ns of
 the latest, and it keeps 0.1 ns of setup slack on the paths that the slowed registers launch. Those delays hold for
-a cell beside the pin that it drives. After each round's routing, a cell that legalization put more than 20 um from
-that pin comes out again, and so does any cell on the path of a sink that now comes later than the latest sink
-before the rounds; the pin then takes no cell in later rounds. In release 1.6 a cell moved 135 um added 0.67 ns in
-front of a gate copy, whose three sinks became the latest by 0.2 ns and set both the insertion and the skew. A leaf that it cannot
+a cell beside the pin that it drives, and legalization puts some cells far off where the rows are full. After each
+round's routing, a cell of that round on the path of a sink that now comes later than the latest sink before the
+rounds comes out again, and the pin that it drove takes no cell in later rounds. In release 1.6 a cell moved 135 um
+added 0.67 ns in front of a gate copy, whose three sinks became the latest by 0.2 ns and set both the insertion and
+the skew. A leaf that it cannot
 slow is named in its report, and the clock report fails if the skew is then over the limit. Hold is repaired after
 this step, in the ECO stage, on the balanced layout.
 

@@ -532,13 +532,13 @@ proc port_edit {edit} {
 
 
 # A round's cell comes out again, and the pin that it drives takes no cell
-# in later rounds, if legalization put it more than 20 um from that pin's
-# cell, or if a sink below it now comes later than the latest sink before
-# the round. The tables time a cell beside its pin: in release 1.6 a cell
-# that legalization moved 135 um added 0.67 ns in front of a gate copy of
-# three sinks, which became the latest by 0.2 ns and set the insertion delay
-# and the skew.
-set far_limit 20.0
+# in later rounds, if a sink below it now comes later than the latest sink
+# before the rounds. The tables time a cell beside its pin, and legalization
+# puts some far off where the rows are full: in release 1.6 a cell moved
+# 135 um added 0.67 ns in front of a gate copy of three sinks, which became
+# the latest by 0.2 ns and set the insertion delay and the skew. Taking out
+# every cell over 20 um from its pin instead took 29 and 87 cells of two
+# rounds and left their early leaves unslowed, 0.94 ns of skew.
 set barred [dict create]
 # names stay taken, so new cells never reuse one
 set removed_cells {}
@@ -568,23 +568,8 @@ proc cells_in_front {inst} {
 }
 
 proc take_back {round_cells} {
-  global block spans latest far_limit barred removed_cells summary
+  global block spans latest barred removed_cells summary
   set taken [dict create]
-  foreach name $round_cells {
-    set cell [$block findInst $name]
-    foreach iterm [[[$cell findITerm X] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
-        set target [$iterm getInst]
-      }
-    }
-    lassign [$cell getLocation] x y
-    lassign [$target getLocation] target_x target_y
-    set distance [expr {(abs($x - $target_x) + abs($y - $target_y)) / 1000.0}]
-    if {$distance > $far_limit} {
-      dict set taken $name [$target getName]
-      puts [format "balance: %s %.1f um from %s, taken out" $name $distance [$target getName]]
-    }
-  }
   dict for {driver span} $spans {
     if {[lindex $span 1] <= $latest} {
       continue
