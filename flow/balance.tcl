@@ -299,22 +299,28 @@ proc balance_cell {low high launch} {
   return [lindex $best 1]
 }
 
+# The cell that drives a clock cell's input, or ""
+proc cell_above {inst} {
+  set input [$inst findITerm CLK]
+  if {$input eq "NULL"} {
+    set input [$inst findITerm A]
+  }
+  set above ""
+  foreach iterm [[$input getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set above [$iterm getInst]
+    }
+  }
+  return $above
+}
+
 # The first-level trunk buffer above a leaf or gate copy, through the delay
 # cells of earlier rounds, or ""
 proc first_level {driver} {
   global block
   set inst [$block findInst $driver]
   while {1} {
-    set input [$inst findITerm CLK]
-    if {$input eq "NULL"} {
-      set input [$inst findITerm A]
-    }
-    set above ""
-    foreach iterm [[$input getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set above [$iterm getInst]
-      }
-    }
+    set above [cell_above $inst]
     if {$above eq ""} {
       return ""
     }
@@ -546,19 +552,9 @@ set removed_cells {}
 # The routed balance cells in front of a driver's clock input, through one
 # another
 proc cells_in_front {inst} {
-  global block
   set cells {}
   while {1} {
-    set input [$inst findITerm CLK]
-    if {$input eq "NULL"} {
-      set input [$inst findITerm A]
-    }
-    set above ""
-    foreach iterm [[$input getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set above [$iterm getInst]
-      }
-    }
+    set above [cell_above $inst]
     if {$above eq "" || ![string match clock_routed_balance_* [$above getName]]} {
       return $cells
     }
