@@ -5,13 +5,11 @@ Honfleur-CTE goes into the chip as one hard block, ``honfleur_cte``, on one supp
 domains. The D-PHY front end delivers the four lanes and their forwarded clock at the west edge, the host bridge
 drains the ring over AXI4-Stream at the east edge, ``trig_out`` leaves at the east edge for the cross-trigger matrix,
 and the registers and test ports are on the north edge. The specification (Honfleur-CTE interface) gives the behaviour
-at the ports and registers. The hand-off views come from release 1.6 (commit f1a15a7), the current release. It is
-not signed off: its core_clk tree misses the specification's insertion and skew, and the open items are listed at
-the end. Release 1.4 (commit 1b2acf8) is the last signed-off release, but its RTL lacks the byte merge drains and the
-readout stop (specification, sections Packet checks and Readout).
+at the ports and registers. The hand-off views come from release 1.7 (commit bd115a7), the current release, which is
+signed off: its whole sign-off run gave SIGNOFF PASS. The open items are listed at the end.
 
 Measured figures come from named runs and are collected in the last table. They are those of the whole sign-off run
-of release 1.6 and of the project's scripts on its layout, from which the hand-off views were taken.
+of release 1.7 and of the project's scripts on its layout, from which the hand-off views were taken.
 
 Views
 -----
@@ -222,7 +220,7 @@ domain alone does to the others is in the specification, section Resets.
 
 The reset nets inside run up to 2 mm. The router's repair checks every net ahead of set or reset pins for switching
 neighbours that could pull it far enough to clear registers, and the flow cures what it finds by spacing, upper
-layers and buffers, as the plan says. On release 1.6 the closing stage's last analysis found 11 such nets, left
+layers and buffers, as the plan says. On release 1.7 the closing stage's last analysis found 9 such nets, left
 none at risk and changed nothing, so the route check's coupling rule passes. That check rests on the repair's own
 analysis of each net. No other noise analysis
 has been run: crosstalk delay and glitches on signal nets are not analysed by any check here, and sign-off's timing
@@ -259,7 +257,7 @@ held and the functional outputs masked during shift.
 
 There are eight chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched in layout. The RTL ties ``scan_out`` to 0,
 so a chip-level scan simulation needs ``honfleur_cte.v``. A pattern takes as many shift cycles as its chain has
-flops. In release 1.6 the chains hold 2,379 flops each, and its scan shift simulation passed on all eight chains on
+flops. In release 1.7 the chains hold 2,379 flops each, and its scan shift simulation passed on all eight chains on
 the routed netlist.
 
 Spare cells and decoupling
@@ -311,19 +309,16 @@ other cells are not in that figure.
 Open items
 ----------
 
-Release 1.6 meets the specification's targets that sign-off and the project's scripts measure except the core_clk
-tree's: insertion 4.180 ns from the pin against 4.0 ns and skew 1.073 ns against 0.7 ns at ss. One gate copy of a
-pattern unit, with three sinks, sits 4.438 ns from the source behind a delay cell of the routed balance, while the
-other leaves end by 3.84 ns. The same tree leaves 14 clock pins over the 1.0 ns slew limit, on two level-3 trunk nets
-of 3.5 and 3.1 mm that reach across the ring's row channels, and the late leaf sets the ``trig_out`` hold check in mode
-shift at ff to -0.019 ns. Sign-off's electrical check fails on those 14 pins, and its other 27 checks pass. The paths through the SRAMs rest on their typical-only views, and the
-crossings into the fclk flops rely on hold padding in mode shift (the specification's test clock reaches them through
-the test clock muxes).
+Release 1.7 meets the specification's targets that sign-off and the project's scripts measure. The core_clk skew,
+0.686 ns against 0.7 ns at ss, leaves 0.014 ns, and the project's route check reads +0.009 ns of hold in mode shift at
+ff (sign-off's worst hold, +0.050 ns, is in modes func and shift at ff). The paths through the SRAMs rest on their
+typical-only views, and the crossings into the fclk flops rely on hold padding in mode shift (the specification's test
+clock reaches them through the test clock muxes).
 
 Figures
 -------
 
-Clock and lane figures are from ``make clock-report`` and ``make lane-report`` on the final layout of release 1.6,
+Clock and lane figures are from ``make clock-report`` and ``make lane-report`` on the final layout of release 1.7,
 with the parasitics of sign-off's extractor (ss late arrivals with the late derate, ff early arrivals with the early
 derate). Insertion counts from the clock pin, without the driving cell that the constraints put outside it. Power and
 drop are from that run's sign-off report, at the workload, tt_025C_1v80 and 1.8 V.
@@ -335,46 +330,46 @@ drop are from that run's sign-off report, at the workload, tt_025C_1v80 and 1.8 
      - Value
      - Run
    * - ``core_clk`` insertion, ss
-     - 4.180 ns from the pin (3.365 to 4.438 ns with the driving cell), skew 1.073 ns; 3.365 ns at the ``trig_out``
-       register and 3.57 ns at the readout port registers, with the driving cell
-     - clock report, f1a15a7
+     - 3.714 ns from the pin (3.368 to 4.053 ns with the driving cell), skew 0.686 ns; 3.374 ns at the ``trig_out``
+       register and 3.369 to 3.377 ns at the readout port registers, with the driving cell
+     - clock report, bd115a7
    * - ``core_clk`` insertion, ff
-     - 1.114 to 1.442 ns with the driving cell
-     - clock report, f1a15a7
+     - 1.109 to 1.360 ns with the driving cell
+     - clock report, bd115a7
    * - ``fclk`` insertion, ss
-     - 2.247 ns from the pin (2.371 ns with the driving cell)
-     - clock report, f1a15a7
+     - 2.006 ns from the pin (2.130 ns with the driving cell)
+     - clock report and lane report, bd115a7
    * - ``apb_clk`` insertion, ss
-     - 2.437 ns with the driving cell
-     - clock report, f1a15a7
+     - 2.254 ns from the pin (2.517 ns with the driving cell)
+     - clock report, bd115a7
    * - lane margins at the pins, ss
-     - setup at least 0.793 ns, hold at least 0.659 ns
-     - lane report, f1a15a7
+     - setup at least 0.895 ns, hold at least 0.594 ns
+     - lane report, bd115a7
    * - capture spread
-     - 0.333 ns within a lane (lane 0) and 0.399 ns across lanes at ss, 0.107 and 0.118 ns at ff
-     - lane report, f1a15a7
+     - 0.430 ns within a lane (lane 1) and 0.441 ns across lanes at ss, 0.114 and 0.130 ns at ff
+     - lane report, bd115a7
    * - worst slack, both modes, ss, tt and ff
-     - setup +0.205 ns, hold +0.114 ns
-     - sign-off slack, f1a15a7
+     - setup +0.249 ns, hold +0.050 ns
+     - sign-off slack, bd115a7
    * - power at the workload
-     - 224.3 mW, an estimate (the SRAMs' power is the specification's figure and their view typical only), of
-       which clock 56.3 mW
-     - sign-off power, f1a15a7
+     - 225.6 mW, an estimate (the SRAMs' power is the specification's figure and their view typical only), of
+       which clock 57.5 mW
+     - sign-off power, bd115a7
    * - current per rail
      - about 125 mA, an estimate (power over 1.8 V)
-     - sign-off power, f1a15a7
+     - sign-off power, bd115a7
    * - static drop, ``VPWR``
-     - 9.76 mV, 0.54%, an estimate
-     - sign-off ir, f1a15a7
+     - 9.85 mV, 0.55%, an estimate
+     - sign-off ir, bd115a7
    * - static drop, ``VGND``
      - 9.6 mV, 0.53%, an estimate
-     - sign-off ir, f1a15a7
+     - sign-off ir, bd115a7
    * - share of the 2% limit
-     - the block takes 9.76 of 36 mV, which leaves 1.46% (26.24 mV) to the chip up to the strap ends
-     - sign-off ir, f1a15a7
+     - the block takes 9.85 of 36 mV, which leaves 1.45% (26.15 mV) to the chip up to the strap ends
+     - sign-off ir, bd115a7
    * - decoupling, ``VPWR`` to ``VGND``
-     - 1,371 pF at ss, 1,397 pF at tt, in 47,239 decap cells
-     - decap report, f1a15a7
+     - 1,380 pF at ss, 1,406 pF at tt, in 47,765 decap cells
+     - decap report, bd115a7
    * - spare cells
-     - 84 groups, every placed cell within 147.1 um of a group
-     - spare report, f1a15a7
+     - 84 groups, every placed cell within 147.3 um of a group
+     - spare report, bd115a7

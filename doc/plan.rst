@@ -366,8 +366,9 @@ The changes for release 1.4, each with the saving expected at the workload:
 
 Together about 12 mW, which brings the clock power near 53 mW against the goal of 58 mW.
 
-The latest sink stays where release 1.3 put it, at the far northwest and southwest ends of the trunk, 3.840 ns from
-the pin: the leaves near it keep their size, and a delay cell never brings a sink within 0.35 ns of the latest. The
+The latest sinks lie in the southwest quarter, at the far end of the trunk from the corner pin; in release 1.7 the
+latest is a gate copy of ``gen_unit[30]`` at (857, 364) um, 3.714 ns from the pin. The leaves near the latest keep
+their size, and a delay cell never brings a sink within 0.35 ns of the latest. The
 port registers' leaf keeps its ``clkbuf_16`` and its place on the trunk, and the balance holds it within its bound of
 3.44 ns from the source, what ``trig_out``'s output budget leaves with the balance's 0.1 ns margin.
 

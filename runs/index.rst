@@ -509,3 +509,33 @@ something is linked in the first column.
      - 0 router; sign-off DRC and LVS clean
      - 94,932 placed
      - 2,404 x 2,005
+   * - `release-1.7 <release-1.7.rst>`_, trial: trunk groups bounded in span, take-back with a 20 um rule
+     - 4fcf213 (placement on from 797722d's clone)
+     - routed balance, stopped in the ECO stage
+     - 0.000 at ss after the repair
+     - 0
+     - 0.000 after the repair
+     - 0 (13,200 congested places)
+     - 0 router
+     - 94,932 placed
+     - 2,404 x 2,005
+   * - `release-1.7 <release-1.7.rst>`_, trial layout
+     - eaa8138 (balance on from 4fcf213's clone)
+     - closing stage; clock report and route check
+     - +0.249 (route check, func at ss)
+     - 0
+     - +0.050 (func at ff), +0.009 (shift at ff)
+     - 0 (13,200 congested places)
+     - 0 router
+     - 94,932 placed
+     - 2,404 x 2,005
+   * - `release-1.7 <release-1.7.rst>`_, release run
+     - bd115a7, ``make signoff`` on a clean clone with an empty build folder
+     - sign-off, SIGNOFF PASS
+     - +0.249 (sign-off, worst of both modes and three corners)
+     - 0
+     - +0.050 (sign-off, func and shift at ff); route check +0.009 in shift at ff
+     - 0 (13,200 congested places)
+     - 0 router; sign-off DRC and LVS clean
+     - 94,932 placed
+     - 2,404 x 2,005
