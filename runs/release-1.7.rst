@@ -264,9 +264,10 @@ Weaknesses
 - The lane spreads grew with the new tree (0.430 ns within lane 1 against the 0.5 ns limit).
 - The route check's limit rows bound the worst value and the count of pins, not the pins themselves: a new pin over
   the limit in place of a mended one, at the same count and no worse, would stay open. Its slack judges each endpoint
-  at its worst path only. Its names for sign-off's slack groups (``output_*``, ``recovery``, ``removal``,
-  ``input_*``) and for the load items (``capacitance``) are read from sign-off's report items; a name that differs
-  makes the row open nothing, so the check fails rather than passes. A routing or coupling row still leaves that
+  at its worst path only. It files an endpoint under sign-off's slack items (``output_setup``, ``output_hold``, ``recovery``,
+  ``removal``, else ``setup`` and ``hold``) by the endpoint's kind, as the names in sign-off's report show them,
+  not by sign-off's own grouping; where the two part, a sign-off row opens nothing for that endpoint and the check
+  fails rather than passes. A routing or coupling row still leaves that
   whole rule open; no such row stands.
 - The weaknesses of release 1.6's bench and RTL listed in its record stand: the drain's tight end, the bench's lane
   skews beyond the specification's eight fclk edges, two surviving mutants in the lane buffer's clear logic, and the

@@ -227,7 +227,7 @@ foreach corner {ss_100C_1v60 ff_n40C_1v95} {
 }
 
 # Sign-off's group of a negative endpoint: output ports, then reset and set
-# pins, then paths from input ports, then the rest
+# pins, then the rest, paths from input ports among them
 proc slack_group {path kind} {
   set endpoint [get_property $path endpoint]
   if {[get_property $endpoint is_port]} {
@@ -235,9 +235,6 @@ proc slack_group {path kind} {
   }
   if {[regexp {/(RESET_B|SET_B)$} [get_full_name $endpoint]]} {
     return [expr {$kind eq "setup" ? "recovery" : "removal"}]
-  }
-  if {[get_property [get_property $path startpoint] is_port]} {
-    return input_$kind
   }
   return $kind
 }
