@@ -251,9 +251,10 @@ Not run, and what stays open
   a later layout may move either across. Sign-off's worst hold is +0.050 ns.
 - The scan enable tree of the clock gate copies still groups its upper levels with no span bound. Its nets pass the
   slew and load limits in the route check, which judges them with the test inputs free.
-- The landing checks (``.ci/run``) ran by hand on a clean clone of 3fa8e9a, which adds only this record and the
-  README and plan text to bd115a7, and passed in 52 minutes, the equivalence tool EQUIVALENT on the routed netlist
-  among them. The route check's change in 2c93c25 (paths from input ports under sign-off's setup and hold items) ran
+- The landing checks (``.ci/run``) ran by hand on a clean clone of 3fa8e9a, which adds to bd115a7 the balance
+  stage's one-procedure change of c9d39d9, this record and the README and plan text. They passed in 52 minutes, the
+  equivalence tool EQUIVALENT on the routed netlist among them, and their layout's final DEF has the same sum as the
+  release run's. The route check's change in 2c93c25 (paths from input ports under sign-off's setup and hold items) ran
   afterwards on the trial layout of eaa8138 alone, with its two failing-input tests: 0 misses, and both tests failed
   their bad inputs as they should.
 - No noise analysis beyond the router's own was run. No silicon exists.
