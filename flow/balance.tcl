@@ -466,7 +466,7 @@ proc port_step {} {
         set has_front 1
       }
     }
-    if {!$has_front} {
+    if {!$has_front && ![dict exists $::barred $branch]} {
       set fronts [concat $fronts $port_fronts]
     }
     set originals [lmap cell [concat [list $inst] $leaves] {[$cell getMaster] getName}]

@@ -109,11 +109,6 @@ proc clock_loads {net} {
   return [list $loads $removed]
 }
 
-# Load items again at their pins' places after legalization
-proc placed_loads {items} {
-  return [lmap item $items {concat [pin_place [lindex $item 2]] [list [lindex $item 2]]}]
-}
-
 proc sink_items {iterms} {
   return [lmap iterm $iterms {concat [pin_place $iterm] [list $iterm]}]
 }
@@ -247,12 +242,13 @@ timed "planned trunk" {
     set fanout [expr {$level == 2 ? 4 : 6}]
     set span [expr {[dict exists $level_spans $level] ? [dict get $level_spans $level] : $top_span}]
     detailed_placement
-    set loads [buffer_level [placed_loads $loads] $fanout $span $trunk_cell clock_trunk_$level $pull]
+    set placed [sink_items [lmap item $loads {lindex $item 2}]]
+    set loads [buffer_level $placed $fanout $span $trunk_cell clock_trunk_$level $pull]
     puts "cts: trunk level $level, [llength $loads] buffers"
   }
   detailed_placement
   set index 0
-  foreach group [split_groups [placed_loads $loads] 3 $top_span] {
+  foreach group [split_groups [sink_items [lmap item $loads {lindex $item 2}]] 3 $top_span] {
     set root [clock_buffer clock_trunk_root_$index $trunk_cell [expr {$root_x - 12 * $index}] $root_y]
     [$root findITerm A] connect $clock_net
     set root_net [[$root findITerm X] getNet]
