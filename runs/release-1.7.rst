@@ -257,6 +257,10 @@ Not run, and what stays open
   release run's. The route check's change in 2c93c25 (paths from input ports under sign-off's setup and hold items) ran
   afterwards on the trial layout of eaa8138 alone, with its two failing-input tests: 0 misses, and both tests failed
   their bad inputs as they should.
+- 47ba770, after the release, reads the clock tree stage's legalized loads through an existing procedure and keeps
+  the port step from a front cell on a branch whose cell the take-back removed. Run again at 8 threads from the
+  landing checks' placement and repair databases of 3fa8e9a, the clock tree and balance stages wrote the same DEFs;
+  the whole flow was not run again on it.
 - No noise analysis beyond the router's own was run. No silicon exists.
 
 Weaknesses
