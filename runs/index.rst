@@ -509,8 +509,18 @@ something is linked in the first column.
      - 0 router; sign-off DRC and LVS clean
      - 94,932 placed
      - 2,404 x 2,005
+   * - `release-1.7 <release-1.7.rst>`_, first layout with trunk groups bounded in span
+     - 797722d (synthesis to scan stages taken over from release 1.6's build)
+     - routed balance, stopped in its second round (a new cell took a removed cell's name)
+     - 0.000 at ss after the repair
+     - 0
+     - 0.000 after the repair
+     - 0 (13,200 congested places)
+     - 0 router
+     - 94,932 placed
+     - 2,404 x 2,005
    * - `release-1.7 <release-1.7.rst>`_, trial: trunk groups bounded in span, take-back with a 20 um rule
-     - 4fcf213 (placement on from 797722d's clone)
+     - 4fcf213 (balance on from 797722d's clone)
      - routed balance, stopped in the ECO stage
      - 0.000 at ss after the repair
      - 0
